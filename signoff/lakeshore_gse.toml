@@ -1,0 +1,2 @@
+include = "signoff/lakeshore_gse.limits.toml"
+design = "designs/lakeshore_gse.json"
