@@ -1,0 +1,454 @@
+Specification
+=============
+
+lakeshore-gse is the graph search engine of one search cluster in our vector search
+accelerator. Walk-step messages move between eight identical tiles through a crossbar in the top
+level. Each tile expands the vertex of a step, reads the neighbours' vectors from the bank array,
+computes squared L2 distances against the query it holds, and sends the neighbours that beat the
+step's bound home as candidates and on to their owners as new steps. The home queue keeps the 32
+best candidates, which the cluster controller reads out when the search has ended.
+
+The block is built in ASAP7 at 1.2 GHz as two levels: the hardened tile ``gse_tile``, placed
+eight times, and the top ``lakeshore_gse``. It has no memory macros. Every store is in flops.
+Ports, ring registers and the rules at each port are given in the interface note.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bits
+     - fields
+   * - walk step
+     - 80
+     - ``[79:64]`` query id, ``[63:32]`` vertex, ``[31:24]`` hops left, ``[23:0]`` distance bound
+   * - candidate
+     - 56
+     - ``[55:32]`` distance, ``[31:0]`` vertex, compared as one unsigned key
+   * - vector element
+     - 8
+     - signed INT8, two's complement
+   * - distance
+     - 24
+     - sum over 128 dimensions of the squared difference, at most 128 x 255\ :sup:`2` =
+       8,323,200, so bit 23 is always zero
+
+The owner of a vertex is tile ``vertex[2:0]``. A neighbour is a candidate when its distance is
+strictly below the bound of the step that found it. A candidate becomes a new walk step, with
+hops left decremented and the same bound and query id, only when the expanded step had hops left
+above zero.
+
+A vector or a query is four 256-bit beats. Beat ``b`` carries dimensions ``32b`` to ``32b+31``,
+dimension ``32b+j`` in byte ``j``.
+
+Tile
+----
+
+Data flow
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - storage
+   * - input queue (``gse_msg_queue``)
+     - walk steps behind the ``msg_in`` port register
+     - 8 x 80 flops
+   * - ``gse_expander``
+     - holds two steps, so the next step's adjacency request goes out while the current list is
+       read. Splits each beat into two ids, looks both up in the visited filter in the same
+       cycle, pushes survivors into the neighbour queue
+     - two steps
+   * - ``gse_visited_filter``
+     - 512-bit hashed filter, two lookups and sets a cycle
+     - 512 flops, 10-bit count
+   * - ``gse_neighbour_queue``
+     - survivors with their parent's query id, hops and bound
+     - 16 x 80 flops
+   * - ``gse_vector_fetch``
+     - one vector request per neighbour, with the neighbour's step kept in order
+     - 8-entry tag FIFO
+   * - ``gse_distance_array``
+     - ``LANES`` INT8 lanes (difference, square), adder tree, accumulation over the beats of a
+       vector
+     - 1,024-bit query, 4 bytes beside each lane
+   * - ``gse_candidate_filter``
+     - compares each distance with the bound and ``home_bound``, sends the candidate home and
+       writes the new step into the output queue
+     -
+   * - output queue (``gse_msg_queue``)
+     - new steps ahead of the ``msg_out`` port register
+     - 8 x 80 flops
+   * - ``gse_ring_node``
+     - register ring node, configuration and status, ring-to-core crossing
+     -
+
+The expander reads the adjacency list of the step at the head of the input queue. Each id is
+hashed into the visited filter (``index = v[8:0] ^ v[17:9] ^ v[26:18] ^ v[31:27]``). An id whose
+bit is clear survives and sets the bit. Id 0 of a beat is looked up before id 1, so when both map
+to one clear bit only id 0 survives. The filter clears on the first beat of a query load and
+whenever its count of set bits reaches ``FILTER_THRESHOLD`` (256 after reset), so that a long walk
+keeps finding new ids. A revisit after a clear is removed by the home queue's duplicate check.
+
+The vector fetch sends one request per neighbour and keeps the neighbour's step in an 8-entry tag
+FIFO, so at most eight vectors are outstanding. Each response is four beats. The distance array
+subtracts the query, squares, adds the lanes in a tree and accumulates the beats of one vector.
+The candidate filter pairs each distance with the oldest tag. It sends the candidate home when
+the distance is below the step's bound and not above ``home_bound``, and writes a new step into
+the output queue when the distance is below the bound and hops are left.
+
+``home_bound`` is the distance of the home list's 32nd entry, or all ones while the list is not
+full. A candidate above it could never enter the list, so dropping it in the tile leaves the
+result unchanged, and the home queue's one insert a cycle is no longer the limit once the list is
+full. Walk steps follow the step's own bound only.
+
+Lanes
+~~~~~
+
+``LANES`` is the package constant ``gse_pkg::LANES``, never overridden from the top. It takes 32
+or 16, the two values that divide the 32-byte beat, and the RTL is correct at both. At 32 a
+distance takes four beats, one a cycle, which is the port's limit and the throughput target of
+one distance per tile every 4 cycles. At 16 each beat feeds the lanes over two cycles, so a
+distance takes 8 cycles and the cluster reaches only 1.2 G distances/s. We therefore keep
+``LANES`` at 32, the only supported value that meets the throughput target, and size the tile
+outline from the first synthesis (see Size and Floorplan). A cell count above the planned
+estimate corrects the estimate, never the lane count.
+
+Forward progress
+~~~~~~~~~~~~~~~~
+
+Walk steps can multiply without limit, so a tile never lets a full output queue stall its input
+queue. A step that finds the output queue full is dropped and counted in ``DROPPED_STEPS``, and
+its candidate still goes home. The candidate path may stall the distance array, through the
+vector link's ready, and the home queue never waits on a tile. With this rule the message
+network has no cycle of waits. Inside the tile a full neighbour queue holds only the adjacency
+link, and the vector link drains that queue on its own. Both rules are checked by the message
+network model (section Models).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``gse_tile`` x 8
+     - ``u_tile0`` to ``u_tile7``
+   * - ``gse_crossbar``
+     - 9 sources (8 tiles and the seed step) x 8 destinations. A 2-entry ingress FIFO per source
+       at the spine centre, one round-robin arbiter per destination that grants in the cycle the
+       request is seen and moves its pointer past the winner on every grant, and a registered
+       output per destination. Only FIFO heads compete, so each source-destination pair stays in
+       order
+   * - ``gse_home_queue``
+     - round-robin merge of the 8 candidate links into one insert a cycle, then the list of the
+       32 smallest distinct keys. Drives ``home_bound`` to every tile
+   * - ``gse_bank_port`` x 8
+     - one-entry register slice on each of a tile's four bank links, at the south edge
+   * - ``gse_query_bcast``
+     - the query sequencer and the query broadcast register at the centre of the south strip
+   * - ``gse_ring_node``
+     - the ring node with the top's status registers
+   * - ``gse_reset_ctrl``
+     - reset synchronisers, the reset pipeline to the tiles, clock multiplexers
+
+Query sequencer
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered when
+     - ``ctl_qry_ready``
+     - ``ctl_seed_ready``
+   * - idle
+     - after reset, or the final read-out transfer
+     - 1
+     - 0
+   * - loading
+     - query beat 0 accepted
+     - 1 until beat 3 is accepted, low while a vector slice is busy
+     - 1 once beat 3 is accepted
+   * - seeded
+     - seed step accepted into the crossbar
+     - 0
+     - 0
+   * - running
+     - the seed has left the crossbar
+     - 0
+     - 0
+   * - done
+     - quiescence seen
+     - 0
+     - 0
+   * - read-out
+     - the next cycle
+     - 0
+     - 0
+
+Each query beat is registered at the centre of the south strip and written into every tile's
+vector slice through a 2:1 multiplexer ahead of the slice, in one cycle for all eight tiles, while
+the bank side is held off with ready low. The search has ended when every tile is idle, the
+crossbar, the merge and the insert pipeline are empty and no link register holds a valid, for 16
+consecutive cycles. That is longer than the longest message path, so a step on a wire stage is
+never missed. In read-out the list is sent in ascending key order. An empty list is one transfer
+with ``ctl_cand_last`` and ``ctl_cand_empty`` set. The home list clears when the read-out has
+ended, and only then does ``ctl_qry_ready`` rise. ``ctl_idle`` is high only in idle.
+
+Home queue
+~~~~~~~~~~
+
+The list holds the 32 smallest distinct 56-bit keys offered during the query, in ascending order,
+so the final list does not depend on arrival order (ties in distance are ordered by vertex). A
+key equal to an entry is not inserted again. When the list is full, a key not below the last
+entry is dropped, and any smaller key is inserted while the last entry falls off. One key is
+inserted a cycle, and back-to-back inserts of equal keys see each other's result.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - top port
+     - tile port
+     - period
+     - notes
+   * - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - 0.8333 ns
+     - the bank array's read clock
+   * - ``ring_clk``
+     - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - asynchronous to ``core_clk``
+   * - shift phases
+     - ``scan_clk0`` to ``scan_clk3``
+     - ``scan_clk``
+     - 10 ns
+     - rising edges at 0, 2.5, 5.0 and 7.5 ns
+
+Every clock carries 25 ps of setup and 8 ps of hold uncertainty.
+
+.. list-table:: Shift phases
+   :header-rows: 1
+
+   * - phase
+     - clock
+     - partitions
+   * - 0
+     - ``scan_clk0``
+     - top, tile 0, tile 7
+   * - 1
+     - ``scan_clk1``
+     - tile 1, tile 6
+   * - 2
+     - ``scan_clk2``
+     - tile 2, tile 5
+   * - 3
+     - ``scan_clk3``
+     - tile 3, tile 4
+
+The two tiles of a phase never share a column, so shift current is spread over the array. The
+phases come from the chip's test clock controller as four ports, so the cluster needs no delay
+line. Each scan data port is timed against its own partition's phase, and the chip must launch
+and sample it on that phase.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - registers clocked by
+   * - ``func``
+     - 0
+     - 0
+     - core domain ``core_clk``, ring domain ``ring_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - every register of a partition by its phase clock
+   * - ``capture``
+     - 1
+     - 0
+     - core domain ``core_clk`` at speed, ring domain ``ring_clk``
+
+Each partition has a clock multiplexer (``gse_clock_mux``) per domain, selected by ``test_mode``
+and ``scan_en`` together. It is switched only while both its clocks are stopped, which the test
+procedure guarantees. Clock gates (``gse_clock_gate`` on ``ICGx1_ASAP7_75t_R``) sit on every
+register group with a common enable (query slices, lane pipelines, queue storage, the visited
+filter, the home list). Their test enable is ``scan_en``.
+
+Resets
+~~~~~~
+
+Resets are active low. ``core_rst_n`` and ``ring_rst_n`` are asynchronous at the top ports and
+pass a two-stage synchroniser (``gse_reset_sync``) in their own domain. Inside, every control
+register has a synchronous reset, because ASAP7's scan flops have no reset pin. Only valid bits,
+pointers, counters and control registers are reset, never stored data. The core reset reaches
+the top's own registers and every tile through register pipelines of equal depth, so the whole
+cluster enters and leaves reset in the same cycle. The tile's ``core_rst_n`` is therefore a
+synchronous input, registered once inside the tile. Each tile re-times ``ring_rst_n`` in its own
+synchroniser. In test mode the synchronisers are bypassed, so reset is controlled from the port.
+
+A reset of one domain alone does the following.
+
+- Core reset: every queue and pipeline, the visited filter, the query state, the home list and
+  the status counters clear. Ring registers keep their values, and each ring node copies every
+  configuration register into the core domain again after the reset ends. While the core is in
+  reset every core port holds ready and valid low. The core reset is shared with the bank
+  array's link logic and with the cluster controller's link logic, so a request, response, query
+  beat, seed or read-out in flight is discarded on both sides, and the controller restarts the
+  query from beat 0.
+- Ring reset: ring registers return to their reset values and are copied into the core domain
+  once the ring leaves reset. The core keeps running on its current copy meanwhile. A node in
+  ring reset passes nothing.
+
+Crossings
+~~~~~~~~~
+
+Configuration words cross from ``ring_clk`` to ``core_clk``, and status words the other way, by a
+toggle request and acknowledge with a two-stage synchroniser on each toggle and data held stable
+while the toggle is in flight. On leaving reset each side takes the other's synchronised toggle
+as its start state, so a reset never looks like a transfer.
+
+A core reset is reported to the ring node as a level of its own, held by the core domain until
+the ring side acknowledges it. During that exchange both toggles restart from zero, before any
+status or configuration transfer, and the ring node then sends every configuration word again.
+A report is therefore never lost in a status transfer that was in flight when the core reset
+began.
+
+Latency
+-------
+
+Tile to tile, without contention, counted as clock edges from the write into the source output
+queue to the write into the destination input queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - source output queue
+   * - 1
+     - source ``msg_out`` port register
+   * - 2
+     - crossbar ingress FIFO at the spine centre
+   * - 3
+     - crossbar output register (arbitration and multiplexer in this cycle)
+   * - 4
+     - destination ``msg_in`` port register
+   * - 5
+     - destination input queue
+
+Five cycles against a limit of six, so one repeater stage can still be added on the longest spine
+run. The latency test checks all 64 source and destination pairs.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a rectangle of about 2:1. Its spine edge is the long north edge in R0 and carries
+every wide port, from the west end in this order: ``vec_*``, ``vec_req_*``, ``adj_*``,
+``adj_req_*``, ``msg_in_*``, ``msg_out_*``, ``cand_*``, ``home_bound``, ``tile_idle`` (644 pins).
+Clock, reset and ring pins use the east edge, scan and test pins the west edge.
+
+The distance lanes form a row of columns directly behind the vector pins, each lane behind its
+own 8 bits of ``vec_data`` with its query slice inside the column. The adder tree converges below
+them toward the candidate filter, which sits behind the ``msg_out`` and ``cand`` pins. The queues,
+expander and visited filter sit behind the ``adj``, ``adj_req`` and ``msg_in`` pins. The tile
+routes on M1 to M6 and its power grid ends on M6, which also carries its supply pins.
+
+Top
+~~~
+
+Two rows of four tiles face a central spine. Tiles 0 to 3 form the lower row, west to east, and
+tiles 4 to 7 the upper row, mirrored about X so that their spine edge faces down. The two tiles of
+each row's east half are also mirrored about Y, so every tile's message and candidate pins face
+the crossbar at the spine centre. Channels between tiles are at most 12 um and carry clock,
+ring, reset and scan. The spine is sized by its horizontal routing (about 1,100 wires cross
+either side of the crossbar), not by its cells, and starts at 60 um. The ``bank_*`` ports lie on
+the south edge under their own tile. Their register slices sit in a strip along the south edge,
+and the links to the tiles' spine edge run on M7 over the lower row and through the channels. The
+crossbar and home queue are at the spine centre, the query broadcast register at the centre of
+the south strip, the top ring node and control ports at the west end. The core clock enters at
+the south centre. The top routes on M1 to M7, with an M8/M9 mesh for power.
+
+Power
+-----
+
+Bumps on a 50 um pitch cover the cluster, VDD and VSS alternating, so each rail's bumps are about
+71 um apart. We take a 20 um landing pad under each bump, which is an integration assumption. The
+top grid is an M8/M9 mesh, widest under the pads, with M7 straps down to the tiles' M6 pins and
+to the spine rails. Drop analysis is fed across each pad's footprint on the M9 straps, never over
+all top straps.
+
+Static drop is limited to 3% per rail at 1.25 times each load's power. Drop is linear in
+current, so the limit at the measured power is 2.4%, shared as 0.4% in the tile and 2.0% in the
+top, because the two levels' drops add. The two loads are the sustained distance workload with
+random vectors and all tiles busy, and scan shift of alternating patterns. The power density is
+estimated from the first placed tile with the sustained workload's activity before the grid
+pitch is chosen.
+
+Test
+----
+
+Full scan, 8 chains per tile and 8 in the top, each inside one partition and one shift phase.
+Chain lengths in a partition lie within 2% of its longest. A lockup latch (``DLLx1_ASAP7_75t_R``)
+is placed wherever a chain passes from one clock tree branch to another, such as from the core
+domain to the ring domain. No chain ends on a synchroniser's first stage. Scan ports are declared
+in the RTL with outputs tied low, and the flow stitches the chains.
+
+Timing
+------
+
+Setup and hold are met in every mode at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+SLVT is at most 28% of the cells of each level and of the whole cluster. Flops and clock buffers
+are LVT, port drivers ``BUFx4_ASAP7_75t_R``.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+
+   * - ports
+     - input and output delay
+     - reason
+   * - ``bank_*``
+     - 330 ps
+     - the bank array is the adjacent partition
+   * - ``ctl_*``
+     - 420 ps
+     - the cluster controller is far
+   * - ``ring_*``
+     - 4.5 ns
+     - 100 MHz ring
+   * - ``scan_*``, ``test_mode``
+     - 4 ns
+     - against the port's own shift phase
+
+Verification
+------------
+
+Each level has its own self-checking bench. The tile bench prints ``FIGURE cycles_per_distance``
+(target at most 4) and the top bench ``FIGURE distances_per_kcycle`` (distances completed by all
+tiles per 1,000 cycles, target at least 2,000). The Python reference model gives the expected
+candidates and steps.
+
+The sustained workload uses a graph in which every vertex has degree 16 (8 adjacency beats) and
+neighbour ids come from a fixed 32-bit hash of the vertex and the index. Vector and query
+elements are uniform random signed INT8. The seed step has bound 2\ :sup:`23` - 1, so every
+distance passes, and 255 hops. The figure is measured over a window of 2,000 cycles that starts
+once every tile has completed its first distance. These runs also give the activity for the
+functional drop analysis.
