@@ -1,0 +1,330 @@
+"""Cluster-level reference model of lakeshore-gse and the top bench's case files.
+
+The walk model gives the result list that the cluster controller reads out: the 32 smallest
+distinct (distance, vertex) keys of every candidate found. The case generator builds graphs whose
+result cannot depend on timing (no visited-filter collision, no filter clear and no dropped step
+unless a case asks for one) and writes them with their expected lists into tests/cases/.
+
+    python3 model/gse_cluster.py --write tests/cases     regenerate the case files
+    python3 model/gse_cluster.py --check tests/cases     fail if a case file is out of date
+"""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from gse_model import (  # noqa: E402
+    BOUND_ALL,
+    FILTER_THRESHOLD_RESET,
+    HOME_ENTRIES,
+    VisitedFilter,
+    distance,
+    filter_index,
+    home_list,
+    list_beats,
+    query_vector,
+    vector,
+)
+
+TILES = 8
+INPUT_QUEUE = 8
+
+
+# GRAPH
+# A case graph lists the adjacency of the vertices it expands. Any other vertex has an empty
+# list. A vertex's vector is that of its vector source (itself unless a case shares a vector to
+# make a tie).
+
+class Graph:
+    def __init__(self):
+        self.adjacency = {}
+        self.source = {}
+
+    def vector_source(self, vertex):
+        return self.source.get(vertex, vertex)
+
+    def neighbours(self, vertex):
+        return self.adjacency.get(vertex, [])
+
+
+def owner(vertex):
+    return vertex & (TILES - 1)
+
+
+# WALK
+# Steps are expanded in arrival order. Each expanded step's tile looks up every listed id in its
+# visited filter, so the model also reports the filter's clears and collisions and the step
+# counts, which a case uses to prove that its result does not depend on timing.
+
+class Walk:
+    def __init__(self, graph, query_source, seed, thresholds=None):
+        self.graph = graph
+        self.query = query_vector(query_source)
+        self.seed = seed
+        self.thresholds = thresholds or [FILTER_THRESHOLD_RESET] * TILES
+        self.candidates = set()
+        self.lookups = [[] for _ in range(TILES)]
+        self.steps_in = [0] * TILES
+        self.steps_out = [0] * TILES
+        self.clears = [0] * TILES
+        self.collisions = 0
+        self.vector_requests = {}
+        self._run()
+
+    def _run(self):
+        filters = [VisitedFilter(threshold) for threshold in self.thresholds]
+        query_id, vertex, hops, bound = self.seed
+        pending = [(vertex, hops, bound)]
+        self.steps_in[owner(vertex)] += 1
+        while pending:
+            vertex, hops, bound = pending.pop(0)
+            tile = owner(vertex)
+            for mask, id0, id1, last in list_beats(self.graph.neighbours(vertex)):
+                offered = [pair[1] for pair in ((0, id0), (1, id1)) if (mask >> pair[0]) & 1]
+                self.lookups[tile] += offered
+                survivors = filters[tile].beat(mask, id0, id1)
+                self.collisions += len(offered) - len(survivors)
+                for neighbour in survivors:
+                    self.visit(tile, neighbour, hops, bound, pending)
+        self.clears = [filter_.clears for filter_ in filters]
+
+    def visit(self, tile, neighbour, hops, bound, pending):
+        self.vector_requests[neighbour] = self.vector_requests.get(neighbour, 0) + 1
+        value = distance(self.query, vector(self.graph.vector_source(neighbour)))
+        if value >= bound:
+            return
+        self.candidates.add((value, neighbour))
+        if hops > 0:
+            self.steps_out[tile] += 1
+            self.steps_in[owner(neighbour)] += 1
+            pending.append((neighbour, hops - 1, bound))
+
+    def result(self):
+        keys = home_list([(value << 32) | vertex for value, vertex in self.candidates], HOME_ENTRIES)
+        return [(key >> 32, key & 0xFFFFFFFF) for key in keys]
+
+
+def timing_free(walk, clears_allowed=False):
+    """True when no filter collision, no filter clear and no step drop can occur.
+
+    A tile that receives at most 8 steps in all never fills its input queue, so no crossbar
+    destination ever holds a source and no output queue can fill.
+    """
+    if walk.collisions:
+        return False
+    if any(walk.clears) and not clears_allowed:
+        return False
+    return max(walk.steps_in) <= INPUT_QUEUE
+
+
+# CASE BUILDER
+
+class CaseBuilder:
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        self.graph = Graph()
+        self.used = set()
+        self.queries = []
+        self.next_tile = self.random.randrange(TILES)
+
+    def new_vertex(self, tile, avoid_indices=None):
+        """A fresh vertex owned by `tile` whose filter index is not in `avoid_indices`."""
+        while True:
+            vertex = (self.random.getrandbits(29) << 3) | tile
+            if vertex in self.used or vertex == 0:
+                continue
+            if avoid_indices is not None and filter_index(vertex) in avoid_indices:
+                continue
+            self.used.add(vertex)
+            return vertex
+
+    def tree(self, root, fanouts, indices):
+        """Give `root` a subtree; fanouts[k] children per vertex at depth k, spread over tiles.
+
+        `indices` holds the filter indices already used in each tile for this query.
+        """
+        if not fanouts:
+            return
+        tile = owner(root)
+        children = []
+        for position in range(fanouts[0]):
+            self.next_tile = (self.next_tile + 1) % TILES
+            child = self.new_vertex(self.next_tile, indices[tile])
+            indices[tile].add(filter_index(child))
+            children.append(child)
+        self.graph.adjacency[root] = children
+        for child in children:
+            self.tree(child, fanouts[1:], indices)
+
+    def add_query(self, name, query_source, seed, thresholds=None, clears_allowed=False):
+        walk = Walk(self.graph, query_source, seed, thresholds)
+        if not timing_free(walk, clears_allowed):
+            raise ValueError(f"case {name} depends on timing")
+        self.queries.append((name, query_source, seed, walk))
+        return walk
+
+
+def bound_at_rank(walk_candidates, rank):
+    values = sorted(value for value, vertex in walk_candidates)
+    return values[min(rank, len(values) - 1)]
+
+
+def build_model_cases():
+    """Queries for the result checks, each on its own subtree of one graph."""
+    builder = CaseBuilder(0x5EED0001)
+    graph = builder.graph
+    query_id = 0x0100
+
+    def fresh_indices():
+        return [set() for _ in range(TILES)]
+
+    # Two levels, more than 32 candidates, a bound that cuts part of the tree.
+    root = builder.new_vertex(3)
+    builder.tree(root, [16, 6], fresh_indices())
+    trial = Walk(graph, 0x1001, (query_id, root, 1, BOUND_ALL))
+    bound = bound_at_rank(trial.candidates, 70)
+    builder.add_query("tree", 0x1001, (query_id + 1, root, 1, bound))
+
+    # Ties at the 32nd slot: seven vertices share the vector of the 31st best.
+    root = builder.new_vertex(5)
+    builder.tree(root, [12, 5], fresh_indices())
+    trial = Walk(graph, 0x1002, (query_id, root, 1, BOUND_ALL))
+    ranked = sorted(trial.candidates)
+    pivot = ranked[30][1]
+    for value, vertex in ranked[40:47]:
+        graph.source[vertex] = graph.vector_source(pivot)
+    builder.add_query("ties", 0x1002, (query_id + 2, root, 1, BOUND_ALL))
+
+    # Three levels of walk with every distance passing.
+    root = builder.new_vertex(0)
+    builder.tree(root, [6, 2, 2, 3], fresh_indices())
+    builder.add_query("deep", 0x1003, (query_id + 3, root, 3, BOUND_ALL))
+
+    # One list of 64 ids (32 beats), no further step.
+    root = builder.new_vertex(6)
+    builder.tree(root, [64], fresh_indices())
+    builder.add_query("wide", 0x1004, (query_id + 4, root, 0, BOUND_ALL))
+
+    # A bound that nothing beats: read-out is one empty transfer.
+    root = builder.new_vertex(1)
+    builder.tree(root, [10, 2], fresh_indices())
+    builder.add_query("none", 0x1005, (query_id + 5, root, 1, 0))
+
+    # Fewer than 32 candidates: the list never fills.
+    root = builder.new_vertex(7)
+    builder.tree(root, [5, 1], fresh_indices())
+    builder.add_query("small", 0x1006, (query_id + 6, root, 1, BOUND_ALL))
+
+    # A seed whose list is empty.
+    root = builder.new_vertex(2)
+    builder.add_query("bare", 0x1007, (query_id + 7, root, 4, BOUND_ALL))
+
+    return builder
+
+
+def build_revisit_case():
+    """A revisit after a filter clear, with FILTER_THRESHOLD 8 in the seed's tile.
+
+    The seed's list puts seven fillers, then X, then Y, then seven more fillers, all on
+    distinct filter indices. The eighth survivor (X) brings the count to 8 and clears the
+    filter, so when Y (owned by the same tile) is expanded its list [X] finds X's bit clear and
+    X's vector is fetched a second time. The home queue must drop the second X.
+    """
+    builder = CaseBuilder(0x5EED0002)
+    graph = builder.graph
+    tile = 4
+    root = builder.new_vertex(tile)
+    indices = {filter_index(root)}
+    fillers = []
+    for position in range(14):
+        vertex = builder.new_vertex(builder.random.randrange(TILES), indices)
+        indices.add(filter_index(vertex))
+        fillers.append(vertex)
+    revisit = builder.new_vertex(1, indices)
+    indices.add(filter_index(revisit))
+    relay = builder.new_vertex(tile, indices)
+    indices.add(filter_index(relay))
+    graph.adjacency[root] = fillers[:7] + [revisit, relay] + fillers[7:]
+    graph.adjacency[relay] = [revisit]
+    seed = (0x0200, root, 1, BOUND_ALL)
+    thresholds = [FILTER_THRESHOLD_RESET] * TILES
+    thresholds[tile] = 8
+    walk = builder.add_query("revisit", 0x2001, seed, thresholds, clears_allowed=True)
+    if walk.vector_requests[revisit] != 2:
+        raise ValueError("revisit case does not revisit")
+    plain = Walk(graph, 0x2001, seed)
+    if plain.vector_requests[revisit] != 1 or plain.result() != walk.result():
+        raise ValueError("revisit case differs at the default threshold")
+    return builder, tile, revisit
+
+
+# CASE FILES
+# One 32-bit hex word a line, read by $readmemh:
+#   graph records, then 0:   vertex, vector source, count, ids...
+#   queries, then 0:         1, query source, seed[79:64]<<16 | seed hops, seed vertex,
+#                            seed bound, revisit vertex or 0, expected count, then
+#                            (distance, vertex) per expected key
+
+def case_words(builder, revisit=0):
+    words = []
+    graph = builder.graph
+    vertices = sorted(set(graph.adjacency) | set(graph.source))
+    for vertex in vertices:
+        neighbours = graph.neighbours(vertex)
+        words += [vertex, graph.vector_source(vertex), len(neighbours)] + neighbours
+    words.append(0)
+    for name, query_source, seed, walk in builder.queries:
+        query_id, vertex, hops, bound = seed
+        result = walk.result()
+        words += [1, query_source, (query_id << 16) | hops, vertex, bound, revisit, len(result)]
+        for value, member in result:
+            words += [value, member]
+    words.append(0)
+    return words
+
+
+def case_text(builder, revisit=0):
+    lines = [f"// {name}: {len(walk.result())} keys" for name, _, _, walk in builder.queries]
+    lines += [f"{word & 0xFFFFFFFF:08x}" for word in case_words(builder, revisit)]
+    return "\n".join(lines) + "\n"
+
+
+def case_files():
+    model = build_model_cases()
+    revisit_builder, tile, revisit = build_revisit_case()
+    return {
+        "top_model.hex": case_text(model),
+        "top_revisit.hex": case_text(revisit_builder, revisit),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--write", metavar="DIR")
+    parser.add_argument("--check", metavar="DIR")
+    arguments = parser.parse_args()
+    files = case_files()
+    if arguments.write:
+        for name, text in files.items():
+            with open(os.path.join(arguments.write, name), "w") as handle:
+                handle.write(text)
+    if arguments.check:
+        stale = []
+        for name, text in files.items():
+            path = os.path.join(arguments.check, name)
+            if not os.path.exists(path) or open(path).read() != text:
+                stale.append(name)
+        if stale:
+            print("out of date:", " ".join(stale))
+            return 1
+    if not arguments.write and not arguments.check:
+        for name, text in files.items():
+            print(name, len(text.splitlines()), "lines")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1200 @@
+`timescale 1ns/1ps
+// Self-checking bench of the whole cluster, with bank-array and cluster-controller models.
+module lakeshore_gse_tb;
+  import gse_tb_pkg::*;
+
+  // CLOCKS
+  real period_ns = 0.8333;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk0 = 1'b0;
+  logic scan_clk1 = 1'b0;
+  logic scan_clk2 = 1'b0;
+  logic scan_clk3 = 1'b0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  // Ring clock starts off-phase: it is asynchronous to the core clock.
+  initial begin
+    #3.1;
+    forever begin
+      #5.0 ring_clk = ~ring_clk;
+    end
+  end
+
+  // Shift phases rise at 0, 2.5, 5.0 and 7.5 ns; test_mode stays low, so they clock nothing.
+  initial begin
+    forever begin
+      scan_clk0 = 1'b1;
+      #2.5 scan_clk1 = 1'b1;
+      #2.5 scan_clk2 = 1'b1;
+      scan_clk0 = 1'b0;
+      #2.5 scan_clk3 = 1'b1;
+      scan_clk1 = 1'b0;
+      #2.5 scan_clk2 = 1'b0;
+      #2.5 scan_clk3 = 1'b0;
+      #2.5;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  // DESIGN
+  logic          core_rst_n = 1'b0;
+  logic [7:0]    bank_adj_req_valid;
+  logic [7:0]    bank_adj_req_ready;
+  logic [255:0]  bank_adj_req_vertex;
+  logic [7:0]    bank_vec_req_valid;
+  logic [7:0]    bank_vec_req_ready;
+  logic [255:0]  bank_vec_req_vertex;
+  logic [7:0]    bank_vec_valid;
+  logic [7:0]    bank_vec_ready;
+  logic [7:0]    bank_vec_last;
+  logic [2047:0] bank_vec_data;
+  logic [7:0]    bank_adj_valid;
+  logic [7:0]    bank_adj_ready;
+  logic [7:0]    bank_adj_last;
+  logic [15:0]   bank_adj_mask;
+  logic [511:0]  bank_adj_data;
+  logic          ctl_qry_valid = 1'b0;
+  logic          ctl_qry_ready;
+  logic          ctl_qry_last = 1'b0;
+  logic [255:0]  ctl_qry_data = '0;
+  logic          ctl_seed_valid = 1'b0;
+  logic          ctl_seed_ready;
+  logic [79:0]   ctl_seed_data = '0;
+  logic          ctl_cand_valid;
+  logic          ctl_cand_ready = 1'b0;
+  logic          ctl_cand_last;
+  logic          ctl_cand_empty;
+  logic [55:0]   ctl_cand_data;
+  logic          ctl_idle;
+  logic          ring_rst_n = 1'b0;
+  logic          ring_in_valid = 1'b0;
+  logic [15:0]   ring_in_data = '0;
+  logic          ring_out_valid;
+  logic [15:0]   ring_out_data;
+  logic          scan_en = 1'b0;
+  logic          test_mode = 1'b0;
+  logic [71:0]   scan_in = '0;
+  logic [71:0]   scan_out;
+
+  lakeshore_gse dut (.*);
+
+  // BENCH STATE
+  string test_name = "workload";
+  logic [31:0] random_seed = 32'd1;
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    errors++;
+  endfunction
+
+  // BANK ARRAY
+  int distances [8];
+  int vec_beats [8];
+  int adj_beats [8];
+  int outstanding [8];
+  bit vector_open [8];
+  bit adj_ready_fell [8];
+  int bank_errors [8];
+
+  for (genvar t = 0; t < 8; t++) begin : bank
+    gse_bank_model #(.TILE(t)) u_bank (
+      .clk            (core_clk),
+      .rst_n          (core_rst_n),
+      .random_seed    (random_seed),
+      .adj_req_valid  (bank_adj_req_valid[t]),
+      .adj_req_ready  (bank_adj_req_ready[t]),
+      .adj_req_vertex (bank_adj_req_vertex[32*t +: 32]),
+      .vec_req_valid  (bank_vec_req_valid[t]),
+      .vec_req_ready  (bank_vec_req_ready[t]),
+      .vec_req_vertex (bank_vec_req_vertex[32*t +: 32]),
+      .vec_valid      (bank_vec_valid[t]),
+      .vec_ready      (bank_vec_ready[t]),
+      .vec_last       (bank_vec_last[t]),
+      .vec_data       (bank_vec_data[256*t +: 256]),
+      .adj_valid      (bank_adj_valid[t]),
+      .adj_ready      (bank_adj_ready[t]),
+      .adj_last       (bank_adj_last[t]),
+      .adj_mask       (bank_adj_mask[2*t +: 2]),
+      .adj_data       (bank_adj_data[64*t +: 64]),
+      .distances      (distances[t]),
+      .vec_beats      (vec_beats[t]),
+      .adj_beats      (adj_beats[t]),
+      .outstanding    (outstanding[t]),
+      .vector_open    (vector_open[t]),
+      .adj_ready_fell (adj_ready_fell[t]),
+      .errors         (bank_errors[t])
+    );
+  end
+
+  // Distances are counted where the vector beats are consumed at the bank ports (four beats,
+  // the last one flagged, per distance), since the bench does not look inside the design.
+  function automatic int total_distances();
+    int sum = 0;
+    for (int t = 0; t < 8; t++) begin
+      sum += distances[t];
+    end
+    return sum;
+  endfunction
+
+  // VECTOR REQUESTS PER VERTEX
+  int vec_requests [logic [31:0]];
+
+  always @(posedge core_clk) begin
+    for (int t = 0; t < 8; t++) begin
+      if (bank_vec_req_valid[t] && bank_vec_req_ready[t]) begin
+        logic [31:0] vertex;
+        vertex = bank_vec_req_vertex[32*t +: 32];
+        if (vec_requests.exists(vertex)) begin
+          vec_requests[vertex] = vec_requests[vertex] + 1;
+        end else begin
+          vec_requests[vertex] = 1;
+        end
+      end
+    end
+  end
+
+  // PORTS DURING CORE RESET
+  // The port reset passes a synchroniser and a pipeline, so the ports are judged from the 8th
+  // cycle of the reset on. The entry and exit delays are measured and printed once.
+  int core_reset_cycles = 0;
+  int core_free_cycles = 0;
+  int reset_entry_delay = -1;
+  int reset_exit_delay = -1;
+
+  function automatic bit core_ports_quiet();
+    return !(|bank_adj_req_valid) && !(|bank_vec_req_valid) && !(|bank_vec_ready)
+        && !(|bank_adj_ready) && !ctl_qry_ready && !ctl_seed_ready && !ctl_cand_valid;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_cycles <= core_reset_cycles + 1;
+      core_free_cycles <= 0;
+      if (core_reset_cycles >= 8 && !core_ports_quiet()) begin
+        fail("a core port holds ready or valid high during the core reset");
+      end
+      if (cycle > 100 && reset_entry_delay < 0 && core_ports_quiet()) begin
+        reset_entry_delay = core_reset_cycles;
+        $display("core reset reaches the ports %0d cycles after core_rst_n falls", reset_entry_delay);
+      end
+    end else begin
+      core_reset_cycles <= 0;
+      core_free_cycles <= core_free_cycles + 1;
+      if (cycle > 100 && reset_exit_delay < 0 && ctl_qry_ready) begin
+        reset_exit_delay = core_free_cycles;
+        $display("ctl_qry_ready rises %0d cycles after core_rst_n rises", reset_exit_delay);
+      end
+    end
+  end
+
+  // CASE FILES
+  // Graph records (vertex, vector source, count, ids) end with 0, then queries (1, query
+  // source, query id and hops, seed vertex, bound, revisit vertex, count, keys) end with 0.
+  typedef struct {
+    string name;
+    logic [31:0] query_source;
+    logic [79:0] seed;
+    logic [31:0] revisit;
+    int expected_count;
+    int expected_offset;
+    bit check;
+  } query_t;
+
+  query_t queries [$];
+  logic [31:0] file_words [0:65535];
+
+  function automatic int add_query(input string name, input logic [31:0] query_source,
+                                   input logic [79:0] seed);
+    query_t entry;
+    entry.name = name;
+    entry.query_source = query_source;
+    entry.seed = seed;
+    entry.revisit = '0;
+    entry.expected_count = 0;
+    entry.expected_offset = 0;
+    entry.check = 1'b0;
+    queries.push_back(entry);
+    return queries.size() - 1;
+  endfunction
+
+  task automatic load_cases(input string path, input string names [$]);
+    int position;
+    int index;
+    for (int k = 0; k < 65536; k++) begin
+      file_words[k] = '0;
+    end
+    $readmemh(path, file_words);
+    case_words.delete();
+    case_offset.delete();
+    position = 0;
+    while (file_words[position] != 0) begin
+      int count;
+      count = int'(file_words[position + 2]);
+      case_offset[file_words[position]] = case_words.size();
+      for (int k = 0; k < 3 + count; k++) begin
+        case_words.push_back(file_words[position + k]);
+      end
+      position += 3 + count;
+    end
+    position++;
+    index = 0;
+    while (file_words[position] == 1) begin
+      query_t entry;
+      int count;
+      entry.name = (index < names.size()) ? names[index] : $sformatf("%s:%0d", path, index);
+      entry.query_source = file_words[position + 1];
+      entry.seed = {file_words[position + 2][31:16], file_words[position + 3],
+                    file_words[position + 2][7:0], file_words[position + 4][23:0]};
+      entry.revisit = file_words[position + 5];
+      count = int'(file_words[position + 6]);
+      entry.expected_count = count;
+      entry.expected_offset = case_words.size();
+      entry.check = 1'b1;
+      for (int k = 0; k < 2 * count; k++) begin
+        case_words.push_back(file_words[position + 7 + k]);
+      end
+      queries.push_back(entry);
+      position += 7 + 2 * count;
+      index++;
+    end
+    if (index == 0) begin
+      fail($sformatf("no query in %s", path));
+    end
+  endtask
+
+  function automatic int find_query(input string name);
+    foreach (queries[k]) begin
+      if (queries[k].name == name) begin
+        return k;
+      end
+    end
+    fail($sformatf("no query named %s", name));
+    return 0;
+  endfunction
+
+  // CLUSTER CONTROLLER
+  // Loads a query (4 beats, then the seed) and reads the list out. A core reset discards the
+  // query in flight on this side too: the controller then starts it again from beat 0.
+  int submitted [$];
+  int load_slot = 0;
+  int load_beat = 0;
+  bit overlap = 1'b0;
+  bit early_seed = 1'b0;
+  bit seed_hold = 1'b0;
+  bit cand_hold = 1'b0;
+  int cand_ready_pct = 100;
+  bit abort_on_reset = 1'b0;
+  int completed = 0;
+  int seeds_accepted = 0;
+  int beats_accepted = 0;
+  longint first_beat_edge = 0;
+  longint seed_edge = 0;
+  longint first_valid_edge = 0;
+  logic [55:0] received [$];
+  bit received_empty = 1'b0;
+  bit busy_check = 1'b0;
+  bit closed_check = 1'b0;
+  bit after_readout = 1'b0;
+  bit after_seed = 1'b0;
+  int idle_after_seed_checks = 0;
+  int query_waits_in_search = 0;
+  int query_waits_in_readout = 0;
+  int seed_waits = 0;
+  bit cand_waiting = 1'b0;
+  logic [57:0] cand_held;
+  logic [31:0] controller_random = 32'h1234567;
+  bit readout_seen = 1'b0;
+
+  function automatic void finish_query();
+    query_t entry;
+    int mismatches;
+    entry = queries[submitted[0]];
+    mismatches = 0;
+    if (entry.check) begin
+      if (received.size() != entry.expected_count) begin
+        fail($sformatf("query %s: %0d keys read out, model gives %0d", entry.name,
+                       received.size(), entry.expected_count));
+      end
+      for (int k = 0; k < received.size() && k < entry.expected_count; k++) begin
+        logic [55:0] expected;
+        expected = {case_words[entry.expected_offset + 2*k][23:0],
+                    case_words[entry.expected_offset + 2*k + 1]};
+        if (received[k] != expected) begin
+          mismatches++;
+          if (mismatches <= 4) begin
+            fail($sformatf("query %s key %0d: read (%0d, %08x), model (%0d, %08x)", entry.name, k,
+                           received[k][55:32], received[k][31:0], expected[55:32], expected[31:0]));
+          end
+        end
+      end
+      if (mismatches == 0 && received.size() == entry.expected_count) begin
+        $display("query %s: %0d keys match the model (cycle %0d)", entry.name, received.size(), cycle);
+      end
+    end else begin
+      $display("query %s: %0d keys read out (cycle %0d)", entry.name, received.size(), cycle);
+    end
+    void'(submitted.pop_front());
+    load_slot--;
+    completed++;
+    received.delete();
+    received_empty = 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (abort_on_reset) begin
+        submitted.delete();
+      end
+      load_slot = 0;
+      load_beat = 0;
+      beats_accepted = 0;
+      received.delete();
+      received_empty = 1'b0;
+      busy_check = 1'b0;
+      closed_check = 1'b0;
+      after_readout = 1'b0;
+      after_seed = 1'b0;
+      cand_waiting = 1'b0;
+      readout_seen = 1'b0;
+      ctl_qry_valid <= 1'b0;
+      ctl_seed_valid <= 1'b0;
+      ctl_cand_ready <= 1'b0;
+    end else begin
+
+      // SEQUENCER RULES SEEN AT THE PORTS
+      if (after_readout) begin
+        if (!ctl_qry_ready || !ctl_idle) begin
+          fail("ctl_qry_ready and ctl_idle must be high in the cycle after the final read-out transfer");
+        end
+        after_readout = 1'b0;
+      end
+      if (after_seed) begin
+        if (ctl_idle) begin
+          fail("ctl_idle is high in the cycle after the seed");
+        end
+        idle_after_seed_checks++;
+        after_seed = 1'b0;
+      end
+      if (busy_check && ctl_idle) begin
+        fail("ctl_idle is high while a query is loaded, searched or read out");
+      end
+      if (closed_check && ctl_qry_ready) begin
+        fail("ctl_qry_ready is high between query beat 3 and the end of the read-out");
+      end
+      if (ctl_seed_ready && load_beat != 4) begin
+        fail("ctl_seed_ready is high while no loaded query waits for its seed");
+      end
+      if (ctl_cand_valid && load_slot == 0) begin
+        fail("ctl_cand_valid is high with no query searched");
+      end
+      if (cand_waiting && (!ctl_cand_valid
+                           || {ctl_cand_last, ctl_cand_empty, ctl_cand_data} != cand_held)) begin
+        fail("read-out entry changed or withdrawn while ctl_cand_ready was low");
+      end
+      if (ctl_qry_valid && !ctl_qry_ready && load_slot > 0) begin
+        if (readout_seen) begin
+          query_waits_in_readout++;
+        end else begin
+          query_waits_in_search++;
+        end
+      end
+      if (ctl_seed_valid && !ctl_seed_ready && load_beat < 4 && load_slot > 0) begin
+        seed_waits++;
+      end
+
+      // QUERY BEATS
+      if (ctl_qry_valid && ctl_qry_ready) begin
+        if (load_beat == 0) begin
+          if (!ctl_idle) begin
+            fail("query beat 0 accepted while ctl_idle is low");
+          end
+          first_beat_edge = cycle;
+          busy_check = 1'b1;
+        end
+        load_beat++;
+        beats_accepted++;
+        if (load_beat == 4) begin
+          closed_check = 1'b1;
+        end
+      end
+
+      // SEED
+      if (ctl_seed_valid && ctl_seed_ready) begin
+        if (load_beat != 4) begin
+          fail("seed accepted before query beat 3");
+        end
+        seed_edge = cycle;
+        first_valid_edge = 0;
+        seeds_accepted++;
+        after_seed = 1'b1;
+        load_slot++;
+        load_beat = 0;
+        beats_accepted = 0;
+      end
+
+      // READ-OUT
+      if (ctl_cand_valid && load_slot > 0) begin
+        readout_seen = 1'b1;
+        if (first_valid_edge == 0) begin
+          first_valid_edge = cycle;
+        end
+      end
+      if (ctl_cand_valid && ctl_cand_ready && load_slot > 0) begin
+        if (ctl_cand_empty) begin
+          if (!ctl_cand_last || ctl_cand_data != '0 || received.size() != 0) begin
+            fail("an empty read-out must be one transfer with last set and data zero");
+          end
+          received_empty = 1'b1;
+        end else begin
+          if (received.size() > 0 && ctl_cand_data <= received[received.size() - 1]) begin
+            fail("read-out keys are not in strictly ascending order");
+          end
+          received.push_back(ctl_cand_data);
+          if (received.size() > 32) begin
+            fail("more than 32 keys read out");
+          end
+        end
+        if (ctl_cand_last) begin
+          finish_query();
+          after_readout = 1'b1;
+          busy_check = 1'b0;
+          closed_check = 1'b0;
+          readout_seen = 1'b0;
+        end
+      end
+      cand_waiting = ctl_cand_valid && !ctl_cand_ready;
+      cand_held = {ctl_cand_last, ctl_cand_empty, ctl_cand_data};
+
+      // NEXT OUTPUTS
+      if (load_slot < submitted.size() && (load_slot == 0 || overlap)) begin
+        query_t entry;
+        entry = queries[submitted[load_slot]];
+        ctl_qry_valid <= (load_beat < 4);
+        ctl_qry_data <= query_beat(entry.query_source, (load_beat < 4) ? load_beat : 0);
+        ctl_qry_last <= (load_beat == 3);
+        ctl_seed_valid <= !seed_hold && (load_beat == 4 || early_seed);
+        ctl_seed_data <= entry.seed;
+      end else begin
+        ctl_qry_valid <= 1'b0;
+        ctl_seed_valid <= 1'b0;
+      end
+      ctl_cand_ready <= !cand_hold
+                     && ((next_random(controller_random) % 100) < 32'(cand_ready_pct));
+    end
+  end
+
+  task automatic submit(input int index);
+    submitted.push_back(index);
+  endtask
+
+  task automatic wait_completed(input int count, input int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (completed < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("timeout: %0d of %0d queries read out", completed, count));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic core_reset(input int hold_cycles);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    repeat (hold_cycles) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+  endtask
+
+  // REGISTER RING
+  logic [15:0] ring_words [$];
+  int ring_reset_cycles = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid) begin
+      ring_words.push_back(ring_out_data);
+    end
+    if (!ring_rst_n) begin
+      ring_reset_cycles <= ring_reset_cycles + 1;
+      if (ring_reset_cycles >= 4 && ring_out_valid) begin
+        fail("ring_out_valid is high during the ring reset");
+      end
+    end else begin
+      ring_reset_cycles <= 0;
+    end
+  end
+
+  task automatic ring_command(input bit write, input int hop, input logic [7:0] address,
+                              input logic [15:0] data, output logic [15:0] header_back,
+                              output logic [15:0] data_back, output bit answered);
+    ring_words.delete();
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {write, 1'b0, 4'(hop), 2'b00, address};
+    @(posedge ring_clk);
+    ring_in_data <= data;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+    for (int k = 0; k < 24 && ring_words.size() < 2; k++) begin
+      @(posedge ring_clk);
+    end
+    answered = (ring_words.size() >= 2);
+    header_back = answered ? ring_words[0] : '0;
+    data_back = answered ? ring_words[1] : '0;
+  endtask
+
+  task automatic ring_read(input int hop, input logic [7:0] address, output logic [15:0] value);
+    logic [15:0] header_back;
+    bit answered;
+    ring_command(1'b0, hop, address, 16'h0000, header_back, value, answered);
+    if (!answered || !header_back[14] || header_back[7:0] != address || header_back[15]) begin
+      fail($sformatf("ring read of hop %0d address %02x not answered (header %04x)", hop, address,
+                     header_back));
+    end
+  endtask
+
+  task automatic ring_write(input int hop, input logic [7:0] address, input logic [15:0] value);
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    bit answered;
+    ring_command(1'b1, hop, address, value, header_back, data_back, answered);
+    if (!answered || !header_back[14] || header_back[7:0] != address) begin
+      fail($sformatf("ring write of hop %0d address %02x not taken (header %04x)", hop, address,
+                     header_back));
+    end
+  endtask
+
+  task automatic ring_expect(input int hop, input logic [7:0] address, input logic [15:0] expected,
+                             input string what);
+    logic [15:0] value;
+    ring_read(hop, address, value);
+    if (value != expected) begin
+      fail($sformatf("%s: ring read %0d, expected %0d", what, value, expected));
+    end else begin
+      $display("ring: %s = %0d", what, value);
+    end
+  endtask
+
+  task automatic ring_reset(input int hold_cycles);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b0;
+    repeat (hold_cycles) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+  endtask
+
+  // Hop numbers and addresses.
+  localparam int TOP = 0;
+  localparam logic [7:0] FILTER_THRESHOLD = 8'h00;
+  localparam logic [7:0] DROPPED_STEPS = 8'h80;
+  localparam logic [7:0] DISTANCES = 8'h81;
+  localparam logic [7:0] STATUS = 8'h82;
+  localparam logic [7:0] QUERY_STATE = 8'h80;
+  localparam logic [7:0] HOME_COUNT = 8'h81;
+  localparam logic [7:0] HOME_DROPPED = 8'h82;
+  localparam logic [7:0] HOME_DUPLICATES = 8'h83;
+  localparam logic [7:0] QUERIES_DONE = 8'h84;
+
+  function automatic int tile_hop(input int tile);
+    return tile + 1;
+  endfunction
+
+  // END OF RUN
+  task automatic finish_bench();
+    int total;
+    total = errors;
+    for (int t = 0; t < 8; t++) begin
+      total += bank_errors[t];
+    end
+    $display("run %s: %0d cycles, %0d errors", test_name, cycle, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  int watchdog_cycles = 60000;
+
+  initial begin
+    #1;
+    #(real'(watchdog_cycles) * period_ns);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    finish_bench();
+  end
+
+  // MODEL CASES
+  string model_names [$] = '{"tree", "ties", "deep", "wide", "none", "small", "bare"};
+
+  function automatic logic [79:0] walk_seed(input logic [15:0] query_id, input logic [31:0] vertex,
+                                            input logic [7:0] hops, input logic [23:0] bound);
+    return {query_id, vertex, hops, bound};
+  endfunction
+
+  task automatic run_model_queries(input string names [$], input int timeout_cycles);
+    int target;
+    target = completed + names.size();
+    foreach (names[k]) begin
+      submit(find_query(names[k]));
+    end
+    wait_completed(target, timeout_cycles);
+  endtask
+
+  // TESTS
+
+  // Sustained workload: every distance passes and every step has hops to spare, so each tile's
+  // input queue stays full and its vector link busy.
+  task automatic test_workload();
+    int index;
+    int start_sum;
+    int waited;
+    longint window_start;
+    real rate;
+    real rate_full;
+    logic [15:0] value;
+    bit all_started;
+    use_case_graph = 1'b0;
+    hash_degree = 16;
+    abort_on_reset = 1'b1;
+    index = add_query("workload", 32'h0000_0077, walk_seed(16'h0001, 32'h1234_5673, 8'd255, BOUND_ALL));
+    submit(index);
+
+    // WINDOW AFTER EVERY TILE HAS STARTED
+    waited = 0;
+    all_started = 1'b0;
+    while (!all_started) begin
+      @(posedge core_clk);
+      waited++;
+      all_started = 1'b1;
+      for (int t = 0; t < 8; t++) begin
+        all_started &= (distances[t] > 0);
+      end
+      if (waited > 4000) begin
+        fail("not every tile completed a distance within 4,000 cycles");
+        finish_bench();
+      end
+    end
+    window_start = cycle;
+    start_sum = total_distances();
+    wait_cycles(2000);
+    rate = real'(total_distances() - start_sum) * 1000.0 / 2000.0;
+    $display("every tile started by cycle %0d; window cycles %0d to %0d", window_start, window_start, cycle);
+    $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
+    $display("FIGURE window_end_ns %0.1f", real'(cycle) * period_ns);
+    $display("FIGURE distances_per_kcycle %0.1f", rate);
+
+    // RATE AFTER THE LIST HAS FILLED
+    // With every distance passing, only home_bound keeps the home queue's one insert a cycle
+    // from halving the rate.
+    ring_read(TOP, HOME_COUNT, value);
+    if (value != 32) begin
+      fail($sformatf("home list holds %0d entries after the window, expected 32", value));
+    end
+    start_sum = total_distances();
+    wait_cycles(2000);
+    rate_full = real'(total_distances() - start_sum) * 1000.0 / 2000.0;
+    $display("rate with the home list full: %0.1f distances per 1,000 cycles", rate_full);
+    if (rate_full < 1900.0) begin
+      fail("rate with the home list full is below 1,900 distances per 1,000 cycles");
+    end
+    ring_read(tile_hop(0), DROPPED_STEPS, value);
+    $display("tile 0 dropped steps: %0d", value);
+    if (value == 0) begin
+      fail("no step dropped by tile 0 in a walk that multiplies steps");
+    end
+
+    // STOP BY CORE RESET
+    core_reset(16);
+    wait_cycles(12);
+    if (!ctl_idle || !ctl_qry_ready) begin
+      fail("cluster not idle after the core reset");
+    end
+  endtask
+
+  // Result lists against the model.
+  task automatic test_model();
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b1;
+    run_model_queries(model_names, 20000);
+  endtask
+
+  // Sequencer: queries presented during a search and a read-out, seeds presented early, empty
+  // lists and ctl_idle after the seed.
+  task automatic test_sequencer();
+    string names [$];
+    names = '{"tree", "none", "small", "bare", "ties", "small"};
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b1;
+    overlap = 1'b1;
+    early_seed = 1'b1;
+    cand_ready_pct = 30;
+    run_model_queries(names, 30000);
+    $display("query beats waited %0d cycles in searches and %0d in read-outs; seeds waited %0d",
+             query_waits_in_search, query_waits_in_readout, seed_waits);
+    if (query_waits_in_search == 0 || query_waits_in_readout == 0 || seed_waits == 0) begin
+      fail("a query beat or seed was not presented early");
+    end
+    if (idle_after_seed_checks != names.size()) begin
+      fail("ctl_idle was not sampled after every seed");
+    end
+  endtask
+
+  // Revisit after a filter clear, and the threshold's core copy across resets of each side.
+  task automatic revisit_query(input int index, input int expected_visits, input int duplicates);
+    logic [31:0] vertex;
+    vertex = queries[index].revisit;
+    vec_requests.delete();
+    submit(index);
+    wait_completed(completed + 1, 8000);
+    if (!vec_requests.exists(vertex) || vec_requests[vertex] != expected_visits) begin
+      fail($sformatf("vertex %08x fetched %0d times, expected %0d", vertex,
+                     vec_requests.exists(vertex) ? vec_requests[vertex] : 0, expected_visits));
+    end else begin
+      $display("vertex %08x fetched %0d times", vertex, expected_visits);
+    end
+    ring_expect(TOP, HOME_DUPLICATES, 16'(duplicates), "HOME_DUPLICATES");
+  endtask
+
+  task automatic test_revisit();
+    int index;
+    string names [$];
+    names.push_back("revisit");
+    load_cases("tests/cases/top_revisit.hex", names);
+    use_case_graph = 1'b1;
+    index = find_query("revisit");
+
+    // Threshold 8 in tile 4: the second visit survives and the home queue drops it.
+    ring_write(tile_hop(4), FILTER_THRESHOLD, 16'd8);
+    ring_expect(tile_hop(4), FILTER_THRESHOLD, 16'd8, "tile 4 FILTER_THRESHOLD");
+    revisit_query(index, 2, 1);
+
+    // Core reset after one write: the ring sends the threshold again.
+    core_reset(16);
+    repeat (40) @(posedge ring_clk);
+    ring_expect(tile_hop(4), FILTER_THRESHOLD, 16'd8, "tile 4 FILTER_THRESHOLD after core reset");
+    revisit_query(index, 2, 1);
+
+    // Core reset after two writes.
+    ring_write(tile_hop(4), FILTER_THRESHOLD, 16'd8);
+    core_reset(16);
+    repeat (40) @(posedge ring_clk);
+    revisit_query(index, 2, 1);
+
+    // Ring reset: the default threshold reaches the core and the revisit disappears.
+    ring_reset(4);
+    repeat (40) @(posedge ring_clk);
+    ring_expect(tile_hop(4), FILTER_THRESHOLD, 16'd256, "tile 4 FILTER_THRESHOLD after ring reset");
+    revisit_query(index, 1, 1);
+  endtask
+
+  // Core reset in mid-traffic with bank responses outstanding, then a query presented from the
+  // first cycle after the reset.
+  task automatic test_core_reset();
+    int index;
+    int waited;
+    int base [8];
+    longint released;
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b0;
+    bank_latency = '{default: 12};
+    abort_on_reset = 1'b1;
+    index = add_query("traffic", 32'h0000_0099, walk_seed(16'h0002, 32'h0BAD_F00D, 8'd255, BOUND_ALL));
+    submit(index);
+    wait_cycles(1000);
+    waited = 0;
+    while (!(vector_open[2] && outstanding[2] > 2)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("no tile with a vector half sent and requests outstanding");
+        finish_bench();
+      end
+    end
+    $display("core reset at cycle %0d with %0d, %0d, %0d requests outstanding at tiles 0 to 2",
+             cycle, outstanding[0], outstanding[1], outstanding[2]);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    wait_cycles(2);
+    for (int t = 0; t < 8; t++) begin
+      base[t] = distances[t];
+    end
+    abort_on_reset = 1'b0;
+    use_case_graph = 1'b1;
+    bank_latency = '{default: 4};
+    submit(find_query("tree"));
+    wait_cycles(14);
+    core_rst_n <= 1'b1;
+    released = cycle;
+    waited = 0;
+    while (first_beat_edge < released) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 100) begin
+        fail("query beat 0 not accepted within 100 cycles of the reset");
+        finish_bench();
+      end
+    end
+    $display("query beat 0 presented from the first cycle after core_rst_n rose, accepted %0d cycles later",
+             first_beat_edge - released);
+    wait_completed(1, 8000);
+    ring_expect(TOP, QUERIES_DONE, 16'd1, "QUERIES_DONE after the core reset");
+    ring_expect(TOP, QUERY_STATE, 16'd0, "QUERY_STATE");
+    for (int t = 0; t < 8; t += 3) begin
+      ring_expect(tile_hop(t), DISTANCES, 16'(distances[t] - base[t]),
+                  $sformatf("tile %0d DISTANCES since the core reset", t));
+    end
+  endtask
+
+  // Core reset in every sequencer state; the controller starts the query again from beat 0.
+  typedef enum int {AFTER_BEATS, SEED_WAITING, AFTER_SEED, READOUT_WAITING, AFTER_ENTRIES} restart_point_t;
+
+  task automatic restart_case(input int index, input restart_point_t point, input int value,
+                              input string what);
+    int target;
+    int waited;
+    logic [15:0] state;
+    target = completed + 1;
+    if (point == SEED_WAITING) begin
+      seed_hold = 1'b1;
+    end
+    if (point == READOUT_WAITING) begin
+      cand_hold = 1'b1;
+    end
+    submit(index);
+    waited = 0;
+    forever begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 8000) begin
+        fail($sformatf("restart case %s never reached", what));
+        finish_bench();
+      end
+      if (point == AFTER_BEATS && beats_accepted >= value) break;
+      if (point == SEED_WAITING && load_beat == 4) break;
+      if (point == AFTER_SEED && seeds_accepted > 0 && seed_edge > 0 && cycle >= seed_edge + value
+          && submitted.size() > 0) break;
+      if (point == READOUT_WAITING && ctl_cand_valid) break;
+      if (point == AFTER_ENTRIES && received.size() >= value) break;
+    end
+    if (point == SEED_WAITING) begin
+      ring_read(TOP, QUERY_STATE, state);
+      if (state != 1) begin
+        fail($sformatf("QUERY_STATE %0d while the seed waits, expected 1 (loading)", state));
+      end
+    end
+    if (point == READOUT_WAITING) begin
+      ring_read(TOP, QUERY_STATE, state);
+      if (state != 5) begin
+        fail($sformatf("QUERY_STATE %0d while the first entry waits, expected 5 (read-out)", state));
+      end
+    end
+    $display("restart: core reset %s (cycle %0d)", what, cycle);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    seed_hold = 1'b0;
+    cand_hold = 1'b0;
+    wait_cycles(12);
+    core_rst_n <= 1'b1;
+    wait_completed(target, 8000);
+  endtask
+
+  task automatic test_restart();
+    int index;
+    int readout_delay;
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b1;
+    index = find_query("small");
+
+    // Reference run for the search's length.
+    seed_edge = 0;
+    submit(index);
+    wait_completed(1, 8000);
+    readout_delay = int'(first_valid_edge - seed_edge);
+    $display("reference: read-out starts %0d cycles after the seed", readout_delay);
+
+    restart_case(index, AFTER_BEATS, 1, "loading, after beat 0");
+    restart_case(index, AFTER_BEATS, 3, "loading, after beat 2");
+    restart_case(index, SEED_WAITING, 0, "loading, seed waiting");
+    for (int offset = 1; offset <= 4; offset++) begin
+      seed_edge = 0;
+      restart_case(index, AFTER_SEED, offset, $sformatf("seeded, %0d cycles after the seed", offset));
+    end
+    seed_edge = 0;
+    restart_case(index, AFTER_SEED, readout_delay / 2, "running");
+    for (int offset = readout_delay - 6; offset <= readout_delay; offset++) begin
+      seed_edge = 0;
+      restart_case(index, AFTER_SEED, offset, $sformatf("near done, %0d cycles after the seed", offset));
+    end
+    restart_case(index, READOUT_WAITING, 0, "read-out, first entry waiting");
+    restart_case(index, AFTER_ENTRIES, 3, "read-out, after 3 entries");
+    seed_edge = 0;
+    submit(index);
+    wait_completed(completed + 1, 8000);
+    if (int'(first_valid_edge - seed_edge) != readout_delay) begin
+      $display("note: read-out now starts %0d cycles after the seed", first_valid_edge - seed_edge);
+    end
+  endtask
+
+  // Ring reset alone, in mid-traffic and mid-command, and the first command after it.
+  task automatic test_ring_reset();
+    string names [$];
+    int target;
+    int first;
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    bit answered;
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b1;
+    ring_write(tile_hop(2), FILTER_THRESHOLD, 16'd496);
+    ring_expect(tile_hop(2), FILTER_THRESHOLD, 16'd496, "tile 2 FILTER_THRESHOLD");
+
+    // Mid-traffic: the core keeps searching on its copy.
+    target = completed + 1;
+    submit(find_query("deep"));
+    wait (seeds_accepted > 0);
+    wait_cycles(20);
+    ring_reset(6);
+    wait_completed(target, 8000);
+
+    // First command after the reset ends.
+    first = -1;
+    for (int delay = 0; delay <= 8 && first < 0; delay++) begin
+      ring_reset(4);
+      repeat (delay) @(posedge ring_clk);
+      ring_command(1'b0, tile_hop(7), FILTER_THRESHOLD, 16'h0000, header_back, data_back, answered);
+      if (answered && header_back[14]) begin
+        first = delay;
+        if (data_back != 16'd256) begin
+          fail($sformatf("tile 7 FILTER_THRESHOLD %0d after ring reset, expected 256", data_back));
+        end
+      end else begin
+        repeat (24) @(posedge ring_clk);
+      end
+    end
+    if (first < 0) begin
+      fail("no ring command answered within 8 ring cycles of the reset ending");
+    end else begin
+      $display("first ring command answered when sent %0d ring cycles after ring_rst_n rose", first);
+    end
+    ring_expect(tile_hop(2), FILTER_THRESHOLD, 16'd256, "tile 2 FILTER_THRESHOLD after ring reset");
+
+    // Mid-command: the header goes in, the reset takes the data word.
+    ring_words.delete();
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {1'b1, 1'b0, 4'(tile_hop(5)), 2'b00, FILTER_THRESHOLD};
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_rst_n <= 1'b0;
+    repeat (6) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (24) @(posedge ring_clk);
+    ring_expect(tile_hop(5), FILTER_THRESHOLD, 16'd256, "tile 5 FILTER_THRESHOLD after a cut command");
+    names.push_back("small");
+    run_model_queries(names, 8000);
+  endtask
+
+  // Adjacency stalled while vectors flow, and the reverse, on a 64-id list.
+  task automatic test_stall_adjacency();
+    int index;
+    int target;
+    int base;
+    int start_count;
+    int waited;
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b1;
+    index = find_query("wide");
+
+    // Adjacency held after 4 beats: the 8 queued neighbours still get their vectors.
+    target = completed + 1;
+    base = adj_beats[6];
+    submit(index);
+    waited = 0;
+    while (adj_beats[6] < base + 4) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail("adjacency list of the wide query not started");
+        finish_bench();
+      end
+    end
+    adj_hold[6] = 1'b1;
+    start_count = vec_beats[6];
+    wait_cycles(200);
+    $display("adjacency held 200 cycles: %0d vector beats consumed meanwhile", vec_beats[6] - start_count);
+    if (vec_beats[6] - start_count < 32) begin
+      fail("vector responses stopped while the adjacency response was held");
+    end
+    adj_hold[6] = 1'b0;
+    wait_completed(target, 8000);
+    if (!adj_ready_fell[6]) begin
+      fail("a full neighbour queue never held the adjacency link of the 64-id list");
+    end
+
+    // Vectors held: the adjacency list still comes in until the neighbour queue is full.
+    target = completed + 1;
+    base = adj_beats[6];
+    submit(index);
+    waited = 0;
+    while (adj_beats[6] < base + 2) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail("adjacency list of the wide query not started");
+        finish_bench();
+      end
+    end
+    vec_hold[6] = 1'b1;
+    start_count = adj_beats[6];
+    wait_cycles(150);
+    $display("vectors held 150 cycles: %0d adjacency beats consumed meanwhile", adj_beats[6] - start_count);
+    if (adj_beats[6] - start_count < 4) begin
+      fail("adjacency responses stopped while the vector response was held");
+    end
+    vec_hold[6] = 1'b0;
+    wait_completed(target, 8000);
+
+    // Every tile's adjacency held in turns during a three-level walk.
+    target = completed + 1;
+    submit(find_query("deep"));
+    while (completed < target) begin
+      for (int t = 0; t < 8; t++) begin
+        adj_hold[t] = (((cycle / 64) + t) % 3 == 0);
+      end
+      @(posedge core_clk);
+    end
+    adj_hold = '{default: 1'b0};
+  endtask
+
+  // Random back-pressure on every bank link and on ctl_cand_ready.
+  task automatic test_backpressure();
+    logic [31:0] state;
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b1;
+    state = random_seed ^ 32'h51ED270B;
+    for (int t = 0; t < 8; t++) begin
+      bank_latency[t] = 1 + int'(next_random(state) % 12);
+    end
+    request_stall_pct = 30;
+    response_gap_pct = 30;
+    mask_hole_pct = 20;
+    cand_ready_pct = 40;
+    if (random_seed[1]) begin
+      overlap = 1'b1;
+      early_seed = 1'b1;
+    end
+    run_model_queries(model_names, 40000);
+  endtask
+
+  // Status registers of the top and a tile, and a threshold write.
+  task automatic test_ring();
+    string names [$];
+    int index;
+    logic [15:0] value;
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    bit answered;
+    int base [8];
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b1;
+    index = find_query("small");
+
+    ring_expect(TOP, QUERY_STATE, 16'd0, "QUERY_STATE after reset");
+    ring_expect(tile_hop(3), STATUS, 16'd1, "tile 3 STATUS after reset");
+    ring_expect(tile_hop(3), FILTER_THRESHOLD, 16'd256, "tile 3 FILTER_THRESHOLD after reset");
+
+    // Read-out held: the state and the list's length are visible.
+    for (int t = 0; t < 8; t++) begin
+      base[t] = distances[t];
+    end
+    cand_hold = 1'b1;
+    submit(index);
+    wait (ctl_cand_valid);
+    ring_expect(TOP, QUERY_STATE, 16'd5, "QUERY_STATE with the read-out held");
+    ring_expect(TOP, HOME_COUNT, 16'(queries[index].expected_count), "HOME_COUNT with the read-out held");
+    ring_expect(tile_hop(3), STATUS, 16'd1, "tile 3 STATUS after the search");
+    cand_hold = 1'b0;
+    wait_completed(1, 8000);
+    ring_expect(TOP, QUERIES_DONE, 16'd1, "QUERIES_DONE");
+    ring_expect(TOP, HOME_COUNT, 16'd0, "HOME_COUNT after the read-out");
+    ring_expect(TOP, HOME_DUPLICATES, 16'd0, "HOME_DUPLICATES");
+    ring_expect(TOP, HOME_DROPPED, 16'd0, "HOME_DROPPED");
+    for (int t = 0; t < 8; t += 7) begin
+      ring_expect(tile_hop(t), DISTANCES, 16'(distances[t] - base[t]), $sformatf("tile %0d DISTANCES", t));
+      ring_expect(tile_hop(t), DROPPED_STEPS, 16'd0, $sformatf("tile %0d DROPPED_STEPS", t));
+    end
+
+    // Unused addresses, status writes and a header that names no node.
+    ring_expect(TOP, 8'h00, 16'd0, "top address 0x00 (unused)");
+    ring_expect(tile_hop(3), 8'h85, 16'd0, "tile 3 address 0x85 (unused)");
+    ring_write(tile_hop(7), DISTANCES, 16'h1234);
+    ring_expect(tile_hop(7), DISTANCES, 16'(distances[7] - base[7]), "tile 7 DISTANCES after a write");
+    ring_command(1'b0, 9, FILTER_THRESHOLD, 16'hBEEF, header_back, data_back, answered);
+    if (!answered || header_back[14] || data_back != 16'hBEEF) begin
+      fail($sformatf("a header for hop 9 came back as %04x %04x", header_back, data_back));
+    end
+
+    // Threshold write reaches one tile only.
+    ring_write(tile_hop(5), FILTER_THRESHOLD, 16'h02AB);
+    ring_expect(tile_hop(5), FILTER_THRESHOLD, 16'h02AB, "tile 5 FILTER_THRESHOLD");
+    ring_expect(tile_hop(4), FILTER_THRESHOLD, 16'd256, "tile 4 FILTER_THRESHOLD");
+    ring_expect(tile_hop(6), FILTER_THRESHOLD, 16'd256, "tile 6 FILTER_THRESHOLD");
+    names.push_back("tree");
+    run_model_queries(names, 8000);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", random_seed));
+    controller_random = controller_random ^ (random_seed * 32'h2545F491);
+    $display("run %s, seed %0d, core clock %0.4f ns", test_name, random_seed, period_ns);
+
+    // Both resets from time zero; the ring reset spans several ring cycles.
+    repeat (48) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    ring_rst_n <= 1'b1;
+    repeat (8) @(posedge ring_clk);
+
+    case (test_name)
+      "workload":     test_workload();
+      "model":        test_model();
+      "sequencer":    test_sequencer();
+      "revisit":      test_revisit();
+      "core_reset":   test_core_reset();
+      "restart":      test_restart();
+      "ring_reset":   test_ring_reset();
+      "stall_adj":    test_stall_adjacency();
+      "backpressure": test_backpressure();
+      "ring":         test_ring();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish_bench();
+  end
+
+endmodule
