@@ -9,7 +9,25 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "gse_tile_tb",
+    "files": ["tb/gse_tile_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/gse_tile"],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=compare",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=deep_lists",
+      "+test=home_bound",
+      "+test=filter"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/gse_model.py",
   "macros": [],
