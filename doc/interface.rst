@@ -211,8 +211,9 @@ writes the data word into the register (write), or replaces the data word with t
 value (read). A header that leaves the cluster with taken clear named no node. Configuration
 registers lie at addresses ``0x00`` and up, status registers at ``0x80`` and up. A write to a
 status register or to an unused address is ignored, and a read of an unused address returns 0.
-A node in ring reset passes nothing. Status values are refreshed from the core domain
-continuously, so a read returns a value a few ``ring_clk`` cycles old.
+A node in ring reset passes nothing, and the ring master waits at least 8 ``ring_clk`` cycles
+after ``ring_rst_n`` rises before its first command. Status values are refreshed from the core
+domain every 3 ``ring_clk`` cycles, so a read returns a value at most 6 cycles old.
 
 Test and clocks
 ~~~~~~~~~~~~~~~

@@ -326,7 +326,30 @@ A core reset is reported to the ring node as a level of its own, held by the cor
 the ring side acknowledges it. During that exchange both toggles restart from zero, before any
 status or configuration transfer, and the ring node then sends every configuration word again.
 A report is therefore never lost in a status transfer that was in flight when the core reset
-began.
+began. A ring reset uses the same exchange: the ring side demands a report while it is in reset,
+and the core answers once the ring has left it. We chose this over letting the ring side take the
+core's synchronised acknowledge as its start state, because that start state can be stale when a
+short ring reset follows a transfer closely, and the defaults are then never copied.
+
+.. list-table:: Crossing figures (ring 10 ns, core 0.8333 ns)
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - ring write to the core copy, no transfer outstanding
+     - at most 1 ring and 3 core cycles
+   * - ring write to the core copy, a transfer outstanding
+     - at most 3 ring and 3 core cycles
+   * - status snapshot
+     - one every 3 ring cycles, at most 6 ring cycles old when read
+   * - configuration restored after a core reset or a ring reset
+     - within 8 ring cycles of the release
+
+During a core reset the core copy of each configuration register takes its reset value, so the
+tile never runs on an undefined threshold. A query started within 8 ring cycles of a core reset
+may therefore still run with the default threshold. The ring nodes may leave a ring reset up to
+three ``ring_clk`` edges apart, so the ring master waits at least 8 ``ring_clk`` cycles after
+``ring_rst_n`` rises before its first command.
 
 Latency
 -------
