@@ -415,7 +415,11 @@ def case_filter():
     case.lists[vertices[4]] = list_beats(many[150:] + many[:40])
     case.lists[vertices[5]] = list_beats(many[:20] + first)
 
-    for index, vertex in enumerate(vertices[:6]):
+    # dense repeats, so lookups meet the sets of the beats just before them
+    pool = distinct_ids(rng, 12, 400)
+    case.lists[vertices[6]] = list_beats([rng.choice(pool) for _ in range(80)])
+
+    for index, vertex in enumerate(vertices[:7]):
         case.steps.append(step_word(0x0405, vertex, 1 if index % 2 else 0, BOUND_ALL))
     return case
 

@@ -785,6 +785,23 @@ module gse_tile_tb;
     end
   endtask
 
+  // Commands in consecutive ring cycles, with no idle word between them.
+  task automatic ring_burst(input logic [15:0] words [4], output logic [15:0] seen [4]);
+    int waited;
+    ring_seen.delete();
+    foreach (words[index]) begin
+      ring_words.push_back({1'b1, words[index]});
+    end
+    waited = 0;
+    while (ring_seen.size() < 4 && waited < 40) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    foreach (seen[index]) begin
+      seen[index] = index < ring_seen.size() ? ring_seen[index] : 16'hxxxx;
+    end
+  endtask
+
   task automatic ring_write(input int address, input logic [15:0] data);
     logic [15:0] header;
     logic [15:0] header_out;
@@ -992,13 +1009,27 @@ module gse_tile_tb;
     if (cand_count != expected) begin
       fail($sformatf("threshold probe %s: %0d survivors, model %0d at threshold %0d", when,
                      cand_count, expected, threshold));
+    end else begin
+      $display("threshold %4d seen %s", threshold, when);
     end
     distances_since_reset += cand_count;
   endtask
 
+  int threshold_writes;                 // since the last ring reset
+
   task automatic write_threshold(input int threshold);
     ring_write(TILE_REG_FILTER_THRESHOLD, 16'(threshold));
+    threshold_writes++;
   endtask
+
+  function automatic string after_writes(input string what);
+    string parity;
+    parity = "even";
+    if (threshold_writes % 2 == 1) begin
+      parity = "odd";
+    end
+    return $sformatf("%s, %0d writes (%s) before it", what, threshold_writes, parity);
+  endfunction
 
   task automatic settle();
     ring_cycles(SETTLE_RING_CYCLES);
@@ -1073,6 +1104,14 @@ module gse_tile_tb;
           fail("STATUS reads idle in mid-traffic");
         end
         msg_out_hold = 1'b0;
+
+        // the candidate register held full while distances keep arriving
+        repeat (4) begin
+          cand_hold = 1'b1;
+          core_cycles(60);
+          cand_hold = 1'b0;
+          core_cycles(40);
+        end
       end
       run_case(60000);
     join
@@ -1186,7 +1225,8 @@ module gse_tile_tb;
     logic [15:0] header_out;
     logic [15:0] data_out;
     int values [6];
-    int threshold;
+    logic [15:0] burst [4];
+    logic [15:0] seen [4];
     load_case("registers");
 
     expect_register(TILE_REG_FILTER_THRESHOLD, 256, "FILTER_THRESHOLD reset value");
@@ -1206,6 +1246,27 @@ module gse_tile_tb;
       fail($sformatf("command for hop 3 left the node as %04x %04x", header_out, data_out));
     end
     expect_register(TILE_REG_FILTER_THRESHOLD, 256, "FILTER_THRESHOLD after a command for hop 3");
+
+    // a header already taken passes unchanged and its data word is not written
+    ring_command(ring_header(1'b1, 0, TILE_REG_FILTER_THRESHOLD) | 16'h4000, 16'h0006, 0,
+                 header_out, data_out);
+    if (header_out !== (ring_header(1'b1, 0, TILE_REG_FILTER_THRESHOLD) | 16'h4000)
+        || data_out !== 16'h0006) begin
+      fail($sformatf("taken command left the node as %04x %04x", header_out, data_out));
+    end
+    expect_register(TILE_REG_FILTER_THRESHOLD, 256, "FILTER_THRESHOLD after a taken command");
+
+    // a write and a read of the same register in consecutive ring cycles
+    burst = '{ring_header(1'b1, 0, TILE_REG_FILTER_THRESHOLD), 16'h0011,
+              ring_header(1'b0, 0, TILE_REG_FILTER_THRESHOLD), 16'hFFFF};
+    ring_burst(burst, seen);
+    if (seen[0] !== (burst[0] | 16'h4000) || seen[1] !== 16'h0011
+        || seen[2] !== (burst[2] | 16'h4000) || seen[3] !== 16'h0011) begin
+      fail($sformatf("write and read in consecutive cycles returned %04x %04x %04x %04x",
+                     seen[0], seen[1], seen[2], seen[3]));
+    end
+    write_threshold(256);
+    threshold_writes = 2;
     probe_threshold(256, "at reset");
 
     // odd and even numbers of writes ahead of a core reset
@@ -1216,26 +1277,26 @@ module gse_tile_tb;
     core_reset(3, 1'b0);
     distances_since_reset = 0;
     settle();
-    probe_threshold(13, "after a core reset, one write");
+    probe_threshold(13, after_writes("after a core reset"));
     write_threshold(9);
     settle();
     core_reset(3, 1'b0);
     distances_since_reset = 0;
     settle();
-    probe_threshold(9, "after a core reset, two writes");
+    probe_threshold(9, after_writes("after a core reset"));
     write_threshold(5);
     write_threshold(11);
     settle();
     core_reset(2, 1'b0);
     distances_since_reset = 0;
     settle();
-    probe_threshold(11, "after a core reset, four writes");
+    probe_threshold(11, after_writes("after a core reset"));
     write_threshold(7);
     settle();
     core_reset(4, 1'b0);
     distances_since_reset = 0;
     settle();
-    probe_threshold(7, "after a core reset, five writes");
+    probe_threshold(7, after_writes("after a core reset"));
     ring_cycles(8);
     expect_register(TILE_REG_DISTANCES, distances_since_reset, "DISTANCES after a core reset");
 
@@ -1247,7 +1308,8 @@ module gse_tile_tb;
       core_reset(1 + index % 3, 1'b0);
       distances_since_reset = 0;
       settle();
-      probe_threshold(values[index], $sformatf("after core reset %0d of the sweep", index));
+      probe_threshold(values[index], after_writes($sformatf("after core reset %0d of the sweep",
+                                                             index)));
     end
 
     // ring reset after an odd, then an even number of writes
@@ -1256,7 +1318,8 @@ module gse_tile_tb;
     ring_rst_n = 1'b1;
     settle();
     expect_register(TILE_REG_FILTER_THRESHOLD, 256, "FILTER_THRESHOLD after a ring reset");
-    probe_threshold(256, "after a ring reset, odd writes");
+    probe_threshold(256, after_writes("after a ring reset"));
+    threshold_writes = 0;
     write_threshold(15);
     write_threshold(4);
     settle();
@@ -1265,13 +1328,18 @@ module gse_tile_tb;
     ring_cycles(5);
     ring_rst_n = 1'b1;
     settle();
-    probe_threshold(256, "after a ring reset, even writes");
+    probe_threshold(256, after_writes("after a ring reset"));
+    threshold_writes = 0;
+    write_threshold(1023);
+    settle();
+    expect_register(TILE_REG_FILTER_THRESHOLD, 1023, "FILTER_THRESHOLD at its largest value");
+    probe_threshold(1023, "at the largest threshold");
     write_threshold(16);
     settle();
     core_reset(2, 1'b0);
     distances_since_reset = 0;
     settle();
-    probe_threshold(16, "after a ring reset, a write and a core reset");
+    probe_threshold(16, after_writes("after a ring reset, then a core reset"));
     ring_cycles(8);
     expect_register(TILE_REG_STATUS, 1, "STATUS at the end");
   endtask
@@ -1324,8 +1392,13 @@ module gse_tile_tb;
   // Same-index pairs, masks, empty lists and the filter clear at the reset threshold.
   task automatic test_filter();
     load_case("filter");
-    cand_ready_percent = 60;
     run_case(20000);
+    finish_case(1'b0);
+
+    // again with gaps between adjacency beats and random ready on every output
+    set_links_random(60);
+    msg_out_ready_percent = 100;
+    run_case(40000);
     finish_case(1'b0);
   endtask
 
@@ -1379,6 +1452,7 @@ module gse_tile_tb;
     dropped_since_reset = 0;
     distances_since_reset = 0;
     loop_dropped = 0;
+    threshold_writes = 0;
     set_links_open();
 
     $display("test %s seed %0d core period %0.4f ns LANES %0d", test_name, run_seed, core_period,
