@@ -424,6 +424,44 @@ def case_filter():
     return case
 
 
+def id_at(rng, index):
+    upper = rng.getrandbits(23) << 9
+    return upper | ((index ^ filter_index(upper)) & 0x1FF)
+
+
+def pair_beats(ids, swapped):
+    beats = list_beats(ids)
+    if swapped:
+        beats = [(mask, id1, id0, last) if mask == 3 else (mask, id0, id1, last)
+                 for mask, id0, id1, last in beats]
+    return beats
+
+
+def case_sweep():
+    """Every filter index is looked up clear and set, as id 0 and as id 1. Each block of 255
+    indices is set by one list and revisited by two more with new ids on the same indices, in
+    both positions, before one new index reaches the threshold of 256 and clears the filter."""
+    case = Case("sweep", "every filter index looked up clear and set in both positions", 0x7007)
+    rng = random.Random(77)
+    blocks = [list(range(0, 255)), list(range(255, 510)), [510, 511] + list(range(0, 253))]
+    vertex = 0x70000000
+    for swapped in (False, True):
+        for block in blocks:
+            trigger = next(index for index in range(512) if index not in block)
+            for revisit in (None, False, True):
+                ids = [id_at(rng, index) for index in block]
+                if revisit is None:
+                    case.lists[vertex] = pair_beats(ids, swapped)
+                else:
+                    case.lists[vertex] = pair_beats(ids, revisit)
+                case.steps.append(step_word(0x0607, vertex, 0, BOUND_ALL))
+                vertex += 8
+            case.lists[vertex] = list_beats([id_at(rng, trigger)])
+            case.steps.append(step_word(0x0607, vertex, 0, BOUND_ALL))
+            vertex += 8
+    return case
+
+
 def case_registers():
     case = Case("registers", "threshold probe list and its survivors at each threshold", 0x6006)
     rng = random.Random(66)
@@ -437,7 +475,8 @@ def case_registers():
     return case
 
 
-CASES = [case_compare, case_reset, case_deep, case_home_bound, case_filter, case_registers]
+CASES = [case_compare, case_reset, case_deep, case_home_bound, case_filter, case_sweep,
+         case_registers]
 
 
 def write_cases(folder, command):

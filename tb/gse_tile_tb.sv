@@ -10,7 +10,7 @@ module gse_tile_tb;
   localparam logic [31:0] GOLDEN = 32'h9E3779B9;
   localparam logic [23:0] BOUND_ALL = 24'h7FFFFF;
   localparam logic [23:0] HOME_BOUND_OPEN = 24'hFFFFFF;
-  localparam int CASE_WORDS = 8192;
+  localparam int CASE_WORDS = 16384;
   localparam int QUIET_CYCLES = 16;
   localparam int SETTLE_RING_CYCLES = 40;
   localparam int WINDOW_DISTANCES = 1024;
@@ -1398,6 +1398,12 @@ module gse_tile_tb;
     // again with gaps between adjacency beats and random ready on every output
     set_links_random(60);
     msg_out_ready_percent = 100;
+    run_case(40000);
+    finish_case(1'b0);
+
+    // every filter index, clear and set, as id 0 and as id 1
+    load_case("sweep");
+    set_links_open();
     run_case(40000);
     finish_case(1'b0);
   endtask
