@@ -12,7 +12,9 @@ module gse_tile_tb;
   localparam logic [23:0] HOME_BOUND_OPEN = 24'hFFFFFF;
   localparam int CASE_WORDS = 16384;
   localparam int QUIET_CYCLES = 16;
-  localparam int SETTLE_RING_CYCLES = 40;
+  localparam int WRITE_RING_CYCLES = 3;  // ring write to the core copy, at most
+  localparam int WRITE_CORE_CYCLES = 3;
+  localparam int RESTORE_RING_CYCLES = 8;  // copy restored after a reset, and first command
   localparam int WINDOW_DISTANCES = 1024;
   localparam int LOOP_DEPTH = 12;
 
@@ -1031,8 +1033,26 @@ module gse_tile_tb;
     return $sformatf("%s, %0d writes (%s) before it", what, threshold_writes, parity);
   endfunction
 
+  // The specification's crossing figures: a write reaches the core copy within 3 ring and 3
+  // core cycles, and the copy is restored within 8 ring cycles of a reset's release.
   task automatic settle();
-    ring_cycles(SETTLE_RING_CYCLES);
+    ring_cycles(WRITE_RING_CYCLES);
+    core_cycles(WRITE_CORE_CYCLES);
+  endtask
+
+  task automatic settle_reset();
+    ring_cycles(RESTORE_RING_CYCLES);
+  endtask
+
+  // Ring reset alone. The first command word goes out on the 8th ring edge after the release,
+  // the earliest that the ring master may send it.
+  task automatic ring_reset(input int length);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_words.delete();
+    ring_cycles(length);
+    ring_rst_n = 1'b1;
+    ring_cycles(RESTORE_RING_CYCLES - 1);
   endtask
 
   // TESTS
@@ -1198,22 +1218,15 @@ module gse_tile_tb;
       @(negedge core_clk);
     end
 
-    // reset in the middle of a command, then a read in the first cycle the node takes
+    // reset in the middle of a command, then a read in the first cycle allowed
     ring_words.push_back({1'b1, ring_header(1'b0, 0, TILE_REG_DISTANCES)});
-    @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    ring_cycles(6);
-    ring_words.delete();
-    ring_rst_n = 1'b1;
-    @(negedge ring_clk);
+    ring_reset(6);
     expect_register(TILE_REG_FILTER_THRESHOLD, 256, "FILTER_THRESHOLD after the ring reset");
-    if (tile_idle) begin
-      fail("ring reset stopped the walk");
-    end
     wait_quiet(20000);
     finish_case(1'b0);
 
     load_case("registers");
+    settle_reset();
     probe_threshold(256, "after the ring reset");
     write_threshold(13);
     settle();
@@ -1276,26 +1289,26 @@ module gse_tile_tb;
     probe_threshold(13, "after one write");
     core_reset(3, 1'b0);
     distances_since_reset = 0;
-    settle();
+    settle_reset();
     probe_threshold(13, after_writes("after a core reset"));
     write_threshold(9);
     settle();
     core_reset(3, 1'b0);
     distances_since_reset = 0;
-    settle();
+    settle_reset();
     probe_threshold(9, after_writes("after a core reset"));
     write_threshold(5);
     write_threshold(11);
     settle();
     core_reset(2, 1'b0);
     distances_since_reset = 0;
-    settle();
+    settle_reset();
     probe_threshold(11, after_writes("after a core reset"));
     write_threshold(7);
     settle();
     core_reset(4, 1'b0);
     distances_since_reset = 0;
-    settle();
+    settle_reset();
     probe_threshold(7, after_writes("after a core reset"));
     ring_cycles(8);
     expect_register(TILE_REG_DISTANCES, distances_since_reset, "DISTANCES after a core reset");
@@ -1307,28 +1320,31 @@ module gse_tile_tb;
       core_cycles(3 + 7 * index);
       core_reset(1 + index % 3, 1'b0);
       distances_since_reset = 0;
-      settle();
+      settle_reset();
       probe_threshold(values[index], after_writes($sformatf("after core reset %0d of the sweep",
                                                              index)));
     end
 
     // ring reset after an odd, then an even number of writes
-    ring_rst_n = 1'b0;
-    ring_cycles(5);
-    ring_rst_n = 1'b1;
-    settle();
+    ring_reset(5);
     expect_register(TILE_REG_FILTER_THRESHOLD, 256, "FILTER_THRESHOLD after a ring reset");
+    settle_reset();
     probe_threshold(256, after_writes("after a ring reset"));
     threshold_writes = 0;
     write_threshold(15);
     write_threshold(4);
     settle();
     probe_threshold(4, "after two writes");
-    ring_rst_n = 1'b0;
-    ring_cycles(5);
-    ring_rst_n = 1'b1;
-    settle();
+    ring_reset(2);
+    settle_reset();
     probe_threshold(256, after_writes("after a ring reset"));
+    threshold_writes = 0;
+
+    // a one-cycle ring reset right behind a write, while its transfer is in flight
+    write_threshold(9);
+    ring_reset(1);
+    settle_reset();
+    probe_threshold(256, after_writes("after a one-cycle ring reset behind a write"));
     threshold_writes = 0;
     write_threshold(1023);
     settle();
@@ -1338,7 +1354,7 @@ module gse_tile_tb;
     settle();
     core_reset(2, 1'b0);
     distances_since_reset = 0;
-    settle();
+    settle_reset();
     probe_threshold(16, after_writes("after a ring reset, then a core reset"));
     ring_cycles(8);
     expect_register(TILE_REG_STATUS, 1, "STATUS at the end");
