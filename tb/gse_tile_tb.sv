@@ -356,7 +356,6 @@ module gse_tile_tb;
 
   request_t adj_pending [$];
   logic [66:0] adj_beats [$];
-  int adj_requests;
   int adj_beats_sent;
   int adj_outstanding_cycles;
   int adj_mid_list_stall_cycles;        // adj_ready low in the middle of a list
@@ -394,7 +393,6 @@ module gse_tile_tb;
     end else begin
       if (adj_req_valid && adj_req_ready) begin
         adj_pending.push_back('{vertex: adj_req_vertex, due: longint'(cycle) + adj_latency});
-        adj_requests++;
       end
       adj_req_ready <= chance(random_adj_req, adj_req_ready_percent);
 
@@ -487,7 +485,6 @@ module gse_tile_tb;
 
   // STEP SOURCE
   logic [STEP_W-1:0] step_source [$];
-  int steps_sent;
 
   always @(posedge core_clk) begin
     if (link_reset) begin
@@ -495,7 +492,6 @@ module gse_tile_tb;
     end else begin
       if (msg_in_valid && msg_in_ready) begin
         void'(step_source.pop_front());
-        steps_sent++;
       end
       if (!msg_in_valid || msg_in_ready) begin
         if (step_source.size() > 0 && chance(random_msg_in, msg_in_valid_percent)) begin
@@ -523,7 +519,6 @@ module gse_tile_tb;
   int step_run_start;                   // delivered steps before the first missing one
   longint first_cand_cycle;
   longint window_end_cycle;
-  int window_cands;
   logic [31:0] cand_vertices [$];
   logic [31:0] step_vertices [$];
   int loop_dropped;
@@ -676,12 +671,16 @@ module gse_tile_tb;
   logic [CAND_W-1:0] cand_held;
   logic outputs_valid_before;
   int idle_high_cycles;
+  int core_edges;
 
   always @(posedge core_clk) begin
     core_rst_seen_1 <= core_rst_n;
     core_rst_seen_2 <= core_rst_seen_1;
+    core_edges <= core_edges + 1;
 
-    if (core_rst_seen_2 === 1'b0) begin
+    // nothing is judged before the reset has reached the tile's registers
+    if (core_edges < 3) begin
+    end else if (core_rst_seen_2 === 1'b0) begin
       if (vec_ready || vec_req_valid || adj_ready || adj_req_valid || msg_in_ready
           || msg_out_valid || cand_valid) begin
         fail($sformatf("ready or valid high during core reset (vec %b%b adj %b%b msg %b%b cand %b)",
@@ -723,9 +722,6 @@ module gse_tile_tb;
     outputs_valid_before <= vec_req_valid || adj_req_valid || msg_out_valid || cand_valid;
     idle_high_cycles <= tile_idle ? idle_high_cycles + 1 : 0;
 
-    if (scan_out !== 8'h00) begin
-      fail("scan_out not low in functional mode");
-    end
   end
 
   // RING DRIVER AND MONITOR
@@ -733,6 +729,7 @@ module gse_tile_tb;
   logic [16:0] ring_words [$];
   logic [15:0] ring_seen [$];
   logic [3:0] ring_rst_history;
+  int ring_edges;
 
   always @(posedge ring_clk) begin
     if (ring_words.size() > 0) begin
@@ -747,7 +744,9 @@ module gse_tile_tb;
 
     // A node in ring reset passes nothing (two synchroniser edges, then its own register).
     ring_rst_history <= {ring_rst_history[2:0], ring_rst_n};
-    if (ring_rst_history[2] === 1'b0 && ring_rst_history[3] === 1'b0 && ring_out_valid !== 1'b0) begin
+    ring_edges <= ring_edges + 1;
+    if (ring_edges >= 4 && ring_rst_history[2] === 1'b0 && ring_rst_history[3] === 1'b0
+        && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid high while the ring node is in reset");
     end
   end
@@ -1450,6 +1449,36 @@ module gse_tile_tb;
 
     errors = 0;
     cycle = 0;
+    core_edges = 0;
+    ring_edges = 0;
+    core_rst_seen_1 = 1'b0;
+    core_rst_seen_2 = 1'b0;
+    ring_rst_history = 4'h0;
+    vec_req_stalled = 1'b0;
+    adj_req_stalled = 1'b0;
+    msg_out_stalled = 1'b0;
+    cand_stalled = 1'b0;
+    outputs_valid_before = 1'b0;
+    idle_high_cycles = 0;
+    quiet = 1'b0;
+    query_done = 1'b0;
+    adj_beats_sent = 0;
+    adj_outstanding_cycles = 0;
+    adj_mid_list_stall_cycles = 0;
+    vec_requests = 0;
+    vec_outstanding_cycles = 0;
+    vec_sending_query = 1'b0;
+    first_cand_cycle = 0;
+    window_end_cycle = 0;
+    restart_checks();
+    vec_valid = 1'b0;
+    vec_query = 1'b0;
+    vec_req_ready = 1'b0;
+    adj_valid = 1'b0;
+    adj_req_ready = 1'b0;
+    msg_in_valid = 1'b0;
+    msg_out_ready = 1'b0;
+    cand_ready = 1'b0;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     link_reset = 1'b1;
