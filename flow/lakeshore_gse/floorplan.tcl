@@ -1,0 +1,172 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# TILE SIZE
+# Taken from the tile's abstract, so the outline follows the tile's own floorplan.
+set tile_master [[ord::get_db] findMaster gse_tile]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+
+# SOUTH STRIP
+# The bank port slices and the query broadcast register, as high as their cells
+# need across the whole width at the strip's fill, in whole row pairs.
+set bank_patterns {}
+for {set tile 0} {$tile < 8} {incr tile} {
+  lappend bank_patterns [format $bank_port_cells $tile]
+}
+set bank_area [cell_area $bank_patterns]
+set query_area [cell_area $query_cells]
+set margin 1.08
+set core_width [expr {ceil((4 * $tile_width + 3 * $channel_width + 2 * $end_width) / 0.432) * 0.432}]
+set strip_height [expr {max(5.4, ceil(($bank_area + $query_area) / ($strip_fill * $core_width) / 0.54) * 0.54)}]
+set spine [expr {ceil($spine_height / 0.54) * 0.54}]
+set core_height [expr {$strip_height + 2 * $tile_height + $spine}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "tile %.3f x %.3f um, strip %.2f um (bank ports %.0f um2, query %.0f um2), spine %.2f um" \
+  $tile_width $tile_height $strip_height $bank_area $query_area $spine]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# TILES
+# Two rows of four facing the spine. The upper row is mirrored about X so its
+# spine edge faces down, and the east half of each row about Y, so every tile's
+# message and candidate pins (east end of the spine edge in R0) face the centre.
+set core_west [expr {$margin}]
+set core_south [expr {$margin}]
+set core_east [expr {$margin + $core_width}]
+set core_north [expr {$margin + $core_height}]
+set centre [expr {$margin + $core_width / 2}]
+set lower_row [expr {$core_south + $strip_height}]
+set spine_south [expr {$lower_row + $tile_height}]
+set spine_north [expr {$spine_south + $spine}]
+set upper_row $spine_north
+set first_column [expr {$centre - 2 * $tile_width - 1.5 * $channel_width}]
+set orientations {R0 R0 MY MY MX MX R180 R180}
+set tiles {}
+for {set tile 0} {$tile < 8} {incr tile} {
+  set name [format $tile_instance $tile]
+  set column [expr {$tile % 4}]
+  set x [expr {$first_column + $column * ($tile_width + $channel_width)}]
+  set y [expr {$tile < 4 ? $lower_row : $upper_row}]
+  place_macro -macro_name $name -location [list $x $y] -orientation [lindex $orientations $tile]
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  lappend tiles $inst
+  set box [$inst getBBox]
+  puts [format "%s %s at (%.3f, %.3f) to (%.3f, %.3f)" $name [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# ROWS AND TAPS
+# No rows within the keep-out around each tile, and a tap at least every 25 um
+# of every remaining row, in the channels too.
+cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+
+# POWER GRID
+# Rails on M1 and M2, M5 and M6 straps over the standard cells, M7 straps over
+# everything, down to the tiles' M6 supply pins and to the spine and strip, and
+# an M8/M9 mesh on top. The bumps sit on a 50 um pitch with VDD and VSS
+# alternating; the M9 pairs repeat every 25 um, so every bump has a strap of its
+# own supply under it. This is a first grid, before the pads are placed.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -macro -name tiles -cells gse_tile -voltage_domains CORE \
+  -halo [lrepeat 4 $macro_keepout]
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+
+# BANK PORTS
+# Each bank port lies on the south edge under the tile pin it feeds, so its link
+# runs straight up on M7 over the lower row. A column holds the ports of its
+# lower and upper tile, interleaved in the order of their tile pins, as two groups:
+# the vector link, and the requests with the adjacency link.
+set bus_width [dict create vec_data 256 adj_data 64 vec_req_vertex 32 adj_req_vertex 32 adj_mask 2]
+set column_ports [dict create]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^bank_(\w+?)(?:\[(\d+)\])?$} $port -> base bit]} {
+    continue
+  }
+  set width [expr {[dict exists $bus_width $base] ? [dict get $bus_width $base] : 1}]
+  set bit [expr {$bit eq "" ? 0 : $bit}]
+  set tile [expr {$bit / $width}]
+  set pin [expr {$width > 1 ? "$base\[[expr {$bit % $width}]\]" : $base}]
+  set box [[[lindex $tiles $tile] findITerm $pin] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set group [expr {[string match vec_* $base] && ![string match vec_req_* $base] ? "vector" : "queue"}]
+  dict lappend column_ports [expr {$tile % 4}],$group [list $x $tile $port]
+}
+dict for {key entries} $column_ports {
+  set entries [lsort -real -index 0 [lsort -integer -index 1 $entries]]
+  set from [expr {[lindex $entries 0 0] - 0.5}]
+  set to [expr {[lindex $entries end 0] + 0.5}]
+  place_pin_row [lmap entry $entries {lindex $entry 2}] south $pin_layer_south $from $to
+}
+
+# CORE CLOCK AND RESET
+# At the south centre, where the tree starts between the two inner columns.
+place_pin_row {core_rst_n core_clk} south $pin_layer_south [expr {$centre - 1.0}] [expr {$centre + 1.0}]
+
+# WEST END
+# Controller ports at the spine, next to the crossbar's row; ring, test and the
+# top's and lower row's scan ports beside the lower row; the upper row's scan
+# ports beside the upper row.
+set control_pins [concat ctl_qry_valid ctl_qry_ready ctl_qry_last [bus_bits ctl_qry_data 0 255] \
+  ctl_seed_valid ctl_seed_ready [bus_bits ctl_seed_data 0 79] \
+  ctl_cand_valid ctl_cand_ready ctl_cand_last ctl_cand_empty [bus_bits ctl_cand_data 0 55] ctl_idle]
+place_pin_row $control_pins west $pin_layer_west [expr {$spine_south + 1.0}] [expr {$spine_north - 1.0}]
+set lower_pins [concat ring_clk ring_rst_n ring_in_valid [bus_bits ring_in_data 0 15] \
+  ring_out_valid [bus_bits ring_out_data 0 15] scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_en test_mode \
+  [bus_bits scan_in 0 39] [bus_bits scan_out 0 39]]
+set upper_pins [concat [bus_bits scan_in 40 71] [bus_bits scan_out 40 71]]
+place_pin_row $lower_pins west $pin_layer_west [expr {$lower_row + 2.0}] [expr {$spine_south - 2.0}]
+place_pin_row $upper_pins west $pin_layer_west [expr {$upper_row + 2.0}] [expr {$core_north - 2.0}]
+
+# UNITS
+# Fenced for global placement by instance name: each column's bank slices (its
+# lower and upper tile's) in the strip under it, the query broadcast register at
+# the strip's centre, the crossbar and home queue at the spine's centre, the top
+# ring node at the spine's west end. A box is as wide as its cells need at the
+# fill of its area.
+set spine_area [cell_area $spine_cells]
+set ring_area [cell_area $ring_cells]
+set query_width [expr {max($channel_width, $query_area / ($strip_fill * $strip_height))}]
+set query_west [expr {$centre - $query_width / 2}]
+set query_east [expr {$centre + $query_width / 2}]
+fence_cells query $query_cells [list $query_west $core_south $query_east $lower_row]
+for {set column 0} {$column < 4} {incr column} {
+  set box [[lindex $tiles $column] getBBox]
+  set west [expr {$column == 0 ? $core_west : double([$box xMin]) / $dbu}]
+  set east [expr {$column == 3 ? $core_east : double([$box xMax]) / $dbu}]
+  set west [expr {$column == 2 ? max($west, $query_east) : $west}]
+  set east [expr {$column == 1 ? min($east, $query_west) : $east}]
+  set patterns [list [lindex $bank_patterns $column] [lindex $bank_patterns [expr {$column + 4}]]]
+  fence_cells bank_column$column $patterns [list $west $core_south $east $lower_row]
+}
+set spine_width [expr {$spine_area / ($spine_fill * $spine)}]
+fence_cells spine_centre $spine_cells [list [expr {$centre - $spine_width / 2}] $spine_south \
+  [expr {$centre + $spine_width / 2}] $spine_north]
+set ring_width [expr {max($end_width, $ring_area / ($spine_fill * $spine))}]
+fence_cells ring $ring_cells [list $core_west $spine_south [expr {$core_west + $ring_width}] $spine_north]

@@ -1,0 +1,32 @@
+set design lakeshore_gse
+set black_boxes {gse_tile}
+set hard_blocks {gse_tile}
+
+# SYNTHESIS
+set keep_hierarchy_min_cost 400
+
+# FLOORPLAN
+# Layers: the tiles route up to M6, so M7 is the top's own layer for the links
+# over the lower row; M8 and M9 carry only the power mesh.
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set pin_layer_south M5
+set pin_layer_west M4
+set channel_width 10.0
+set spine_height 60.0
+set end_width 12.0
+set strip_fill 0.55
+set spine_fill 0.55
+set macro_keepout 1.0
+
+# PLACEMENT
+set place_density 0.65
+
+# UNITS BY INSTANCE NAME
+# Patterns for get_cells; %d is the tile index.
+set tile_instance {u_tile%d}
+set bank_port_cells {g_bank[%d].u_bank_port/*}
+set query_cells {u_query_bcast/*}
+set spine_cells {u_crossbar/* u_home_queue/*}
+set ring_cells {u_ring_node/*}
