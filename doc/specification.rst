@@ -106,6 +106,67 @@ full. A candidate above it could never enter the list, so dropping it in the til
 result unchanged, and the home queue's one insert a cycle is no longer the limit once the list is
 full. Walk steps follow the step's own bound only.
 
+Pipeline and port rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Distance array stages (32 lanes)
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - logic ahead of the register
+   * - S0
+     - vector port register, beat index, each lane's query byte
+     - 4:1 slice select by the beat counter
+   * - S1
+     - absolute difference, 8 bits a lane
+     - two subtractors and a sign select
+   * - S2
+     - square, 16 bits a lane
+     - 8 partial-product rows, 4 carry-save levels, 16-bit adder
+   * - S3 to S5
+     - adder tree 32 to 8 to 2 to 1 (18, 20, 21 bits)
+     - two carry-save levels and an adder per group of four
+   * - S6
+     - accumulator and result buffer entry
+     - 23-bit add
+
+The lane pipeline never stalls. The first beat of a vector reserves one of four result slots,
+and the slot is freed when the candidate filter takes the distance. ``vec_ready`` is a register
+whose next value is high when the next beat continues a vector or query already begun, or when
+fewer than four slots will be reserved after this cycle. At 16 lanes it is also low in the cycle
+after every accepted beat, because each beat takes two cycles. The distance of a vector whose
+last beat is accepted in cycle t is valid from t+7, and its candidate leaves the tile about three
+cycles later. Distances, candidates and steps keep vector order.
+
+A query beat is written into the slices in the cycle after it is accepted, and the filter clear
+follows the first beat by one cycle. A vector beat may follow the last query beat at once.
+
+The visited filter takes the ids of a beat from the adjacency port register and decides them two
+cycles later. Decided ids set their bits one cycle after the decision, and the two most recent
+cycles of decisions are forwarded to new ones, so the result is exactly the beat-by-beat rule.
+A clear acts in the cycle after the count reaches the threshold or after a query's first beat.
+Ids decided in that cycle see an empty filter and are the first bits set after it. The count may
+end one above the threshold when the beat that reaches it has two survivors. A threshold of 0
+clears every cycle, and one above 512 never clears by count. The 512 filter bits have no reset
+of their own. A core reset leaves a clear request behind, which empties the filter.
+
+The ready outputs of the receiving links are computed one cycle ahead, ignoring pops:
+
+- ``msg_in_ready`` is high when the input queue's count, the port register and the current ready
+  add up to less than 8.
+- ``adj_ready`` is high when the neighbour queue's count, the ids in flight between the port and
+  the queue, two for the current ready and two more add up to at most 16. The adjacency
+  pipeline never stalls, and a full neighbour queue holds back only the adjacency link.
+
+The request and candidate registers accept at most one transfer every two cycles, which keeps
+the incoming ready off internal logic and is still twice the rate that one distance every four
+cycles needs. The ``msg_out`` register takes a step whenever it is empty or ``msg_out_ready`` is
+high. A new step is pushed into the output queue unless the queue holds 8, in which case it is
+dropped and counted. The tile's ready and valid outputs fall two edges after ``core_rst_n`` falls
+at the tile's port and rise two edges after it is released. ``tile_idle`` shows the tile as it
+was one cycle earlier and is 1 after reset.
+
 Lanes
 ~~~~~
 
