@@ -1,0 +1,117 @@
+NUM_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+LIB_DIR ?= build/lib
+TILE_DIR := $(BUILD_DIR)/gse_tile
+TOP_DIR := $(BUILD_DIR)/lakeshore_gse
+
+# RTL of each level, as its design description lists it
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+TILE_RTL ?= $(call design_files,gse_tile)
+TOP_RTL ?= $(call design_files,lakeshore_gse)
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+SYNTH_LIB := flow/lib/kit.tcl flow/lib/abc.script
+
+# KIT LIBERTY
+# Run-time copies, unpacked, since ABC reads no compressed Liberty.
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_FILES := $(foreach corner,SS FF TT,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(corner).lib)))
+
+$(LIB_DIR)/%.lib:
+	@mkdir -p $(@D)
+	@source=$$(ls $(KIT_LIB)/$*_nldm_2*); \
+	case $$source in *.gz) gzip -dc $$source > $@.part ;; *) cp $$source $@.part ;; esac; \
+	mv $@.part $@
+
+flow-libs: $(LIB_FILES)
+
+# STAGE KEYS
+# A stage reruns when the hash of its inputs changes: the key of the stage before
+# it, its scripts and settings. The key file is rewritten only on a change, so
+# make's time stamps follow content.
+define stage_key
+	@mkdir -p $(@D)
+	@{ for file in $(1); do echo "$$file"; cat "$$file"; done; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# run_openroad(block, stage[, corner])
+define run_openroad
+	@echo "$(1) $(2) $(3): log in $(BUILD_DIR)/$(1)/$(2)$(3).log"
+	@BLOCK=$(1) CORNER=$(3) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/$(2).tcl > $(BUILD_DIR)/$(1)/$(2)$(3).log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/$(2)$(3).log; exit 1; }
+endef
+
+define run_yosys
+	@echo "$(1) synth: log in $(BUILD_DIR)/$(1)/synth.log"
+	@BLOCK=$(1) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) RTL_FILES="$(2)" \
+	  $(YOSYS) -q -l $(BUILD_DIR)/$(1)/synth.log -c flow/synth.tcl > /dev/null \
+	  || { tail -20 $(BUILD_DIR)/$(1)/synth.log; exit 1; }
+endef
+
+.PHONY: FORCE flow-libs
+FORCE:
+
+# TILE
+$(TILE_DIR)/synth.key: FORCE
+	$(call stage_key,$(TILE_RTL) flow/synth.tcl $(SYNTH_LIB) flow/gse_tile/setup.tcl,$(TILE_RTL))
+$(TILE_DIR)/synth.v: $(TILE_DIR)/synth.key | $(LIB_FILES)
+	$(call run_yosys,gse_tile,$(TILE_RTL))
+
+$(TILE_DIR)/floorplan.key: $(TILE_DIR)/synth.key FORCE
+	$(call stage_key,$< flow/floorplan.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl flow/gse_tile/floorplan.tcl)
+$(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.key $(TILE_DIR)/synth.v
+	$(call run_openroad,gse_tile,floorplan)
+
+$(TILE_DIR)/place_global.key: $(TILE_DIR)/floorplan.key FORCE
+	$(call stage_key,$< flow/place_global.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
+$(TILE_DIR)/place_global.odb: $(TILE_DIR)/place_global.key $(TILE_DIR)/floorplan.odb
+	$(call run_openroad,gse_tile,place_global)
+
+$(TILE_DIR)/place_detail.key: $(TILE_DIR)/place_global.key FORCE
+	$(call stage_key,$< flow/place_detail.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl flow/gse_tile/eco.tcl)
+$(TILE_DIR)/place_detail.odb: $(TILE_DIR)/place_detail.key $(TILE_DIR)/place_global.odb
+	$(call run_openroad,gse_tile,place_detail)
+
+$(TILE_DIR)/views.key: $(TILE_DIR)/place_detail.key FORCE
+	$(call stage_key,$< flow/views.tcl $(FLOW_LIB) constraints/gse_tile.model.sdc)
+$(TILE_DIR)/views.done: $(TILE_DIR)/views.key $(TILE_DIR)/place_detail.odb
+	$(call run_openroad,gse_tile,views,SS)
+	$(call run_openroad,gse_tile,views,FF)
+	$(call run_openroad,gse_tile,views,TT)
+	@touch $@
+
+.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-views
+tile-synth: $(TILE_DIR)/synth.v
+tile-floorplan: $(TILE_DIR)/floorplan.odb
+tile-place-global: $(TILE_DIR)/place_global.odb
+tile-place: $(TILE_DIR)/place_detail.odb
+tile-views: $(TILE_DIR)/views.done
+
+include flow/top.mk
+
+# FLOORPLAN RULES
+# The placed database and the flow settings of each level against the
+# specification's floorplan and scan rules. floorplan-check-test shows that the
+# check fails on a settings file that breaks them.
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py
+
+.PHONY: tile-check top-check floorplan-check-test
+tile-check: $(TILE_DIR)/place_detail.odb
+	$(CHECK_FLOORPLAN) gse_tile $<
+top-check: $(TOP_DIR)/place_detail.odb
+	$(CHECK_FLOORPLAN) lakeshore_gse $<
+floorplan-check-test: $(TILE_DIR)/floorplan.odb
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  if $(CHECK_FLOORPLAN) gse_tile $< $$case > $(TILE_DIR)/check_$$(basename $$case .tcl).log 2>&1; then \
+	    echo "$$case: the check passed a broken setting"; exit 1; \
+	  else \
+	    grep FAIL $(TILE_DIR)/check_$$(basename $$case .tcl).log; echo "$$case: rejected as expected"; \
+	  fi; \
+	done

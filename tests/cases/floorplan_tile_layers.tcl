@@ -1,0 +1,30 @@
+set design gse_tile
+set black_boxes {}
+set hard_blocks {}
+
+# SYNTHESIS
+# Modules above this many gates keep their own hierarchy, so lanes and queues
+# are optimised as units and can be found by instance name.
+set keep_hierarchy_min_cost 400
+
+# FLOORPLAN
+set target_utilisation 0.58
+set aspect_ratio 0.5
+set lane_count 32
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set pin_layer_spine M5
+set pin_layer_side M4
+
+# PLACEMENT
+set place_density 0.70
+
+# UNITS BY INSTANCE NAME
+# Patterns for get_cells; %d is the lane index or the vec_data bit.
+set lane_cells {u_distance_array/g_lane[%d].u_lane/*}
+set lane_port_bit {u_distance_array/port_data[%d]*}
+set unit_fill 0.65
+set distance_array_cells {u_distance_array/*}
+set candidate_cells {u_candidate_filter/* u_output_queue/*}
+set queue_cells {u_input_queue/* u_expander/* u_visited_filter/* u_neighbour_queue*/* u_vector_fetch/* u_tag_fifo/*}
