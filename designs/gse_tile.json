@@ -45,7 +45,8 @@
       "+test=registers",
       "+test=deep_lists",
       "+test=home_bound",
-      "+test=filter"
+      "+test=filter",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -672,6 +672,7 @@ module gse_tile_tb;
   logic outputs_valid_before;
   int idle_high_cycles;
   int core_edges;
+  int last_event_ring_edge;             // ring edges before the last output or idle rise
 
   always @(posedge core_clk) begin
     core_rst_seen_1 <= core_rst_n;
@@ -721,6 +722,9 @@ module gse_tile_tb;
     cand_held <= cand_data;
     outputs_valid_before <= vec_req_valid || adj_req_valid || msg_out_valid || cand_valid;
     idle_high_cycles <= tile_idle ? idle_high_cycles + 1 : 0;
+    if ((cand_valid && cand_ready) || (msg_out_valid && msg_out_ready) || (tile_idle && idle_high_cycles == 0)) begin
+      last_event_ring_edge <= ring_edges;
+    end
 
   end
 
@@ -729,6 +733,7 @@ module gse_tile_tb;
   logic [16:0] ring_words [$];
   logic [15:0] ring_seen [$];
   logic [3:0] ring_rst_history;
+  logic ring_in_valid_seen;
   int ring_edges;
 
   always @(posedge ring_clk) begin
@@ -742,12 +747,19 @@ module gse_tile_tb;
       ring_seen.push_back(ring_out_data);
     end
 
-    // A node in ring reset passes nothing (two synchroniser edges, then its own register).
+    // A node in ring reset passes nothing. Four low samples cover the synchroniser in
+    // functional mode and its bypass in test mode.
     ring_rst_history <= {ring_rst_history[2:0], ring_rst_n};
     ring_edges <= ring_edges + 1;
-    if (ring_edges >= 4 && ring_rst_history[2] === 1'b0 && ring_rst_history[3] === 1'b0
-        && ring_out_valid !== 1'b0) begin
+    ring_in_valid_seen <= ring_in_valid;
+    if (ring_edges >= 4 && ring_rst_history === 4'h0 && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid high while the ring node is in reset");
+    end
+
+    // Out of reset, every word leaves exactly one ring_clk cycle after it entered.
+    if (ring_edges >= 5 && ring_rst_history === 4'hF && ring_rst_n === 1'b1
+        && ring_out_valid !== ring_in_valid_seen) begin
+      fail("ring word not passed on exactly one ring_clk cycle later");
     end
   end
 
@@ -829,6 +841,14 @@ module gse_tile_tb;
     ring_read(address, data);
     if (data !== 16'(value)) begin
       fail($sformatf("%s (register %02x) reads %0d, expected %0d", what, address, data, value));
+    end
+  endtask
+
+  // A status snapshot is at most 6 ring cycles old when read. A read queued 4 ring edges after
+  // the tile's last change reaches the node 3 edges later, so it must see that change.
+  task automatic status_wait();
+    while (ring_edges < last_event_ring_edge + 4) begin
+      @(negedge ring_clk);
     end
   endtask
 
@@ -985,7 +1005,7 @@ module gse_tile_tb;
     end
     dropped_since_reset += steps_missing;
     distances_since_reset += expected_distances;
-    ring_cycles(8);
+    status_wait();
     expect_register(TILE_REG_DROPPED_STEPS, dropped_since_reset > 65535 ? 65535 : dropped_since_reset,
                     "DROPPED_STEPS");
     expect_register(TILE_REG_DISTANCES, distances_since_reset % 65536, "DISTANCES");
@@ -1091,7 +1111,7 @@ module gse_tile_tb;
     if (step_vertices.size() != 0) begin
       fail($sformatf("%0d walk steps do not follow a candidate", step_vertices.size()));
     end
-    ring_cycles(8);
+    status_wait();
     expect_register(TILE_REG_DISTANCES, cand_count % 65536, "DISTANCES");
     expect_register(TILE_REG_DROPPED_STEPS, loop_dropped > 65535 ? 65535 : loop_dropped,
                     "DROPPED_STEPS");
@@ -1143,10 +1163,24 @@ module gse_tile_tb;
       fail("held msg_out dropped no walk step");
     end
 
-    // Short bursts of every stall once the queue has drained.
+    // Short bursts of every stall, and the final candidate held long after the rest has drained.
     load_case("reset");
     set_links_random(run_seed == 1 ? 35 : 85);
-    run_case(60000);
+    fork
+      run_case(60000);
+      begin
+        while (cand_count < expected_cands.size() - 1) begin
+          @(negedge core_clk);
+        end
+        cand_hold = 1'b1;
+        core_cycles(60);
+        ring_read(TILE_REG_STATUS, status);
+        if (status[0] !== 1'b0) begin
+          fail("STATUS reads idle while a candidate is held");
+        end
+        cand_hold = 1'b0;
+      end
+    join
     finish_case(1'b1);
   endtask
 
@@ -1232,6 +1266,34 @@ module gse_tile_tb;
     probe_threshold(13, "after a write following the ring reset");
   endtask
 
+  // Capture mode: the tile runs at speed, and its reset synchronisers are bypassed, so the ring
+  // node takes a command on the first ring edge after ring_rst_n rises.
+  task automatic test_capture();
+    load_case("reset");
+    run_case(20000);
+    finish_case(1'b0);
+
+    write_threshold(5);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_words.delete();
+    ring_cycles(3);
+    ring_seen.delete();
+    ring_words.push_back({1'b1, ring_header(1'b0, 0, TILE_REG_FILTER_THRESHOLD)});
+    ring_words.push_back({1'b1, 16'h0000});
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_cycles(3);
+    if (ring_seen.size() != 2 || ring_seen[0] !== (ring_header(1'b0, 0, TILE_REG_FILTER_THRESHOLD) | 16'h4000)
+        || ring_seen[1] !== 16'd256) begin
+      fail($sformatf("read on the first ring edge after a ring reset in test mode returned %0d words",
+                     ring_seen.size()));
+    end
+    load_case("registers");
+    settle_reset();
+    probe_threshold(256, "after a ring reset in test mode");
+  endtask
+
   // Register access, the core's copy of the threshold across resets of either side.
   task automatic test_registers();
     logic [15:0] header_out;
@@ -1309,7 +1371,7 @@ module gse_tile_tb;
     distances_since_reset = 0;
     settle_reset();
     probe_threshold(7, after_writes("after a core reset"));
-    ring_cycles(8);
+    status_wait();
     expect_register(TILE_REG_DISTANCES, distances_since_reset, "DISTANCES after a core reset");
 
     // core resets at drifting phases, during transfers in flight both ways
@@ -1355,7 +1417,7 @@ module gse_tile_tb;
     distances_since_reset = 0;
     settle_reset();
     probe_threshold(16, after_writes("after a ring reset, then a core reset"));
-    ring_cycles(8);
+    status_wait();
     expect_register(TILE_REG_STATUS, 1, "STATUS at the end");
   endtask
 
@@ -1454,12 +1516,14 @@ module gse_tile_tb;
     core_rst_seen_1 = 1'b0;
     core_rst_seen_2 = 1'b0;
     ring_rst_history = 4'h0;
+    ring_in_valid_seen = 1'b0;
     vec_req_stalled = 1'b0;
     adj_req_stalled = 1'b0;
     msg_out_stalled = 1'b0;
     cand_stalled = 1'b0;
     outputs_valid_before = 1'b0;
     idle_high_cycles = 0;
+    last_event_ring_edge = 0;
     quiet = 1'b0;
     query_done = 1'b0;
     adj_beats_sent = 0;
@@ -1483,7 +1547,7 @@ module gse_tile_tb;
     ring_rst_n = 1'b0;
     link_reset = 1'b1;
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    test_mode = test_name == "capture";
     scan_in = 8'h00;
     ring_in_valid = 1'b0;
     ring_in_data = 16'h0000;
@@ -1521,6 +1585,7 @@ module gse_tile_tb;
       "deep_lists": test_deep_lists();
       "home_bound": test_home_bound();
       "filter": test_filter();
+      "capture": test_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
