@@ -12,7 +12,28 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "lakeshore_gse_tb",
+    "files": ["tb/gse_tb_pkg.sv", "tb/gse_bank_model.sv", "tb/lakeshore_gse_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/top_model.hex", "tests/cases/top_revisit.hex"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=bound_all",
+      "+test=model",
+      "+test=sequencer",
+      "+test=revisit",
+      "+test=core_reset",
+      "+test=restart",
+      "+test=ring_reset",
+      "+test=stall_adj",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=ring"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/gse_model.py",
   "macros": [],

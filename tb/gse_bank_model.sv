@@ -80,7 +80,7 @@ module gse_bank_model
     return (next_random(random_state) % 100) < 32'(percent);
   endfunction
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     cycle <= cycle + 1;
     if (random_state == 0) begin
       random_state = random_seed ^ (32'h9E3779B9 * 32'(TILE + 1));
@@ -95,10 +95,10 @@ module gse_bank_model
       vec_beat = 0;
       adj_req_held = 1'b0;
       vec_req_held = 1'b0;
-      adj_req_ready <= 1'b0;
-      vec_req_ready <= 1'b0;
-      adj_valid <= 1'b0;
-      vec_valid <= 1'b0;
+      adj_req_ready <= #(drive_delay_ns) 1'b0;
+      vec_req_ready <= #(drive_delay_ns) 1'b0;
+      adj_valid <= #(drive_delay_ns) 1'b0;
+      vec_valid <= #(drive_delay_ns) 1'b0;
       vector_open <= 1'b0;
     end else begin
 
@@ -131,8 +131,8 @@ module gse_bank_model
         vec_queue.push_back(vec_req_vertex);
         vec_due.push_back(cycle + longint'(bank_latency[TILE]));
       end
-      adj_req_ready <= !chance(request_stall_pct);
-      vec_req_ready <= !chance(request_stall_pct);
+      adj_req_ready <= #(drive_delay_ns) !chance(request_stall_pct);
+      vec_req_ready <= #(drive_delay_ns) !chance(request_stall_pct);
 
       // VECTOR RESPONSE
       if (vec_valid && vec_ready) begin
@@ -144,9 +144,9 @@ module gse_bank_model
       if (!vec_valid || vec_ready) begin
         if (vec_queue.size() > 0 && vec_due[0] <= cycle && !vec_hold[TILE]
             && !chance(response_gap_pct)) begin
-          vec_valid <= 1'b1;
-          vec_last <= (vec_beat == 3);
-          vec_data <= vector_beat(vector_source(vec_queue[0]), vec_beat);
+          vec_valid <= #(drive_delay_ns) 1'b1;
+          vec_last <= #(drive_delay_ns) (vec_beat == 3);
+          vec_data <= #(drive_delay_ns) vector_beat(vector_source(vec_queue[0]), vec_beat);
           vector_open <= (vec_beat != 3);
           if (vec_beat == 3) begin
             vec_beat = 0;
@@ -156,7 +156,7 @@ module gse_bank_model
             vec_beat = vec_beat + 1;
           end
         end else begin
-          vec_valid <= 1'b0;
+          vec_valid <= #(drive_delay_ns) 1'b0;
         end
       end
 
@@ -190,15 +190,15 @@ module gse_bank_model
               adj_position = adj_position + 1;
             end
           end
-          adj_valid <= 1'b1;
-          adj_mask <= mask;
-          adj_data <= data;
-          adj_last <= (adj_position >= adj_count);
+          adj_valid <= #(drive_delay_ns) 1'b1;
+          adj_mask <= #(drive_delay_ns) mask;
+          adj_data <= #(drive_delay_ns) data;
+          adj_last <= #(drive_delay_ns) (adj_position >= adj_count);
           if (adj_position >= adj_count) begin
             adj_active = 1'b0;
           end
         end else begin
-          adj_valid <= 1'b0;
+          adj_valid <= #(drive_delay_ns) 1'b0;
         end
       end
     end

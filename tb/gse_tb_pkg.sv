@@ -49,6 +49,10 @@ package gse_tb_pkg;
   // Hash graph: every vertex has hash_degree neighbours from neighbour_id.
   // Case graph: lists and vector sources from a case file; an unlisted vertex has an empty list.
   bit use_case_graph = 1'b0;
+  // Local hash graph: the root's neighbour k belongs to tile k % 8, every other vertex's
+  // neighbours to that vertex's own tile, so each tile walks on its own steps.
+  bit local_owner = 1'b0;
+  logic [31:0] local_root = '0;
   int hash_degree = 16;
   int unsigned case_words [$];
   int unsigned case_offset [int unsigned];
@@ -65,7 +69,13 @@ package gse_tb_pkg;
 
   function automatic logic [31:0] list_id(input logic [31:0] vertex, input int index);
     if (!use_case_graph) begin
-      return neighbour_id(vertex, index);
+      if (!local_owner) begin
+        return neighbour_id(vertex, index);
+      end
+      if (vertex == local_root) begin
+        return {neighbour_id(vertex, index)[31:3], 3'(index)};
+      end
+      return {neighbour_id(vertex, index)[31:3], vertex[2:0]};
     end
     return case_words[case_offset[vertex] + 3 + index];
   endfunction
@@ -76,6 +86,13 @@ package gse_tb_pkg;
     end
     return vertex;
   endfunction
+
+  // DRIVE TIMING
+  // Bench logic runs at the falling edge, where the design's outputs hold the values that the
+  // next rising edge samples, and new inputs land a quarter period after that rising edge.
+  // Inputs never change at a rising edge, because the design's registers are clocked through
+  // its clock multiplexers a delta after the port clock.
+  real drive_delay_ns = 0.625;
 
   // BANK MODEL SETTINGS
   // Percentages are per cycle; the hold flags stop one tile's response link outright.

@@ -16,6 +16,7 @@ module lakeshore_gse_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay_ns = 0.75 * period_ns;
     forever begin
       #(period_ns / 2.0) core_clk = ~core_clk;
     end
@@ -143,6 +144,45 @@ module lakeshore_gse_tb;
     );
   end
 
+  // VECTOR LINK USE PER TILE
+  // Beats taken, cycles the design held a beat back (ready low) and cycles with no beat
+  // offered, for the throughput windows.
+  int link_beats [8];
+  int link_held [8];
+  int link_empty [8];
+  int link_idle [8];
+
+  always @(negedge core_clk) begin
+    for (int t = 0; t < 8; t++) begin
+      if (outstanding[t] == 0 && !bank_vec_req_valid[t] && !bank_adj_req_valid[t]) begin
+        link_idle[t]++;
+      end
+      if (bank_vec_valid[t] && bank_vec_ready[t]) begin
+        link_beats[t]++;
+      end else if (bank_vec_valid[t]) begin
+        link_held[t]++;
+      end else begin
+        link_empty[t]++;
+      end
+    end
+  end
+
+  task automatic clear_link_use();
+    for (int t = 0; t < 8; t++) begin
+      link_beats[t] = 0;
+      link_held[t] = 0;
+      link_empty[t] = 0;
+      link_idle[t] = 0;
+    end
+  endtask
+
+  task automatic print_link_use(input string window);
+    for (int t = 0; t < 8; t++) begin
+      $display("%s: tile %0d vector link %0d beats, %0d cycles held by the tile, %0d cycles empty, %0d with no request at all",
+               window, t, link_beats[t], link_held[t], link_empty[t], link_idle[t]);
+    end
+  endtask
+
   // Distances are counted where the vector beats are consumed at the bank ports (four beats,
   // the last one flagged, per distance), since the bench does not look inside the design.
   function automatic int total_distances();
@@ -156,7 +196,7 @@ module lakeshore_gse_tb;
   // VECTOR REQUESTS PER VERTEX
   int vec_requests [logic [31:0]];
 
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     for (int t = 0; t < 8; t++) begin
       if (bank_vec_req_valid[t] && bank_vec_req_ready[t]) begin
         logic [31:0] vertex;
@@ -177,18 +217,22 @@ module lakeshore_gse_tb;
   int core_free_cycles = 0;
   int reset_entry_delay = -1;
   int reset_exit_delay = -1;
+  bit run_reset_seen = 1'b0;
 
   function automatic bit core_ports_quiet();
     return !(|bank_adj_req_valid) && !(|bank_vec_req_valid) && !(|bank_vec_ready)
         && !(|bank_adj_ready) && !ctl_qry_ready && !ctl_seed_ready && !ctl_cand_valid;
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     if (!core_rst_n) begin
       core_reset_cycles <= core_reset_cycles + 1;
       core_free_cycles <= 0;
       if (core_reset_cycles >= 8 && !core_ports_quiet()) begin
         fail("a core port holds ready or valid high during the core reset");
+      end
+      if (cycle > 100) begin
+        run_reset_seen = 1'b1;
       end
       if (cycle > 100 && reset_entry_delay < 0 && core_ports_quiet()) begin
         reset_entry_delay = core_reset_cycles;
@@ -197,7 +241,7 @@ module lakeshore_gse_tb;
     end else begin
       core_reset_cycles <= 0;
       core_free_cycles <= core_free_cycles + 1;
-      if (cycle > 100 && reset_exit_delay < 0 && ctl_qry_ready) begin
+      if (run_reset_seen && reset_exit_delay < 0 && ctl_qry_ready) begin
         reset_exit_delay = core_free_cycles;
         $display("ctl_qry_ready rises %0d cycles after core_rst_n rises", reset_exit_delay);
       end
@@ -357,7 +401,7 @@ module lakeshore_gse_tb;
     received_empty = 1'b0;
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     if (!core_rst_n) begin
       if (abort_on_reset) begin
         submitted.delete();
@@ -373,9 +417,9 @@ module lakeshore_gse_tb;
       after_seed = 1'b0;
       cand_waiting = 1'b0;
       readout_seen = 1'b0;
-      ctl_qry_valid <= 1'b0;
-      ctl_seed_valid <= 1'b0;
-      ctl_cand_ready <= 1'b0;
+      ctl_qry_valid <= #(drive_delay_ns) 1'b0;
+      ctl_seed_valid <= #(drive_delay_ns) 1'b0;
+      ctl_cand_ready <= #(drive_delay_ns) 1'b0;
     end else begin
 
       // SEQUENCER RULES SEEN AT THE PORTS
@@ -486,16 +530,16 @@ module lakeshore_gse_tb;
       if (load_slot < submitted.size() && (load_slot == 0 || overlap)) begin
         query_t entry;
         entry = queries[submitted[load_slot]];
-        ctl_qry_valid <= (load_beat < 4);
-        ctl_qry_data <= query_beat(entry.query_source, (load_beat < 4) ? load_beat : 0);
-        ctl_qry_last <= (load_beat == 3);
-        ctl_seed_valid <= !seed_hold && (load_beat == 4 || early_seed);
-        ctl_seed_data <= entry.seed;
+        ctl_qry_valid <= #(drive_delay_ns) (load_beat < 4);
+        ctl_qry_data <= #(drive_delay_ns) query_beat(entry.query_source, (load_beat < 4) ? load_beat : 0);
+        ctl_qry_last <= #(drive_delay_ns) (load_beat == 3);
+        ctl_seed_valid <= #(drive_delay_ns) !seed_hold && (load_beat == 4 || early_seed);
+        ctl_seed_data <= #(drive_delay_ns) entry.seed;
       end else begin
-        ctl_qry_valid <= 1'b0;
-        ctl_seed_valid <= 1'b0;
+        ctl_qry_valid <= #(drive_delay_ns) 1'b0;
+        ctl_seed_valid <= #(drive_delay_ns) 1'b0;
       end
-      ctl_cand_ready <= !cand_hold
+      ctl_cand_ready <= #(drive_delay_ns) !cand_hold
                      && ((next_random(controller_random) % 100) < 32'(cand_ready_pct));
     end
   end
@@ -523,16 +567,16 @@ module lakeshore_gse_tb;
 
   task automatic core_reset(input int hold_cycles);
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    core_rst_n <= #(drive_delay_ns) 1'b0;
     repeat (hold_cycles) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    core_rst_n <= #(drive_delay_ns) 1'b1;
   endtask
 
   // REGISTER RING
   logic [15:0] ring_words [$];
   int ring_reset_cycles = 0;
 
-  always @(posedge ring_clk) begin
+  always @(negedge ring_clk) begin
     if (ring_out_valid) begin
       ring_words.push_back(ring_out_data);
     end
@@ -550,25 +594,30 @@ module lakeshore_gse_tb;
                               input logic [15:0] data, output logic [15:0] header_back,
                               output logic [15:0] data_back, output bit answered);
     ring_words.delete();
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_in_valid <= 1'b1;
     ring_in_data <= {write, 1'b0, 4'(hop), 2'b00, address};
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_in_data <= data;
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_in_valid <= 1'b0;
     ring_in_data <= '0;
     for (int k = 0; k < 24 && ring_words.size() < 2; k++) begin
-      @(posedge ring_clk);
+      @(negedge ring_clk);
     end
     answered = (ring_words.size() >= 2);
     header_back = answered ? ring_words[0] : '0;
     data_back = answered ? ring_words[1] : '0;
   endtask
 
+  // Status words are refreshed from the core domain every few ring cycles, so a status read
+  // waits 8 ring cycles first to see the state it follows.
   task automatic ring_read(input int hop, input logic [7:0] address, output logic [15:0] value);
     logic [15:0] header_back;
     bit answered;
+    if (address >= 8'h80) begin
+      repeat (8) @(negedge ring_clk);
+    end
     ring_command(1'b0, hop, address, 16'h0000, header_back, value, answered);
     if (!answered || !header_back[14] || header_back[7:0] != address || header_back[15]) begin
       fail($sformatf("ring read of hop %0d address %02x not answered (header %04x)", hop, address,
@@ -599,9 +648,9 @@ module lakeshore_gse_tb;
   endtask
 
   task automatic ring_reset(input int hold_cycles);
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_rst_n <= 1'b0;
-    repeat (hold_cycles) @(posedge ring_clk);
+    repeat (hold_cycles) @(negedge ring_clk);
     ring_rst_n <= 1'b1;
   endtask
 
@@ -674,7 +723,6 @@ module lakeshore_gse_tb;
     int waited;
     longint window_start;
     real rate;
-    real rate_full;
     logic [15:0] value;
     bit all_started;
     use_case_graph = 1'b0;
@@ -700,27 +748,24 @@ module lakeshore_gse_tb;
     end
     window_start = cycle;
     start_sum = total_distances();
+    clear_link_use();
     wait_cycles(2000);
+    print_link_use("window");
     rate = real'(total_distances() - start_sum) * 1000.0 / 2000.0;
     $display("every tile started by cycle %0d; window cycles %0d to %0d", window_start, window_start, cycle);
     $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
     $display("FIGURE window_end_ns %0.1f", real'(cycle) * period_ns);
     $display("FIGURE distances_per_kcycle %0.1f", rate);
 
-    // RATE AFTER THE LIST HAS FILLED
-    // With every distance passing, only home_bound keeps the home queue's one insert a cycle
-    // from halving the rate.
-    ring_read(TOP, HOME_COUNT, value);
-    if (value != 32) begin
-      fail($sformatf("home list holds %0d entries after the window, expected 32", value));
-    end
+    // FOLLOWING WINDOW
+    // Reported only: as the walk matures, tiles run out of steps (see the specification's
+    // throughput notes), which the bound_all run separates from the home queue.
     start_sum = total_distances();
+    clear_link_use();
     wait_cycles(2000);
-    rate_full = real'(total_distances() - start_sum) * 1000.0 / 2000.0;
-    $display("rate with the home list full: %0.1f distances per 1,000 cycles", rate_full);
-    if (rate_full < 1900.0) begin
-      fail("rate with the home list full is below 1,900 distances per 1,000 cycles");
-    end
+    print_link_use("next window");
+    $display("rate over the next 2,000 cycles: %0.1f distances per 1,000 cycles",
+             real'(total_distances() - start_sum) * 1000.0 / 2000.0);
     ring_read(tile_hop(0), DROPPED_STEPS, value);
     $display("tile 0 dropped steps: %0d", value);
     if (value == 0) begin
@@ -733,6 +778,56 @@ module lakeshore_gse_tb;
     if (!ctl_idle || !ctl_qry_ready) begin
       fail("cluster not idle after the core reset");
     end
+  endtask
+
+  // Every distance passes, and every step stays in its own tile, so no tile waits for steps and
+  // only the home queue could hold the tiles back: once the list is full, home_bound must keep
+  // candidates from doing so.
+  task automatic test_bound_all();
+    int index;
+    int start_sum;
+    int held;
+    int waited;
+    real rate;
+    logic [15:0] value;
+    use_case_graph = 1'b0;
+    local_owner = 1'b1;
+    local_root = 32'h2468_ACE5;
+    hash_degree = 16;
+    abort_on_reset = 1'b1;
+    index = add_query("bound_all", 32'h0000_0055, walk_seed(16'h0003, 32'h2468_ACE5, 8'd255, BOUND_ALL));
+    submit(index);
+    value = 0;
+    waited = 0;
+    while (value != 32) begin
+      ring_read(TOP, HOME_COUNT, value);
+      waited++;
+      if (waited > 20) begin
+        fail("home list never filled");
+        finish_bench();
+      end
+    end
+    for (int t = 0; t < 8; t++) begin
+      if (distances[t] == 0) begin
+        fail($sformatf("tile %0d has not started", t));
+      end
+    end
+    start_sum = total_distances();
+    clear_link_use();
+    wait_cycles(2000);
+    print_link_use("list full");
+    rate = real'(total_distances() - start_sum) * 1000.0 / 2000.0;
+    held = 0;
+    for (int t = 0; t < 8; t++) begin
+      held += link_held[t];
+    end
+    $display("rate with the home list full: %0.1f distances per 1,000 cycles, vector links held %0d cycles",
+             rate, held);
+    if (rate < 1900.0) begin
+      fail("rate with the home list full is below 1,900 distances per 1,000 cycles");
+    end
+    core_reset(16);
+    wait_cycles(12);
   endtask
 
   // Result lists against the model.
@@ -837,7 +932,7 @@ module lakeshore_gse_tb;
     $display("core reset at cycle %0d with %0d, %0d, %0d requests outstanding at tiles 0 to 2",
              cycle, outstanding[0], outstanding[1], outstanding[2]);
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    core_rst_n <= #(drive_delay_ns) 1'b0;
     wait_cycles(2);
     for (int t = 0; t < 8; t++) begin
       base[t] = distances[t];
@@ -847,7 +942,7 @@ module lakeshore_gse_tb;
     bank_latency = '{default: 4};
     submit(find_query("tree"));
     wait_cycles(14);
-    core_rst_n <= 1'b1;
+    core_rst_n <= #(drive_delay_ns) 1'b1;
     released = cycle;
     waited = 0;
     while (first_beat_edge < released) begin
@@ -914,11 +1009,11 @@ module lakeshore_gse_tb;
     end
     $display("restart: core reset %s (cycle %0d)", what, cycle);
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    core_rst_n <= #(drive_delay_ns) 1'b0;
     seed_hold = 1'b0;
     cand_hold = 1'b0;
     wait_cycles(12);
-    core_rst_n <= 1'b1;
+    core_rst_n <= #(drive_delay_ns) 1'b1;
     wait_completed(target, 8000);
   endtask
 
@@ -945,7 +1040,7 @@ module lakeshore_gse_tb;
     end
     seed_edge = 0;
     restart_case(index, AFTER_SEED, readout_delay / 2, "running");
-    for (int offset = readout_delay - 6; offset <= readout_delay; offset++) begin
+    for (int offset = readout_delay - 12; offset <= readout_delay; offset++) begin
       seed_edge = 0;
       restart_case(index, AFTER_SEED, offset, $sformatf("near done, %0d cycles after the seed", offset));
     end
@@ -984,7 +1079,7 @@ module lakeshore_gse_tb;
     first = -1;
     for (int delay = 0; delay <= 8 && first < 0; delay++) begin
       ring_reset(4);
-      repeat (delay) @(posedge ring_clk);
+      repeat (delay) @(negedge ring_clk);
       ring_command(1'b0, tile_hop(7), FILTER_THRESHOLD, 16'h0000, header_back, data_back, answered);
       if (answered && header_back[14]) begin
         first = delay;
@@ -1002,18 +1097,21 @@ module lakeshore_gse_tb;
     end
     ring_expect(tile_hop(2), FILTER_THRESHOLD, 16'd256, "tile 2 FILTER_THRESHOLD after ring reset");
 
-    // Mid-command: the header goes in, the reset takes the data word.
+    // Mid-command: a write header reaches tile 0, which then waits for its data word; the
+    // reset comes instead, and the next command must be read as a header.
     ring_words.delete();
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_in_valid <= 1'b1;
-    ring_in_data <= {1'b1, 1'b0, 4'(tile_hop(5)), 2'b00, FILTER_THRESHOLD};
-    @(posedge ring_clk);
+    ring_in_data <= {1'b1, 1'b0, 4'(tile_hop(0)), 2'b00, FILTER_THRESHOLD};
+    @(negedge ring_clk);
     ring_in_valid <= 1'b0;
+    repeat (2) @(negedge ring_clk);
     ring_rst_n <= 1'b0;
-    repeat (6) @(posedge ring_clk);
+    repeat (6) @(negedge ring_clk);
     ring_rst_n <= 1'b1;
-    repeat (24) @(posedge ring_clk);
-    ring_expect(tile_hop(5), FILTER_THRESHOLD, 16'd256, "tile 5 FILTER_THRESHOLD after a cut command");
+    repeat (24) @(negedge ring_clk);
+    ring_expect(tile_hop(0), FILTER_THRESHOLD, 16'd256, "tile 0 FILTER_THRESHOLD after a cut command");
+    ring_expect(tile_hop(5), FILTER_THRESHOLD, 16'd256, "tile 5 FILTER_THRESHOLD");
     names.push_back("small");
     run_model_queries(names, 8000);
   endtask
@@ -1176,12 +1274,13 @@ module lakeshore_gse_tb;
 
     // Both resets from time zero; the ring reset spans several ring cycles.
     repeat (48) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    core_rst_n <= #(drive_delay_ns) 1'b1;
     ring_rst_n <= 1'b1;
     repeat (8) @(posedge ring_clk);
 
     case (test_name)
       "workload":     test_workload();
+      "bound_all":    test_bound_all();
       "model":        test_model();
       "sequencer":    test_sequencer();
       "revisit":      test_revisit();

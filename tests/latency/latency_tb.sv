@@ -26,6 +26,7 @@ module latency_tb;
   longint cycle = 0;
 
   initial begin
+    drive_delay_ns = 0.625;
     forever begin
       #0.4165 core_clk = ~core_clk;
     end
@@ -252,7 +253,10 @@ module latency_tb;
   logic [31:0] watched_vertex = '0;
   int watched_tile = 0;
 
-  always @(posedge core_clk) begin
+  // Sampled at the falling edge: a transfer seen here happens at the next rising edge, and a
+  // register seen high here was set at the last one. Both are recorded as the cycle count,
+  // which is one less than the transfer's edge, and every formula above takes differences.
+  always @(negedge core_clk) begin
     if (tile_msg_in_valid && tile_msg_in_ready) begin
       tile_msg_in_edge = cycle;
     end
@@ -281,16 +285,21 @@ module latency_tb;
   end
 
   // LONE TILE DRIVER
+  // Inputs change a quarter period after a rising edge; a handshake is judged at the falling
+  // edge before the rising edge that takes it.
   task automatic tile_beat(input logic [255:0] data, input bit query, input bit last);
-    tile_vec_valid <= 1'b1;
-    tile_vec_query <= query;
-    tile_vec_last <= last;
-    tile_vec_data <= data;
-    @(posedge core_clk);
-    while (!tile_vec_ready) begin
-      @(posedge core_clk);
+    @(negedge core_clk);
+    #(drive_delay_ns);
+    tile_vec_valid = 1'b1;
+    tile_vec_query = query;
+    tile_vec_last = last;
+    tile_vec_data = data;
+    @(negedge core_clk);
+    while (!(tile_vec_valid && tile_vec_ready)) begin
+      @(negedge core_clk);
     end
-    tile_vec_valid <= 1'b0;
+    #(drive_delay_ns);
+    tile_vec_valid = 1'b0;
   endtask
 
   function automatic logic probe(input int which);
@@ -305,7 +314,7 @@ module latency_tb;
     int waited;
     waited = 0;
     while (!probe(which)) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       waited++;
       if (waited > 400) begin
         fail($sformatf("timeout waiting for %s", what));
@@ -327,33 +336,38 @@ module latency_tb;
     for (int beat = 0; beat < 4; beat++) begin
       tile_beat(query_beat(32'h77, beat), 1'b1, beat == 3);
     end
-    repeat (8) @(posedge core_clk);
-    tile_msg_in_valid <= 1'b1;
-    tile_msg_in_data <= {16'h0042, vertex, 8'd1, BOUND_ALL};
-    @(posedge core_clk);
-    while (!tile_msg_in_ready) begin
-      @(posedge core_clk);
+    repeat (8) @(negedge core_clk);
+    #(drive_delay_ns);
+    tile_msg_in_valid = 1'b1;
+    tile_msg_in_data = {16'h0042, vertex, 8'd1, BOUND_ALL};
+    @(negedge core_clk);
+    while (!(tile_msg_in_valid && tile_msg_in_ready)) begin
+      @(negedge core_clk);
     end
-    tile_msg_in_valid <= 1'b0;
+    #(drive_delay_ns);
+    tile_msg_in_valid = 1'b0;
     wait_for(0, "the lone tile's adjacency request");
     if (tile_adj_req_vertex != vertex) begin
       fail("lone tile requested the wrong list");
     end
-    tile_adj_valid <= 1'b1;
-    tile_adj_last <= 1'b1;
-    tile_adj_mask <= 2'b01;
-    tile_adj_data <= {32'h0, neighbour};
-    @(posedge core_clk);
-    while (!tile_adj_ready) begin
-      @(posedge core_clk);
+    @(negedge core_clk);
+    #(drive_delay_ns);
+    tile_adj_valid = 1'b1;
+    tile_adj_last = 1'b1;
+    tile_adj_mask = 2'b01;
+    tile_adj_data = {32'h0, neighbour};
+    @(negedge core_clk);
+    while (!(tile_adj_valid && tile_adj_ready)) begin
+      @(negedge core_clk);
     end
-    tile_adj_valid <= 1'b0;
+    #(drive_delay_ns);
+    tile_adj_valid = 1'b0;
     wait_for(1, "the lone tile's vector request");
     for (int beat = 0; beat < 4; beat++) begin
       tile_beat(vector_beat(neighbour, beat), 1'b0, beat == 3);
     end
     wait_for(2, "the lone tile's new step");
-    @(posedge core_clk);
+    @(negedge core_clk);
     if (tile_msg_out_seen != {16'h0042, neighbour, 8'd0, BOUND_ALL}) begin
       fail($sformatf("lone tile sent step %020x", tile_msg_out_seen));
     end
@@ -367,9 +381,9 @@ module latency_tb;
   task automatic wait_accepted(input bit seed);
     int waited;
     waited = 0;
-    @(posedge core_clk);
-    while (!(seed ? ctl_seed_ready : ctl_qry_ready)) begin
-      @(posedge core_clk);
+    @(negedge core_clk);
+    while (!(seed ? (ctl_seed_valid && ctl_seed_ready) : (ctl_qry_valid && ctl_qry_ready))) begin
+      @(negedge core_clk);
       waited++;
       if (waited > 400) begin
         fail(seed ? "seed never accepted" : "query beat never accepted");
@@ -379,31 +393,35 @@ module latency_tb;
   endtask
 
   task automatic query_and_seed(input logic [79:0] seed);
+    @(negedge core_clk);
     for (int beat = 0; beat < 4; beat++) begin
-      ctl_qry_valid <= 1'b1;
-      ctl_qry_last <= (beat == 3);
-      ctl_qry_data <= query_beat(32'h77, beat);
+      #(drive_delay_ns);
+      ctl_qry_valid = 1'b1;
+      ctl_qry_last = (beat == 3);
+      ctl_qry_data = query_beat(32'h77, beat);
       wait_accepted(1'b0);
     end
-    ctl_qry_valid <= 1'b0;
-    ctl_seed_valid <= 1'b1;
-    ctl_seed_data <= seed;
+    #(drive_delay_ns);
+    ctl_qry_valid = 1'b0;
+    ctl_seed_valid = 1'b1;
+    ctl_seed_data = seed;
     wait_accepted(1'b1);
-    ctl_seed_valid <= 1'b0;
+    #(drive_delay_ns);
+    ctl_seed_valid = 1'b0;
   endtask
 
   task automatic wait_readout();
     int waited;
     waited = 0;
     while (!(ctl_cand_valid && ctl_cand_last)) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       waited++;
       if (waited > 2000) begin
         fail("timeout waiting for the read-out");
         end_run();
       end
     end
-    @(posedge core_clk);
+    @(negedge core_clk);
   endtask
 
   // PAIRS
@@ -481,11 +499,12 @@ module latency_tb;
       vec_last_edge[t] = -1;
     end
     build_graph();
-    repeat (48) @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    tile_rst_n <= 1'b1;
-    ring_rst_n <= 1'b1;
-    repeat (200) @(posedge core_clk);
+    repeat (48) @(negedge core_clk);
+    #(drive_delay_ns);
+    core_rst_n = 1'b1;
+    tile_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (200) @(negedge core_clk);
 
     measure_tile();
     for (int source = 0; source < 8; source++) begin
