@@ -1,0 +1,179 @@
+// Home queue: candidate merge, sorted result list and its read-out to the cluster controller.
+module gse_home_queue
+  import gse_pkg::*;
+#(
+  localparam int ENTRIES = 32,
+  localparam int INDEX_W = $clog2(ENTRIES)
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // CANDIDATE LINKS
+  input  logic [TILES-1:0]        cand_valid,
+  output logic [TILES-1:0]        cand_ready,
+  input  logic [TILES*CAND_W-1:0] cand_data,
+  output logic [DIST_W-1:0]       home_bound,
+
+  // READ-OUT
+  input  logic                    read_start,      // one-cycle pulse
+  output logic                    read_end,        // final read-out transfer in this cycle
+  output logic                    ctl_cand_valid,
+  input  logic                    ctl_cand_ready,
+  output logic                    ctl_cand_last,
+  output logic                    ctl_cand_empty,
+  output logic [CAND_W-1:0]       ctl_cand_data,
+
+  // STATUS
+  output logic                    empty,
+  output logic [INDEX_W:0]        count,
+  output logic [15:0]             dropped_count,
+  output logic [15:0]             duplicate_count
+);
+
+  // MERGE
+  logic              insert_valid;
+  logic [CAND_W-1:0] insert_key;
+  logic              merge_empty;
+  logic              list_busy;
+
+  gse_cand_merge u_merge (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .cand_valid   (cand_valid),
+    .cand_ready   (cand_ready),
+    .cand_data    (cand_data),
+    .insert_valid (insert_valid),
+    .insert_key   (insert_key),
+    .empty        (merge_empty)
+  );
+
+  // LIST
+  logic [INDEX_W-1:0] read_index;
+  logic [CAND_W-1:0]  read_key;
+  logic [INDEX_W:0]   list_count;
+  logic               duplicate;
+  logic               dropped;
+
+  gse_home_list #(
+    .ENTRIES (ENTRIES)
+  ) u_list (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .insert_valid (insert_valid),
+    .insert_key   (insert_key),
+    .clear        (read_end),
+    .read_index   (read_index),
+    .read_key     (read_key),
+    .count        (list_count),
+    .duplicate    (duplicate),
+    .dropped      (dropped),
+    .home_bound   (home_bound),
+    .busy         (list_busy)
+  );
+
+  // READ-OUT SEQUENCE
+  // An empty list still sends one transfer, marked last and empty with zero data.
+  logic                reading;
+  logic                list_empty;
+  logic                read_last;
+  logic                read_load;
+  logic [CAND_W+1:0]   read_word;
+
+  assign list_empty = (list_count == '0);
+  assign read_last = list_empty || ((INDEX_W + 1)'(read_index) + 1'b1 == list_count);
+  assign read_word = {read_last, list_empty, list_empty ? '0 : read_key};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      read_index <= '0;
+    end else if (read_start) begin
+      reading <= 1'b1;
+      read_index <= '0;
+    end else if (read_load) begin
+      reading <= !read_last;
+      read_index <= read_index + 1'b1;
+    end
+  end
+
+  // READ STAGE
+  // Registers the list multiplexer at the spine centre, so only a register
+  // drives the run to the output FIFO at the west end.
+  logic              stage_valid;
+  logic              stage_push;
+  logic              stage_clock;
+  logic              fifo_ready;
+  logic [CAND_W+1:0] stage_word;
+  logic [CAND_W+1:0] output_word;
+
+  assign stage_push = stage_valid && fifo_ready;
+  assign read_load = reading && (!stage_valid || stage_push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= read_load || (stage_valid && !stage_push);
+    end
+  end
+
+  gse_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gclk        (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_word <= read_word;
+  end
+
+  // OUTPUT FIFO
+  // Sits at the west end, so the controller's ready only reaches local registers.
+  gse_link_fifo #(
+    .WIDTH (CAND_W + 2)
+  ) u_output (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (stage_valid),
+    .in_ready  (fifo_ready),
+    .in_data   (stage_word),
+    .out_valid (ctl_cand_valid),
+    .out_ready (ctl_cand_ready),
+    .out_data  (output_word)
+  );
+
+  assign ctl_cand_last = output_word[CAND_W+1];
+  assign ctl_cand_empty = output_word[CAND_W];
+  assign ctl_cand_data = output_word[CAND_W-1:0];
+  assign read_end = ctl_cand_valid && ctl_cand_ready && ctl_cand_last;
+
+  // STATUS COUNTERS
+  // Both saturate at all ones.
+  logic [15:0] dropped_count_q;
+  logic [15:0] duplicate_count_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_count_q <= '0;
+      duplicate_count_q <= '0;
+    end else begin
+      if (dropped && !(&dropped_count_q)) begin
+        dropped_count_q <= dropped_count_q + 1'b1;
+      end
+      if (duplicate && !(&duplicate_count_q)) begin
+        duplicate_count_q <= duplicate_count_q + 1'b1;
+      end
+    end
+  end
+
+  assign empty = merge_empty && !list_busy;
+  assign count = list_count;
+  assign dropped_count = dropped_count_q;
+  assign duplicate_count = duplicate_count_q;
+
+endmodule
