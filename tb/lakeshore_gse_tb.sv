@@ -34,14 +34,35 @@ module lakeshore_gse_tb;
   initial begin
     forever begin
       scan_clk0 = 1'b1;
-      #2.5 scan_clk1 = 1'b1;
-      #2.5 scan_clk2 = 1'b1;
-      scan_clk0 = 1'b0;
-      #2.5 scan_clk3 = 1'b1;
-      scan_clk1 = 1'b0;
-      #2.5 scan_clk2 = 1'b0;
-      #2.5 scan_clk3 = 1'b0;
-      #2.5;
+      #5.0 scan_clk0 = 1'b0;
+      #5.0;
+    end
+  end
+
+  initial begin
+    #2.5;
+    forever begin
+      scan_clk1 = 1'b1;
+      #5.0 scan_clk1 = 1'b0;
+      #5.0;
+    end
+  end
+
+  initial begin
+    #5.0;
+    forever begin
+      scan_clk2 = 1'b1;
+      #5.0 scan_clk2 = 1'b0;
+      #5.0;
+    end
+  end
+
+  initial begin
+    #7.5;
+    forever begin
+      scan_clk3 = 1'b1;
+      #5.0 scan_clk3 = 1'b0;
+      #5.0;
     end
   end
 
