@@ -1,0 +1,215 @@
+// Query sequencer: loads the query into every tile, admits the seed and detects the end of a search.
+module gse_query_bcast
+  import gse_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // CLUSTER CONTROLLER
+  input  logic                 ctl_qry_valid,
+  output logic                 ctl_qry_ready,
+  input  logic                 ctl_qry_last,
+  input  logic [255:0]         ctl_qry_data,
+  input  logic                 ctl_seed_valid,
+  output logic                 ctl_seed_ready,
+  input  logic [STEP_W-1:0]    ctl_seed_data,
+  output logic                 ctl_idle,
+
+  // SEED STEP INTO THE CROSSBAR
+  output logic                 seed_valid,
+  input  logic                 seed_ready,
+  output logic [STEP_W-1:0]    seed_data,
+  input  logic                 seed_pending,
+
+  // QUERY BEATS TO THE VECTOR SLICES
+  output logic                 vec_open,
+  output logic                 query_write,
+  output logic                 query_last,
+  output logic [255:0]         query_data,
+  input  logic [TILES-1:0]     vec_free,
+
+  // SEARCH ACTIVITY
+  input  logic [TILES-1:0]     tile_idle,
+  input  logic [TILES-1:0]     bank_empty,
+  input  logic                 crossbar_empty,
+  input  logic                 home_empty,
+
+  // HOME QUEUE READ-OUT
+  output logic                 read_start,
+  input  logic                 read_end,
+
+  // STATUS
+  output logic [2:0]           state,
+  output logic [15:0]          queries_done
+);
+
+  typedef enum logic [2:0] {
+    IDLE    = 3'd0,
+    LOADING = 3'd1,
+    SEEDED  = 3'd2,
+    RUNNING = 3'd3,
+    DONE    = 3'd4,
+    READOUT = 3'd5
+  } state_t;
+
+  localparam int QUIET_CYCLES = 16;     // longer than any message path between registers that report activity
+
+  state_t state_q;
+  state_t state_next;
+  logic   beat_valid;
+  logic   beat_valid_next;
+  logic   last_taken;                   // beat 3 accepted
+  logic   last_taken_next;
+  logic   slices_free;                  // every vector slice empty and no write in the last cycle
+  logic   qry_ready_q;
+  logic   seed_ready_q;
+  logic   idle_q;
+  logic   vec_open_q;
+  logic   beat_accept;
+  logic   seed_accept;
+
+  // HANDSHAKES
+  assign beat_accept = ctl_qry_valid && qry_ready_q;
+  assign seed_accept = ctl_seed_valid && seed_ready_q;
+  assign query_write = beat_valid && slices_free;
+
+  // QUERY BEAT REGISTER
+  // Writes a beat into all eight vector slices in one cycle, and only when every
+  // slice was empty in the cycle before. The bank side is shut during the load,
+  // so no slice can fill in between.
+  logic         beat_clock;
+  logic         beat_last;
+  logic [255:0] beat_data;
+
+  assign beat_valid_next = beat_accept || (beat_valid && !query_write);
+  assign last_taken_next = (beat_accept && ctl_qry_last) || (last_taken && (state_next != IDLE));
+
+  gse_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_accept),
+    .test_enable (scan_en),
+    .gclk        (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_last <= ctl_qry_last;
+    beat_data <= ctl_qry_data;
+  end
+
+  // QUIESCENCE
+  logic       quiet;
+  logic       quiet_q;
+  logic [3:0] quiet_count;
+  logic       search_ended;
+
+  assign quiet = (&tile_idle) && (&bank_empty) && crossbar_empty && home_empty;
+  assign search_ended = quiet_q && (quiet_count == 4'(QUIET_CYCLES - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_q <= 1'b0;
+      quiet_count <= '0;
+    end else begin
+      quiet_q <= quiet;
+      if ((state_q == RUNNING) && quiet_q) begin
+        quiet_count <= quiet_count + 1'b1;
+      end else begin
+        quiet_count <= '0;
+      end
+    end
+  end
+
+  // STATE
+  always_comb begin
+    state_next = state_q;
+    case (state_q)
+      IDLE: begin
+        if (beat_accept) begin
+          state_next = LOADING;
+        end
+      end
+      LOADING: begin
+        if (seed_accept) begin
+          state_next = SEEDED;
+        end
+      end
+      SEEDED: begin
+        if (!seed_pending) begin
+          state_next = RUNNING;
+        end
+      end
+      RUNNING: begin
+        if (search_ended) begin
+          state_next = DONE;
+        end
+      end
+      DONE: begin
+        state_next = READOUT;
+      end
+      READOUT: begin
+        if (read_end) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // CONTROL REGISTERS
+  // The seed is admitted once beat 3 has left the beat register and every tile
+  // has taken it from its slice, so each tile is idle through its query load.
+  // The bank vector link opens with the seed, after the last query beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      beat_valid <= 1'b0;
+      last_taken <= 1'b0;
+      slices_free <= 1'b0;
+      qry_ready_q <= 1'b0;
+      seed_ready_q <= 1'b0;
+      idle_q <= 1'b0;
+      vec_open_q <= 1'b0;
+    end else begin
+      state_q <= state_next;
+      beat_valid <= beat_valid_next;
+      last_taken <= last_taken_next;
+      slices_free <= !query_write && (&vec_free);
+      qry_ready_q <= (state_next == IDLE) || ((state_next == LOADING) && !last_taken_next && !beat_valid_next);
+      seed_ready_q <= (state_q == LOADING) && last_taken && !beat_valid && slices_free && seed_ready && !seed_accept;
+      idle_q <= (state_next == IDLE);
+      vec_open_q <= (state_next != IDLE) && (state_next != LOADING);
+    end
+  end
+
+  // QUERIES DONE
+  logic [15:0] queries_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queries_done_q <= '0;
+    end else if (read_end) begin
+      queries_done_q <= queries_done_q + 1'b1;
+    end
+  end
+
+  // OUTPUTS
+  assign ctl_qry_ready = qry_ready_q;
+  assign ctl_seed_ready = seed_ready_q;
+  assign ctl_idle = idle_q;
+  assign seed_valid = seed_accept;
+  assign seed_data = ctl_seed_data;
+  assign vec_open = vec_open_q;
+  assign query_last = beat_last;
+  assign query_data = beat_data;
+  assign read_start = (state_q == DONE);
+  assign state = state_q;
+  assign queries_done = queries_done_q;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_end && (state_q != READOUT)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(seed_accept && !seed_ready));
+
+endmodule
