@@ -1,14 +1,3 @@
-"""Cluster-level reference model of lakeshore-gse and the top bench's case files.
-
-The walk model gives the result list that the cluster controller reads out: the 32 smallest
-distinct (distance, vertex) keys of every candidate found. The case generator builds graphs whose
-result cannot depend on timing (no visited-filter collision, no filter clear and no dropped step
-unless a case asks for one) and writes them with their expected lists into tests/cases/.
-
-    python3 model/gse_cluster.py --write tests/cases     regenerate the case files
-    python3 model/gse_cluster.py --check tests/cases     fail if a case file is out of date
-"""
-
 import argparse
 import os
 import random
@@ -302,9 +291,10 @@ def case_files():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--write", metavar="DIR")
-    parser.add_argument("--check", metavar="DIR")
+    parser = argparse.ArgumentParser(
+        description="Cluster model of lakeshore-gse: the top bench's case files and their expected lists.")
+    parser.add_argument("--write", metavar="DIR", help="write the case files into DIR (tests/cases)")
+    parser.add_argument("--check", metavar="DIR", help="fail if a case file in DIR is out of date")
     arguments = parser.parse_args()
     files = case_files()
     if arguments.write:
