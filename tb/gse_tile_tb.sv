@@ -670,6 +670,8 @@ module gse_tile_tb;
   logic [STEP_W-1:0] msg_out_held;
   logic [CAND_W-1:0] cand_held;
   logic outputs_valid_before;
+  logic taken_last;                     // a beat or step entered the tile at the last edge
+  logic taken_before;
   int idle_high_cycles;
   int core_edges;
   int last_event_ring_edge;             // ring edges before the last output or idle rise
@@ -710,6 +712,11 @@ module gse_tile_tb;
       if (tile_idle && (vec_outstanding_cycles > 2 || adj_outstanding_cycles > 2)) begin
         fail("tile_idle high while a bank response is outstanding");
       end
+
+      // a beat or step taken two edges ago sat in a port register one edge ago
+      if (tile_idle && taken_before) begin
+        fail("tile_idle high while a port register held a beat or step");
+      end
     end
 
     vec_req_stalled <= vec_req_valid && !vec_req_ready;
@@ -721,6 +728,9 @@ module gse_tile_tb;
     msg_out_held <= msg_out_data;
     cand_held <= cand_data;
     outputs_valid_before <= vec_req_valid || adj_req_valid || msg_out_valid || cand_valid;
+    taken_last <= (vec_valid && vec_ready) || (adj_valid && adj_ready)
+                  || (msg_in_valid && msg_in_ready);
+    taken_before <= taken_last;
     idle_high_cycles <= tile_idle ? idle_high_cycles + 1 : 0;
     if ((cand_valid && cand_ready) || (msg_out_valid && msg_out_ready) || (tile_idle && idle_high_cycles == 0)) begin
       last_event_ring_edge <= ring_edges;
@@ -1522,6 +1532,8 @@ module gse_tile_tb;
     msg_out_stalled = 1'b0;
     cand_stalled = 1'b0;
     outputs_valid_before = 1'b0;
+    taken_last = 1'b0;
+    taken_before = 1'b0;
     idle_high_cycles = 0;
     last_event_ring_edge = 0;
     quiet = 1'b0;
