@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and we
 requirements and the plan. Each finding below is a concrete failing case worked through the plan,
 with the fix that the specification now carries and the test or run that covers it. R1 to R12
 came from the first review. R13 to R17 came from a second reading of the plan and the
-requirements.
+requirements. R18 was found by the top bench's sustained workload run and the crossbar was
+changed for it, which the message network model was then run against.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +144,12 @@ requirements.
      - ``LANES`` stays at 32, the tile outline follows the first synthesis, and the estimated
        cell count is corrected in the documents.
      - first synthesis cell count (runs), tile bench throughput run
+   * - R18
+     - Head-of-line blocking in the crossbar. Under sustained load every destination's input
+       queue is full, so every ingress FIFO head waits on a busy destination and holds back steps
+       for idle tiles. Every FIFO was full for 97% of the window, tile 0 received 35 steps in
+       2,000 cycles, and the cluster made 1,975 and then 1,778 distances per 1,000 cycles.
+     - serious
+     - A step granted to a destination that cannot take it is dropped and counted in the top's
+       ``DROPPED_STEPS``. The seed is never dropped. Pair order is kept.
+     - pending

@@ -141,7 +141,8 @@ One query is handled at a time, in this order:
 1. Four query beats, accepted while ``ctl_qry_ready`` is high. ``ctl_qry_ready`` is high in the
    idle state and during the load. It may fall during the load while a tile's vector slice is
    busy.
-2. The seed step, accepted once beat 3 has been accepted (``ctl_seed_ready`` is low before).
+2. The seed step, accepted once beat 3 has reached every tile (``ctl_seed_ready`` is low
+   before).
 3. The search, with ``ctl_qry_ready`` and ``ctl_seed_ready`` low.
 4. The read-out of the result list in ascending key order, one transfer per entry,
    ``ctl_cand_last`` on the final one. An empty list is one transfer with ``ctl_cand_last`` and
@@ -150,6 +151,7 @@ One query is handled at a time, in this order:
    cycle after the final read-out transfer, never before it.
 
 ``ctl_idle`` falls in the cycle after beat 0 is accepted and stays low until the return to idle.
+It is also low during a core reset.
 A query beat presented during a search or a read-out waits, because ``ctl_qry_ready`` is low.
 
 ``core_rst_n`` also resets the controller's link logic. A query beat, seed or read-out in flight
@@ -413,7 +415,7 @@ Ring registers
      - ``QUERY_STATE``
      - status
      - 0
-     - sequencer state: 0 idle, 1 loading, 2 seeded, 3 running, 4 done, 5 read-out
+     - sequencer state in bits 2:0: 0 idle, 1 loading, 2 seeded, 3 running, 4 done, 5 read-out
    * - ``0x81``
      - ``HOME_COUNT``
      - status
@@ -423,17 +425,23 @@ Ring registers
      - ``HOME_DROPPED``
      - status
      - 0
-     - inserts dropped because the list was full and the key not below its last entry
+     - inserts dropped because the list was full and the key above its last entry, saturating
    * - ``0x83``
      - ``HOME_DUPLICATES``
      - status
      - 0
-     - inserts dropped because the key was already in the list
+     - inserts dropped because the key was already in the list, saturating
    * - ``0x84``
      - ``QUERIES_DONE``
      - status
      - 0
      - queries read out since the core reset, modulo 65,536
+   * - ``0x85``
+     - ``DROPPED_STEPS``
+     - status
+     - 0
+     - walk steps dropped by the crossbar because their destination could not take them,
+       saturating at 65,535
 
 Status counters are core registers and clear with the core reset. Configuration registers are
 ring registers: a core reset leaves them, and the ring node copies every one into the core
@@ -455,15 +463,16 @@ Where requests meet
      - one is granted by that destination's round-robin arbiter, whose pointer moves past the
        winner on every grant. Only heads compete, so steps of one source to one destination
        keep their order. The order between sources is free.
-   * - crossbar source
-     - one source's head waits for a busy destination
-     - the source's other steps wait behind it (head-of-line). Its FIFO fills and
-       ``msg_out_ready`` falls.
+   * - crossbar destination, busy
+     - the granted step's destination holds a step and its tile is not ready
+     - the granted step is dropped and counted in the top's ``DROPPED_STEPS``, so no source
+       waits behind a busy destination. The seed step is never dropped. It waits instead.
    * - home queue merge
      - several tiles offer a candidate in one cycle
      - one is taken a cycle, round robin. The final list does not depend on the order.
    * - home list, equal key
      - a key equal to an entry (same distance and vertex) arrives, also in back-to-back inserts
+       and when it equals the last entry of a full list
      - it is not inserted again and is counted in ``HOME_DUPLICATES``
    * - home list, tie in distance
      - two keys with equal distance and different vertices

@@ -205,7 +205,7 @@ Top
        at the spine centre, one round-robin arbiter per destination that grants in the cycle the
        request is seen and moves its pointer past the winner on every grant, and a registered
        output per destination. Only FIFO heads compete, so each source-destination pair stays in
-       order
+       order. A step granted to a destination that cannot take it is dropped and counted
    * - ``gse_home_queue``
      - round-robin merge of the 8 candidate links into one insert a cycle, then the list of the
        32 smallest distinct keys. Drives ``home_bound`` to every tile
@@ -258,9 +258,32 @@ vector slice through a 2:1 multiplexer ahead of the slice, in one cycle for all 
 the bank side is held off with ready low. The search has ended when every tile is idle, the
 crossbar, the merge and the insert pipeline are empty and no link register holds a valid, for 16
 consecutive cycles. That is longer than the longest message path, so a step on a wire stage is
-never missed. In read-out the list is sent in ascending key order. An empty list is one transfer
+never missed. ``ctl_seed_ready`` rises once beat 3 has been written into all eight slices and
+every tile has taken it, so every tile is idle through its query load. ``bank_vec_ready`` of
+every tile is low in idle and during the load, and the vector links open with the seed. A seed
+reaches its tile's input queue three edges after it is accepted. In read-out the list is sent in
+ascending key order. An empty list is one transfer
 with ``ctl_cand_last`` and ``ctl_cand_empty`` set. The home list clears when the read-out has
 ended, and only then does ``ctl_qry_ready`` rise. ``ctl_idle`` is high only in idle.
+
+Crossbar
+~~~~~~~~
+
+A source requests the destination ``vertex[2:0]`` of its FIFO head. Each destination's arbiter
+grants the lowest-numbered requester after its last winner (source 0 first after reset, the seed
+is source 8) in the cycle the request is seen, and its pointer moves past the winner on every
+grant. The granted step loads the destination's output register when that register is empty or
+the tile's registered ``msg_in_ready`` is high. Otherwise the granted step is dropped, popped
+from its FIFO and counted in the top's ``DROPPED_STEPS``. The seed step is never dropped, and wins
+a grant only when its destination can take it.
+
+The drop at the crossbar follows from the forward-progress rule. Under the sustained workload
+every tile receives far more walk steps than it can expand, so its input queue is full and
+``msg_in_ready`` low most of the time. If the arbiter waited for the destination, each ingress
+FIFO head would hold back the steps behind it that are meant for other, idle tiles. We saw every
+FIFO full for 97% of a 2,000-cycle window, one tile starved of steps, and the cluster at 1,778
+distances per 1,000 cycles. Dropping the granted step keeps every source moving, costs nothing
+that a full destination could have used, and keeps each pair in order.
 
 Home queue
 ~~~~~~~~~~
@@ -270,6 +293,16 @@ so the final list does not depend on arrival order (ties in distance are ordered
 key equal to an entry is not inserted again. When the list is full, a key not below the last
 entry is dropped, and any smaller key is inserted while the last entry falls off. One key is
 inserted a cycle, and back-to-back inserts of equal keys see each other's result.
+
+Each tile's candidate link ends in a one-entry spine register, whose ready is computed one cycle
+ahead from its own state, and the merge takes one candidate a cycle in round-robin order. A key
+then passes an insert register, a compare stage, which compares it with every entry and with the
+key being applied, and an apply stage, which corrects that result for the insert applied in
+between. A key equal to an entry is counted as a duplicate, also when it equals the last entry of
+a full list. ``home_bound`` is registered one cycle after the list. The read-out is fed by a
+pointer and a 32:1 multiplexer into a register at the list and a two-entry FIFO at the
+controller port. The list clears on the edge of the final read-out transfer, the edge on which
+the sequencer returns to idle.
 
 Clocks, resets and modes
 ------------------------
@@ -359,7 +392,9 @@ register has a synchronous reset, because ASAP7's scan flops have no reset pin. 
 pointers, counters and control registers are reset, never stored data. The core reset reaches
 the top's own registers and every tile through register pipelines of equal depth, so the whole
 cluster enters and leaves reset in the same cycle. The tile's ``core_rst_n`` is therefore a
-synchronous input, registered once inside the tile. Each tile re-times ``ring_rst_n`` in its own
+synchronous input, registered once inside the tile. From the port, the core reset takes four
+register stages to the top's registers and to each tile's logic: two synchroniser stages, one
+stage per branch, and the branch register in the top or the tile's own port register. Each tile re-times ``ring_rst_n`` in its own
 synchroniser. In test mode the synchronisers are bypassed, so reset is controlled from the port.
 
 A reset of one domain alone does the following.
