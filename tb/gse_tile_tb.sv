@@ -20,7 +20,7 @@ module gse_tile_tb;
 
   // RING HEADER FIELDS
   localparam int RING_WRITE_BIT = 15;
-  localparam int RING_TAKEN_BIT = 14;
+  localparam logic [15:0] RING_TAKEN = 16'h4000;
 
   // RUN SETTINGS
   string test_name;
@@ -392,7 +392,7 @@ module gse_tile_tb;
       adj_outstanding_cycles <= 0;
     end else begin
       if (adj_req_valid && adj_req_ready) begin
-        adj_pending.push_back('{vertex: adj_req_vertex, due: longint'(cycle) + adj_latency});
+        adj_pending.push_back('{vertex: adj_req_vertex, due: longint'(cycle) + longint'(adj_latency)});
       end
       adj_req_ready <= chance(random_adj_req, adj_req_ready_percent);
 
@@ -441,7 +441,7 @@ module gse_tile_tb;
       vec_outstanding_cycles <= 0;
     end else begin
       if (vec_req_valid && vec_req_ready) begin
-        vec_pending.push_back('{vertex: vec_req_vertex, due: longint'(cycle) + vec_latency});
+        vec_pending.push_back('{vertex: vec_req_vertex, due: longint'(cycle) + longint'(vec_latency)});
         vec_requests++;
         check_vec_request(vec_req_vertex);
       end
@@ -773,12 +773,13 @@ module gse_tile_tb;
     end
   end
 
-  function automatic logic [15:0] ring_header(input bit write, input int hop, input int address);
+  function automatic logic [15:0] ring_header(input bit write, input int hop,
+                                              input logic [7:0] address);
     logic [15:0] header;
     header = 16'h0000;
     header[RING_WRITE_BIT] = write;
     header[13:10] = 4'(hop);
-    header[7:0] = 8'(address);
+    header[7:0] = address;
     return header;
   endfunction
 
@@ -825,28 +826,28 @@ module gse_tile_tb;
     end
   endtask
 
-  task automatic ring_write(input int address, input logic [15:0] data);
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
     logic [15:0] header;
     logic [15:0] header_out;
     logic [15:0] data_out;
     header = ring_header(1'b1, 0, address);
     ring_command(header, data, 0, header_out, data_out);
-    if (header_out !== (header | 16'h4000) || data_out !== data) begin
+    if (header_out !== (header | RING_TAKEN) || data_out !== data) begin
       fail($sformatf("ring write %02x: node returned %04x %04x", address, header_out, data_out));
     end
   endtask
 
-  task automatic ring_read(input int address, output logic [15:0] data);
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] data);
     logic [15:0] header;
     logic [15:0] header_out;
     header = ring_header(1'b0, 0, address);
     ring_command(header, 16'hA5C3, int'(next_random(random_ring) % 3), header_out, data);
-    if (header_out !== (header | 16'h4000)) begin
+    if (header_out !== (header | RING_TAKEN)) begin
       fail($sformatf("ring read %02x: header returned as %04x", address, header_out));
     end
   endtask
 
-  task automatic expect_register(input int address, input int value, input string what);
+  task automatic expect_register(input logic [7:0] address, input int value, input string what);
     logic [15:0] data;
     ring_read(address, data);
     if (data !== 16'(value)) begin
@@ -1294,7 +1295,7 @@ module gse_tile_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring_cycles(3);
-    if (ring_seen.size() != 2 || ring_seen[0] !== (ring_header(1'b0, 0, TILE_REG_FILTER_THRESHOLD) | 16'h4000)
+    if (ring_seen.size() != 2 || ring_seen[0] !== (ring_header(1'b0, 0, TILE_REG_FILTER_THRESHOLD) | RING_TAKEN)
         || ring_seen[1] !== 16'd256) begin
       fail($sformatf("read on the first ring edge after a ring reset in test mode returned %0d words",
                      ring_seen.size()));
@@ -1332,9 +1333,9 @@ module gse_tile_tb;
     expect_register(TILE_REG_FILTER_THRESHOLD, 256, "FILTER_THRESHOLD after a command for hop 3");
 
     // a header already taken passes unchanged and its data word is not written
-    ring_command(ring_header(1'b1, 0, TILE_REG_FILTER_THRESHOLD) | 16'h4000, 16'h0006, 0,
+    ring_command(ring_header(1'b1, 0, TILE_REG_FILTER_THRESHOLD) | RING_TAKEN, 16'h0006, 0,
                  header_out, data_out);
-    if (header_out !== (ring_header(1'b1, 0, TILE_REG_FILTER_THRESHOLD) | 16'h4000)
+    if (header_out !== (ring_header(1'b1, 0, TILE_REG_FILTER_THRESHOLD) | RING_TAKEN)
         || data_out !== 16'h0006) begin
       fail($sformatf("taken command left the node as %04x %04x", header_out, data_out));
     end
@@ -1344,8 +1345,8 @@ module gse_tile_tb;
     burst = '{ring_header(1'b1, 0, TILE_REG_FILTER_THRESHOLD), 16'h0011,
               ring_header(1'b0, 0, TILE_REG_FILTER_THRESHOLD), 16'hFFFF};
     ring_burst(burst, seen);
-    if (seen[0] !== (burst[0] | 16'h4000) || seen[1] !== 16'h0011
-        || seen[2] !== (burst[2] | 16'h4000) || seen[3] !== 16'h0011) begin
+    if (seen[0] !== (burst[0] | RING_TAKEN) || seen[1] !== 16'h0011
+        || seen[2] !== (burst[2] | RING_TAKEN) || seen[3] !== 16'h0011) begin
       fail($sformatf("write and read in consecutive cycles returned %04x %04x %04x %04x",
                      seen[0], seen[1], seen[2], seen[3]));
     end
