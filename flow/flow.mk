@@ -18,13 +18,14 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SYNTH_LIB := flow/lib/kit.tcl flow/lib/abc.script
 
 # KIT LIBERTY
-# Run-time copies, unpacked, since ABC reads no compressed Liberty.
+# Run-time copies, unpacked, since ABC reads no compressed Liberty. Where the kit
+# ships two releases of a library, the first is the one its own flow names.
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_FILES := $(foreach corner,SS FF TT,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(corner).lib)))
 
 $(LIB_DIR)/%.lib:
 	@mkdir -p $(@D)
-	@source=$$(ls $(KIT_LIB)/$*_nldm_2*); \
+	@source=$$(ls $(KIT_LIB)/$*_nldm_2* | head -1); \
 	case $$source in *.gz) gzip -dc $$source > $@.part ;; *) cp $$source $@.part ;; esac; \
 	mv $@.part $@
 
@@ -79,19 +80,25 @@ $(TILE_DIR)/place_detail.key: $(TILE_DIR)/place_global.key FORCE
 $(TILE_DIR)/place_detail.odb: $(TILE_DIR)/place_detail.key $(TILE_DIR)/place_global.odb
 	$(call run_openroad,gse_tile,place_detail)
 
-$(TILE_DIR)/views.key: $(TILE_DIR)/place_detail.key FORCE
+$(TILE_DIR)/cts.key: $(TILE_DIR)/place_detail.key FORCE
+	$(call stage_key,$< flow/cts.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl flow/gse_tile/clock.tcl)
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.key $(TILE_DIR)/place_detail.odb
+	$(call run_openroad,gse_tile,cts)
+
+$(TILE_DIR)/views.key: $(TILE_DIR)/cts.key FORCE
 	$(call stage_key,$< flow/views.tcl $(FLOW_LIB) constraints/gse_tile.model.sdc)
-$(TILE_DIR)/views.done: $(TILE_DIR)/views.key $(TILE_DIR)/place_detail.odb
+$(TILE_DIR)/views.done: $(TILE_DIR)/views.key $(TILE_DIR)/cts.odb
 	$(call run_openroad,gse_tile,views,SS)
 	$(call run_openroad,gse_tile,views,FF)
 	$(call run_openroad,gse_tile,views,TT)
 	@touch $@
 
-.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-views
+.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-cts tile-views
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 tile-place-global: $(TILE_DIR)/place_global.odb
 tile-place: $(TILE_DIR)/place_detail.odb
+tile-cts: $(TILE_DIR)/cts.odb
 tile-views: $(TILE_DIR)/views.done
 
 include flow/top.mk

@@ -6,8 +6,9 @@ source flow/$::env(BLOCK)/setup.tcl
 # corner's clock-to-output times.
 set corner $::env(CORNER)
 load_kit $corner
-open_stage place_detail
+open_stage cts
 read_sdc constraints/$design.model.sdc
+set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
