@@ -779,8 +779,9 @@ module lakeshore_gse_tb;
     $display("FIGURE distances_per_kcycle %0.1f", rate);
 
     // FOLLOWING WINDOW
-    // Reported only: as the walk matures, tiles run out of steps (see the specification's
-    // throughput notes), which the bound_all run separates from the home queue.
+    // Reported only. As the walk matures, some tiles run out of steps while the crossbar's
+    // ingress heads wait on full input queues elsewhere; bound_all keeps that apart from the
+    // home queue.
     start_sum = total_distances();
     clear_link_use();
     wait_cycles(2000);
