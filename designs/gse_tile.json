@@ -53,7 +53,7 @@
   "model": "model/gse_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/gse_tile/setup.tcl", "sdc": ["constraints/gse_tile.func.sdc"]},
   "goal": {"figure": "bench_cycles_per_distance", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -38,7 +38,7 @@
   "model": "model/gse_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/lakeshore_gse/setup.tcl", "sdc": ["constraints/lakeshore_gse.func.sdc"]},
   "goal": {"figure": "bench_distances_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
