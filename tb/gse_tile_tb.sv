@@ -227,6 +227,7 @@ module gse_tile_tb;
   int adj_latency;
   int vec_latency;
   bit vec_req_hold;                     // bank takes no vector request
+  bit adj_req_hold;                     // bank takes no adjacency request
   bit adj_stall;                        // bank starts no adjacency beat
   bit msg_out_hold;
   bit cand_hold;
@@ -394,7 +395,7 @@ module gse_tile_tb;
       if (adj_req_valid && adj_req_ready) begin
         adj_pending.push_back('{vertex: adj_req_vertex, due: longint'(cycle) + longint'(adj_latency)});
       end
-      adj_req_ready <= chance(random_adj_req, adj_req_ready_percent);
+      adj_req_ready <= !adj_req_hold && chance(random_adj_req, adj_req_ready_percent);
 
       if (adj_valid && adj_ready) begin
         void'(adj_beats.pop_front());
@@ -882,6 +883,7 @@ module gse_tile_tb;
     msg_out_ready_percent = 100;
     cand_ready_percent = 100;
     vec_req_hold = 1'b0;
+    adj_req_hold = 1'b0;
     adj_stall = 1'b0;
     msg_out_hold = 1'b0;
     cand_hold = 1'b0;
@@ -1144,7 +1146,13 @@ module gse_tile_tb;
     load_case("compare");
     set_links_random(run_seed == 1 ? 50 : 70);
     msg_out_hold = 1'b1;
+    adj_req_hold = 1'b1;
     fork
+      begin
+        // the first request held while the expander takes its second step
+        core_cycles(60);
+        adj_req_hold = 1'b0;
+      end
       begin
         while (cand_count < 40) begin
           @(negedge core_clk);
