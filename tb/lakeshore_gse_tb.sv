@@ -204,6 +204,16 @@ module lakeshore_gse_tb;
     end
   endtask
 
+  // Total at a chosen cycle, for a window that overlaps another.
+  longint snapshot_cycle = -1;
+  int snapshot_value = 0;
+
+  always @(posedge core_clk) begin
+    if (cycle == snapshot_cycle) begin
+      snapshot_value = total_distances();
+    end
+  end
+
   // Distances are counted where the vector beats are consumed at the bank ports (four beats,
   // the last one flagged, per distance), since the bench does not look inside the design.
   function automatic int total_distances();
@@ -741,10 +751,13 @@ module lakeshore_gse_tb;
   task automatic test_workload();
     int index;
     int start_sum;
+    int window_sum;
     int waited;
+    longint first_start;
     longint window_start;
     real rate;
     logic [15:0] value;
+    logic [15:0] crossbar_dropped;
     bit all_started;
     use_case_graph = 1'b0;
     hash_degree = 16;
@@ -752,7 +765,7 @@ module lakeshore_gse_tb;
     index = add_query("workload", 32'h0000_0077, walk_seed(16'h0001, 32'h1234_5673, 8'd255, BOUND_ALL));
     submit(index);
 
-    // WINDOW AFTER EVERY TILE HAS STARTED
+    // EVERY TILE STARTED
     waited = 0;
     all_started = 1'b0;
     while (!all_started) begin
@@ -767,31 +780,47 @@ module lakeshore_gse_tb;
         finish_bench();
       end
     end
-    window_start = cycle;
+    first_start = cycle;
     start_sum = total_distances();
+    snapshot_cycle = first_start + 2000;
+
+    // HOME LIST FULL
+    // Until the list is full nearly every distance is a candidate, and the home queue's one
+    // insert a cycle holds a few tiles back for some cycles. The sustained window starts after.
+    value = 0;
+    waited = 0;
+    while (value != 32) begin
+      ring_read(TOP, HOME_COUNT, value);
+      waited++;
+      if (waited > 8) begin
+        fail("home list never filled");
+        finish_bench();
+      end
+    end
+
+    // WINDOW
+    @(posedge core_clk);
+    window_start = cycle;
+    window_sum = total_distances();
     clear_link_use();
     wait_cycles(2000);
     print_link_use("window");
-    rate = real'(total_distances() - start_sum) * 1000.0 / 2000.0;
-    $display("every tile started by cycle %0d; window cycles %0d to %0d", window_start, window_start, cycle);
+    rate = real'(total_distances() - window_sum) * 1000.0 / 2000.0;
+    $display("every tile started by cycle %0d; window cycles %0d to %0d", first_start, window_start, cycle);
     $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
     $display("FIGURE window_end_ns %0.1f", real'(cycle) * period_ns);
     $display("FIGURE distances_per_kcycle %0.1f", rate);
+    $display("2,000 cycles from every tile's first distance, list filling included: %0.1f per 1,000 cycles",
+             real'(snapshot_value - start_sum) * 1000.0 / 2000.0);
 
-    // FOLLOWING WINDOW
-    // Reported only. As the walk matures, some tiles run out of steps while the crossbar's
-    // ingress heads wait on full input queues elsewhere; bound_all keeps that apart from the
-    // home queue.
-    start_sum = total_distances();
-    clear_link_use();
-    wait_cycles(2000);
-    print_link_use("next window");
-    $display("rate over the next 2,000 cycles: %0.1f distances per 1,000 cycles",
-             real'(total_distances() - start_sum) * 1000.0 / 2000.0);
+    // DROPS
+    // Steps multiply, so some must be dropped and counted: by a tile whose output queue is
+    // full or by the crossbar when a destination cannot take a granted step.
     ring_read(tile_hop(0), DROPPED_STEPS, value);
-    $display("tile 0 dropped steps: %0d", value);
-    if (value == 0) begin
-      fail("no step dropped by tile 0 in a walk that multiplies steps");
+    ring_read(TOP, 8'h85, crossbar_dropped);
+    $display("dropped steps: %0d in tile 0, %0d in the crossbar", value, crossbar_dropped);
+    if (value == 0 && crossbar_dropped == 0) begin
+      fail("no step dropped in a walk that multiplies steps");
     end
 
     // STOP BY CORE RESET
@@ -834,6 +863,7 @@ module lakeshore_gse_tb;
         fail($sformatf("tile %0d has not started", t));
       end
     end
+    @(posedge core_clk);
     start_sum = total_distances();
     clear_link_use();
     wait_cycles(2000);
