@@ -114,7 +114,7 @@ tile-check: $(TILE_DIR)/place_detail.odb
 	$(CHECK_FLOORPLAN) gse_tile $<
 top-check: $(TOP_DIR)/place_detail.odb
 	$(CHECK_FLOORPLAN) lakeshore_gse $<
-floorplan-check-test: $(TILE_DIR)/floorplan.odb
+floorplan-check-test: $(TILE_DIR)/place_global.odb
 	@for case in tests/cases/floorplan_*.tcl; do \
 	  if $(CHECK_FLOORPLAN) gse_tile $< $$case > $(TILE_DIR)/check_$$(basename $$case .tcl).log 2>&1; then \
 	    echo "$$case: the check passed a broken setting"; exit 1; \

@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+2026-12-20-tile-first-synthesis,gse_tile,synth,,,,,,5029
+2026-12-20-tile-lane-fences inclusive regions,gse_tile,place_detail,31.4,0.0,29.1,,,5652
+2026-12-20-tile-lane-fences fences,gse_tile,place_detail,6.5,0.0,29.6,,,5756
+2026-12-20-tile-views-clock-tree placed tile,gse_tile,place_detail,-1.8,-1.8,29.2,,,5759
+2026-12-20-tile-views-clock-tree tree,gse_tile,cts,-72.5,-2304.7,-61.5,,,6092
+2026-12-20-top-first-placement views without tree,lakeshore_gse,place_global,-2900.5,-8352926.5,-2768.1,,,7721
+2026-12-20-top-first-placement views with tree,lakeshore_gse,place_detail,-261.3,-6891.3,29.2,,,7702
