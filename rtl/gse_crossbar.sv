@@ -20,9 +20,11 @@ module gse_crossbar
 
   // STATUS
   output logic                       seed_pending,  // seed step still in its ingress FIFO
-  output logic                       empty
+  output logic                       empty,
+  output logic [15:0]                dropped_count  // saturating
 );
 
+  localparam int SEED = SOURCES - 1;
   localparam int OWNER_LSB = 32;         // vertex[2:0] inside a step
 
   // INGRESS FIFOS
@@ -46,23 +48,39 @@ module gse_crossbar
     );
   end
 
+  // OUTPUT STATE
+  logic [TILES-1:0] output_open;
+  logic [TILES-1:0] output_valid;
+
+  // The output register takes a step when it is empty or the tile takes its step.
+  assign output_open = ~output_valid | out_ready;
+
   // REQUEST DECODE
+  // The seed asks only for an empty output register, which always loads, so the
+  // seed is never dropped. The tile's ready is left out of the request because it
+  // arrives late across the spine. The seed enters an empty cluster, so it does
+  // not wait.
   logic [SOURCES-1:0] request [TILES];
 
   always_comb begin
     for (int destination = 0; destination < TILES; destination++) begin
-      for (int source = 0; source < SOURCES; source++) begin
+      for (int source = 0; source < SEED; source++) begin
         request[destination][source] = head_valid[source]
             && (head_data[source][OWNER_LSB +: 3] == 3'(destination));
       end
+      request[destination][SEED] = head_valid[SEED]
+          && (head_data[SEED][OWNER_LSB +: 3] == 3'(destination))
+          && !output_valid[destination];
     end
   end
 
   // DESTINATIONS
+  // Every cycle with a request grants one head, whether the tile can take a step
+  // or not, so a busy tile never holds a source. A grant that finds the output
+  // register closed drops its step.
   logic [SOURCES-1:0] grant [TILES];
   logic [TILES-1:0]   any_request;
-  logic [TILES-1:0]   output_open;
-  logic [TILES-1:0]   output_valid;
+  logic [TILES-1:0]   drop;
 
   for (genvar destination = 0; destination < TILES; destination++) begin : g_destination
     logic              output_load;
@@ -70,19 +88,18 @@ module gse_crossbar
     logic [STEP_W-1:0] selected;
     logic [STEP_W-1:0] output_data;
 
-    // The output register takes a step when it is empty or the tile takes its step.
-    assign output_open[destination] = !output_valid[destination] || out_ready[destination];
-
     gse_rr_arbiter #(
       .N (SOURCES)
     ) u_arbiter (
       .clk         (clk),
       .rst_n       (rst_n),
       .request     (request[destination]),
-      .advance     (output_open[destination]),
+      .advance     (1'b1),
       .grant       (grant[destination]),
       .any_request (any_request[destination])
     );
+
+    assign drop[destination] = any_request[destination] && !output_open[destination];
 
     // SOURCE MULTIPLEXER
     always_comb begin
@@ -118,19 +135,53 @@ module gse_crossbar
   end
 
   // HEAD POP
-  // A source requests one destination, so at most one grant term is set.
+  // Every grant pops its head, delivered or dropped. A source requests one
+  // destination, so at most one grant term is set.
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
       head_pop[source] = 1'b0;
       for (int destination = 0; destination < TILES; destination++) begin
-        head_pop[source] = head_pop[source] || (grant[destination][source] && output_open[destination]);
+        head_pop[source] = head_pop[source] || grant[destination][source];
       end
+    end
+  end
+
+  // DROP COUNT
+  // The drops of a cycle are registered first and added one cycle later, to keep
+  // the adder off the arbitration path.
+  logic [TILES-1:0] drop_q;
+  logic [3:0]       drops;
+  logic [16:0]      dropped_sum;
+  logic [15:0]      dropped_q;
+
+  always_comb begin
+    drops = '0;
+    for (int destination = 0; destination < TILES; destination++) begin
+      drops = drops + 4'(drop_q[destination]);
+    end
+  end
+
+  assign dropped_sum = {1'b0, dropped_q} + 17'(drops);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_q <= '0;
+      dropped_q <= '0;
+    end else begin
+      drop_q <= drop;
+      dropped_q <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
     end
   end
 
   // STATUS
   assign out_valid = output_valid;
-  assign seed_pending = head_valid[SOURCES-1];
+  assign seed_pending = head_valid[SEED];
   assign empty = !(|head_valid) && !(|output_valid);
+  assign dropped_count = dropped_q;
+
+  // CHECKS
+  for (genvar destination = 0; destination < TILES; destination++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(grant[destination][SEED] && !output_open[destination]));
+  end
 
 endmodule

@@ -524,19 +524,21 @@ module lakeshore_gse
   logic [STEP_W-1:0] seed_data;
   logic              seed_pending;
   logic              crossbar_empty;
+  logic [15:0]       crossbar_dropped;
 
   gse_crossbar u_crossbar (
-    .clk          (top_core_clk),
-    .rst_n        (spine_rst_n),
-    .scan_en      (scan_en),
-    .in_valid     ({seed_valid, msg_out_valid}),
-    .in_ready     ({seed_ready, msg_out_ready}),
-    .in_data      ({seed_data, msg_out_data}),
-    .out_valid    (msg_in_valid),
-    .out_ready    (msg_in_ready),
-    .out_data     (msg_in_data),
-    .seed_pending (seed_pending),
-    .empty        (crossbar_empty)
+    .clk           (top_core_clk),
+    .rst_n         (spine_rst_n),
+    .scan_en       (scan_en),
+    .in_valid      ({seed_valid, msg_out_valid}),
+    .in_ready      ({seed_ready, msg_out_ready}),
+    .in_data       ({seed_data, msg_out_data}),
+    .out_valid     (msg_in_valid),
+    .out_ready     (msg_in_ready),
+    .out_data      (msg_in_data),
+    .seed_pending  (seed_pending),
+    .empty         (crossbar_empty),
+    .dropped_count (crossbar_dropped)
   );
 
   // HOME QUEUE
@@ -605,8 +607,9 @@ module lakeshore_gse
 
   // RING NODE
   // Status words from 0x80: query state, home count, home dropped, home
-  // duplicates, queries done. The top has no configuration word.
-  localparam int STATUS_WORDS = 5;
+  // duplicates, queries done, steps dropped in the crossbar. The top has no
+  // configuration word.
+  localparam int STATUS_WORDS = 6;
 
   logic [STATUS_WORDS*RING_W-1:0] status;
 
@@ -615,6 +618,7 @@ module lakeshore_gse
   assign status[RING_W*2 +: RING_W] = home_dropped;
   assign status[RING_W*3 +: RING_W] = home_duplicates;
   assign status[RING_W*4 +: RING_W] = queries_done;
+  assign status[RING_W*5 +: RING_W] = crossbar_dropped;
 
   gse_ring_node #(
     .CFG_WORDS  (0),
