@@ -274,8 +274,10 @@ grants the lowest-numbered requester after its last winner (source 0 first after
 is source 8) in the cycle the request is seen, and its pointer moves past the winner on every
 grant. The granted step loads the destination's output register when that register is empty or
 the tile's registered ``msg_in_ready`` is high. Otherwise the granted step is dropped, popped
-from its FIFO and counted in the top's ``DROPPED_STEPS``. The seed step is never dropped, and wins
-a grant only when its destination can take it.
+from its FIFO and counted in the top's ``DROPPED_STEPS``. The seed step is never dropped. It
+requests only while its destination's output register is empty, which keeps the tile's late
+``msg_in_ready`` out of arbitration. The seed enters an empty crossbar, so it is granted in its
+first cycle.
 
 The drop at the crossbar follows from the forward-progress rule. Under the sustained workload
 every tile receives far more walk steps than it can expand, so its input queue is full and
@@ -565,9 +567,12 @@ Each level has its own self-checking bench. The tile bench prints ``FIGURE cycle
 tiles per 1,000 cycles, target at least 2,000). The Python reference model gives the expected
 candidates and steps.
 
-The sustained workload uses a graph in which every vertex has degree 16 (8 adjacency beats) and
-neighbour ids come from a fixed 32-bit hash of the vertex and the index. Vector and query
-elements are uniform random signed INT8. The seed step has bound 2\ :sup:`23` - 1, so every
+The sustained workload uses a graph in which every vertex has degree 16 (8 adjacency beats).
+Neighbour ids, vector elements and query elements come from one 32-bit hash,
+``mix32(mix32(key ^ salt) + index * 0x9E3779B9)``, where ``mix32`` is the shift-xor-multiply mix
+with multipliers ``0x7FEB352D`` and ``0x846CA68B`` and the salts are ``0x6E656967`` (neighbour),
+``0x76656374`` (vector) and ``0x71756572`` (query). An element is the hash's low byte taken as
+signed. The seed step has bound 2\ :sup:`23` - 1, so every
 distance passes, and 255 hops. The figure is measured over a window of 2,000 cycles that starts
 once every tile has completed its first distance. These runs also give the activity for the
 functional drop analysis.
