@@ -12,36 +12,43 @@ set ring [at_mean_arrival $ring_registers]
 set scan [at_mean_arrival scan_clk]
 
 # BANK RESPONSES
-# From the one-entry slices at the top's south edge.
+# From the one-entry slices at the top's south edge, up to 150 um of M7 below an
+# upper-row tile. The readies pass one gate and the top's output buffer before
+# the bank port's own 330 ps.
 set responses [get_ports {vec_valid vec_last vec_query vec_data[*] adj_valid adj_last adj_mask[*] adj_data[*]}]
-set_input_delay {*}$core -max 250 $responses
+set_input_delay {*}$core -max 400 $responses
 set_input_delay {*}$core -min 0 $responses
-set_output_delay {*}$core -max 480 [get_ports {vec_ready adj_ready}]
+set_output_delay {*}$core -max 600 [get_ports {vec_ready adj_ready}]
 set_output_delay {*}$core -min 0 [get_ports {vec_ready adj_ready}]
 
 # BANK REQUESTS
-# The request ready comes from the bank port through one gate and the slice.
+# The request ready comes straight from the bank port (330 ps) through one gate
+# and up to 150 um of wire, and drives the sending register's enable.
 set requests [get_ports {vec_req_valid vec_req_vertex[*] adj_req_valid adj_req_vertex[*]}]
 set_output_delay {*}$core -max 300 $requests
 set_output_delay {*}$core -min 0 $requests
-set_input_delay {*}$core -max 450 [get_ports {vec_req_ready adj_req_ready}]
+set_input_delay {*}$core -max 500 [get_ports {vec_req_ready adj_req_ready}]
 set_input_delay {*}$core -min 0 [get_ports {vec_req_ready adj_req_ready}]
 
 # WALK STEPS IN
-set_input_delay {*}$core -max 300 [get_ports {msg_in_valid msg_in_data[*]}]
+# From the crossbar's output register at the spine centre, up to 300 um away. The
+# ready feeds the crossbar's same-cycle arbitration.
+set_input_delay {*}$core -max 400 [get_ports {msg_in_valid msg_in_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {msg_in_valid msg_in_data[*]}]
-set_output_delay {*}$core -max 500 [get_ports msg_in_ready]
+set_output_delay {*}$core -max 600 [get_ports msg_in_ready]
 set_output_delay {*}$core -min 0 [get_ports msg_in_ready]
 
 # WALK STEPS AND CANDIDATES OUT
+# Into the crossbar's ingress FIFO and the candidate register at the spine
+# centre. Their readies come from those registers' state.
 set sends [get_ports {msg_out_valid msg_out_data[*] cand_valid cand_data[*] tile_idle}]
-set_output_delay {*}$core -max 350 $sends
+set_output_delay {*}$core -max 520 $sends
 set_output_delay {*}$core -min 0 $sends
-set_input_delay {*}$core -max 300 [get_ports {msg_out_ready cand_ready}]
+set_input_delay {*}$core -max 350 [get_ports {msg_out_ready cand_ready}]
 set_input_delay {*}$core -min 0 [get_ports {msg_out_ready cand_ready}]
 
 # HOME BOUND AND CORE RESET
-set_input_delay {*}$core -max 300 [get_ports {home_bound[*] core_rst_n}]
+set_input_delay {*}$core -max 400 [get_ports {home_bound[*] core_rst_n}]
 set_input_delay {*}$core -min 0 [get_ports {home_bound[*] core_rst_n}]
 
 # REGISTER RING

@@ -6,3 +6,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-tile-views-clock-tree tree,gse_tile,cts,-72.5,-2304.7,-61.5,,,6092
 2026-12-20-top-first-placement views without tree,lakeshore_gse,place_global,-2900.5,-8352926.5,-2768.1,,,7721
 2026-12-20-top-first-placement views with tree,lakeshore_gse,place_detail,-261.3,-6891.3,29.2,,,7702
+2026-12-20-tile-port-budgets revised budgets,gse_tile,place_detail,-7.7,-7.7,29.3,,,5758
