@@ -108,11 +108,12 @@ include flow/top.mk
 # specification's floorplan and scan rules. floorplan-check-test shows that the
 # check fails on a settings file that breaks them.
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py
+CHECK_STAGE ?= place_global
 
 .PHONY: tile-check top-check floorplan-check-test
-tile-check: $(TILE_DIR)/place_detail.odb
+tile-check: $(TILE_DIR)/$(CHECK_STAGE).odb
 	$(CHECK_FLOORPLAN) gse_tile $<
-top-check: $(TOP_DIR)/place_detail.odb
+top-check: $(TOP_DIR)/$(CHECK_STAGE).odb
 	$(CHECK_FLOORPLAN) lakeshore_gse $<
 floorplan-check-test: $(TILE_DIR)/place_global.odb
 	@for case in tests/cases/floorplan_*.tcl; do \
