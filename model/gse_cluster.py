@@ -61,6 +61,7 @@ class Walk:
         self.clears = [0] * TILES
         self.collisions = 0
         self.vector_requests = {}
+        self.list_requests = {}
         self._run()
 
     def _run(self):
@@ -71,6 +72,7 @@ class Walk:
         while pending:
             vertex, hops, bound = pending.pop(0)
             tile = owner(vertex)
+            self.list_requests[vertex] = self.list_requests.get(vertex, 0) + 1
             for mask, id0, id1, last in list_beats(self.graph.neighbours(vertex)):
                 offered = [pair[1] for pair in ((0, id0), (1, id1)) if (mask >> pair[0]) & 1]
                 self.lookups[tile] += offered
@@ -96,17 +98,18 @@ class Walk:
         return [(key >> 32, key & 0xFFFFFFFF) for key in keys]
 
 
-def timing_free(walk, clears_allowed=False):
+def timing_free(walk, clears_allowed=False, sequential=False):
     """True when no filter collision, no filter clear and no step drop can occur.
 
     A tile that receives at most 8 steps in all never fills its input queue, so no crossbar
-    destination ever holds a source and no output queue can fill.
+    destination is ever closed and no output queue can fill. A sequential walk (one child per
+    expanded vertex) has at most one step in flight, so it needs no such bound.
     """
     if walk.collisions:
         return False
     if any(walk.clears) and not clears_allowed:
         return False
-    return max(walk.steps_in) <= INPUT_QUEUE
+    return sequential or max(walk.steps_in) <= INPUT_QUEUE
 
 
 # CASE BUILDER
@@ -119,7 +122,7 @@ class CaseBuilder:
         self.queries = []
         self.next_tile = self.random.randrange(TILES)
 
-    def new_vertex(self, tile, avoid_indices=None):
+    def new_vertex(self, tile, avoid_indices=None, accept=None):
         """A fresh vertex owned by `tile` whose filter index is not in `avoid_indices`."""
         while True:
             vertex = (self.random.getrandbits(29) << 3) | tile
@@ -127,8 +130,19 @@ class CaseBuilder:
                 continue
             if avoid_indices is not None and filter_index(vertex) in avoid_indices:
                 continue
+            if accept is not None and not accept(vertex):
+                continue
             self.used.add(vertex)
             return vertex
+
+    def vertex_at_index(self, index):
+        """A fresh vertex with filter index `index`, owned by any tile."""
+        while True:
+            upper = self.random.getrandbits(23) << 9
+            vertex = upper | ((index ^ filter_index(upper)) & 0x1FF)
+            if vertex not in self.used and vertex != 0:
+                self.used.add(vertex)
+                return vertex
 
     def tree(self, root, fanouts, indices):
         """Give `root` a subtree; fanouts[k] children per vertex at depth k, spread over tiles.
@@ -148,9 +162,10 @@ class CaseBuilder:
         for child in children:
             self.tree(child, fanouts[1:], indices)
 
-    def add_query(self, name, query_source, seed, thresholds=None, clears_allowed=False):
+    def add_query(self, name, query_source, seed, thresholds=None, clears_allowed=False,
+                  sequential=False):
         walk = Walk(self.graph, query_source, seed, thresholds)
-        if not timing_free(walk, clears_allowed):
+        if not timing_free(walk, clears_allowed, sequential):
             raise ValueError(f"case {name} depends on timing")
         self.queries.append((name, query_source, seed, walk))
         return walk
@@ -211,6 +226,84 @@ def build_model_cases():
     root = builder.new_vertex(2)
     builder.add_query("bare", 0x1007, (query_id + 7, root, 4, BOUND_ALL))
 
+    # Every candidate visible: 8 children, one per tile, with 3 leaves each.
+    for number in range(3):
+        source = 0x1010 + number
+        root = builder.new_vertex(number)
+        indices = fresh_indices()
+        children = []
+        for tile in range(TILES):
+            child = builder.new_vertex(tile, indices[owner(root)])
+            indices[owner(root)].add(filter_index(child))
+            children.append(child)
+            builder.tree(child, [3], indices)
+        graph.adjacency[root] = children
+        builder.add_query(f"visible{number}", source, (query_id + 8 + number, root, 1, BOUND_ALL))
+
+    # A bound between the levels on every tile: children pass it, grandchildren mostly fail.
+    source = 0x1020
+    query = query_vector(source)
+
+    def distance_of(vertex):
+        return distance(query, vector(graph.vector_source(vertex)))
+
+    bound = 1400000
+    below = lambda vertex: distance_of(vertex) < bound  # noqa: E731
+    above = lambda vertex: distance_of(vertex) >= bound  # noqa: E731
+    root = builder.new_vertex(4)
+    indices = fresh_indices()
+    children = []
+    for tile in range(TILES):
+        child = builder.new_vertex(tile, indices[owner(root)], below)
+        indices[owner(root)].add(filter_index(child))
+        children.append(child)
+        grandchildren = []
+        for position in range(3):
+            grandchild = builder.new_vertex((tile + 3 + position) % TILES, indices[tile],
+                                            below if position == 0 else above)
+            indices[tile].add(filter_index(grandchild))
+            grandchildren.append(grandchild)
+            leaves = []
+            for leaf_position in range(2):
+                leaf = builder.new_vertex(tile, indices[owner(grandchild)], above)
+                indices[owner(grandchild)].add(filter_index(leaf))
+                leaves.append(leaf)
+            graph.adjacency[grandchild] = leaves
+        graph.adjacency[child] = grandchildren
+    graph.adjacency[root] = children
+    builder.add_query("cut", source, (query_id + 11, root, 2, bound))
+
+    # A chain of 44 vertices walked with 40 hops: one step in flight at a time.
+    indices = fresh_indices()
+    chain = [builder.new_vertex(0)]
+    for position in range(1, 44):
+        parent_tile = owner(chain[-1])
+        chain.append(builder.new_vertex(position % TILES, indices[parent_tile]))
+        indices[parent_tile].add(filter_index(chain[-1]))
+    for parent, child in zip(chain, chain[1:]):
+        graph.adjacency[parent] = [child]
+    builder.add_query("chain", 0x1030, (query_id + 12, chain[0], 40, BOUND_ALL), sequential=True)
+
+    # Three sweeps cover all 512 filter indices in every tile. Each list is in descending
+    # distance order, so nearly every distance goes home and the home queue holds the tiles.
+    for number, first in enumerate((0, 171, 342)):
+        source = 0x1040 + number
+        query = query_vector(source)
+        root = builder.new_vertex(number)
+        spread = range(first, min(first + 171, 512))
+        avoid = set(spread)
+        children = []
+        for tile in range(TILES):
+            child = builder.new_vertex(tile, avoid)
+            avoid.add(filter_index(child))
+            children.append(child)
+        for child in children:
+            leaves = [builder.vertex_at_index(index) for index in spread]
+            leaves.sort(key=lambda vertex: -distance(query, vector(vertex)))
+            graph.adjacency[child] = leaves
+        graph.adjacency[root] = children
+        builder.add_query(f"sweep{number}", source, (query_id + 13 + number, root, 1, BOUND_ALL))
+
     return builder
 
 
@@ -255,7 +348,8 @@ def build_revisit_case():
 #   graph records, then 0:   vertex, vector source, count, ids...
 #   queries, then 0:         1, query source, seed[79:64]<<16 | seed hops, seed vertex,
 #                            seed bound, revisit vertex or 0, expected count, then
-#                            (distance, vertex) per expected key
+#                            (distance, vertex) per expected key, then the vector requests
+#                            (count, then a vertex per request) and the list requests likewise
 
 def case_words(builder, revisit=0):
     words = []
@@ -271,6 +365,9 @@ def case_words(builder, revisit=0):
         words += [1, query_source, (query_id << 16) | hops, vertex, bound, revisit, len(result)]
         for value, member in result:
             words += [value, member]
+        for requests in (walk.vector_requests, walk.list_requests):
+            listed = [member for member in sorted(requests) for count in range(requests[member])]
+            words += [len(listed)] + listed
     words.append(0)
     return words
 

@@ -224,19 +224,22 @@ module lakeshore_gse_tb;
     return sum;
   endfunction
 
-  // VECTOR REQUESTS PER VERTEX
+  // REQUESTS PER VERTEX
+  // Counted over one query, from its beat 0; the model gives both for a timing-free case.
   int vec_requests [logic [31:0]];
+  int list_requests [logic [31:0]];
 
   always @(negedge core_clk) begin
     for (int t = 0; t < 8; t++) begin
       if (bank_vec_req_valid[t] && bank_vec_req_ready[t]) begin
         logic [31:0] vertex;
         vertex = bank_vec_req_vertex[32*t +: 32];
-        if (vec_requests.exists(vertex)) begin
-          vec_requests[vertex] = vec_requests[vertex] + 1;
-        end else begin
-          vec_requests[vertex] = 1;
-        end
+        vec_requests[vertex] = vec_requests.exists(vertex) ? vec_requests[vertex] + 1 : 1;
+      end
+      if (bank_adj_req_valid[t] && bank_adj_req_ready[t]) begin
+        logic [31:0] vertex;
+        vertex = bank_adj_req_vertex[32*t +: 32];
+        list_requests[vertex] = list_requests.exists(vertex) ? list_requests[vertex] + 1 : 1;
       end
     end
   end
@@ -281,7 +284,8 @@ module lakeshore_gse_tb;
 
   // CASE FILES
   // Graph records (vertex, vector source, count, ids) end with 0, then queries (1, query
-  // source, query id and hops, seed vertex, bound, revisit vertex, count, keys) end with 0.
+  // source, query id and hops, seed vertex, bound, revisit vertex, count, keys, vector
+  // requests, list requests) end with 0.
   typedef struct {
     string name;
     logic [31:0] query_source;
@@ -289,6 +293,10 @@ module lakeshore_gse_tb;
     logic [31:0] revisit;
     int expected_count;
     int expected_offset;
+    int vec_count;
+    int vec_offset;
+    int list_count;
+    int list_offset;
     bit check;
   } query_t;
 
@@ -304,6 +312,10 @@ module lakeshore_gse_tb;
     entry.revisit = '0;
     entry.expected_count = 0;
     entry.expected_offset = 0;
+    entry.vec_count = 0;
+    entry.vec_offset = 0;
+    entry.list_count = 0;
+    entry.list_offset = 0;
     entry.check = 1'b0;
     queries.push_back(entry);
     return queries.size() - 1;
@@ -345,8 +357,20 @@ module lakeshore_gse_tb;
       for (int k = 0; k < 2 * count; k++) begin
         case_words.push_back(file_words[position + 7 + k]);
       end
-      queries.push_back(entry);
       position += 7 + 2 * count;
+      entry.vec_count = int'(file_words[position]);
+      entry.vec_offset = case_words.size();
+      for (int k = 0; k < entry.vec_count; k++) begin
+        case_words.push_back(file_words[position + 1 + k]);
+      end
+      position += 1 + entry.vec_count;
+      entry.list_count = int'(file_words[position]);
+      entry.list_offset = case_words.size();
+      for (int k = 0; k < entry.list_count; k++) begin
+        case_words.push_back(file_words[position + 1 + k]);
+      end
+      position += 1 + entry.list_count;
+      queries.push_back(entry);
       index++;
     end
     if (index == 0) begin
@@ -397,6 +421,40 @@ module lakeshore_gse_tb;
   logic [31:0] controller_random = 32'h1234567;
   bit readout_seen = 1'b0;
 
+  // Requests seen against the model's, as counts per vertex. The revisit vertex is left to
+  // its own run, which knows the threshold in force.
+  function automatic int compare_requests(input string what, input string name,
+                                          ref int seen [logic [31:0]], input int offset,
+                                          input int count, input logic [31:0] skip);
+    int expected [logic [31:0]];
+    int mismatches;
+    mismatches = 0;
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] vertex;
+      vertex = case_words[offset + k];
+      expected[vertex] = expected.exists(vertex) ? expected[vertex] + 1 : 1;
+    end
+    foreach (expected[vertex]) begin
+      if (vertex != skip && (!seen.exists(vertex) || seen[vertex] != expected[vertex])) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("query %s: %s for vertex %08x requested %0d times, model %0d", name, what,
+                         vertex, seen.exists(vertex) ? seen[vertex] : 0, expected[vertex]));
+        end
+      end
+    end
+    foreach (seen[vertex]) begin
+      if (vertex != skip && !expected.exists(vertex)) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("query %s: %s for vertex %08x requested %0d times, model none", name, what,
+                         vertex, seen[vertex]));
+        end
+      end
+    end
+    return mismatches;
+  endfunction
+
   function automatic void finish_query();
     query_t entry;
     int mismatches;
@@ -419,8 +477,13 @@ module lakeshore_gse_tb;
           end
         end
       end
+      mismatches += compare_requests("vector", entry.name, vec_requests, entry.vec_offset,
+                                     entry.vec_count, entry.revisit);
+      mismatches += compare_requests("list", entry.name, list_requests, entry.list_offset,
+                                     entry.list_count, entry.revisit);
       if (mismatches == 0 && received.size() == entry.expected_count) begin
-        $display("query %s: %0d keys match the model (cycle %0d)", entry.name, received.size(), cycle);
+        $display("query %s: %0d keys, %0d vector and %0d list requests match the model (cycle %0d)",
+                 entry.name, received.size(), entry.vec_count, entry.list_count, cycle);
       end
     end else begin
       $display("query %s: %0d keys read out (cycle %0d)", entry.name, received.size(), cycle);
@@ -502,6 +565,8 @@ module lakeshore_gse_tb;
           end
           first_beat_edge = cycle;
           busy_check = 1'b1;
+          vec_requests.delete();
+          list_requests.delete();
         end
         load_beat++;
         beats_accepted++;
@@ -728,7 +793,8 @@ module lakeshore_gse_tb;
   end
 
   // MODEL CASES
-  string model_names [$] = '{"tree", "ties", "deep", "wide", "none", "small", "bare"};
+  string model_names [$] = '{"tree", "ties", "deep", "wide", "none", "small", "bare", "visible0",
+                             "visible1", "visible2", "cut", "chain", "sweep0", "sweep1", "sweep2"};
 
   function automatic logic [79:0] walk_seed(input logic [15:0] query_id, input logic [31:0] vertex,
                                             input logic [7:0] hops, input logic [23:0] bound);
@@ -914,7 +980,6 @@ module lakeshore_gse_tb;
   task automatic revisit_query(input int index, input int expected_visits, input int duplicates);
     logic [31:0] vertex;
     vertex = queries[index].revisit;
-    vec_requests.delete();
     submit(index);
     wait_completed(completed + 1, 8000);
     if (!vec_requests.exists(vertex) || vec_requests[vertex] != expected_visits) begin
@@ -1010,7 +1075,7 @@ module lakeshore_gse_tb;
     wait_completed(1, 8000);
     ring_expect(TOP, QUERIES_DONE, 16'd1, "QUERIES_DONE after the core reset");
     ring_expect(TOP, QUERY_STATE, 16'd0, "QUERY_STATE");
-    for (int t = 0; t < 8; t += 3) begin
+    for (int t = 0; t < 8; t++) begin
       ring_expect(tile_hop(t), DISTANCES, 16'(distances[t] - base[t]),
                   $sformatf("tile %0d DISTANCES since the core reset", t));
     end
@@ -1293,9 +1358,10 @@ module lakeshore_gse_tb;
     ring_expect(TOP, HOME_COUNT, 16'd0, "HOME_COUNT after the read-out");
     ring_expect(TOP, HOME_DUPLICATES, 16'd0, "HOME_DUPLICATES");
     ring_expect(TOP, HOME_DROPPED, 16'd0, "HOME_DROPPED");
-    for (int t = 0; t < 8; t += 7) begin
+    for (int t = 0; t < 8; t++) begin
       ring_expect(tile_hop(t), DISTANCES, 16'(distances[t] - base[t]), $sformatf("tile %0d DISTANCES", t));
       ring_expect(tile_hop(t), DROPPED_STEPS, 16'd0, $sformatf("tile %0d DROPPED_STEPS", t));
+      ring_expect(tile_hop(t), STATUS, 16'd1, $sformatf("tile %0d STATUS", t));
     end
 
     // Unused addresses, status writes and a header that names no node.
