@@ -1,0 +1,47 @@
+# lakeshore-gse build, checks and sign-off
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= 4
+CI_DIR := build/ci
+
+.PHONY: all ci function mutants latency lanes16 early model signoff clean
+
+all: tile-place top-place
+
+include flow/flow.mk
+
+# FUNCTION CHECKS
+# Lock, design description and every bench run of both levels.
+function:
+	$(SIGNOFF) run signoff/gse_tile.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CI_DIR)/gse_tile-function
+	$(SIGNOFF) run signoff/lakeshore_gse.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-function
+
+# Mutants and coverage of both benches.
+mutants:
+	$(SIGNOFF) run signoff/gse_tile.toml --only mutants -j $(SIGNOFF_THREADS) --out $(CI_DIR)/gse_tile-mutants
+	$(SIGNOFF) run signoff/lakeshore_gse.toml --only mutants -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-mutants
+
+# Tile-to-tile latency over all 64 pairs, and the tile bench at 16 lanes.
+latency:
+	scripts/latency_check.sh
+
+lanes16:
+	scripts/lanes16_check.sh
+
+# CONSTRAINTS BEFORE ROUTING
+# The placed tile and the top's synthesised netlist against their limits.
+early: $(TILE_DIR)/place_global.odb $(TOP_DIR)/synth.v
+	$(SIGNOFF) run signoff/gse_tile.toml --early $(TILE_DIR)/place_global.odb -j $(SIGNOFF_THREADS) --out $(CI_DIR)/gse_tile-early
+	$(SIGNOFF) run signoff/lakeshore_gse.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-early
+
+# MODELS
+# Murphi models of the message network and the home queue insert pipeline, outside CI.
+model:
+	scripts/run_models.sh
+
+# CONTINUOUS INTEGRATION
+ci: function mutants latency tile-place-global tile-check floorplan-check-test early
+
+clean:
+	rm -rf build/*
