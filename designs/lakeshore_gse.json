@@ -1,6 +1,6 @@
 {
   "top": "lakeshore_gse",
-  "files": ["rtl/gse_pkg.sv", "rtl/gse_clock_gate.sv", "rtl/gse_clock_mux.sv", "rtl/gse_sync.sv", "rtl/gse_reset_sync.sv", "rtl/gse_ring_crossing.sv", "rtl/gse_ring_config_crossing.sv", "rtl/gse_ring_node.sv", "rtl/gse_msg_queue.sv", "rtl/gse_visited_filter.sv", "rtl/gse_expander.sv", "rtl/gse_neighbour_queue.sv", "rtl/gse_vector_fetch.sv", "rtl/gse_carry_save_adder.sv", "rtl/gse_adder_tree.sv", "rtl/gse_distance_lane.sv", "rtl/gse_distance_array.sv", "rtl/gse_candidate_filter.sv", "rtl/gse_tile.sv", "rtl/gse_link_fifo.sv", "rtl/gse_rr_arbiter.sv", "rtl/gse_crossbar.sv", "rtl/gse_cand_merge.sv", "rtl/gse_home_list.sv", "rtl/gse_home_queue.sv", "rtl/gse_bank_port.sv", "rtl/gse_query_bcast.sv", "rtl/gse_reset_ctrl.sv", "rtl/lakeshore_gse.sv"],
+  "files": ["rtl/gse_pkg.sv", "rtl/gse_clock_gate.sv", "rtl/gse_clock_mux.sv", "rtl/gse_sync.sv", "rtl/gse_reset_sync.sv", "rtl/gse_ring_crossing.sv", "rtl/gse_ring_config_crossing.sv", "rtl/gse_ring_node.sv", "rtl/gse_msg_queue.sv", "rtl/gse_visited_filter.sv", "rtl/gse_expander.sv", "rtl/gse_neighbour_queue.sv", "rtl/gse_vector_fetch.sv", "rtl/gse_carry_save_adder.sv", "rtl/gse_adder_tree.sv", "rtl/gse_distance_lane.sv", "rtl/gse_distance_array.sv", "rtl/gse_candidate_filter.sv", "rtl/gse_tile.sv", "rtl/gse_link_fifo.sv", "rtl/gse_rr_arbiter.sv", "rtl/gse_crossbar.sv", "rtl/gse_cand_merge.sv", "rtl/gse_home_list.sv", "rtl/gse_home_queue.sv", "rtl/gse_bank_port.sv", "rtl/gse_query_bcast.sv", "rtl/gse_ctl_fifo.sv", "rtl/gse_ctl_port.sv", "rtl/gse_reset_ctrl.sv", "rtl/lakeshore_gse.sv"],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 0.8333, "target_ns": 0.8333},

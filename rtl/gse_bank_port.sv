@@ -150,21 +150,24 @@ module gse_bank_port
   assign tile_adj_data = adj_data_q;
 
   // VECTOR REQUEST SLICE
+  // The tile's ready comes from the slice's own registers, so bank_vec_req_ready
+  // reaches only this slice at the south edge. A request every two cycles is
+  // still twice what one vector every four cycles needs.
   logic                vec_req_valid_q;
-  logic                vec_req_take;
   logic                vec_req_load;
   logic                vec_req_clock;
   logic [VERTEX_W-1:0] vec_req_vertex_q;
 
-  assign vec_req_take = !vec_req_valid_q || bank_vec_req_ready;
-  assign tile_vec_req_ready = link_open && vec_req_take;
+  assign tile_vec_req_ready = link_open && !vec_req_valid_q;
   assign vec_req_load = tile_vec_req_valid && tile_vec_req_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vec_req_valid_q <= 1'b0;
-    end else if (vec_req_take) begin
-      vec_req_valid_q <= vec_req_load;
+    end else if (vec_req_load) begin
+      vec_req_valid_q <= 1'b1;
+    end else if (bank_vec_req_ready) begin
+      vec_req_valid_q <= 1'b0;
     end
   end
 
@@ -183,21 +186,22 @@ module gse_bank_port
   assign bank_vec_req_vertex = vec_req_vertex_q;
 
   // ADJACENCY REQUEST SLICE
+  // Same rule as the vector request slice.
   logic                adj_req_valid_q;
-  logic                adj_req_take;
   logic                adj_req_load;
   logic                adj_req_clock;
   logic [VERTEX_W-1:0] adj_req_vertex_q;
 
-  assign adj_req_take = !adj_req_valid_q || bank_adj_req_ready;
-  assign tile_adj_req_ready = link_open && adj_req_take;
+  assign tile_adj_req_ready = link_open && !adj_req_valid_q;
   assign adj_req_load = tile_adj_req_valid && tile_adj_req_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       adj_req_valid_q <= 1'b0;
-    end else if (adj_req_take) begin
-      adj_req_valid_q <= adj_req_load;
+    end else if (adj_req_load) begin
+      adj_req_valid_q <= 1'b1;
+    end else if (bank_adj_req_ready) begin
+      adj_req_valid_q <= 1'b0;
     end
   end
 

@@ -194,8 +194,10 @@ module gse_expander
     end
   end
 
+  // The data registers load whenever ready is high and port_valid qualifies them, so
+  // adj_valid reaches no enable.
   always_ff @(posedge clk) begin
-    if (port_accept) begin
+    if (adj_ready_q) begin
       port_last <= adj_last;
       port_mask <= adj_mask;
       port_data <= adj_data;

@@ -1,4 +1,4 @@
-// Home queue: candidate merge, sorted result list and its read-out to the cluster controller.
+// Home queue: candidate merge, sorted result list and the read register that feeds the controller port.
 module gse_home_queue
   import gse_pkg::*;
 #(
@@ -17,12 +17,10 @@ module gse_home_queue
 
   // READ-OUT
   input  logic                    read_start,      // one-cycle pulse
-  output logic                    read_end,        // final read-out transfer in this cycle
-  output logic                    ctl_cand_valid,
-  input  logic                    ctl_cand_ready,
-  output logic                    ctl_cand_last,
-  output logic                    ctl_cand_empty,
-  output logic [CAND_W-1:0]       ctl_cand_data,
+  input  logic                    read_end,        // final read-out transfer at the port one cycle ago
+  output logic                    read_valid,
+  input  logic                    read_ready,      // registered at the controller port
+  output logic [CAND_W+1:0]       read_word,       // last, empty, key
 
   // STATUS
   output logic                    empty,
@@ -80,11 +78,11 @@ module gse_home_queue
   logic                list_empty;
   logic                read_last;
   logic                read_load;
-  logic [CAND_W+1:0]   read_word;
+  logic [CAND_W+1:0]   list_word;
 
   assign list_empty = (list_count == '0);
   assign read_last = list_empty || ((INDEX_W + 1)'(read_index) + 1'b1 == list_count);
-  assign read_word = {read_last, list_empty, list_empty ? '0 : read_key};
+  assign list_word = {read_last, list_empty, list_empty ? '0 : read_key};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,15 +99,14 @@ module gse_home_queue
 
   // READ STAGE
   // Registers the list multiplexer at the spine centre, so only a register
-  // drives the run to the output FIFO at the west end.
+  // drives the run to the read-out FIFO in the controller port at the west end.
+  // The load sees that FIFO's registered ready and never the controller's.
   logic              stage_valid;
   logic              stage_push;
   logic              stage_clock;
-  logic              fifo_ready;
   logic [CAND_W+1:0] stage_word;
-  logic [CAND_W+1:0] output_word;
 
-  assign stage_push = stage_valid && fifo_ready;
+  assign stage_push = stage_valid && read_ready;
   assign read_load = reading && (!stage_valid || stage_push);
 
   always_ff @(posedge clk) begin
@@ -128,29 +125,11 @@ module gse_home_queue
   );
 
   always_ff @(posedge stage_clock) begin
-    stage_word <= read_word;
+    stage_word <= list_word;
   end
 
-  // OUTPUT FIFO
-  // Sits at the west end, so the controller's ready only reaches local registers.
-  gse_link_fifo #(
-    .WIDTH (CAND_W + 2)
-  ) u_output (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (stage_valid),
-    .in_ready  (fifo_ready),
-    .in_data   (stage_word),
-    .out_valid (ctl_cand_valid),
-    .out_ready (ctl_cand_ready),
-    .out_data  (output_word)
-  );
-
-  assign ctl_cand_last = output_word[CAND_W+1];
-  assign ctl_cand_empty = output_word[CAND_W];
-  assign ctl_cand_data = output_word[CAND_W-1:0];
-  assign read_end = ctl_cand_valid && ctl_cand_ready && ctl_cand_last;
+  assign read_valid = stage_valid;
+  assign read_word = stage_word;
 
   // STATUS COUNTERS
   // Both saturate at all ones.

@@ -6,15 +6,14 @@ module gse_query_bcast
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // CLUSTER CONTROLLER
-  input  logic                 ctl_qry_valid,
-  output logic                 ctl_qry_ready,
-  input  logic                 ctl_qry_last,
-  input  logic [255:0]         ctl_qry_data,
-  input  logic                 ctl_seed_valid,
-  output logic                 ctl_seed_ready,
-  input  logic [STEP_W-1:0]    ctl_seed_data,
-  output logic                 ctl_idle,
+  // QUERY BEATS AND SEED FROM THE CONTROLLER PORT
+  input  logic                 beat_in_valid,
+  output logic                 beat_in_ready,
+  input  logic                 beat_in_last,
+  input  logic [255:0]         beat_in_data,
+  input  logic                 seed_in_valid,
+  output logic                 seed_in_ready,
+  input  logic [STEP_W-1:0]    seed_in_data,
 
   // SEED STEP INTO THE CROSSBAR
   output logic                 seed_valid,
@@ -37,7 +36,7 @@ module gse_query_bcast
 
   // HOME QUEUE READ-OUT
   output logic                 read_start,
-  input  logic                 read_end,
+  input  logic                 read_end,         // final read-out transfer at the port one cycle ago
 
   // STATUS
   output logic [2:0]           state,
@@ -64,14 +63,13 @@ module gse_query_bcast
   logic   slices_free;                  // every vector slice empty and no write in the last cycle
   logic   qry_ready_q;
   logic   seed_ready_q;
-  logic   idle_q;
   logic   vec_open_q;
   logic   beat_accept;
   logic   seed_accept;
 
   // HANDSHAKES
-  assign beat_accept = ctl_qry_valid && qry_ready_q;
-  assign seed_accept = ctl_seed_valid && seed_ready_q;
+  assign beat_accept = beat_in_valid && qry_ready_q;
+  assign seed_accept = seed_in_valid && seed_ready_q;
   assign query_write = beat_valid && slices_free;
 
   // QUERY BEAT REGISTER
@@ -83,7 +81,7 @@ module gse_query_bcast
   logic [255:0] beat_data;
 
   assign beat_valid_next = beat_accept || (beat_valid && !query_write);
-  assign last_taken_next = (beat_accept && ctl_qry_last) || (last_taken && (state_next != IDLE));
+  assign last_taken_next = (beat_accept && beat_in_last) || (last_taken && (state_next != IDLE));
 
   gse_clock_gate u_beat_gate (
     .clk         (clk),
@@ -93,8 +91,8 @@ module gse_query_bcast
   );
 
   always_ff @(posedge beat_clock) begin
-    beat_last <= ctl_qry_last;
-    beat_data <= ctl_qry_data;
+    beat_last <= beat_in_last;
+    beat_data <= beat_in_data;
   end
 
   // QUIESCENCE
@@ -170,7 +168,6 @@ module gse_query_bcast
       slices_free <= 1'b0;
       qry_ready_q <= 1'b0;
       seed_ready_q <= 1'b0;
-      idle_q <= 1'b0;
       vec_open_q <= 1'b0;
     end else begin
       state_q <= state_next;
@@ -179,7 +176,6 @@ module gse_query_bcast
       slices_free <= !query_write && (&vec_free);
       qry_ready_q <= (state_next == IDLE) || ((state_next == LOADING) && !last_taken_next && !beat_valid_next);
       seed_ready_q <= (state_q == LOADING) && last_taken && !beat_valid && slices_free && seed_ready && !seed_accept;
-      idle_q <= (state_next == IDLE);
       vec_open_q <= (state_next != IDLE) && (state_next != LOADING);
     end
   end
@@ -196,11 +192,10 @@ module gse_query_bcast
   end
 
   // OUTPUTS
-  assign ctl_qry_ready = qry_ready_q;
-  assign ctl_seed_ready = seed_ready_q;
-  assign ctl_idle = idle_q;
+  assign beat_in_ready = qry_ready_q;
+  assign seed_in_ready = seed_ready_q;
   assign seed_valid = seed_accept;
-  assign seed_data = ctl_seed_data;
+  assign seed_data = seed_in_data;
   assign vec_open = vec_open_q;
   assign query_last = beat_last;
   assign query_data = beat_data;

@@ -128,8 +128,10 @@ module gse_tile
     end
   end
 
+  // The data register loads whenever ready is high and the valid bit says whether it
+  // holds a step, so msg_in_valid reaches no enable.
   always_ff @(posedge core_clock) begin
-    if (msg_in_accept) begin
+    if (msg_in_ready_q) begin
       msg_in_data_q <= msg_in_data;
     end
   end

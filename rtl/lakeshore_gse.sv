@@ -541,9 +541,53 @@ module lakeshore_gse
     .dropped_count (crossbar_dropped)
   );
 
+  // CONTROLLER PORT
+  // Placed at the west end, so every controller port meets a register there. The
+  // query and seed links take one cycle more for it.
+  logic                beat_valid;
+  logic                beat_ready;
+  logic                beat_last;
+  logic [255:0]        beat_data;
+  logic                port_seed_valid;
+  logic                port_seed_ready;
+  logic [STEP_W-1:0]   port_seed_data;
+  logic                read_valid;
+  logic                read_ready;
+  logic [CAND_W+1:0]   read_word;
+  logic                read_end;
+
+  gse_ctl_port u_ctl_port (
+    .clk            (top_core_clk),
+    .rst_n          (control_rst_n),
+    .scan_en        (scan_en),
+    .ctl_qry_valid  (ctl_qry_valid),
+    .ctl_qry_ready  (ctl_qry_ready),
+    .ctl_qry_last   (ctl_qry_last),
+    .ctl_qry_data   (ctl_qry_data),
+    .ctl_seed_valid (ctl_seed_valid),
+    .ctl_seed_ready (ctl_seed_ready),
+    .ctl_seed_data  (ctl_seed_data),
+    .ctl_cand_valid (ctl_cand_valid),
+    .ctl_cand_ready (ctl_cand_ready),
+    .ctl_cand_last  (ctl_cand_last),
+    .ctl_cand_empty (ctl_cand_empty),
+    .ctl_cand_data  (ctl_cand_data),
+    .ctl_idle       (ctl_idle),
+    .beat_valid     (beat_valid),
+    .beat_ready     (beat_ready),
+    .beat_last      (beat_last),
+    .beat_data      (beat_data),
+    .seed_valid     (port_seed_valid),
+    .seed_ready     (port_seed_ready),
+    .seed_data      (port_seed_data),
+    .read_valid     (read_valid),
+    .read_ready     (read_ready),
+    .read_word      (read_word),
+    .read_end       (read_end)
+  );
+
   // HOME QUEUE
   logic        read_start;
-  logic        read_end;
   logic        home_empty;
   logic [5:0]  home_count;
   logic [15:0] home_dropped;
@@ -559,11 +603,9 @@ module lakeshore_gse
     .home_bound      (home_bound),
     .read_start      (read_start),
     .read_end        (read_end),
-    .ctl_cand_valid  (ctl_cand_valid),
-    .ctl_cand_ready  (ctl_cand_ready),
-    .ctl_cand_last   (ctl_cand_last),
-    .ctl_cand_empty  (ctl_cand_empty),
-    .ctl_cand_data   (ctl_cand_data),
+    .read_valid      (read_valid),
+    .read_ready      (read_ready),
+    .read_word       (read_word),
     .empty           (home_empty),
     .count           (home_count),
     .dropped_count   (home_dropped),
@@ -578,14 +620,13 @@ module lakeshore_gse
     .clk            (top_core_clk),
     .rst_n          (control_rst_n),
     .scan_en        (scan_en),
-    .ctl_qry_valid  (ctl_qry_valid),
-    .ctl_qry_ready  (ctl_qry_ready),
-    .ctl_qry_last   (ctl_qry_last),
-    .ctl_qry_data   (ctl_qry_data),
-    .ctl_seed_valid (ctl_seed_valid),
-    .ctl_seed_ready (ctl_seed_ready),
-    .ctl_seed_data  (ctl_seed_data),
-    .ctl_idle       (ctl_idle),
+    .beat_in_valid  (beat_valid),
+    .beat_in_ready  (beat_ready),
+    .beat_in_last   (beat_last),
+    .beat_in_data   (beat_data),
+    .seed_in_valid  (port_seed_valid),
+    .seed_in_ready  (port_seed_ready),
+    .seed_in_data   (port_seed_data),
     .seed_valid     (seed_valid),
     .seed_ready     (seed_ready),
     .seed_data      (seed_data),

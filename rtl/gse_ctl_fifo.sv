@@ -1,0 +1,88 @@
+// Two-entry controller link FIFO whose ready is a single register, opened by the port's state.
+module gse_ctl_fifo #(
+  parameter int WIDTH = gse_pkg::STEP_W
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // WRITE SIDE
+  input  logic             open,              // ready may be high in the next cycle
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  // READ SIDE
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             head_valid;
+  logic             tail_valid;
+  logic             ready_q;           // open and not full, low in reset
+  logic [WIDTH-1:0] head_data;
+  logic [WIDTH-1:0] tail_data;
+  logic             push;
+  logic             pop;
+  logic             head_valid_next;
+  logic             tail_valid_next;
+  logic             head_load;
+  logic             tail_load;
+  logic             head_clock;
+  logic             tail_clock;
+
+  // HANDSHAKE
+  assign push = in_valid && ready_q;
+  assign pop = out_ready && head_valid;
+
+  // OCCUPANCY
+  assign head_load = (pop && tail_valid) || (push && (!head_valid || pop));
+  assign tail_load = push && head_valid && !pop;
+  assign head_valid_next = head_valid ? (!pop || tail_valid || push) : push;
+  assign tail_valid_next = tail_valid ? !pop : tail_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      tail_valid <= tail_valid_next;
+      ready_q <= open && !(head_valid_next && tail_valid_next);
+    end
+  end
+
+  // STORAGE
+  gse_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clock)
+  );
+
+  gse_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gclk        (tail_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data <= tail_valid ? tail_data : in_data;
+  end
+
+  always_ff @(posedge tail_clock) begin
+    tail_data <= in_data;
+  end
+
+  // OUTPUTS
+  assign in_ready = ready_q;
+  assign out_valid = head_valid;
+  assign out_data = head_data;
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !(tail_valid && !head_valid));
+
+endmodule
