@@ -13,7 +13,8 @@ Links
 Every data link is a valid/ready link on ``core_clk``. A transfer takes place at a rising edge
 where valid and ready are both high. The sender holds valid and data stable while valid is high
 and ready is low, and valid never depends on ready in the same cycle. Ready may be high without
-valid.
+valid. The top's request slices (``bank_adj_req``, ``bank_vec_req``) take at most one request
+every two cycles.
 
 Every tile port is registered inside the tile, with one exception. On the four links that the
 tile drives (``vec_req``, ``adj_req``, ``msg_out``, ``cand``) the incoming ready goes without a
@@ -139,8 +140,8 @@ Cluster controller
 One query is handled at a time, in this order:
 
 1. Four query beats, accepted while ``ctl_qry_ready`` is high. ``ctl_qry_ready`` is high in the
-   idle state and during the load. It may fall during the load while a tile's vector slice is
-   busy.
+   idle state and during the load, except while the port's two-entry FIFO is full, and falls on
+   the beat with ``ctl_qry_last``.
 2. The seed step, accepted once beat 3 has reached every tile (``ctl_seed_ready`` is low
    before).
 3. The search, with ``ctl_qry_ready`` and ``ctl_seed_ready`` low.
@@ -150,7 +151,8 @@ One query is handled at a time, in this order:
 5. The home queue is cleared and the sequencer returns to idle. ``ctl_qry_ready`` rises in the
    cycle after the final read-out transfer, never before it.
 
-``ctl_idle`` falls in the cycle after beat 0 is accepted and stays low until the return to idle.
+``ctl_idle`` falls on the edge that accepts beat 0 and rises on the edge of the final read-out
+transfer.
 It is also low during a core reset.
 A query beat presented during a search or a read-out waits, because ``ctl_qry_ready`` is low.
 

@@ -159,7 +159,10 @@ The ready outputs of the receiving links are computed one cycle ahead, ignoring 
   the queue, two for the current ready and two more add up to at most 16. The adjacency
   pipeline never stalls, and a full neighbour queue holds back only the adjacency link.
 
-The request and candidate registers accept at most one transfer every two cycles, which keeps
+The top's request slices take at most one request every two cycles, and the tile's request
+ready comes from the slice's own register, so the bank array's ready reaches only the slice at
+the south edge. The response slices pass the tile's registered ready through one gate. The
+request and candidate registers accept at most one transfer every two cycles, which keeps
 the incoming ready off internal logic and is still twice the rate that one distance every four
 cycles needs. The ``msg_out`` register takes a step whenever it is empty or ``msg_out_ready`` is
 high. A new step is pushed into the output queue unless the queue holds 8, in which case it is
@@ -217,6 +220,9 @@ Top
      - the ring node with the top's status registers
    * - ``gse_reset_ctrl``
      - reset synchronisers, the reset pipeline to the tiles, clock multiplexers
+   * - ``gse_ctl_port``
+     - the controller's ports at the west end: a two-entry FIFO on the query and seed links and
+       on the read-out, and every controller output from a register
 
 Query sequencer
 ~~~~~~~~~~~~~~~
@@ -253,15 +259,26 @@ Query sequencer
      - 0
      - 0
 
+Every controller input is registered on arrival in ``gse_ctl_port`` at the west end, and every
+controller output leaves from a register there, because the sequencer sits about 300 um away at
+the centre of the south strip. The port follows the query from its own handshakes. It is busy
+from beat 0 until the final read-out transfer, and its query link is shut from beat 3 until then,
+so ``ctl_qry_ready`` is low from the beat with ``ctl_qry_last`` until the read-out has ended, and
+otherwise only while its FIFO holds two beats. ``ctl_idle`` is derived at the port. It falls on
+the edge that accepts beat 0 and rises on the edge of the final read-out transfer, and the
+sequencer itself returns to idle one edge later. A beat 0 taken in that cycle waits in the port's
+FIFO. A query beat reaches the vector slices two edges after it is accepted at the port.
+
 Each query beat is registered at the centre of the south strip and written into every tile's
 vector slice through a 2:1 multiplexer ahead of the slice, in one cycle for all eight tiles, while
 the bank side is held off with ready low. The search has ended when every tile is idle, the
 crossbar, the merge and the insert pipeline are empty and no link register holds a valid, for 16
 consecutive cycles. That is longer than the longest message path, so a step on a wire stage is
 never missed. ``ctl_seed_ready`` rises once beat 3 has been written into all eight slices and
-every tile has taken it, so every tile is idle through its query load. ``bank_vec_ready`` of
+every tile has taken it, so every tile is idle through its query load. It rises four edges after
+the last beat is in the slices and falls on the edge that accepts the seed. ``bank_vec_ready`` of
 every tile is low in idle and during the load, and the vector links open with the seed. A seed
-reaches its tile's input queue three edges after it is accepted. In read-out the list is sent in
+reaches its tile's input queue four edges after it is accepted. In read-out the list is sent in
 ascending key order. An empty list is one transfer
 with ``ctl_cand_last`` and ``ctl_cand_empty`` set. The home list clears when the read-out has
 ended, and only then does ``ctl_qry_ready`` rise. ``ctl_idle`` is high only in idle.
@@ -302,9 +319,10 @@ then passes an insert register, a compare stage, which compares it with every en
 key being applied, and an apply stage, which corrects that result for the insert applied in
 between. A key equal to an entry is counted as a duplicate, also when it equals the last entry of
 a full list. ``home_bound`` is registered one cycle after the list. The read-out is fed by a
-pointer and a 32:1 multiplexer into a register at the list and a two-entry FIFO at the
-controller port. The list clears on the edge of the final read-out transfer, the edge on which
-the sequencer returns to idle.
+pointer and a 32:1 multiplexer into a register at the list and a two-entry FIFO in the
+controller port block at the west end, which the pointer refills from registered state only,
+so ``ctl_cand_ready`` never reaches the list. The list clears one edge after the final read-out
+transfer, the edge on which the sequencer returns to idle.
 
 Clocks, resets and modes
 ------------------------
