@@ -273,6 +273,26 @@ def build_model_cases():
     graph.adjacency[root] = children
     builder.add_query("cut", source, (query_id + 11, root, 2, bound))
 
+    # Every tile sends to one destination in the same cycles: child t leaves the root's tile
+    # 4 cycles after child t-1 and its grandchild j belongs to tile (t + j) % 8, so the
+    # grandchildren with equal t + j reach the crossbar together. Six grandchildren a child
+    # keep every tile, the seed's included, at 8 steps or fewer.
+    root = builder.new_vertex(6)
+    indices = fresh_indices()
+    children = []
+    for tile in range(TILES):
+        child = builder.new_vertex(tile, indices[owner(root)])
+        indices[owner(root)].add(filter_index(child))
+        children.append(child)
+        grandchildren = []
+        for position in range(6):
+            grandchild = builder.new_vertex((tile + position) % TILES, indices[tile])
+            indices[tile].add(filter_index(grandchild))
+            grandchildren.append(grandchild)
+        graph.adjacency[child] = grandchildren
+    graph.adjacency[root] = children
+    builder.add_query("converge", 0x1050, (query_id + 16, root, 2, BOUND_ALL))
+
     # A chain of 44 vertices walked with 40 hops: one step in flight at a time.
     indices = fresh_indices()
     chain = [builder.new_vertex(0)]

@@ -794,7 +794,8 @@ module lakeshore_gse_tb;
 
   // MODEL CASES
   string model_names [$] = '{"tree", "ties", "deep", "wide", "none", "small", "bare", "visible0",
-                             "visible1", "visible2", "cut", "chain", "sweep0", "sweep1", "sweep2"};
+                             "visible1", "visible2", "cut", "converge", "chain", "sweep0", "sweep1",
+                             "sweep2"};
 
   function automatic logic [79:0] walk_seed(input logic [15:0] query_id, input logic [31:0] vertex,
                                             input logic [7:0] hops, input logic [23:0] bound);
