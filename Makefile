@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
 CI_DIR := build/ci
 
-.PHONY: all ci function mutants latency lanes16 early model signoff clean
+.PHONY: all ci function mutants mutants-tile mutants-top latency lanes16 early early-tile early-top model signoff clean
 
 all: tile-place top-place
 
@@ -17,9 +17,11 @@ function:
 	$(SIGNOFF) run signoff/gse_tile.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CI_DIR)/gse_tile-function
 	$(SIGNOFF) run signoff/lakeshore_gse.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-function
 
-# Mutants and coverage of both benches.
-mutants:
+# Mutants of both benches, each level on its own so that make -j runs them side by side.
+mutants: mutants-tile mutants-top
+mutants-tile:
 	$(SIGNOFF) run signoff/gse_tile.toml --only mutants -j $(SIGNOFF_THREADS) --out $(CI_DIR)/gse_tile-mutants
+mutants-top:
 	$(SIGNOFF) run signoff/lakeshore_gse.toml --only mutants -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-mutants
 
 # Tile-to-tile latency over all 64 pairs, and the tile bench at 16 lanes.
@@ -31,8 +33,10 @@ lanes16:
 
 # CONSTRAINTS BEFORE ROUTING
 # The placed tile and the top's synthesised netlist against their limits.
-early: $(TILE_DIR)/place_global.odb $(TOP_DIR)/synth.v
+early: early-tile early-top
+early-tile: $(TILE_DIR)/place_global.odb
 	$(SIGNOFF) run signoff/gse_tile.toml --early $(TILE_DIR)/place_global.odb -j $(SIGNOFF_THREADS) --out $(CI_DIR)/gse_tile-early
+early-top: $(TOP_DIR)/synth.v
 	$(SIGNOFF) run signoff/lakeshore_gse.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-early
 
 # MODELS
