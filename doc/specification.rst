@@ -577,6 +577,108 @@ are LVT, port drivers ``BUFx4_ASAP7_75t_R``.
      - 4 ns
      - against the port's own shift phase
 
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's port budgets follow from the top's paths. Every tile port is registered inside the
+tile except the ready inputs of the four links that the tile drives, so each budget gives the top
+the delay of its own register or gate and the wire to the tile, and leaves the tile its port
+register or output buffer. Budgets count from the mean clock arrival at the registers, as at the
+top. The figures below are the worst over the eight tiles at the top's first placement (estimated
+parasitics, ideal clock), and the upper row sets every one of them, because its spine edge is
+furthest from the south strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - budget
+     - top measured
+     - what sets it
+   * - bank responses in
+     - 400 ps
+     - 341 ps
+     - slice register and up to 150 um of M7
+   * - ``vec_ready``, ``adj_ready`` out
+     - 600 ps
+     - 595 ps
+     - wire, one gate and the bank array's 330 ps
+   * - bank requests out
+     - 300 ps
+     - 250 ps
+     - wire and the slice's enable
+   * - ``vec_req_ready``, ``adj_req_ready`` in
+     - 500 ps
+     - 576 ps before the request slices took their ready from their own register
+     - slice register and wire
+   * - ``msg_in``, ``home_bound``, ``core_rst_n`` in
+     - 400 ps
+     - 386 ps
+     - spine register and up to 300 um
+   * - ``msg_in_ready`` out
+     - 600 ps
+     - 590 ps
+     - wire and the crossbar's arbitration in the same cycle
+   * - ``msg_out``, ``cand``, ``tile_idle`` out
+     - 520 ps
+     - 508 ps
+     - wire and the FIFO write
+   * - ``msg_out_ready``, ``cand_ready`` in
+     - 350 ps
+     - 319 ps
+     - FIFO state register and wire
+   * - ring ports
+     - 4.5 ns
+     -
+     - as at the top
+   * - scan ports, ``test_mode``
+     - 4 ns
+     -
+     - as at the top, against the tile's own phase
+   * - ``ring_rst_n``
+     - 833 ps bound
+     -
+     - asynchronous, so a maximum delay instead of a budget
+
+Size
+----
+
+The plan estimated 28,000 cells a tile, 20,000 of the top's own and 244,000 in all. The first
+synthesis (LVT and RVT, scan flops, kept hierarchy) gave more, with ``LANES`` at 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - first synthesis
+     - area
+   * - ``gse_tile``, 32 lanes
+     - 28,000
+     - 36,820
+     - 5,088 um\ :sup:`2`
+   * - ``gse_tile``, 16 lanes (for comparison)
+     -
+     - 30,334
+     - 4,269 um\ :sup:`2`
+   * - ``lakeshore_gse`` own logic
+     - 20,000
+     - 44,016
+     - 5,760 um\ :sup:`2`
+   * - cluster
+     - 244,000
+     - about 339,000
+     -
+
+About 45% of the tile's area is flops (7,800 scan flops), from the queues held in flops and the
+1,024-bit query beside the lanes. The top's home list alone is 17,571 cells, because one insert a
+cycle needs a 56-bit compare and an equality test at each of its 32 entries. Every flop of the
+kit has only an inverted output, so about 8,600 inverters follow the top's flops. Sixteen lanes
+would not bring the tile to the estimate either, and would halve throughput, so ``LANES`` stays
+at 32. We therefore take these figures as the planned sizes: a tile of about 37,000 cells, a top
+of about 44,000 and a cluster of about 340,000. Both stay within the sign-off size limits. The
+tile outline follows from its area (see Floorplan).
+
 Verification
 ------------
 
