@@ -293,6 +293,32 @@ def build_model_cases():
     graph.adjacency[root] = children
     builder.add_query("converge", 0x1050, (query_id + 16, root, 2, BOUND_ALL))
 
+    # One home drop for certain: 40 children in ascending distance fill the list, then a relay
+    # listed last leads to F, which has the vector of the 32nd entry and a larger id. F's
+    # distance equals home_bound, so F goes home after the list is final and is dropped.
+    source = 0x1060
+    query = query_vector(source)
+    root = builder.new_vertex(2)
+    indices = fresh_indices()
+    children = []
+    for position in range(40):
+        child = builder.new_vertex(position % TILES, indices[owner(root)])
+        indices[owner(root)].add(filter_index(child))
+        children.append(child)
+    children.sort(key=lambda vertex: (distance(query, vector(vertex)), vertex))
+    last_entry = children[31]
+    last_distance = distance(query, vector(last_entry))
+    relay = builder.new_vertex(5, indices[owner(root)],
+                               lambda vertex: distance(query, vector(vertex)) > last_distance)
+    indices[owner(root)].add(filter_index(relay))
+    late = builder.new_vertex(1, indices[owner(relay)], lambda vertex: vertex > last_entry)
+    graph.source[late] = last_entry
+    graph.adjacency[relay] = [late]
+    graph.adjacency[root] = children + [relay]
+    walk = builder.add_query("drop", source, (query_id + 17, root, 1, BOUND_ALL))
+    if (distance(query, vector(last_entry)), last_entry) not in walk.result():
+        raise ValueError("drop case: the 32nd child is not the last entry")
+
     # A chain of 44 vertices walked with 40 hops: one step in flight at a time.
     indices = fresh_indices()
     chain = [builder.new_vertex(0)]

@@ -794,8 +794,8 @@ module lakeshore_gse_tb;
 
   // MODEL CASES
   string model_names [$] = '{"tree", "ties", "deep", "wide", "none", "small", "bare", "visible0",
-                             "visible1", "visible2", "cut", "converge", "chain", "sweep0", "sweep1",
-                             "sweep2"};
+                             "visible1", "visible2", "cut", "converge", "drop", "chain", "sweep0",
+                             "sweep1", "sweep2"};
 
   function automatic logic [79:0] walk_seed(input logic [15:0] query_id, input logic [31:0] vertex,
                                             input logic [7:0] hops, input logic [23:0] bound);
@@ -1373,6 +1373,18 @@ module lakeshore_gse_tb;
     ring_command(1'b0, 9, FILTER_THRESHOLD, 16'hBEEF, header_back, data_back, answered);
     if (!answered || header_back[14] || data_back != 16'hBEEF) begin
       fail($sformatf("a header for hop 9 came back as %04x %04x", header_back, data_back));
+    end
+
+    // A key equal to home_bound goes home and is dropped there.
+    ring_read(TOP, HOME_DROPPED, value);
+    names.push_back("drop");
+    run_model_queries(names, 8000);
+    names.delete();
+    ring_read(TOP, HOME_DROPPED, data_back);
+    if (data_back == value) begin
+      fail("HOME_DROPPED did not count the key equal to home_bound");
+    end else begin
+      $display("ring: HOME_DROPPED rose from %0d to %0d", value, data_back);
     end
 
     // Threshold write reaches one tile only.
