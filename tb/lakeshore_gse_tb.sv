@@ -761,6 +761,7 @@ module lakeshore_gse_tb;
   localparam logic [7:0] HOME_DROPPED = 8'h82;
   localparam logic [7:0] HOME_DUPLICATES = 8'h83;
   localparam logic [7:0] QUERIES_DONE = 8'h84;
+  localparam logic [7:0] TOP_DROPPED_STEPS = 8'h85;
 
   function automatic int tile_hop(input int tile);
     return tile + 1;
@@ -881,13 +882,13 @@ module lakeshore_gse_tb;
              real'(snapshot_value - start_sum) * 1000.0 / 2000.0);
 
     // DROPS
-    // Steps multiply, so some must be dropped and counted: by a tile whose output queue is
-    // full or by the crossbar when a destination cannot take a granted step.
+    // Steps multiply, so the crossbar must drop granted steps that a full destination cannot
+    // take, and count them.
     ring_read(tile_hop(0), DROPPED_STEPS, value);
-    ring_read(TOP, 8'h85, crossbar_dropped);
+    ring_read(TOP, TOP_DROPPED_STEPS, crossbar_dropped);
     $display("dropped steps: %0d in tile 0, %0d in the crossbar", value, crossbar_dropped);
-    if (value == 0 && crossbar_dropped == 0) begin
-      fail("no step dropped in a walk that multiplies steps");
+    if (crossbar_dropped == 0) begin
+      fail("the crossbar dropped no step in a walk that multiplies steps");
     end
 
     // STOP BY CORE RESET
@@ -1359,6 +1360,7 @@ module lakeshore_gse_tb;
     ring_expect(TOP, HOME_COUNT, 16'd0, "HOME_COUNT after the read-out");
     ring_expect(TOP, HOME_DUPLICATES, 16'd0, "HOME_DUPLICATES");
     ring_expect(TOP, HOME_DROPPED, 16'd0, "HOME_DROPPED");
+    ring_expect(TOP, TOP_DROPPED_STEPS, 16'd0, "top DROPPED_STEPS");
     for (int t = 0; t < 8; t++) begin
       ring_expect(tile_hop(t), DISTANCES, 16'(distances[t] - base[t]), $sformatf("tile %0d DISTANCES", t));
       ring_expect(tile_hop(t), DROPPED_STEPS, 16'd0, $sformatf("tile %0d DROPPED_STEPS", t));
