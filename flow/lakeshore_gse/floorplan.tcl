@@ -8,23 +8,43 @@ set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
 
 # SOUTH STRIP
-# The bank port slices and the query broadcast register, as high as their cells
-# need across the whole width at the strip's fill, in whole row pairs.
+# Each bank port slice sits under the tile pins it feeds, and the links rise
+# straight on M7, so the densest part of the strip lies under a column's vector
+# pins: the vector slices of its lower and upper tile (their share of the bank
+# port cells, by port count) with a port buffer for each of their ports. The
+# strip is as high as they need there at the strip's fill, in whole row pairs.
 set bank_patterns {}
 for {set tile 0} {$tile < 8} {incr tile} {
   lappend bank_patterns [format $bank_port_cells $tile]
 }
 set bank_area [cell_area $bank_patterns]
 set query_area [cell_area $query_cells]
+set vector_pins 0
+set vector_west 1e9
+set vector_east -1e9
+foreach mterm [$tile_master getMTerms] {
+  if {![regexp {^vec_(valid|ready|last|data)} [$mterm getName]]} {
+    continue
+  }
+  incr vector_pins
+  set box [$mterm getBBox]
+  set vector_west [expr {min($vector_west, double([$box xMin]) / $dbu)}]
+  set vector_east [expr {max($vector_east, double([$box xMax]) / $dbu)}]
+}
+set tile_ports [expr {[llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] bank_*]] / 8}]
+set column_area [expr {$bank_area / 4}]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffer_area [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight] / $dbu / $dbu}]
+set vector_area [expr {$column_area * $vector_pins / $tile_ports + 2 * $vector_pins * $buffer_area}]
+set strip_height [expr {ceil($vector_area / ($strip_fill * ($vector_east - $vector_west)) / 0.54) * 0.54}]
 set margin 1.08
 set core_width [expr {ceil((4 * $tile_width + 3 * $channel_width + 2 * $end_width) / 0.432) * 0.432}]
-set strip_height [expr {max(5.4, ceil(($bank_area + $query_area) / ($strip_fill * $core_width) / 0.54) * 0.54)}]
 set spine [expr {ceil($spine_height / 0.54) * 0.54}]
 set core_height [expr {$strip_height + 2 * $tile_height + $spine}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "tile %.3f x %.3f um, strip %.2f um (bank ports %.0f um2, query %.0f um2), spine %.2f um" \
-  $tile_width $tile_height $strip_height $bank_area $query_area $spine]
+puts [format "tile %.3f x %.3f um, vector pins %.1f to %.1f um, strip %.2f um (%.0f um2 under a column's vector pins), spine %.2f um" \
+  $tile_width $tile_height $vector_west $vector_east $strip_height $vector_area $spine]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -147,11 +167,11 @@ place_pin_row $upper_pins west $pin_layer_west [expr {$upper_row + 2.0}] [expr {
 # UNITS
 # Fenced for global placement by instance name: each column's bank slices (its
 # lower and upper tile's) in the strip under it, the query broadcast register at
-# the strip's centre, the crossbar and home queue at the spine's centre, the top
-# ring node at the spine's west end. A box is as wide as its cells need at the
-# fill of its area.
+# the strip's centre, the crossbar and home queue at the spine's centre, the
+# controller port and the top ring node at the spine's west end, beside their
+# ports. A box is as wide as its cells need at the fill of its area.
 set spine_area [cell_area $spine_cells]
-set ring_area [cell_area $ring_cells]
+set west_area [cell_area $west_cells]
 set query_width [expr {max($channel_width, $query_area / ($strip_fill * $strip_height))}]
 set query_west [expr {$centre - $query_width / 2}]
 set query_east [expr {$centre + $query_width / 2}]
@@ -168,5 +188,5 @@ for {set column 0} {$column < 4} {incr column} {
 set spine_width [expr {$spine_area / ($spine_fill * $spine)}]
 fence_cells spine_centre $spine_cells [list [expr {$centre - $spine_width / 2}] $spine_south \
   [expr {$centre + $spine_width / 2}] $spine_north]
-set ring_width [expr {max($end_width, $ring_area / ($spine_fill * $spine))}]
-fence_cells ring $ring_cells [list $core_west $spine_south [expr {$core_west + $ring_width}] $spine_north]
+set west_width [expr {max($end_width, $west_area / ($spine_fill * $spine))}]
+fence_cells west_end $west_cells [list $core_west $spine_south [expr {$core_west + $west_width}] $spine_north]

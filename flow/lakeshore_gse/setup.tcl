@@ -22,6 +22,10 @@ set macro_keepout 1.0
 
 # PLACEMENT
 set place_density 0.65
+# Longest wire without a repeater (um). The kit's average signal wire (32 ohm and
+# 0.17 fF a micron) adds about 20 ps of its own over 100 um, and four times that
+# over 200 um.
+set max_wire_length 100
 
 # UNITS BY INSTANCE NAME
 # Patterns for get_cells; %d is the tile index.
@@ -29,4 +33,4 @@ set tile_instance {u_tile%d}
 set bank_port_cells {g_bank[%d].u_bank_port/*}
 set query_cells {u_query_bcast/*}
 set spine_cells {u_crossbar/* u_home_queue/*}
-set ring_cells {u_ring_node/*}
+set west_cells {u_ctl_port/* u_ring_node/*}
