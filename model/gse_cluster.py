@@ -274,24 +274,27 @@ def build_model_cases():
     builder.add_query("cut", source, (query_id + 11, root, 2, bound))
 
     # Every tile sends to one destination in the same cycles: child t leaves the root's tile
-    # 4 cycles after child t-1 and its grandchild j belongs to tile (t + j) % 8, so the
+    # 4 cycles after child t-1 and its grandchild j belongs to tile (t + j + offset) % 8, so the
     # grandchildren with equal t + j reach the crossbar together. Six grandchildren a child
-    # keep every tile, the seed's included, at 8 steps or fewer.
-    root = builder.new_vertex(6)
-    indices = fresh_indices()
-    children = []
-    for tile in range(TILES):
-        child = builder.new_vertex(tile, indices[owner(root)])
-        indices[owner(root)].add(filter_index(child))
-        children.append(child)
-        grandchildren = []
-        for position in range(6):
-            grandchild = builder.new_vertex((tile + position) % TILES, indices[tile])
-            indices[tile].add(filter_index(grandchild))
-            grandchildren.append(grandchild)
-        graph.adjacency[child] = grandchildren
-    graph.adjacency[root] = children
-    builder.add_query("converge", 0x1050, (query_id + 16, root, 2, BOUND_ALL))
+    # keep every tile, the seed's included, at 8 steps or fewer; the two offsets between them
+    # give every source and destination pair.
+    for number, offset in enumerate((0, 6)):
+        root = builder.new_vertex(6)
+        indices = fresh_indices()
+        children = []
+        for tile in range(TILES):
+            child = builder.new_vertex(tile, indices[owner(root)])
+            indices[owner(root)].add(filter_index(child))
+            children.append(child)
+            grandchildren = []
+            for position in range(6):
+                grandchild = builder.new_vertex((tile + position + offset) % TILES, indices[tile])
+                indices[tile].add(filter_index(grandchild))
+                grandchildren.append(grandchild)
+            graph.adjacency[child] = grandchildren
+        graph.adjacency[root] = children
+        builder.add_query(f"converge{number}", 0x1050 + number,
+                          (query_id + 16 + number, root, 2, BOUND_ALL))
 
     # One home drop for certain: 40 children in ascending distance fill the list, then a relay
     # listed last leads to F, which has the vector of the 32nd entry and a larger id. F's
@@ -315,7 +318,7 @@ def build_model_cases():
     graph.source[late] = last_entry
     graph.adjacency[relay] = [late]
     graph.adjacency[root] = children + [relay]
-    walk = builder.add_query("drop", source, (query_id + 17, root, 1, BOUND_ALL))
+    walk = builder.add_query("drop", source, (query_id + 18, root, 1, BOUND_ALL))
     if (distance(query, vector(last_entry)), last_entry) not in walk.result():
         raise ValueError("drop case: the 32nd child is not the last entry")
 

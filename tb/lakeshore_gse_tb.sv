@@ -12,7 +12,6 @@ module lakeshore_gse_tb;
   logic scan_clk2 = 1'b0;
   logic scan_clk3 = 1'b0;
   longint cycle = 0;
-  longint ring_cycle = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -68,10 +67,6 @@ module lakeshore_gse_tb;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-  end
-
-  always @(posedge ring_clk) begin
-    ring_cycle <= ring_cycle + 1;
   end
 
   // DESIGN
@@ -795,8 +790,8 @@ module lakeshore_gse_tb;
 
   // MODEL CASES
   string model_names [$] = '{"tree", "ties", "deep", "wide", "none", "small", "bare", "visible0",
-                             "visible1", "visible2", "cut", "converge", "drop", "chain", "sweep0",
-                             "sweep1", "sweep2"};
+                             "visible1", "visible2", "cut", "converge0", "converge1", "drop", "chain",
+                             "sweep0", "sweep1", "sweep2"};
 
   function automatic logic [79:0] walk_seed(input logic [15:0] query_id, input logic [31:0] vertex,
                                             input logic [7:0] hops, input logic [23:0] bound);
