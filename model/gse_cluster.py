@@ -277,9 +277,10 @@ def build_model_cases():
     # 4 cycles after child t-1 and its grandchild j belongs to tile (t + j + offset) % 8, so the
     # grandchildren with equal t + j reach the crossbar together. Six grandchildren a child
     # keep every tile, the seed's included, at 8 steps or fewer; the two offsets between them
-    # give every source and destination pair.
+    # give every source and destination pair. The root is on tile 7, so each destination's last
+    # winner before the burst is the highest tile and the burst is arbitrated from the wrap.
     for number, offset in enumerate((0, 6)):
-        root = builder.new_vertex(6)
+        root = builder.new_vertex(7)
         indices = fresh_indices()
         children = []
         for tile in range(TILES):
