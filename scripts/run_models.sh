@@ -30,7 +30,7 @@ for name in "${models[@]}"; do
     echo "$name: pass, ${explored:-no state count}, ${seconds} s"
   else
     echo "$name: FAIL (exit $status), ${explored:-no state count}, ${seconds} s, see $log"
-    grep -E 'error|cover .* not hit' "$log" | head -n 5 || true
+    grep -E 'Assertion failed|invariant|deadlock|not hit|error\(s\) found' "$log" | head -n 5 || true
     failed=1
   fi
 done
