@@ -696,3 +696,63 @@ signed. The seed step has bound 2\ :sup:`23` - 1, so every
 distance passes, and 255 hops. The figure is measured over a window of 2,000 cycles that starts
 once every tile has completed its first distance. These runs also give the activity for the
 functional drop analysis.
+
+Models
+------
+
+Two Murphi models, run by ``make model`` with rumur outside CI, check the protocols that the RTL
+keeps. Both follow the RTL as built, including the crossbar's drop (R18) and the home list's
+two insert stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - checks
+   * - message network
+     - 2 tiles, 3 sources (2 tiles and the seed), 2-entry ingress FIFOs, a 1-entry input queue
+       behind the ``msg_in`` register, the ``msg_out`` register as the output queue, neighbour
+       queue 2, tag FIFO 2, expander with one step, lists of any length
+     - 18.7 million, 90 s
+     - per-pair order, delivery to the owner, no loss but the two counted drops, the seed never
+       dropped, no unexpected message (a beat with no list outstanding, a vector with no tag, a
+       push into a full queue), no deadlock, and every state drains once the bank answers at
+       once and no new work comes
+   * - home queue insert pipeline
+     - 3 links, 3 entries, 5 keys (pairs of keys tie in distance)
+     - 1.5 million, 63 s
+     - the list ascending, distinct, filled from entry 0 and equal after every cycle to the
+       smallest distinct keys applied, the duplicate and drop flags, and that a tile's
+       ``home_bound`` drop only removes a key that can never enter the list
+
+The message model leaves out the second tile's interior (it takes one step at a time and ends it
+with at most one new step), the request slices and spine registers, the visited filter (folded
+into the number of survivors), four-beat vectors, reset and the counters. Two full tiles ran past
+five minutes. The home queue model leaves out the tile's decision and candidate registers (tiles
+offer any key at any time), the read-out and the counters.
+
+The models settled these rules, which the sections above keep:
+
+- The arbiter's pointer moves on every grant, dropped ones included. A dropped step leaves a gap
+  in its pair, and later steps of the pair still arrive in order.
+- "Output queue full" is the count at the start of the cycle, with no credit for a pop in the
+  same cycle. The step is offered once.
+- An adjacency beat is taken only when the neighbour queue has room for all its ids, or the
+  tile's credit promises it, so a neighbour queue of one entry would deadlock on a beat with two
+  survivors.
+- Duplicates are checked before the drop.
+- The tile compares with ``home_bound`` by ``<=``. With ``<`` a key that ties the last entry's
+  distance but has a smaller vertex is lost.
+- The first candidate of a query must reach the tile at least two cycles after the list clears,
+  so that ``home_bound`` no longer holds the old query's bound. The query load guarantees this.
+- With the crossbar's drop, the tile's drop at a full output queue is no longer needed to break
+  every cycle of waits. It still keeps the distance stage moving. The plan's waiting crossbar with
+  the tile's drop does not deadlock either, so R18 is a throughput fault, not a deadlock.
+
+Broken copies were run once to see each model fail: a ``msg_in`` ready without the step arriving
+in the same cycle (push into a full input queue), the plan's waiting crossbar with an output queue
+that stalls instead of dropping (deadlock after 81 million states), an apply stage without the
+correction (a key inserted twice), a tile dropping at ``distance >= home_bound`` (a tie lost) and
+candidates allowed in the cycle after the clear (a key of the new query dropped).
