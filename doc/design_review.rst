@@ -24,7 +24,7 @@ changed for it, which the message network model was then run against.
      - serious
      - The filter clears itself when its count of set bits reaches ``FILTER_THRESHOLD``
        (default 256). A revisit after a clear is removed by the home queue's duplicate check.
-     - pending
+     - tile bench ``workload`` (1,301 distances at full rate, two or more filter clears), top bench ``revisit``
    * - R2
      - Loading the next query erased the unread result list, an empty list had no transfer to
        carry ``ctl_cand_last``, and ``ctl_idle`` stayed high after a seed.
@@ -32,13 +32,13 @@ changed for it, which the message network model was then run against.
      - Sequencer states idle, loading, seeded, running, done and read-out. ``ctl_qry_ready`` stays
        low until the read-out ends. An empty list is one transfer with last and empty set.
        ``ctl_idle`` is high only in idle.
-     - pending
+     - top bench ``sequencer``
    * - R3
      - Choosing ``LANES`` by cell count could give 24 to 31 lanes, which breaks the byte-per-lane
        and query-slice mapping and takes 5 or 6 cycles a distance.
      - serious
      - ``LANES`` is 32 or 16, the values that divide the beat. 32 is kept (see R17).
-     - pending
+     - tile bench at 32 lanes, ``make lanes16`` (tile bench at 16 lanes, model compare)
    * - R4
      - Adjacency and vector requests shared one link with in-order responses. A long list filled
        the neighbour queue, adjacency ready fell mid-list, and vector responses queued behind the
@@ -46,14 +46,14 @@ changed for it, which the message network model was then run against.
      - serious
      - Separate adjacency and vector links, each ordered within its own kind, served
        independently by the bank array. The expander holds two steps.
-     - pending
+     - tile bench ``deep_lists``, top bench ``stall_adj``, message network model
    * - R5
      - A core reset alone left bank responses in flight. The top left reset before the tiles and
        accepted stale beats, which paired with the wrong requests for the rest of the run.
      - serious
      - The core reset is shared with the bank array's link logic, and equal-depth reset
        pipelines take the top and all tiles out of reset in the same cycle.
-     - pending
+     - tile bench ``core_reset``, top bench ``core_reset``
    * - R6
      - The ring-to-core toggle handshake behaved by parity across a reset of one side. After an
        even number of writes a core reset copied nothing, and a ring reset looked like a
@@ -61,7 +61,7 @@ changed for it, which the message network model was then run against.
      - serious
      - Each side takes the other's synchronised toggle as its start state on leaving reset. A
        core reset is reported to the ring node, which sends every register again (see R15).
-     - pending
+     - tile bench ``ring_reset`` and ``registers``, top bench ``ring_reset``
    * - R7
      - The drop budget split of 0.6% tile and 1.8% top fails with one feed point per bump. With
        VDD and VSS alternating, each rail's bumps are 71 um apart and point feeds read about 2%
@@ -75,25 +75,25 @@ changed for it, which the message network model was then run against.
      - serious
      - One-entry slices with ready through one gate. The planned size is corrected after the
        first synthesis.
-     - first synthesis cell count (runs)
+     - first synthesis cell count (runs: tile first synthesis, top synthesis)
    * - R9
      - Query beats crossed the cluster in one cycle, about 580 um from the west end to tile 7's
        vector pins.
      - serious
      - Broadcast register at the centre of the south strip, and a multiplexer ahead of each slice
        so that the slice registers the query beat.
-     - top placement timing (runs)
+     - top placement timing (runs: top first placement)
    * - R10
      - With a loose bound eight tiles make up to 2 candidates a cycle against the home queue's
        one insert, which halves throughput.
      - serious
      - ``home_bound`` to every tile, which drops candidates above it. The result is unchanged.
-     - pending
+     - tile bench ``home_bound``, top bench ``bound_all``, home queue model
    * - R11
      - Ties at the 32nd slot made the result depend on arrival order.
      - minor
      - The list holds the 32 smallest distinct (distance, vertex) keys.
-     - pending
+     - top bench ``model``, tile bench ``compare``, home queue model
    * - R12
      - The spine's horizontal wire count was understated (about 1,110 wires, not 900).
      - minor
@@ -107,7 +107,7 @@ changed for it, which the message network model was then run against.
      - serious
      - The core reset also resets the controller's link logic. Both sides discard the current
        query, seed and read-out, and the controller restarts from beat 0.
-     - pending
+     - top bench ``restart`` (a core reset in each sequencer state)
    * - R14
      - A registered ready at the sending tile loses or repeats transfers. The ingress FIFO fills
        in cycle 1 but the tile still sees cycle 0's ready, so it counts C as taken and C is lost;
@@ -117,7 +117,7 @@ changed for it, which the message network model was then run against.
      - On the links that the tile drives, the incoming ready enables the sending register
        directly, and the path is budgeted at both levels. These ready inputs are exempt from the
        registered-port rule.
-     - pending
+     - tile bench ``backpressure`` (two seeds), top bench ``backpressure`` (two seeds)
    * - R15
      - The toggle restart rule lost the core-reset report. With the core toggle at 1 and the ring
        acknowledge at 0, the ring accepts the old status, the core leaves reset, starts its
@@ -126,7 +126,7 @@ changed for it, which the message network model was then run against.
      - serious
      - The core reset is reported as a level of its own, held until the ring acknowledges it,
        and both toggles restart from a known value during that exchange.
-     - pending
+     - tile bench ``registers`` (core resets during configuration transfers, after odd and even numbers of writes)
    * - R16
      - Scan data ports had no reference phase. A tile of phase 1 could be signed off against its
        own phase while the chip launched all 72 inputs at 0 ns, so the tile captured at 2.5 ns
@@ -152,4 +152,4 @@ changed for it, which the message network model was then run against.
      - serious
      - A step granted to a destination that cannot take it is dropped and counted in the top's
        ``DROPPED_STEPS``. The seed is never dropped. Pair order is kept.
-     - pending
+     - top bench ``workload`` (2,000 distances per 1,000 cycles), message network model
