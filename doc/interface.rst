@@ -84,8 +84,9 @@ Rules of the bank-array interface:
 
 - A vector response is exactly four beats, in request order. Beat ``b`` carries dimensions
   ``32b`` to ``32b+31``, dimension ``32b+j`` in byte ``j``.
-- An adjacency response is one or more beats, in request order. A list with no neighbour is one
-  beat with mask ``00`` and ``last`` set. Ids of a list are taken as id 0 then id 1, beat by beat.
+- An adjacency response is one or more beats, in request order. Any mask is legal on any beat,
+  also ``00`` in the middle of a list, and a list with no neighbour is one beat with mask ``00``
+  and ``last`` set. Ids of a list are taken as id 0 then id 1, beat by beat.
 - The adjacency and vector links are independent. The bank array serves the two kinds of
   request separately, so a stalled adjacency response never holds a vector request or response,
   and the reverse.

@@ -694,8 +694,11 @@ with multipliers ``0x7FEB352D`` and ``0x846CA68B`` and the salts are ``0x6E65696
 ``0x76656374`` (vector) and ``0x71756572`` (query). An element is the hash's low byte taken as
 signed. The seed step has bound 2\ :sup:`23` - 1, so every
 distance passes, and 255 hops. The figure is measured over a window of 2,000 cycles that starts
-once every tile has completed its first distance. These runs also give the activity for the
-functional drop analysis.
+once every tile has completed its first distance and the home list is full, because before the
+list is full every candidate must be inserted and the home queue's one insert a cycle holds the
+tiles back (R10). The bench also prints the rate over the 2,000 cycles from every tile's first
+distance, which includes that start. These runs also give the activity for the functional drop
+analysis.
 
 Models
 ------
