@@ -7,3 +7,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-top-first-placement views without tree,lakeshore_gse,place_global,-2900.5,-8352926.5,-2768.1,,,7721
 2026-12-20-top-first-placement views with tree,lakeshore_gse,place_detail,-261.3,-6891.3,29.2,,,7702
 2026-12-20-tile-port-budgets revised budgets,gse_tile,place_detail,-7.7,-7.7,29.3,,,5758
+2026-12-20-top-synthesis,lakeshore_gse,synth,,,,,,5760
+2026-12-20-top-strip 10.8 um strip,lakeshore_gse,place_detail,-315.1,-7797.2,29.2,,,7754
+2026-12-20-top-placement controller port,lakeshore_gse,place_global,-264.6,-24567.9,-7.2,,,7308
+2026-12-20-top-placement controller port,lakeshore_gse,place_detail,4.1,0.0,29.4,219339,,8784
