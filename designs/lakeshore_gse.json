@@ -88,7 +88,8 @@
     "inc": [],
     "data": [
       "tests/cases/top_model.hex",
-      "tests/cases/top_revisit.hex"
+      "tests/cases/top_revisit.hex",
+      "tests/cases/top_races.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,

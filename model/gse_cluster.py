@@ -62,6 +62,7 @@ class Walk:
         self.collisions = 0
         self.vector_requests = {}
         self.list_requests = {}
+        self.expanded = []
         self._run()
 
     def _run(self):
@@ -72,6 +73,7 @@ class Walk:
         while pending:
             vertex, hops, bound = pending.pop(0)
             tile = owner(vertex)
+            self.expanded.append(vertex)
             self.list_requests[vertex] = self.list_requests.get(vertex, 0) + 1
             for mask, id0, id1, last in list_beats(self.graph.neighbours(vertex)):
                 offered = [pair[1] for pair in ((0, id0), (1, id1)) if (mask >> pair[0]) & 1]
@@ -98,17 +100,22 @@ class Walk:
         return [(key >> 32, key & 0xFFFFFFFF) for key in keys]
 
 
-def timing_free(walk, clears_allowed=False, sequential=False):
+def timing_free(walk, clears_allowed=False, sequential=False, drops_at=None):
     """True when no filter collision, no filter clear and no step drop can occur.
 
     A tile that receives at most 8 steps in all never fills its input queue, so no crossbar
     destination is ever closed and no output queue can fill. A sequential walk (one child per
-    expanded vertex) has at most one step in flight, so it needs no such bound.
+    expanded vertex) has at most one step in flight, so it needs no such bound. A walk that
+    floods tile drops_at on purpose is still timing-free in its result when every step into that
+    tile but the first expands an empty list, so a drop only removes an empty expansion.
     """
     if walk.collisions:
         return False
     if any(walk.clears) and not clears_allowed:
         return False
+    if drops_at is not None:
+        flooded = [vertex for vertex in walk.expanded if owner(vertex) == drops_at]
+        return all(not walk.graph.neighbours(vertex) for vertex in flooded[1:])
     return sequential or max(walk.steps_in) <= INPUT_QUEUE
 
 
@@ -163,10 +170,11 @@ class CaseBuilder:
             self.tree(child, fanouts[1:], indices)
 
     def add_query(self, name, query_source, seed, thresholds=None, clears_allowed=False,
-                  sequential=False):
+                  sequential=False, marks=(), drops_at=None):
         walk = Walk(self.graph, query_source, seed, thresholds)
-        if not timing_free(walk, clears_allowed, sequential):
+        if not timing_free(walk, clears_allowed, sequential, drops_at):
             raise ValueError(f"case {name} depends on timing")
+        walk.marks = list(marks)
         self.queries.append((name, query_source, seed, walk))
         return walk
 
@@ -393,13 +401,151 @@ def build_revisit_case():
     return builder, tile, revisit
 
 
+def build_race_cases():
+    """Queries for situations that need two or more things in one cycle.
+
+    The bench delays the vector responses of whole tiles so that the marked vertices' last
+    vector beats are taken in one cycle, which puts their candidates into the home queue's merge,
+    or their steps into the crossbar, in one cycle. The results themselves do not depend on it.
+    """
+    builder = CaseBuilder(0x5EED0003)
+    graph = builder.graph
+    query_id = 0x0300
+
+    def fresh_indices():
+        return [set() for _ in range(TILES)]
+
+    def distance_to(source):
+        query = query_vector(source)
+        return lambda vertex: distance(query, vector(graph.vector_source(vertex)))
+
+    def child(tile, indices, parent, accept=None):
+        vertex = builder.new_vertex(tile, indices[owner(parent)], accept)
+        indices[owner(parent)].add(filter_index(vertex))
+        return vertex
+
+    # EQUAL KEYS IN ONE CYCLE
+    # The root's list ends with the parents on tiles 1 to 3, so every other key is in the list
+    # before the marked keys arrive, and `below` of them sort ahead. The root is on tile 0, the
+    # merge's last winner before the burst, so one burst leaves the merge in tile order.
+    def equal_keys(name, number, parents, below, middle):
+        source = 0x3000 + number
+        measure = distance_to(source)
+        root = builder.new_vertex(0)
+        indices = fresh_indices()
+        key = builder.new_vertex(5, accept=lambda vertex: measure(vertex) > 1600000)
+        limit = measure(key)
+        fillers = [child((0, 4, 5, 6, 7)[position % 5], indices, root,
+                         lambda vertex: measure(vertex) < limit - 100000)
+                   for position in range(below - len(parents))]
+        parent_list = [child(tile, indices, root, lambda vertex: measure(vertex) < limit - 100000)
+                       for tile in parents]
+        marks = [key]
+        lists = [[key] for _ in parents]
+        if middle:
+            ceiling = max(measure(vertex) for vertex in fillers + parent_list)
+            other = builder.new_vertex(6, accept=lambda vertex: ceiling < measure(vertex) < limit)
+            lists[1] = [other]
+            marks.append(other)
+        for parent, listed in zip(parent_list, lists):
+            graph.adjacency[parent] = listed
+        graph.adjacency[root] = fillers + parent_list
+        walk = builder.add_query(name, source, (query_id + number, root, 1, BOUND_ALL),
+                                 marks=marks)
+        if walk.result().index((limit, key)) != below + int(middle):
+            raise ValueError(f"{name}: the marked key does not land at entry {below}")
+
+    equal_keys("pair24", 1, (1, 2), 24, False)
+    equal_keys("aba24", 2, (1, 2, 3), 24, True)
+    equal_keys("triple8", 3, (1, 2, 3), 8, False)
+    equal_keys("pair31", 4, (1, 2), 31, False)
+
+    # TIE AT HOME_BOUND
+    # 32 children fill the list; the largest (V) is entry 31. The relay, listed last, leads to F,
+    # which has V's vector and a smaller id, so F ties home_bound, enters and V falls off.
+    source = 0x3010
+    measure = distance_to(source)
+    root = builder.new_vertex(2)
+    indices = fresh_indices()
+    largest = child(3, indices, root,
+                    lambda vertex: vertex > 0x40000000 and 1500000 < measure(vertex) < 1650000)
+    limit = measure(largest)
+    children = [child(position % TILES, indices, root, lambda vertex: measure(vertex) < limit)
+                for position in range(30)]
+    relay = child(6, indices, root, lambda vertex: measure(vertex) < limit)
+    late = builder.new_vertex(1, accept=lambda vertex: vertex < largest)
+    graph.source[late] = largest
+    graph.adjacency[relay] = [late]
+    graph.adjacency[root] = children[:15] + [largest] + children[15:] + [relay]
+    walk = builder.add_query("tie", source, (query_id + 16, root, 1, BOUND_ALL), marks=[late])
+    if (limit, late) not in walk.result() or (limit, largest) in walk.result():
+        raise ValueError("tie case: the late key does not replace the last entry")
+
+    # NEXT QUERY AT THE MINIMUM GAP
+    # The first query leaves a full list with a low home_bound; every key of the second query is
+    # above it, so a stale bound at a tile would drop them all.
+    source = 0x3020
+    measure = distance_to(source)
+    root = builder.new_vertex(3)
+    indices = fresh_indices()
+    graph.adjacency[root] = [child(position % TILES, indices, root) for position in range(64)]
+    walk = builder.add_query("gap_full", source, (query_id + 17, root, 0, BOUND_ALL))
+    bound = walk.result()[-1][0]
+    source = 0x3021
+    measure = distance_to(source)
+    root = builder.new_vertex(4)
+    indices = fresh_indices()
+    graph.adjacency[root] = [child(position % TILES, indices, root,
+                                   lambda vertex: measure(vertex) > bound)
+                             for position in range(20)]
+    builder.add_query("gap_next", source, (query_id + 18, root, 0, BOUND_ALL))
+
+    # FLOODED DESTINATION
+    # Tiles send walk steps to tile 5, whose links the bench stalls. Every step into tile 5
+    # after the first has an empty list, so drops change no result.
+    def flood(name, number, sources, per_source):
+        source = 0x3030 + number
+        root = builder.new_vertex(0)
+        indices = fresh_indices()
+        parents = [child(tile, indices, root) for tile in sources]
+        for parent in parents:
+            graph.adjacency[parent] = [child(5, indices, parent) for _ in range(per_source)]
+        graph.adjacency[root] = parents
+        builder.add_query(name, source, (query_id + 24 + number, root, 2, BOUND_ALL), drops_at=5)
+
+    flood("credit", 0, (1, 2, 3, 4, 6), 12)
+    flood("progress", 1, (5, 0, 1, 2, 3, 4, 6, 7), 10)
+
+    # ARBITRATION ORDER
+    # The root on tile 7 sends P5 first, so destination 5's last winner is source 7. Then steps
+    # from tiles 3, 6 and 7 reach destination 5 in one cycle and must be granted in the order
+    # 3, 6, 7. Fillers on other tiles space the root's own step for tile 5 behind the others.
+    source = 0x3040
+    root = builder.new_vertex(7)
+    indices = fresh_indices()
+    first = child(5, indices, root)
+    middle = [child(tile, indices, root) for tile in (3, 6)]
+    fillers = [child((0, 1, 2, 4)[position % 4], indices, root) for position in range(14)]
+    last = child(5, indices, root)
+    marks = []
+    for parent in middle:
+        grandchild = child(5, indices, parent)
+        graph.adjacency[parent] = [grandchild]
+        marks.append(grandchild)
+    marks.append(last)
+    graph.adjacency[root] = [first] + middle + fillers + [last]
+    builder.add_query("grant", source, (query_id + 32, root, 2, BOUND_ALL), marks=marks)
+    return builder
+
+
 # CASE FILES
 # One 32-bit hex word a line, read by $readmemh:
 #   graph records, then 0:   vertex, vector source, count, ids...
 #   queries, then 0:         1, query source, seed[79:64]<<16 | seed hops, seed vertex,
 #                            seed bound, revisit vertex or 0, expected count, then
 #                            (distance, vertex) per expected key, then the vector requests
-#                            (count, then a vertex per request) and the list requests likewise
+#                            (count, then a vertex per request), the list requests likewise,
+#                            and the marked vertices (count, then the vertices)
 
 def case_words(builder, revisit=0):
     words = []
@@ -418,6 +564,8 @@ def case_words(builder, revisit=0):
         for requests in (walk.vector_requests, walk.list_requests):
             listed = [member for member in sorted(requests) for count in range(requests[member])]
             words += [len(listed)] + listed
+        marks = getattr(walk, "marks", [])
+        words += [len(marks)] + marks
     words.append(0)
     return words
 
@@ -434,6 +582,7 @@ def case_files():
     return {
         "top_model.hex": case_text(model),
         "top_revisit.hex": case_text(revisit_builder, revisit),
+        "top_races.hex": case_text(build_race_cases()),
     }
 
 

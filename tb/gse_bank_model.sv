@@ -129,7 +129,7 @@ module gse_bank_model
       end
       if (vec_req_valid && vec_req_ready) begin
         vec_queue.push_back(vec_req_vertex);
-        vec_due.push_back(cycle + longint'(bank_latency[TILE]));
+        vec_due.push_back(cycle + longint'(bank_latency[TILE] + vec_delay[TILE]));
       end
       adj_req_ready <= #(drive_delay_ns) !chance(request_stall_pct);
       vec_req_ready <= #(drive_delay_ns) !chance(request_stall_pct);
@@ -178,9 +178,12 @@ module gse_bank_model
           void'(adj_queue.pop_front());
           void'(adj_due.pop_front());
         end
-        if (adj_active && !adj_hold[TILE] && !chance(response_gap_pct)) begin
+        if (adj_active && !adj_hold[TILE] && adj_budget[TILE] != 0 && !chance(response_gap_pct)) begin
           logic [1:0] mask;
           logic [63:0] data;
+          if (adj_budget[TILE] > 0) begin
+            adj_budget[TILE]--;
+          end
           mask = 2'b00;
           data = {next_random(random_state), next_random(random_state)};
           for (int slot = 0; slot < 2; slot++) begin

@@ -96,11 +96,14 @@ package gse_tb_pkg;
 
   // BANK MODEL SETTINGS
   // Percentages are per cycle; the hold flags stop one tile's response link outright.
+  // vec_delay adds cycles to one tile's vector responses alone, to line up events of two tiles.
   int bank_latency [8] = '{default: 4};
+  int vec_delay [8] = '{default: 0};
   int request_stall_pct = 0;
   int response_gap_pct = 0;
   int mask_hole_pct = 0;
   bit adj_hold [8] = '{default: 1'b0};
+  int adj_budget [8] = '{default: -1};  // beats a tile may still start, -1 for no limit
   bit vec_hold [8] = '{default: 1'b0};
 
   // BENCH RANDOM

@@ -199,15 +199,43 @@ module lakeshore_gse_tb;
     end
   endtask
 
-  // Total at a chosen cycle, for a window that overlaps another.
-  longint snapshot_cycle = -1;
-  int snapshot_value = 0;
+  // HISTORY
+  // Distances and vector link use up to every rising edge, kept in the workload run, so that a
+  // window can be measured once its start is known. Entry p counts what was taken up to edge p.
+  localparam int DISTANCE_LATENCY = 7;  // last beat taken to distance complete
+  localparam int RING_CORE_CYCLES = 12; // core cycles in one ring cycle
+  localparam int RING_HALF_CYCLES = 6;
+  bit record_history = 1'b0;
+  int distance_history [$];
+  int link_history [$];                 // per edge, per tile: beats, held, empty, no request
+  int first_taken [8] = '{default: -1};
 
   always @(posedge core_clk) begin
-    if (cycle == snapshot_cycle) begin
-      snapshot_value = total_distances();
+    if (record_history) begin
+      distance_history.push_back(total_distances());
+      for (int t = 0; t < 8; t++) begin
+        link_history.push_back(link_beats[t]);
+        link_history.push_back(link_held[t]);
+        link_history.push_back(link_empty[t]);
+        link_history.push_back(link_idle[t]);
+        if (first_taken[t] < 0 && distances[t] > 0) begin
+          first_taken[t] = distance_history.size() - 1;
+        end
+      end
     end
   end
+
+  // Link use over edges [first, last].
+  task automatic print_link_window(input string window, input int first, input int last);
+    for (int t = 0; t < 8; t++) begin
+      int counts [4];
+      for (int k = 0; k < 4; k++) begin
+        counts[k] = link_history[32*last + 4*t + k] - link_history[32*(first - 1) + 4*t + k];
+      end
+      $display("%s: tile %0d vector link %0d beats, %0d cycles held by the tile, %0d cycles empty, %0d with no request at all",
+               window, t, counts[0], counts[1], counts[2], counts[3]);
+    end
+  endtask
 
   // Distances are counted where the vector beats are consumed at the bank ports (four beats,
   // the last one flagged, per distance), since the bench does not look inside the design.
@@ -238,6 +266,47 @@ module lakeshore_gse_tb;
       end
     end
   end
+
+  // FETCHES AND LIST REQUESTS IN ORDER
+  // Vector responses come back in request order, so each last beat is paired with its vertex,
+  // and the cycle in which a tile took it is kept. Both records restart with each query.
+  logic [31:0] vec_order [8][$];
+  logic [31:0] fetch_vertex [$];
+  int fetch_tile [$];
+  longint fetch_cycle [$];
+  logic [31:0] list_vertex [$];
+  int list_tile [$];
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int t = 0; t < 8; t++) begin
+        vec_order[t].delete();
+      end
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        if (bank_vec_req_valid[t] && bank_vec_req_ready[t]) begin
+          vec_order[t].push_back(bank_vec_req_vertex[32*t +: 32]);
+        end
+        if (bank_vec_valid[t] && bank_vec_ready[t] && bank_vec_last[t] && vec_order[t].size() > 0) begin
+          fetch_vertex.push_back(vec_order[t].pop_front());
+          fetch_tile.push_back(t);
+          fetch_cycle.push_back(cycle);
+        end
+        if (bank_adj_req_valid[t] && bank_adj_req_ready[t]) begin
+          list_vertex.push_back(bank_adj_req_vertex[32*t +: 32]);
+          list_tile.push_back(t);
+        end
+      end
+    end
+  end
+
+  task automatic clear_order_records();
+    fetch_vertex.delete();
+    fetch_tile.delete();
+    fetch_cycle.delete();
+    list_vertex.delete();
+    list_tile.delete();
+  endtask
 
   // PORTS DURING CORE RESET
   // The port reset passes a synchroniser and a pipeline, so the ports are judged from the 8th
@@ -280,7 +349,7 @@ module lakeshore_gse_tb;
   // CASE FILES
   // Graph records (vertex, vector source, count, ids) end with 0, then queries (1, query
   // source, query id and hops, seed vertex, bound, revisit vertex, count, keys, vector
-  // requests, list requests) end with 0.
+  // requests, list requests, marked vertices) end with 0.
   typedef struct {
     string name;
     logic [31:0] query_source;
@@ -292,6 +361,8 @@ module lakeshore_gse_tb;
     int vec_offset;
     int list_count;
     int list_offset;
+    int mark_count;
+    int mark_offset;
     bit check;
   } query_t;
 
@@ -311,6 +382,8 @@ module lakeshore_gse_tb;
     entry.vec_offset = 0;
     entry.list_count = 0;
     entry.list_offset = 0;
+    entry.mark_count = 0;
+    entry.mark_offset = 0;
     entry.check = 1'b0;
     queries.push_back(entry);
     return queries.size() - 1;
@@ -365,6 +438,12 @@ module lakeshore_gse_tb;
         case_words.push_back(file_words[position + 1 + k]);
       end
       position += 1 + entry.list_count;
+      entry.mark_count = int'(file_words[position]);
+      entry.mark_offset = case_words.size();
+      for (int k = 0; k < entry.mark_count; k++) begin
+        case_words.push_back(file_words[position + 1 + k]);
+      end
+      position += 1 + entry.mark_count;
       queries.push_back(entry);
       index++;
     end
@@ -399,6 +478,8 @@ module lakeshore_gse_tb;
   int seeds_accepted = 0;
   int beats_accepted = 0;
   longint first_beat_edge = 0;
+  longint final_transfer_edge = 0;
+  longint beat0_after_final = 0;
   longint seed_edge = 0;
   longint first_valid_edge = 0;
   logic [55:0] received [$];
@@ -450,6 +531,29 @@ module lakeshore_gse_tb;
     return mismatches;
   endfunction
 
+  // A flooded destination drops steps, so a list may be requested fewer times than the model
+  // says, never more, and never for a vertex that the model does not expand.
+  bit relax_lists = 1'b0;
+
+  function automatic int dropped_lists(input string name, input int offset, input int count);
+    int expected [logic [31:0]];
+    int mismatches;
+    mismatches = 0;
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] vertex;
+      vertex = case_words[offset + k];
+      expected[vertex] = expected.exists(vertex) ? expected[vertex] + 1 : 1;
+    end
+    foreach (list_requests[vertex]) begin
+      if (!expected.exists(vertex) || list_requests[vertex] > expected[vertex]) begin
+        mismatches++;
+        fail($sformatf("query %s: list for vertex %08x requested %0d times, model %0d", name,
+                       vertex, list_requests[vertex], expected.exists(vertex) ? expected[vertex] : 0));
+      end
+    end
+    return mismatches;
+  endfunction
+
   function automatic void finish_query();
     query_t entry;
     int mismatches;
@@ -474,8 +578,12 @@ module lakeshore_gse_tb;
       end
       mismatches += compare_requests("vector", entry.name, vec_requests, entry.vec_offset,
                                      entry.vec_count, entry.revisit);
-      mismatches += compare_requests("list", entry.name, list_requests, entry.list_offset,
-                                     entry.list_count, entry.revisit);
+      if (relax_lists) begin
+        mismatches += dropped_lists(entry.name, entry.list_offset, entry.list_count);
+      end else begin
+        mismatches += compare_requests("list", entry.name, list_requests, entry.list_offset,
+                                       entry.list_count, entry.revisit);
+      end
       if (mismatches == 0 && received.size() == entry.expected_count) begin
         $display("query %s: %0d keys, %0d vector and %0d list requests match the model (cycle %0d)",
                  entry.name, received.size(), entry.vec_count, entry.list_count, cycle);
@@ -559,9 +667,11 @@ module lakeshore_gse_tb;
             fail("query beat 0 accepted while ctl_idle is low");
           end
           first_beat_edge = cycle;
+          beat0_after_final = cycle - final_transfer_edge;
           busy_check = 1'b1;
           vec_requests.delete();
           list_requests.delete();
+          clear_order_records();
         end
         load_beat++;
         beats_accepted++;
@@ -607,6 +717,7 @@ module lakeshore_gse_tb;
           end
         end
         if (ctl_cand_last) begin
+          final_transfer_edge = cycle;
           finish_query();
           after_readout = 1'b1;
           busy_check = 1'b0;
@@ -816,65 +927,69 @@ module lakeshore_gse_tb;
     int start_sum;
     int window_sum;
     int waited;
-    longint first_start;
-    longint window_start;
+    int window_start;
     real rate;
     logic [15:0] value;
     logic [15:0] crossbar_dropped;
-    bit all_started;
+    logic [15:0] home_dropped;
+    logic [15:0] home_duplicates;
+    int full_edge;
+    int not_full_edge;
+    int started_edge;
     use_case_graph = 1'b0;
     hash_degree = 16;
     abort_on_reset = 1'b1;
     index = add_query("workload", 32'h0000_0077, walk_seed(16'h0001, 32'h1234_5673, 8'd255, BOUND_ALL));
     submit(index);
 
+    // HOME LIST FULL
+    // Until the list is full nearly every distance is a candidate, and the home queue's one
+    // insert a cycle holds a few tiles back for some cycles. The ports show the fill only
+    // through HOME_COUNT, a snapshot at most 6 ring cycles old, so reads are sent back to back
+    // and the fill is placed at the edge where the top node answered the first read of 32.
+    poll_full(full_edge, not_full_edge);
+
     // EVERY TILE STARTED
+    // A distance is complete 7 cycles after its last beat is taken at the bank port.
     waited = 0;
-    all_started = 1'b0;
-    while (!all_started) begin
+    while (first_taken[0] < 0 || first_taken[1] < 0 || first_taken[2] < 0 || first_taken[3] < 0
+           || first_taken[4] < 0 || first_taken[5] < 0 || first_taken[6] < 0 || first_taken[7] < 0) begin
       @(posedge core_clk);
       waited++;
-      all_started = 1'b1;
-      for (int t = 0; t < 8; t++) begin
-        all_started &= (distances[t] > 0);
-      end
       if (waited > 4000) begin
         fail("not every tile completed a distance within 4,000 cycles");
         finish_bench();
       end
     end
-    first_start = cycle;
-    start_sum = total_distances();
-    snapshot_cycle = first_start + 2000;
-
-    // HOME LIST FULL
-    // Until the list is full nearly every distance is a candidate, and the home queue's one
-    // insert a cycle holds a few tiles back for some cycles. The sustained window starts after.
-    value = 0;
-    waited = 0;
-    while (value != 32) begin
-      ring_read(TOP, HOME_COUNT, value);
-      waited++;
-      if (waited > 8) begin
-        fail("home list never filled");
-        finish_bench();
+    started_edge = 0;
+    for (int t = 0; t < 8; t++) begin
+      if (first_taken[t] + DISTANCE_LATENCY > started_edge) begin
+        started_edge = first_taken[t] + DISTANCE_LATENCY;
       end
     end
 
-    // WINDOW
-    @(posedge core_clk);
-    window_start = cycle;
-    window_sum = total_distances();
-    clear_link_use();
-    wait_cycles(2000);
-    print_link_use("window");
-    rate = real'(total_distances() - window_sum) * 1000.0 / 2000.0;
-    $display("every tile started by cycle %0d; window cycles %0d to %0d", first_start, window_start, cycle);
+    // WINDOWS
+    // Distances completed in edges [W, W + 1999] are the last beats taken in
+    // [W - 7, W + 1992]. The sustained window starts once every tile has completed a
+    // distance and the list is full; the second one at every tile's first distance.
+    window_start = (full_edge > started_edge) ? full_edge : started_edge;
+    while (distance_history.size() < window_start + 2001) begin
+      @(posedge core_clk);
+    end
+    window_sum = distance_history[window_start + 1999 - DISTANCE_LATENCY]
+               - distance_history[window_start - 1 - DISTANCE_LATENCY];
+    start_sum = distance_history[started_edge + 1999 - DISTANCE_LATENCY]
+              - distance_history[started_edge - 1 - DISTANCE_LATENCY];
+    print_link_window("window", window_start, window_start + 1999);
+    rate = real'(window_sum) * 1000.0 / 2000.0;
+    $display("every tile completed a distance by edge %0d; list full after edge %0d and by edge %0d",
+             started_edge, not_full_edge, full_edge);
+    $display("window edges %0d to %0d", window_start, window_start + 1999);
     $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
-    $display("FIGURE window_end_ns %0.1f", real'(cycle) * period_ns);
+    $display("FIGURE window_end_ns %0.1f", real'(window_start + 2000) * period_ns);
     $display("FIGURE distances_per_kcycle %0.1f", rate);
-    $display("2,000 cycles from every tile's first distance, list filling included: %0.1f per 1,000 cycles",
-             real'(snapshot_value - start_sum) * 1000.0 / 2000.0);
+    $display("2,000 cycles from every tile's first distance (edges %0d to %0d), list filling included: %0.1f per 1,000 cycles",
+             started_edge, started_edge + 1999, real'(start_sum) * 1000.0 / 2000.0);
 
     // DROPS
     // Steps multiply, so the crossbar must drop granted steps that a full destination cannot
@@ -885,13 +1000,76 @@ module lakeshore_gse_tb;
     if (crossbar_dropped == 0) begin
       fail("the crossbar dropped no step in a walk that multiplies steps");
     end
+    ring_read(TOP, HOME_DROPPED, home_dropped);
+    ring_read(TOP, HOME_DUPLICATES, home_duplicates);
+    $display("home queue: %0d inserts dropped, %0d duplicates", home_dropped, home_duplicates);
+    if (home_dropped == 0) begin
+      fail("the workload left HOME_DROPPED at 0, so its reset is not seen");
+    end
 
     // STOP BY CORE RESET
+    // Every status counter clears with the core reset.
     core_reset(16);
     wait_cycles(12);
     if (!ctl_idle || !ctl_qry_ready) begin
       fail("cluster not idle after the core reset");
     end
+    ring_expect(TOP, QUERY_STATE, 16'd0, "QUERY_STATE after the core reset");
+    ring_expect(TOP, HOME_COUNT, 16'd0, "HOME_COUNT after the core reset");
+    ring_expect(TOP, HOME_DROPPED, 16'd0, "HOME_DROPPED after the core reset");
+    ring_expect(TOP, HOME_DUPLICATES, 16'd0, "HOME_DUPLICATES after the core reset");
+    ring_expect(TOP, TOP_DROPPED_STEPS, 16'd0, "top DROPPED_STEPS after the core reset");
+    ring_expect(tile_hop(0), DISTANCES, 16'd0, "tile 0 DISTANCES after the core reset");
+    ring_expect(tile_hop(0), DROPPED_STEPS, 16'd0, "tile 0 DROPPED_STEPS after the core reset");
+  endtask
+
+  // Reads HOME_COUNT back to back. Returns the edge at which the top node answered the first
+  // read of a full list, and one at which the list was not yet full: the previous answer's
+  // edge less the 6 ring cycles that a snapshot may be old.
+  task automatic poll_full(output int full_edge, output int not_full_edge);
+    int answer_edge [$];
+    int answers;
+    int sent;
+    full_edge = -1;
+    not_full_edge = 0;
+    answers = 0;
+    sent = 0;
+    ring_words.delete();
+    // a command is never cut between its header and its data word
+    while (full_edge < 0 || sent % 2 == 1) begin
+      @(negedge ring_clk);
+      if (sent < 4000) begin
+        ring_in_valid <= 1'b1;
+        if (sent % 2 == 0) begin
+          ring_in_data <= {1'b0, 1'b0, 4'(TOP), 2'b00, HOME_COUNT};
+        end else begin
+          // taken by the top node at the next ring edge, half a ring cycle on
+          ring_in_data <= 16'h0000;
+          answer_edge.push_back(distance_history.size() - 1 + RING_HALF_CYCLES);
+        end
+        sent++;
+      end
+      while (ring_words.size() >= 2 * (answers + 1) && full_edge < 0) begin
+        if (ring_words[2 * answers + 1] == 16'd32) begin
+          full_edge = answer_edge[answers];
+          if (answers > 0) begin
+            not_full_edge = answer_edge[answers - 1] - 6 * RING_CORE_CYCLES;
+          end
+        end
+        answers++;
+      end
+      if (sent >= 4000 && full_edge < 0) begin
+        fail("home list never filled");
+        finish_bench();
+      end
+    end
+
+    // let the reads still on the ring come back
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+    repeat (24) @(negedge ring_clk);
+    ring_words.delete();
   endtask
 
   // Every distance passes, and every step stays in its own tile, so no tile waits for steps and
@@ -971,6 +1149,8 @@ module lakeshore_gse_tb;
     if (idle_after_seed_checks != names.size()) begin
       fail("ctl_idle was not sampled after every seed");
     end
+
+    test_minimum_gap();
   endtask
 
   // Revisit after a filter clear, and the threshold's core copy across resets of each side.
@@ -1018,6 +1198,9 @@ module lakeshore_gse_tb;
     repeat (40) @(posedge ring_clk);
     ring_expect(tile_hop(4), FILTER_THRESHOLD, 16'd256, "tile 4 FILTER_THRESHOLD after ring reset");
     revisit_query(index, 1, 1);
+
+    test_threshold_timing();
+    test_equal_keys();
   endtask
 
   // Core reset in mid-traffic with bank responses outstanding, then a query presented from the
@@ -1300,6 +1483,12 @@ module lakeshore_gse_tb;
       @(posedge core_clk);
     end
     adj_hold = '{default: 1'b0};
+
+    // Grant order at one destination, and a destination flooded while its links stall.
+    load_cases("tests/cases/top_races.hex", race_names);
+    test_grant_order();
+    flood_case("credit", 1'b0, 500);
+    flood_case("progress", 1'b1, 300);
   endtask
 
   // Random back-pressure on every bank link and on ctl_cand_ready.
@@ -1393,10 +1582,379 @@ module lakeshore_gse_tb;
     run_model_queries(names, 8000);
   endtask
 
+  // THRESHOLD TIMING
+  // With no transfer outstanding, a ring write reaches a tile's core copy of FILTER_THRESHOLD
+  // within 1 ring and 3 core cycles (specification, section Crossings). Tile 4's filter is
+  // filled with 60 ids, and a list of 20 beats that revisit 40 of them is held at the bank
+  // until shortly before a write of 40 reaches tile 4's node. The copy clears the filter one
+  // cycle after it changes, so the first revisit beat that survives dates the copy. This relies
+  // on the pipeline (bank slice, tile port register, a decision two cycles later, the clear one
+  // cycle after the copy), which puts the first surviving beat at the bank port at most 12
+  // edges after the first core edge that follows tile 4's node taking the data word. The
+  // write is made at three ring phases, so a transfer that is never due cannot hide in all.
+  localparam int PROBE_LIMIT = 12;
+  localparam int PROBE_FILL = 60;
+  localparam int PROBE_BEATS = 20;
+  localparam int PROBE_THRESHOLD = 40;
+  localparam logic [31:0] PROBE_ROOT = 32'h0C00_0004;   // owned by tile 4
+  localparam logic [31:0] PROBE_LIST = 32'h0C00_000C;   // owned by tile 4
+  longint ring_count = 0;
+  int probe_adj_cycles [$];
+
+  always @(negedge ring_clk) begin
+    ring_count <= ring_count + 1;
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && bank_adj_valid[4] && bank_adj_ready[4]) begin
+      probe_adj_cycles.push_back(int'(cycle));
+    end
+  end
+
+  function automatic void define_list(input logic [31:0] vertex, input logic [31:0] ids [$]);
+    case_offset[vertex] = case_words.size();
+    case_words.push_back(vertex);
+    case_words.push_back(vertex);
+    case_words.push_back(ids.size());
+    foreach (ids[k]) begin
+      case_words.push_back(ids[k]);
+    end
+  endfunction
+
+  task automatic threshold_timing(input int phase, input longint first_write, output longint written);
+    logic [31:0] fill [$];
+    logic [31:0] probe [$];
+    int index;
+    int target;
+    int base;
+    int first_beat;
+    int survived;
+    int write_edge;
+    int delay;
+    for (int k = 0; k < PROBE_FILL - 1; k++) begin
+      int offset;
+      offset = k % 7;
+      fill.push_back(32'h0D00_0000 + 32'(8 * k) + 32'(offset < 4 ? offset : offset + 1));
+    end
+    for (int k = 0; k < 2 * PROBE_BEATS; k++) begin
+      probe.push_back(fill[k]);
+    end
+    fill.push_front(PROBE_LIST);
+    define_list(PROBE_ROOT, fill);
+    define_list(PROBE_LIST, probe);
+    index = add_query("threshold timing", 32'h0000_0C0C, walk_seed(16'h0C0C, PROBE_ROOT, 8'd1, BOUND_ALL));
+    target = completed + 1;
+
+    // fill, with the list of the second step held
+    adj_budget[4] = PROBE_FILL / 2;
+    base = vec_beats[4];
+    submit(index);
+    while (vec_beats[4] < base + 4 * PROBE_FILL) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(20);
+    first_beat = probe_adj_cycles.size();
+
+    // the write, at the wanted ring phase
+    while (first_write >= 0 && (ring_count - first_write) % 3 != longint'(phase)) begin
+      @(negedge ring_clk);
+    end
+    ring_words.delete();
+    @(negedge ring_clk);
+    written = ring_count;
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {1'b1, 1'b0, 4'(tile_hop(4)), 2'b00, FILTER_THRESHOLD};
+    @(negedge ring_clk);
+    ring_in_data <= 16'(PROBE_THRESHOLD);
+    // taken by tile 4's node at the ring edge 5.5 ring cycles on
+    write_edge = int'(cycle) + (RING_HALF_CYCLES + 5 * RING_CORE_CYCLES);
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+    while (cycle < write_edge - 8) begin
+      @(posedge core_clk);
+    end
+    adj_budget[4] = -1;
+    wait_completed(target, 8000);
+
+    // first revisit beat with both ids fetched again
+    survived = -1;
+    for (int beat = PROBE_BEATS - 1; beat >= 0; beat--) begin
+      if (vec_requests.exists(probe[2 * beat]) && vec_requests[probe[2 * beat]] == 2
+          && vec_requests[probe[2 * beat + 1]] == 2) begin
+        survived = beat;
+      end
+    end
+    if (survived < 0) begin
+      fail($sformatf("threshold timing, phase %0d: no revisit beat survived within %0d beats of the write",
+                     phase, PROBE_BEATS));
+    end else if (survived == 0) begin
+      fail($sformatf("threshold timing, phase %0d: the first revisit beat survived, so the clear is not dated",
+                     phase));
+    end else begin
+      delay = probe_adj_cycles[first_beat + survived] - write_edge;
+      $display("threshold timing, phase %0d: first surviving revisit beat taken %0d edges after the write (limit %0d)",
+               phase, delay, PROBE_LIMIT);
+      if (delay > PROBE_LIMIT) begin
+        fail($sformatf("threshold timing, phase %0d: the copy changed %0d edges after the write, limit %0d",
+                       phase, delay, PROBE_LIMIT));
+      end
+    end
+    ring_write(tile_hop(4), FILTER_THRESHOLD, 16'd256);
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  task automatic test_threshold_timing();
+    longint first_write;
+    longint written;
+    first_write = -1;
+    for (int phase = 0; phase < 3; phase++) begin
+      threshold_timing(phase, first_write, written);
+      if (phase == 0) begin
+        first_write = written;
+      end
+    end
+  endtask
+
+  // RACES
+  // Cases whose situation needs two events in one cycle name marked vertices. A first run
+  // finds the cycle in which each tile takes the last beat of a marked vertex's vector, and a
+  // second run delays the vector responses of the earlier tiles by the difference, so that all
+  // marked fetches end in the same cycle. The tiles are identical, so their candidates (or
+  // steps) then leave in one cycle too. Both runs are checked against the model.
+  string race_names [$] = '{"pair24", "aba24", "triple8", "pair31", "tie", "gap_full", "gap_next",
+                            "credit", "progress", "grant"};
+
+  function automatic bit is_marked(input int index, input logic [31:0] vertex);
+    for (int k = 0; k < queries[index].mark_count; k++) begin
+      if (case_words[queries[index].mark_offset + k] == vertex) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] mark(input int index, input int position);
+    return case_words[queries[index].mark_offset + position];
+  endfunction
+
+  function automatic int fetches_of(input logic [31:0] vertex);
+    int count;
+    count = 0;
+    foreach (fetch_vertex[k]) begin
+      if (fetch_vertex[k] == vertex) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic run_query(input int index);
+    submit(index);
+    wait_completed(completed + 1, 8000);
+  endtask
+
+  task automatic run_aligned(input string name, output longint meet);
+    int index;
+    int delay [8];
+    bit delayed [8];
+    longint latest;
+    index = find_query(name);
+    vec_delay = '{default: 0};
+    run_query(index);
+    latest = 0;
+    foreach (fetch_vertex[k]) begin
+      if (is_marked(index, fetch_vertex[k]) && fetch_cycle[k] > latest) begin
+        latest = fetch_cycle[k];
+      end
+    end
+    delay = '{default: 0};
+    delayed = '{default: 1'b0};
+    foreach (fetch_vertex[k]) begin
+      if (is_marked(index, fetch_vertex[k])) begin
+        int needed;
+        needed = int'(latest - fetch_cycle[k]);
+        if (delayed[fetch_tile[k]] && delay[fetch_tile[k]] != needed) begin
+          fail($sformatf("race %s: tile %0d fetches two marked vertices %0d cycles apart", name,
+                         fetch_tile[k], needed - delay[fetch_tile[k]]));
+        end
+        delay[fetch_tile[k]] = needed;
+        delayed[fetch_tile[k]] = 1'b1;
+      end
+    end
+    vec_delay = delay;
+    run_query(index);
+    vec_delay = '{default: 0};
+    meet = -1;
+    foreach (fetch_vertex[k]) begin
+      if (is_marked(index, fetch_vertex[k])) begin
+        if (meet < 0) begin
+          meet = fetch_cycle[k];
+        end else if (fetch_cycle[k] != meet) begin
+          fail($sformatf("race %s: marked fetch on tile %0d ends in cycle %0d, not %0d; the case no longer meets its timing",
+                         name, fetch_tile[k], fetch_cycle[k], meet));
+        end
+      end
+    end
+    $display("race %s: marked fetches end together in cycle %0d (vector delays %0d %0d %0d %0d %0d %0d %0d %0d)",
+             name, meet, delay[0], delay[1], delay[2], delay[3], delay[4], delay[5], delay[6], delay[7]);
+  endtask
+
+  // Equal keys in one cycle and back to back, and a tie with home_bound. The key of each
+  // equal-key case is fetched by two or three tiles at once, so it reaches the merge from each
+  // of them in one cycle; the merge passes them on in tile order, one insert a cycle (for
+  // aba24 the middle tile brings another key in between). Every repeat is a duplicate.
+  task automatic test_equal_keys();
+    string names [$];
+    logic [15:0] duplicates_before;
+    logic [15:0] dropped_before;
+    int expected;
+    longint meet;
+    int index;
+    int late;
+    longint last_other;
+    names = '{"pair24", "aba24", "triple8", "pair31"};
+    load_cases("tests/cases/top_races.hex", race_names);
+    use_case_graph = 1'b1;
+    ring_read(TOP, HOME_DUPLICATES, duplicates_before);
+    ring_read(TOP, HOME_DROPPED, dropped_before);
+    expected = 0;
+    foreach (names[n]) begin
+      index = find_query(names[n]);
+      run_aligned(names[n], meet);
+      expected += 2 * (fetches_of(mark(index, 0)) - 1);
+    end
+
+    // The late key must reach its tile after home_bound has fallen to its distance. The list is
+    // full about 16 cycles after the last of the 32 fetches, so 24 cycles leave some margin.
+    index = find_query("tie");
+    run_query(index);
+    late = -1;
+    last_other = 0;
+    foreach (fetch_vertex[k]) begin
+      if (is_marked(index, fetch_vertex[k])) begin
+        late = k;
+      end else if (fetch_cycle[k] > last_other) begin
+        last_other = fetch_cycle[k];
+      end
+    end
+    if (late < 0 || fetch_cycle[late] < last_other + 24) begin
+      fail("tie: the late key was fetched too soon after the list filled");
+    end else begin
+      $display("tie: late key fetched %0d cycles after the last of the others",
+               fetch_cycle[late] - last_other);
+    end
+    ring_expect(TOP, HOME_DUPLICATES, duplicates_before + 16'(expected), "HOME_DUPLICATES after the equal-key cases");
+    ring_expect(TOP, HOME_DROPPED, dropped_before, "HOME_DROPPED after the equal-key and tie cases");
+  endtask
+
+  // Next query at the minimum gap: its beats and seed wait for the first cycle allowed, and
+  // every key is above the full list's home_bound that the first query left behind.
+  task automatic test_minimum_gap();
+    string names [$];
+    names = '{"gap_full", "gap_next"};
+    load_cases("tests/cases/top_races.hex", race_names);
+    use_case_graph = 1'b1;
+    overlap = 1'b1;
+    early_seed = 1'b1;
+    cand_ready_pct = 100;
+    run_model_queries(names, 8000);
+    if (beat0_after_final != 1) begin
+      fail($sformatf("gap_next beat 0 taken %0d cycles after the final read-out transfer, not 1",
+                     beat0_after_final));
+    end else begin
+      $display("gap_next: beat 0 taken in the cycle after the final read-out transfer");
+    end
+  endtask
+
+  // Flooded destination: tile 5's links are stalled while other tiles send it walk steps.
+  // Every step made is delivered (its list is requested) or dropped, in the crossbar or at a
+  // full output queue. Counters start from a core reset.
+  task automatic flood_case(input string name, input bit stall_vectors, input int hold_cycles);
+    int index;
+    int target;
+    int seen;
+    int waited;
+    int base;
+    logic [15:0] value;
+    int dropped;
+    core_reset(16);
+    wait_cycles(16);
+    index = find_query(name);
+    target = completed + 1;
+    relax_lists = 1'b1;
+    base = adj_beats[5];
+    if (!stall_vectors) begin
+      adj_hold[5] = 1'b1;
+    end
+    submit(index);
+    if (stall_vectors) begin
+      waited = 0;
+      while (adj_beats[5] == base) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("%s: tile 5 took no adjacency beat", name));
+          finish_bench();
+        end
+      end
+      adj_hold[5] = 1'b1;
+      vec_hold[5] = 1'b1;
+    end
+    wait_cycles(hold_cycles);
+    adj_hold[5] = 1'b0;
+    vec_hold[5] = 1'b0;
+    wait_completed(target, 8000);
+    relax_lists = 1'b0;
+    seen = 0;
+    foreach (list_requests[vertex]) begin
+      seen += list_requests[vertex];
+    end
+    ring_read(TOP, TOP_DROPPED_STEPS, value);
+    dropped = int'(value);
+    if (value == 0) begin
+      fail($sformatf("%s: the crossbar dropped no step, so tile 5 was never full", name));
+    end
+    for (int t = 0; t < 8; t++) begin
+      ring_read(tile_hop(t), DROPPED_STEPS, value);
+      dropped += int'(value);
+    end
+    if (seen + dropped != queries[index].list_count) begin
+      fail($sformatf("%s: %0d steps delivered and %0d dropped, but %0d made", name, seen, dropped,
+                     queries[index].list_count));
+    end else begin
+      $display("%s: %0d steps made = %0d delivered + %0d dropped", name, queries[index].list_count,
+               seen, dropped);
+    end
+  endtask
+
+  // Exact grant order: destination 5's last winner is source 7, then sources 3, 6 and 7 ask for
+  // it in one cycle. The lowest-numbered requester after the last winner goes first, so tile 5
+  // must take the steps, and request their lists, in the order 3, 6, 7.
+  task automatic test_grant_order();
+    int index;
+    longint meet;
+    logic [31:0] order [$];
+    index = find_query("grant");
+    run_aligned("grant", meet);
+    foreach (list_vertex[k]) begin
+      if (list_tile[k] == 5 && is_marked(index, list_vertex[k])) begin
+        order.push_back(list_vertex[k]);
+      end
+    end
+    if (order.size() != 3 || order[0] != mark(index, 0) || order[1] != mark(index, 1)
+        || order[2] != mark(index, 2)) begin
+      fail("grant: tile 5 did not take the steps of sources 3, 6 and 7 in that order");
+    end else begin
+      $display("grant: tile 5 took the steps of sources 3, 6 and 7 in that order");
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", random_seed));
+    record_history = (test_name == "workload");
     controller_random = controller_random ^ (random_seed * 32'h2545F491);
     $display("run %s, seed %0d, core clock %0.4f ns", test_name, random_seed, period_ns);
 
