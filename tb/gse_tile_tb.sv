@@ -357,6 +357,7 @@ module gse_tile_tb;
 
   request_t adj_pending [$];
   logic [66:0] adj_beats [$];
+  int adj_taken_edges [$];              // core edge at which each beat entered the port register
   int adj_beats_sent;
   int adj_outstanding_cycles;
   int adj_mid_list_stall_cycles;        // adj_ready low in the middle of a list
@@ -400,6 +401,7 @@ module gse_tile_tb;
       if (adj_valid && adj_ready) begin
         void'(adj_beats.pop_front());
         adj_beats_sent++;
+        adj_taken_edges.push_back(core_edges);
       end
       if (adj_beats.size() == 0 && adj_pending.size() > 0
           && adj_pending[0].due <= longint'(cycle)) begin
@@ -429,6 +431,7 @@ module gse_tile_tb;
   logic [256:0] query_queue [$];
   bit vec_sending_query;
   int vec_requests;
+  bit vec_requested [logic [31:0]];
   int vec_outstanding_cycles;
 
   always @(posedge core_clk) begin
@@ -443,6 +446,7 @@ module gse_tile_tb;
     end else begin
       if (vec_req_valid && vec_req_ready) begin
         vec_pending.push_back('{vertex: vec_req_vertex, due: longint'(cycle) + longint'(vec_latency)});
+        vec_requested[vec_req_vertex] = 1'b1;
         vec_requests++;
         check_vec_request(vec_req_vertex);
       end
@@ -747,9 +751,14 @@ module gse_tile_tb;
   logic ring_in_valid_seen;
   int ring_edges;
 
+  int ring_pops;
+  int ring_pop_edge;                    // core edges before the last word was driven
+
   always @(posedge ring_clk) begin
     if (ring_words.size() > 0) begin
       {ring_in_valid, ring_in_data} <= ring_words.pop_front();
+      ring_pops <= ring_pops + 1;
+      ring_pop_edge <= core_edges;
     end else begin
       ring_in_valid <= 1'b0;
       ring_in_data <= 16'h0000;
@@ -1085,6 +1094,130 @@ module gse_tile_tb;
     ring_cycles(length);
     ring_rst_n = 1'b1;
     ring_cycles(RESTORE_RING_CYCLES - 1);
+  endtask
+
+  // THRESHOLD TIMING
+  // With no transfer outstanding, a ring write reaches the core copy of FILTER_THRESHOLD
+  // within 1 ring and 3 core cycles (specification, section Crossings). A filter holding 60
+  // ids is given a threshold of 40, which clears it in the cycle after the copy changes, while
+  // a held list of single-id beats that revisit those ids enters the port one beat a cycle
+  // from just before the write. The first revisit that survives dates the clear. This relies
+  // on the filter's timing (a beat is decided two cycles after its port register, and the
+  // clear acts one cycle after the count reaches the threshold), so the first surviving beat
+  // enters the port register at most 13 edges after the first core edge that follows the node
+  // taking the data word: 12 for the ring cycle, 2 more for the third core cycle, less one.
+  localparam logic [31:0] PROBE_BASE = 32'h0A00_0000;
+  localparam int PROBE_FILL = 60;
+  localparam int PROBE_BEATS = 39;         // up to 38 survivors, below the threshold
+  localparam int PROBE_THRESHOLD = 40;
+  localparam int RING_CORE_CYCLES = 12;
+  localparam int PROBE_LIMIT = 13;
+
+  task automatic add_list(input logic [31:0] vertex, input logic [31:0] ids [$], input bit single);
+    list_first[vertex] = list_store.size();
+    if (single) begin
+      list_length[vertex] = ids.size();
+      foreach (ids[k]) begin
+        list_store.push_back({k == ids.size() - 1, 2'b01, 32'd0, ids[k]});
+      end
+    end else begin
+      list_length[vertex] = ids.size() / 2;
+      for (int k = 0; k < ids.size(); k += 2) begin
+        list_store.push_back({k + 2 >= ids.size(), 2'b11, ids[k + 1], ids[k]});
+      end
+    end
+  endtask
+
+  task automatic threshold_timing(input bit status_write_first, input string what);
+    logic [31:0] fill [$];
+    logic [31:0] probe [$];
+    logic [31:0] fill_vertex;
+    logic [31:0] probe_vertex;
+    int pops;
+    int words;
+    int first_beat;
+    int first_survivor;
+    int survivors;
+    int write_edge;
+    int delay;
+    fill_vertex = 32'h0B00_0000 + (status_write_first ? 32'h10 : 32'h00);
+    probe_vertex = fill_vertex + 32'h08;
+    for (int k = 0; k < PROBE_FILL; k++) begin
+      fill.push_back(PROBE_BASE + 32'(k));
+    end
+    for (int k = 0; k < PROBE_BEATS; k++) begin
+      probe.push_back(PROBE_BASE + 32'(k));
+    end
+    add_list(fill_vertex, fill, 1'b0);
+    add_list(probe_vertex, probe, 1'b1);
+    restart_checks();
+    check_outputs = 1'b0;
+    check_sequences = 1'b0;
+    home_bound = HOME_BOUND_OPEN;
+    write_threshold(256);
+    settle();
+
+    // fill the filter, then hold the probe list at the bank
+    load_query_now(case_query);
+    step_source.push_back({16'h0A0A, fill_vertex, 8'd0, BOUND_ALL});
+    wait_quiet(4000);
+    vec_requested.delete();
+    adj_stall = 1'b1;
+    step_source.push_back({16'h0A0A, probe_vertex, 8'd0, BOUND_ALL});
+    while (adj_beats.size() < PROBE_BEATS) begin
+      @(negedge core_clk);
+    end
+    core_cycles(4);
+    first_beat = adj_taken_edges.size();
+
+    // the write, and the probe beats from shortly before the node takes its data word
+    pops = ring_pops;
+    words = 2;
+    if (status_write_first) begin
+      ring_words.push_back({1'b1, ring_header(1'b1, 0, TILE_REG_DISTANCES)});
+      ring_words.push_back({1'b1, 16'h0055});
+      words = 4;
+    end
+    ring_words.push_back({1'b1, ring_header(1'b1, 0, TILE_REG_FILTER_THRESHOLD)});
+    ring_words.push_back({1'b1, 16'(PROBE_THRESHOLD)});
+    while (ring_pops < pops + words) begin
+      @(negedge core_clk);
+    end
+    write_edge = ring_pop_edge + RING_CORE_CYCLES;
+    while (core_edges < write_edge - 4) begin
+      @(negedge core_clk);
+    end
+    adj_stall = 1'b0;
+    threshold_writes++;
+    wait_quiet(4000);
+
+    // the first revisit that survived, and every one after it
+    first_survivor = -1;
+    survivors = 0;
+    foreach (probe[k]) begin
+      if (vec_requested.exists(probe[k])) begin
+        survivors++;
+        if (first_survivor < 0) begin
+          first_survivor = k;
+        end
+      end
+    end
+    if (first_survivor < 0) begin
+      fail($sformatf("threshold timing %s: no revisit survived within %0d beats of the write", what,
+                     PROBE_BEATS));
+    end else if (first_survivor == 0 || survivors != PROBE_BEATS - first_survivor) begin
+      fail($sformatf("threshold timing %s: revisits %0d to %0d survived, not a run that starts after the first beat",
+                     what, first_survivor, first_survivor + survivors - 1));
+    end else begin
+      delay = adj_taken_edges[first_beat + first_survivor] - write_edge;
+      $display("threshold timing %s: the first revisit to survive entered the port %0d edges after the write (limit %0d)",
+               what, delay, PROBE_LIMIT);
+      if (delay > PROBE_LIMIT) begin
+        fail($sformatf("threshold timing %s: the clear came %0d edges after the write, limit %0d",
+                       what, delay, PROBE_LIMIT));
+      end
+    end
+    distances_since_reset += PROBE_FILL + survivors;
   endtask
 
   // TESTS
@@ -1438,6 +1571,12 @@ module gse_tile_tb;
     probe_threshold(16, after_writes("after a ring reset, then a core reset"));
     status_wait();
     expect_register(TILE_REG_STATUS, 1, "STATUS at the end");
+
+    // a write's delay to the core copy, alone and right behind a status write
+    threshold_timing(1'b0, "alone");
+    threshold_timing(1'b1, "behind a status write");
+    status_wait();
+    expect_register(TILE_REG_DISTANCES, distances_since_reset % 65536, "DISTANCES after the timing probes");
   endtask
 
   // Degree-64 lists: the neighbour queue is held full, then adjacency stalls while vectors flow.
@@ -1532,6 +1671,8 @@ module gse_tile_tb;
     cycle = 0;
     core_edges = 0;
     ring_edges = 0;
+    ring_pops = 0;
+    ring_pop_edge = 0;
     core_rst_seen_1 = 1'b0;
     core_rst_seen_2 = 1'b0;
     ring_rst_history = 4'h0;
