@@ -114,8 +114,9 @@ half of its tracks there. Some links went round through the west end instead::
 
    4560 2280 5130 79230 M7      (tile_vec_data[100], x = 4.6 um, beside tile 0)
 
-With global-route parasitics the slack falls to -245 ps (query beats into the
-slices, detoured round the congested strip) and -157 ps (ring reset to tile 7).
+With global-route parasitics the slack falls to -245 ps (at the vector slice
+flops of tile 1's bank port, in the congested strip) and -157 ps (ring reset to
+tile 7).
 A floorplan that spread the upper tile's vector data across the rest of its
 column and raised the strip to 13.5 um, with tracks for the query beat bus,
 changed nothing that matters (overflow 230,056, M7 at 7.7%), so it was not kept.
