@@ -17,6 +17,9 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(OUT_DIR)/${design}_$corner.lib
 
 # ABSTRACT
+# Every layer the tile uses is obstructed over the whole tile. The plain abstract
+# obstructs only the shapes already in the database (before routing, the straps),
+# and the top then routed across the tiles on M3 to M6 instead of M7.
 if {$corner eq "SS"} {
-  write_abstract_lef $::env(OUT_DIR)/$design.lef
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$design.lef
 }
