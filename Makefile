@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
 CI_DIR := build/ci
 
-.PHONY: all ci function mutants mutants-tile mutants-top latency lanes16 early early-tile early-top model signoff clean
+.PHONY: all pictures ci function mutants mutants-tile mutants-top latency lanes16 early early-tile early-top model signoff clean
 
 all: tile-place top-place
 
@@ -38,6 +38,16 @@ early-tile: $(TILE_DIR)/place_global.odb
 	$(SIGNOFF) run signoff/gse_tile.toml --early $(TILE_DIR)/place_global.odb -j $(SIGNOFF_THREADS) --out $(CI_DIR)/gse_tile-early
 early-top: $(TOP_DIR)/synth.v
 	$(SIGNOFF) run signoff/lakeshore_gse.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-early
+
+# LAYOUT PICTURES
+# Placed instances coloured by unit, committed under runs/.
+pictures: runs/tile-placed.png runs/top-placed.png
+runs/tile-placed.png: $(TILE_DIR)/place_detail.odb scripts/picture_boxes.py scripts/picture_draw.py
+	$(OPENROAD) -python -exit scripts/picture_boxes.py gse_tile $< $(TILE_DIR)/picture.boxes > $(TILE_DIR)/picture.log 2>&1
+	klayout -zz -rd boxes=$(TILE_DIR)/picture.boxes -rd png=$@ -rd width_px=1600 -rd height_px=840 -r scripts/picture_draw.py
+runs/top-placed.png: $(TOP_DIR)/place_detail.odb scripts/picture_boxes.py scripts/picture_draw.py
+	$(OPENROAD) -python -exit scripts/picture_boxes.py lakeshore_gse $< $(TOP_DIR)/picture.boxes > $(TOP_DIR)/picture.log 2>&1
+	klayout -zz -rd boxes=$(TOP_DIR)/picture.boxes -rd png=$@ -rd width_px=2400 -rd height_px=880 -r scripts/picture_draw.py
 
 # MODELS
 # Murphi models of the message network and the home queue insert pipeline, outside CI.
