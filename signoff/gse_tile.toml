@@ -1,5 +1,11 @@
-include = "signoff/gse_tile.limits.toml"
+include = ["signoff/gse_tile.limits.toml", "signoff/gse_tile.$load.toml"]
+name = "gse_tile-$load"
 design = "designs/gse_tile.json"
+
+# LOAD
+# The functional workload by default; -D load=shift gives the shift-load variant.
+[vars]
+load = "func"
 
 [files]
 synth = "build/gse_tile/synth.v"

@@ -1,6 +1,12 @@
-include = "signoff/lakeshore_gse.limits.toml"
+include = ["signoff/lakeshore_gse.limits.toml", "signoff/lakeshore_gse.$load.toml"]
+name = "lakeshore_gse-$load"
 design = "designs/lakeshore_gse.json"
 patience = 4
+
+# LOAD
+# The functional workload by default; -D load=shift gives the shift-load variant.
+[vars]
+load = "func"
 
 [files]
 synth = "build/lakeshore_gse/synth.v"

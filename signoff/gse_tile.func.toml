@@ -1,0 +1,4 @@
+# Functional load: the sustained distance workload.
+[power]
+mode = "func"
+workload = "test=workload"
