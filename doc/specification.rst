@@ -500,15 +500,21 @@ Floorplan
 Tile
 ~~~~
 
-The tile is a rectangle of about 2:1. Its spine edge is the long north edge in R0 and carries
-every wide port, from the west end in this order: ``vec_*``, ``vec_req_*``, ``adj_*``,
-``adj_req_*``, ``msg_in_*``, ``msg_out_*``, ``cand_*``, ``home_bound``, ``tile_idle`` (644 pins).
-Clock, reset and ring pins use the east edge, scan and test pins the west edge.
+The tile is 141.264 x 72.360 um, a 2:1 rectangle sized from 5,660 um\ :sup:`2` of cells after
+the scan swap at 58% utilisation. Its spine edge is the long north edge in R0 and carries every
+wide port, from the west end in this order: ``vec_*``, ``vec_req_*``, ``adj_*``, ``adj_req_*``,
+``msg_in_*``, ``msg_out_*``, ``cand_*``, ``home_bound``, ``tile_idle`` (644 pins). The vector
+pins span 1.6 to 57.6 um, the request, adjacency and message pins run on to 115.9 um, and the
+candidate, bound and idle pins to 139.7 um. Each group is as wide as the cells behind it need,
+and never narrower than three M5 tracks a pin. Clock, reset and ring pins use the east edge, scan
+and test pins the west edge.
 
 The distance lanes form a row of columns directly behind the vector pins, each lane behind its
 own 8 bits of ``vec_data`` with its query slice inside the column. The adder tree converges below
 them toward the candidate filter, which sits behind the ``msg_out`` and ``cand`` pins. The queues,
-expander and visited filter sit behind the ``adj``, ``adj_req`` and ``msg_in`` pins. The tile
+expander and visited filter sit behind the ``adj``, ``adj_req`` and ``msg_in`` pins. Each lane
+column is 1.75 um wide, under its own byte of ``vec_data``. Exclusive fences hold the units in
+place for global placement only, and are released before repair and legalisation. The tile
 routes on M1 to M6 and its power grid ends on M6, which also carries its supply pins.
 
 Top
@@ -525,6 +531,32 @@ and the links to the tiles' spine edge run on M7 over the lower row and through 
 crossbar and home queue are at the spine centre, the query broadcast register at the centre of
 the south strip, the top ring node and control ports at the west end. The core clock enters at
 the south centre. The top routes on M1 to M7, with an M8/M9 mesh for power.
+
+The die is 621.2 x 218.7 um. Channels between tiles are 10 um, the spine 60.48 um, the ends
+12 um and the south strip 11.34 um, which is sized for the vector slices under each column's
+vector pins.
+
+.. list-table:: Tile placement
+   :header-rows: 1
+
+   * - tile
+     - orientation
+     - lower-left corner (um)
+   * - ``u_tile0``, ``u_tile1``
+     - R0
+     - (13.104, 12.432), (164.352, 12.432)
+   * - ``u_tile2``, ``u_tile3``
+     - MY
+     - (315.624, 12.432), (466.872, 12.432)
+   * - ``u_tile4``, ``u_tile5``
+     - MX
+     - (13.104, 145.296), (164.352, 145.296)
+   * - ``u_tile6``, ``u_tile7``
+     - R180
+     - (315.624, 145.296), (466.872, 145.296)
+
+The tile's abstract obstructs every layer it uses (M1 to M6) over the whole tile, so the top
+crosses a tile on M7 only.
 
 Power
 -----
