@@ -427,19 +427,26 @@ def build_race_cases():
     # EQUAL KEYS IN ONE CYCLE
     # The root's list ends with the parents on tiles 1 to 3, so every other key is in the list
     # before the marked keys arrive, and `below` of them sort ahead. The root is on tile 0, the
-    # merge's last winner before the burst, so one burst leaves the merge in tile order.
+    # merge's last winner before the burst, so one burst leaves the merge in tile order. With
+    # below = 0 the list holds only the parents, both above the key.
     def equal_keys(name, number, parents, below, middle):
         source = 0x3000 + number
         measure = distance_to(source)
         root = builder.new_vertex(0)
         indices = fresh_indices()
-        key = builder.new_vertex(5, accept=lambda vertex: measure(vertex) > 1600000)
+        if below == 0:
+            key = builder.new_vertex(5, accept=lambda vertex: measure(vertex) < 1300000)
+        else:
+            key = builder.new_vertex(5, accept=lambda vertex: measure(vertex) > 1600000)
         limit = measure(key)
         fillers = [child((0, 4, 5, 6, 7)[position % 5], indices, root,
                          lambda vertex: measure(vertex) < limit - 100000)
-                   for position in range(below - len(parents))]
-        parent_list = [child(tile, indices, root, lambda vertex: measure(vertex) < limit - 100000)
-                       for tile in parents]
+                   for position in range(max(below - len(parents), 0))]
+        if below == 0:
+            placed = lambda vertex: measure(vertex) > limit + 100000  # noqa: E731
+        else:
+            placed = lambda vertex: measure(vertex) < limit - 100000  # noqa: E731
+        parent_list = [child(tile, indices, root, placed) for tile in parents]
         marks = [key]
         lists = [[key] for _ in parents]
         if middle:
@@ -455,6 +462,7 @@ def build_race_cases():
         if walk.result().index((limit, key)) != below + int(middle):
             raise ValueError(f"{name}: the marked key does not land at entry {below}")
 
+    equal_keys("pair0", 5, (1, 2), 0, False)
     equal_keys("pair24", 1, (1, 2), 24, False)
     equal_keys("aba24", 2, (1, 2, 3), 24, True)
     equal_keys("triple8", 3, (1, 2, 3), 8, False)
@@ -485,7 +493,6 @@ def build_race_cases():
     # The first query leaves a full list with a low home_bound; every key of the second query is
     # above it, so a stale bound at a tile would drop them all.
     source = 0x3020
-    measure = distance_to(source)
     root = builder.new_vertex(3)
     indices = fresh_indices()
     graph.adjacency[root] = [child(position % TILES, indices, root) for position in range(64)]
@@ -564,8 +571,7 @@ def case_words(builder, revisit=0):
         for requests in (walk.vector_requests, walk.list_requests):
             listed = [member for member in sorted(requests) for count in range(requests[member])]
             words += [len(listed)] + listed
-        marks = getattr(walk, "marks", [])
-        words += [len(marks)] + marks
+        words += [len(walk.marks)] + walk.marks
     words.append(0)
     return words
 

@@ -1722,8 +1722,8 @@ module lakeshore_gse_tb;
   // second run delays the vector responses of the earlier tiles by the difference, so that all
   // marked fetches end in the same cycle. The tiles are identical, so their candidates (or
   // steps) then leave in one cycle too. Both runs are checked against the model.
-  string race_names [$] = '{"pair24", "aba24", "triple8", "pair31", "tie", "gap_full", "gap_next",
-                            "credit", "progress", "grant"};
+  string race_names [$] = '{"pair0", "pair24", "aba24", "triple8", "pair31", "tie", "gap_full",
+                            "gap_next", "credit", "progress", "grant"};
 
   function automatic bit is_marked(input int index, input logic [31:0] vertex);
     for (int k = 0; k < queries[index].mark_count; k++) begin
@@ -1813,7 +1813,7 @@ module lakeshore_gse_tb;
     int index;
     int late;
     longint last_other;
-    names = '{"pair24", "aba24", "triple8", "pair31"};
+    names = '{"pair0", "pair24", "aba24", "triple8", "pair31"};
     load_cases("tests/cases/top_races.hex", race_names);
     use_case_graph = 1'b1;
     ring_read(TOP, HOME_DUPLICATES, duplicates_before);
@@ -1823,6 +1823,14 @@ module lakeshore_gse_tb;
       index = find_query(names[n]);
       run_aligned(names[n], meet);
       expected += 2 * (fetches_of(mark(index, 0)) - 1);
+
+      // every other key is in the list first, so the marked key lands at its slot
+      foreach (fetch_vertex[k]) begin
+        if (!is_marked(index, fetch_vertex[k]) && fetch_cycle[k] + 24 > meet) begin
+          fail($sformatf("race %s: vertex %08x fetched %0d cycles before the marked keys, too late to be listed first",
+                         names[n], fetch_vertex[k], meet - fetch_cycle[k]));
+        end
+      end
     end
 
     // The late key must reach its tile after home_bound has fallen to its distance. The list is
