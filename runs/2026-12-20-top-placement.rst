@@ -126,3 +126,20 @@ routing; the floorplan gives it the tracks.
 Not checked: hold with a clock tree, the shift and capture modes, the FF corner,
 and detailed routing. The tile views are the current tile's, written after its
 clock tree, with the abstract rewritten with ``-bloat_occupied_layers``.
+
+Rebuilt from the repository
+---------------------------
+
+Once ``flow/views.tcl`` wrote the tile's abstract with ``-bloat_occupied_layers``
+(commit 2a12630), ``make top-place NUM_THREADS=6`` rebuilt the tile's views and
+the top from synthesis to detailed placement in 10 minutes and gave the same
+figures, so the placement above rests on committed scripts alone:
+
+.. code-block:: text
+
+   place_detail: setup WNS 4.1 TNS 0.0 hold WNS 29.4 ps, area 90560 um2, utilisation 67.6%
+
+The tile, rebuilt at the same time after the RTL loaded its ``msg_in`` and
+adjacency port registers under their registered ready (commit b9eee41), placed
+at -7.0 ps (TNS -16.5 ps), its worst path still ``adj_req_ready`` into the
+adjacency request register.

@@ -11,3 +11,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-top-strip 10.8 um strip,lakeshore_gse,place_detail,-315.1,-7797.2,29.2,,,7754
 2026-12-20-top-placement controller port,lakeshore_gse,place_global,-264.6,-24567.9,-7.2,,,7308
 2026-12-20-top-placement controller port,lakeshore_gse,place_detail,4.1,0.0,29.4,219339,,8784
+2026-12-20-tile-port-budgets after the port-register fixes,gse_tile,place_detail,-7.0,-16.5,29.3,,,5754
+2026-12-20-top-placement committed flow,lakeshore_gse,place_detail,4.1,0.0,29.4,,,8784
