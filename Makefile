@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
 CI_DIR := build/ci
 
-.PHONY: all pictures ci function mutants mutants-tile mutants-top latency lanes16 early early-tile early-top model signoff clean
+.PHONY: all pictures slvt slvt-check-test ci function mutants mutants-tile mutants-top latency lanes16 early early-tile early-top model signoff clean
 
 all: tile-place top-place
 
@@ -38,6 +38,15 @@ early-tile: $(TILE_DIR)/place_global.odb
 	$(SIGNOFF) run signoff/gse_tile.toml --early $(TILE_DIR)/place_global.odb -j $(SIGNOFF_THREADS) --out $(CI_DIR)/gse_tile-early
 early-top: $(TOP_DIR)/synth.v
 	$(SIGNOFF) run signoff/lakeshore_gse.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-early
+
+# SLVT SHARE
+# Each level's and the cluster's share of SLVT cells on the placed databases;
+# slvt-check-test shows the check failing with a limit below the measured share.
+SLVT_SHARE = $(OPENROAD) -python -exit scripts/slvt_share.py $(TILE_DIR)/place_detail.odb $(TOP_DIR)/place_detail.odb
+slvt: $(TILE_DIR)/place_detail.odb $(TOP_DIR)/place_detail.odb
+	$(SLVT_SHARE) 28
+slvt-check-test: $(TILE_DIR)/place_detail.odb $(TOP_DIR)/place_detail.odb
+	@if $(SLVT_SHARE) 0.01; then echo "slvt_share.py passed a share above its limit"; exit 1; else echo "rejected as expected"; fi
 
 # LAYOUT PICTURES
 # Placed instances coloured by unit, committed under runs/.
