@@ -6,15 +6,63 @@ and compute squared L2 distances against the query; the top (`lakeshore_gse`) jo
 message crossbar, a home queue of the 32 best candidates, the bank-array port pipelines, the query
 sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 
-STATUS_PICTURE
+![The placed top: eight tiles (grey) in two rows facing the spine, the crossbar (orange) and home queue (red) at the spine centre, the bank slices (blue) in the south strip, the query register (green) at its centre, and the controller port and ring node (purple) at the west end](runs/top-placed.png)
+
+The design is not signed off. This milestone takes both levels to detailed placement; routing,
+scan stitching, the power grid and the full sign-off run come next.
 
 ## Targets and measured figures
 
-STATUS_TABLE
+Figures are from commit d837f72 (RTL as of b9eee41, flow as of 2a12630); each run's record is under
+`runs/`.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
+| cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full, 1,998.5 from the first distance | top bench `workload` |
+| tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
+| placed setup at SS, 5% OCV, uncertainty, scan flops (this milestone) | -42 ps or better | tile -7.0 ps, top +4.1 ps | `make tile-place`, `make top-place`; runs/2026-12-20-top-placement.rst |
+| setup and hold in every mode, SS and FF, routed | no negative slack | not measured (not routed) | |
+| SLVT share | at most 28% per level and cluster | tile 0.02%, top 0.20%, cluster 0.05% (placed) | `make slvt` |
+| static IR drop, both loads | 0.4% tile, 2.0% top | not measured | |
+| scan | 8 chains a partition, within 2%, lockup latches | scan flops in place, chains not stitched | |
+| bench mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 19 of 20; top 26 of 30, 19 of 20 | sign-off mutants check |
+| bench coverage (from RTL freeze) | 90% lines and branches | tile 100% and 99.5%; top 99.5% and 97.4% | sign-off coverage check |
+| cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised | runs/2026-12-20-tile-first-synthesis.rst |
+| cells, top's own | planned 20,000, corrected to 46,000 | 45,848 synthesised | runs/2026-12-20-top-synthesis.rst |
+
+`LANES` is 32. Sixteen lanes would halve throughput and still miss the 28,000-cell estimate
+(30,334 cells), so the planned sizes were corrected instead.
 
 ## Closed and open
 
-STATUS_OPEN
+Closed in this milestone:
+
+- Specification, interface and design review (R1 to R18) in `doc/`.
+- RTL of both levels at full size, with clock gates, clock multiplexers and synchronisers behind
+  wrappers and scan ports declared.
+- The Python reference model, and Murphi models of the message network and the home queue insert
+  pipeline (`make model`, about 2.5 minutes).
+- Self-checking benches of both levels (11 tile runs, 12 top runs), the 16-lane tile check
+  (`make lanes16`), the latency test, mutants in CI.
+- Constraints for `func`, `shift` and `capture` at both levels, and the Tcl flow through detailed
+  placement of the tile and the top, with floorplans from the data flow.
+- Sign-off's early checks pass on the placed tile and on the top's netlist. A whole tile run ends
+  SIGNOFF OPEN: lock, design, bench, coverage, mutants, size and goals pass, and every layout
+  check is listed in `signoff/pending`.
+
+Open:
+
+- Routing, clock trees at the top, hold, scan stitching, power grids, drop analysis, GDS and
+  hand-off views. Every such sign-off item is listed in `signoff/pending`.
+- The top's first global route overflows over the lower row of tiles, where the router hardly uses
+  M7 (runs/2026-12-20-top-placement.rst).
+- The tile's clock tree is a first draft (152 ps of skew, -144 ps setup and -68 ps hold after it).
+- The shift workload runs for the shift-load variant (`-D load=shift`) are not written yet.
+- The top's early check cannot judge paths into the tiles, since CI does not build the tile's
+  timing model.
+- Mutant survivors that no port shows: a configuration word sent again while pending, and an extra
+  resend after a write to another address. Neither changes a register's value.
 
 ## Layout of the repository
 
