@@ -20,6 +20,14 @@ set strip_fill 0.55
 set spine_fill 0.55
 set macro_keepout 1.0
 
+# GLOBAL ROUTING
+# The global router gives the top routing layer no capacity over a block that
+# obstructs the layer below it, so with M7 on top the bank links found no track
+# over the lower row. M8 joins the range with every track held back, which opens
+# M7 over the tiles and keeps signals off M8.
+set route_top_layer M8
+set route_adjustments {M2-M7 0.3 M8 1.0}
+
 # PLACEMENT
 set place_density 0.65
 # Longest wire without a repeater (um). The kit's average signal wire (32 ohm and

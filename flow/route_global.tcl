@@ -1,0 +1,33 @@
+source flow/lib/kit.tcl
+source flow/lib/openroad.tcl
+source flow/$::env(BLOCK)/setup.tcl
+load_kit SS
+open_stage $::env(ROUTE_FROM)
+read_constraints func
+if {$::env(ROUTE_FROM) eq "cts"} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_constraints func
+}
+set_dont_use $dont_use_cells
+
+# ROUTING LAYERS
+# A block without its own router settings routes on its placement layers, with
+# the kit's usual share of every layer held back for pin access.
+if {![info exists route_top_layer]} {
+  set route_top_layer $max_routing_layer
+  set route_adjustments [list $min_routing_layer-$max_routing_layer 0.3]
+}
+set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $min_clock_layer-$route_top_layer
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# GLOBAL ROUTE
+global_route -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt -verbose
+write_guides $::env(OUT_DIR)/route_global.guide
+
+save_stage route_global
+estimate_parasitics -global_routing
+report_stage route_global
