@@ -24,9 +24,10 @@ set macro_keepout 1.0
 # The global router gives the top routing layer no capacity over a block that
 # obstructs the layer below it, so with M7 on top the bank links found no track
 # over the lower row. M8 joins the range with every track held back, which opens
-# M7 over the tiles and keeps signals off M8.
+# M7 over the tiles and keeps signals off M8. M7 holds back nothing, since the
+# top has no cell pin on it and its links over the tiles need no via on the way.
 set route_top_layer M8
-set route_adjustments {M2-M7 0.3 M8 1.0}
+set route_adjustments {M2-M6 0.3 M7 0.0 M8 1.0}
 
 # PLACEMENT
 set place_density 0.65
