@@ -10,6 +10,7 @@ CI_DIR := build/ci
 all: tile-place top-place
 
 include flow/flow.mk
+include flow/route.mk
 
 # FUNCTION CHECKS
 # Lock, design description and every bench run of both levels.
