@@ -13,3 +13,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-top-placement controller port,lakeshore_gse,place_detail,4.1,0.0,29.4,219339,,8784
 2026-12-20-tile-port-budgets after the port-register fixes,gse_tile,place_detail,-7.0,-16.5,29.3,,,5754
 2026-12-20-top-placement committed flow,lakeshore_gse,place_detail,4.1,0.0,29.4,,,8784
+2026-12-20-top-global-route M7 on top,lakeshore_gse,route_global,-245.4,-46135.4,,219339,,8784
+2026-12-20-top-global-route M8 held back,lakeshore_gse,route_global,-300.0,-52076.7,30.0,68327,,8784
+2026-12-20-top-global-route M7 not held back,lakeshore_gse,route_global,-293.8,-54257.1,30.0,24322,,8784
+2026-12-20-top-global-route 13.5 um strip,lakeshore_gse,place_detail,3.5,0.0,29.9,,,8799
+2026-12-20-top-global-route 13.5 um strip,lakeshore_gse,route_global,-195.9,-24365.4,30.1,12425,,8799
+2026-12-20-top-global-route tile,gse_tile,route_global,-167.9,-29879.9,-64.6,0,,6083

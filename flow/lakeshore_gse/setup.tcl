@@ -16,7 +16,10 @@ set pin_layer_west M4
 set channel_width 10.0
 set spine_height 60.0
 set end_width 12.0
-set strip_fill 0.55
+# The strip's cells sit thinner than the spine's, because the query broadcast
+# bus runs along the strip over the vector slices and took over half of its
+# horizontal wiring at the first global route.
+set strip_fill 0.45
 set spine_fill 0.55
 set macro_keepout 1.0
 
