@@ -174,11 +174,10 @@ Opening M7 alone made timing worse. Most of the worst paths in the first three
 runs are the load enable of tile 1's vector slice (``vec_open_q`` through
 buffers with fanouts of 72, 86 and 55 to the 256 data registers), whose wires
 detour through the most congested section of the strip and take 158 to 224 ps
-each. With the
-taller strip they leave the list. The worst paths now are the controller port's
-query beat into the broadcast register (west end to the strip centre, -195.9 ps),
-the crossbar's ingress to its output registers (-162.8 ps) and the ring reset to
-tile 7 (-122.1 ps).
+each. With the taller strip they leave the list. The worst paths now are the
+controller port's query beat into the broadcast register (west end to the strip
+centre, -195.9 ps), the crossbar's ingress to its output registers (-162.8 ps)
+and the ring reset to tile 7 (-122.1 ps).
 
 The overflow that is left lies where the query broadcast bus to the outer
 columns passes over the inner columns' vector slices: in the strip at
