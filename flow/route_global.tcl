@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 
 # ROUTING LAYERS
 # A block without its own router settings routes on its placement layers, with
-# the kit's usual share of every layer held back for pin access.
+# 30% of every layer's tracks held back for pin access.
 if {![info exists route_top_layer]} {
   set route_top_layer $max_routing_layer
   set route_adjustments [list $min_routing_layer-$max_routing_layer 0.3]
