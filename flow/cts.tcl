@@ -1,7 +1,9 @@
 source flow/lib/kit.tcl
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
-load_kit SS
+
+# Setup is repaired at SS and hold at SS and FF, so both corners are loaded.
+load_kit {SS FF}
 open_stage place_detail
 read_constraints func
 set_routing_layers_of_block
@@ -15,15 +17,41 @@ source flow/$design/clock.tcl
 # built, so the constraints are read again with propagated clocks.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_constraints func
 estimate_parasitics -placement
+report_stage cts_tree
+
+# SETUP
+repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
+
+# HOLD
+# A small margin covers the routed parasitics and the tile's copies in flat
+# timing, where hold inside a tile reads a few ps worse than alone.
+repair_timing -hold -hold_margin 10
 
 # LEGALISATION
+# Legalising the hold buffers cost 3 to 8 ps of setup on the port paths, so
+# setup is repaired once more on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
 detailed_placement
 check_placement -verbose
 
 save_stage cts
 estimate_parasitics -placement
 report_stage cts
-report_clock_skew >> $::env(OUT_DIR)/cts.timing.rpt
-report_clock_latency >> $::env(OUT_DIR)/cts.timing.rpt
+# One corner at a time, since a skew or latency figure over both loaded corners
+# pairs the slow corner's arrivals with the fast one's.
+set report $::env(OUT_DIR)/cts.timing.rpt
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  set line "cts $corner: setup WNS [sta::format_time [sta::worst_slack_scene $scene max] 1] hold WNS [sta::format_time [sta::worst_slack_scene $scene min] 1] ps"
+  puts $line
+  set stream [open $report a]
+  puts $stream $line
+  close $stream
+  report_clock_skew -scenes $corner >> $report
+  report_clock_latency -scenes $corner >> $report
+}

@@ -1,6 +1,134 @@
+# CLOCK MULTIPLEXERS
+# Synthesis maps each domain's clock multiplexer to AO21x1_ASAP7_75t_R, which
+# drove the core tree's root with a 205 ps slew and 74 ps of delay at SS. An LVT
+# cell of twice the drive takes its place, like the clock buffers.
+set block [ord::get_db_block]
+foreach clock_port {core_clk ring_clk} {
+  foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+    set mux [$iterm getInst]
+    if {[[$mux getMaster] getName] eq "AO21x1_ASAP7_75t_R"} {
+      $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_L]
+    }
+  }
+}
+
+# MULTIPLEXER SELECT
+# The multiplexers' select gate takes scan_en straight from the port, whose net
+# reaches every scan flop unbuffered (7,914 pins, 16.9 ns of slew at SS). Its slew
+# passed through the select gate into the late slew at the core tree's root
+# (413 ps). A buffer of its own at the select gate's input keeps it out.
+foreach iterm [[$block findNet scan_en] getITerms] {
+  set gate [$iterm getInst]
+  foreach output [$gate getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[[$load getInst] getMaster] eq [[ord::get_db] findMaster AO21x2_ASAP7_75t_L]} {
+          set select_gate $gate
+        }
+      }
+    }
+  }
+}
+set select_input [$select_gate findITerm B]
+set select_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] select_buffer]
+set select_net [odb::dbNet_create $block select_scan_en]
+[$select_buffer findITerm A] connect [$select_input getNet]
+[$select_buffer findITerm Y] connect $select_net
+$select_input disconnect
+$select_input connect $select_net
+$select_buffer setLocation {*}[$select_gate getLocation]
+$select_buffer setPlacementStatus PLACED
+
 # CLOCK TREE
 # One tree from each clock port through the tile's clock multiplexers and gates.
-# LVT buffers, with the root strong enough for the lane columns' flops.
+# LVT buffers, with the root strong enough for the lane columns' flops. Dummy
+# loads are left out: they were 689 cells (84 um2, part of them SLVT), and
+# without them the skew stayed at 90 ps at SS.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
+
+# GATED AND UNGATED BRANCHES
+# The tree builder meets the registers behind the clock gates by a chain of delay
+# buffers between the core clock multiplexer and the ungated registers, and the
+# chain comes out one buffer too long: the ungated registers, the port registers
+# among them, arrived 21 ps after the gated ones at SS. The chain is shortened from
+# its head while the gap is above half the head buffer's delay.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Mean SS arrival of the gated and of the ungated registers, in seconds.
+proc branch_means {clock} {
+  set sums {gated 0.0 free 0.0}
+  set counts {gated 0 free 0}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    set side [expr {[clock_gate_of [sta::sta_to_db_pin $pin]] eq "" ? "free" : "gated"}]
+    dict set sums $side [expr {[dict get $sums $side] + [dict get $corners SS]}]
+    dict incr counts $side
+  }
+  set gated [expr {[dict get $sums gated] / [dict get $counts gated]}]
+  set free [expr {[dict get $sums free] / [dict get $counts free]}]
+  return [list $gated $free]
+}
+
+proc pin_arrival {iterm clock} {
+  set pin [sta::find_pin [$iterm getName /]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $times $clock SS]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set core_mux [$iterm getInst]
+}
+set core_mux_output [[$core_mux findITerm Y] getNet]
+
+while {1} {
+  set head ""
+  foreach iterm [$core_mux_output getITerms] {
+    if {[string match delaybuf* [[$iterm getInst] getName]]} {
+      set head [$iterm getInst]
+    }
+  }
+  if {$head eq ""} {
+    break
+  }
+  lassign [branch_means core_clk] gated free
+  set step [expr {[pin_arrival [$head findITerm Y] core_clk] - [pin_arrival [$head findITerm A] core_clk]}]
+  puts [format "Ungated registers %.1f ps after the gated ones, head delay buffer %.1f ps" \
+    [expr {($free - $gated) * 1e12}] [expr {$step * 1e12}]]
+  if {$free - $gated < $step / 2} {
+    break
+  }
+
+  # Loads of the head's output move to the multiplexer output.
+  set chain [[$head findITerm Y] getNet]
+  foreach iterm [$chain getITerms] {
+    if {[$iterm getInst] ne $head} {
+      $iterm disconnect
+      $iterm connect $core_mux_output
+    }
+  }
+  puts "Removed [$head getName]"
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $chain
+  estimate_parasitics -placement
+}
