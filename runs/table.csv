@@ -19,3 +19,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-top-global-route 13.5 um strip,lakeshore_gse,place_detail,3.5,0.0,29.9,,,8799
 2026-12-20-top-global-route 13.5 um strip,lakeshore_gse,route_global,-195.9,-24365.4,30.1,12425,,8799
 2026-12-20-top-global-route tile,gse_tile,route_global,-167.9,-29879.9,-64.6,0,,6083
+2026-12-20-tile-clock-tree committed tree no repair,gse_tile,cts,-144.3,-14201.8,-68.4,,,6083
+2026-12-20-tile-clock-tree committed tree with repair,gse_tile,cts,-6.0,-9.2,9.5,,,6200
+2026-12-20-tile-clock-tree no dummy loads and chain shortened,gse_tile,cts,-8.0,-12.9,9.8,,,6096
+2026-12-20-tile-clock-tree LVT multiplexers and setup after legalisation,gse_tile,cts,0.6,0.0,9.8,,,6097
+2026-12-20-tile-clock-tree select buffer,gse_tile,cts,0.8,0.0,9.8,,,6075
