@@ -1,4 +1,5 @@
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -7,6 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gse_model import (  # noqa: E402
     BOUND_ALL,
+    FILTER_BITS,
     FILTER_THRESHOLD_RESET,
     HOME_ENTRIES,
     VisitedFilter,
@@ -100,16 +102,17 @@ class Walk:
         return [(key >> 32, key & 0xFFFFFFFF) for key in keys]
 
 
-def timing_free(walk, clears_allowed=False, sequential=False, drops_at=None):
+def timing_free(walk, clears_allowed=False, sequential=False, drops_at=None, repeats=False):
     """True when no filter collision, no filter clear and no step drop can occur.
 
     A tile that receives at most 8 steps in all never fills its input queue, so no crossbar
     destination is ever closed and no output queue can fill. A sequential walk (one child per
     expanded vertex) has at most one step in flight, so it needs no such bound. A walk that
     floods tile drops_at on purpose is still timing-free in its result when every step into that
-    tile but the first expands an empty list, so a drop only removes an empty expansion.
+    tile but the first expands an empty list, so a drop only removes an empty expansion. Repeats
+    within one tile's lists are allowed where each tile reads its lists in a fixed order.
     """
-    if walk.collisions:
+    if walk.collisions and not repeats:
         return False
     if any(walk.clears) and not clears_allowed:
         return False
@@ -170,9 +173,9 @@ class CaseBuilder:
             self.tree(child, fanouts[1:], indices)
 
     def add_query(self, name, query_source, seed, thresholds=None, clears_allowed=False,
-                  sequential=False, marks=(), drops_at=None):
+                  sequential=False, marks=(), drops_at=None, repeats=False):
         walk = Walk(self.graph, query_source, seed, thresholds)
-        if not timing_free(walk, clears_allowed, sequential, drops_at):
+        if not timing_free(walk, clears_allowed, sequential, drops_at, repeats):
             raise ValueError(f"case {name} depends on timing")
         walk.marks = list(marks)
         self.queries.append((name, query_source, seed, walk))
@@ -508,20 +511,22 @@ def build_race_cases():
     builder.add_query("gap_next", source, (query_id + 18, root, 0, BOUND_ALL))
 
     # FLOODED DESTINATION
-    # Tiles send walk steps to tile 5, whose links the bench stalls. Every step into tile 5
+    # Tiles send walk steps to one tile, whose links the bench may stall. Every step into it
     # after the first has an empty list, so drops change no result.
-    def flood(name, number, sources, per_source):
+    def flood(name, number, sources, per_source, destination):
         source = 0x3030 + number
         root = builder.new_vertex(0)
         indices = fresh_indices()
         parents = [child(tile, indices, root) for tile in sources]
         for parent in parents:
-            graph.adjacency[parent] = [child(5, indices, parent) for _ in range(per_source)]
+            graph.adjacency[parent] = [child(destination, indices, parent)
+                                       for _ in range(per_source)]
         graph.adjacency[root] = parents
-        builder.add_query(name, source, (query_id + 24 + number, root, 2, BOUND_ALL), drops_at=5)
+        builder.add_query(name, source, (query_id + 24 + number, root, 2, BOUND_ALL),
+                          drops_at=destination)
 
-    flood("credit", 0, (1, 2, 3, 4, 6), 12)
-    flood("progress", 1, (5, 0, 1, 2, 3, 4, 6, 7), 10)
+    flood("credit", 0, (1, 2, 3, 4, 6), 12, 5)
+    flood("progress", 1, (5, 0, 1, 2, 3, 4, 6, 7), 10, 5)
 
     # ARBITRATION ORDER
     # The root on tile 7 sends P5 first, so destination 5's last winner is source 7. Then steps
@@ -542,6 +547,171 @@ def build_race_cases():
     marks.append(last)
     graph.adjacency[root] = [first] + middle + fillers + [last]
     builder.add_query("grant", source, (query_id + 32, root, 2, BOUND_ALL), marks=marks)
+
+    # A BURST AT EVERY DESTINATION
+    # Tiles 0 to 6 each send one step to destination d in one cycle, right after the root on
+    # tile 7 has sent P_d there (or the seed, for d = 7), so the arbiter starts from the wrap
+    # and must grant sources 0 to 6 in order.
+    for destination in range(TILES):
+        source = 0x3050 + destination
+        root = builder.new_vertex(7)
+        indices = fresh_indices()
+        parents = [child(tile, indices, root) for tile in range(TILES - 1)]
+        marks = []
+        for parent in parents:
+            grandchild = child(destination, indices, parent)
+            graph.adjacency[parent] = [grandchild]
+            marks.append(grandchild)
+        graph.adjacency[root] = parents
+        builder.add_query(f"burst{destination}", source,
+                          (query_id + 40 + destination, root, 2, BOUND_ALL), marks=marks)
+
+    # EVERY TILE A CROWDED SOURCE
+    # All eight tiles send 32 steps each to tile 2, twice what one destination takes, so every
+    # ingress FIFO fills, every msg_out register holds a step against a low ready and every
+    # output queue fills and drops.
+    flood("crowd", 2, (2, 0, 1, 3, 4, 5, 6, 7), 32, 2)
+
+    # BOUND AT A DISTANCE
+    # Each tile expands a step whose list holds E, at exactly the step's bound, and L, one
+    # below it. E is no candidate and L is one, so any bound bit that a tile carries wrongly
+    # shows. Three bounds between them give every bit below 2^20 both values.
+    source = 0x3060
+    query = query_vector(source)
+    sampler = random.Random(0x5EED0004)
+    seen = {}
+    pairs = []
+    while len(pairs) < 64:
+        vertex = sampler.getrandbits(32)
+        value = distance(query, vector(vertex))
+        for other in (value - 1, value + 1):
+            if other in seen:
+                low, high = sorted(((value, vertex), (other, seen[other])))
+                pairs.append((high[0], high[1], low[1]))
+        seen[value] = vertex
+    chosen = []
+    for count in range(1, 4):
+        for combination in itertools.combinations(pairs, count):
+            values = [bound for bound, _, _ in combination]
+            ones = 0
+            zeros = 0
+            for value in values:
+                ones |= value
+                zeros |= ~value
+            if (ones & zeros & 0xFFFFF) == 0xFFFFF:
+                chosen = list(combination)
+                break
+        if chosen:
+            break
+    for number, (bound, at_bound, below) in enumerate(chosen):
+        root = builder.new_vertex(0)
+        indices = fresh_indices()
+        measure = distance_to(source)
+        parents = [child(tile, indices, root, lambda vertex: measure(vertex) < bound - 1)
+                   for tile in range(TILES)]
+        for tile, parent in enumerate(parents):
+            edge = child((tile + 3) % TILES, indices, parent)
+            inside = child((tile + 5) % TILES, indices, parent)
+            graph.source[edge] = at_bound
+            graph.source[inside] = below
+            graph.adjacency[parent] = [edge, inside] if number % 2 == 0 else [inside, edge]
+        graph.adjacency[root] = parents
+        builder.add_query(f"bound{number}", source, (query_id + 48 + number, root, 2, bound))
+
+    # HOPS AT A POWER OF TWO
+    # Eight chains, one from each tile, pass steps with hops 2^k + 3 down to 2^k through every
+    # tile, and the last step (hops 2^k - 1) is made only while all of them kept bit k.
+    for power in (6, 7):
+        source = 0x3070 + power
+        root = builder.new_vertex(0)
+        indices = fresh_indices()
+        heads = []
+        for tile in range(TILES):
+            chain = [child(tile, indices, root)]
+            for level in range(1, 6):
+                chain.append(child((tile + level) % TILES, indices, chain[-1]))
+            for parent, vertex in zip(chain, chain[1:]):
+                graph.adjacency[parent] = [vertex]
+            heads.append(chain[0])
+        graph.adjacency[root] = heads
+        builder.add_query(f"hops{power}", source,
+                          (query_id + 56 + power, root, (1 << power) + 5, BOUND_ALL))
+
+    # THRESHOLD AT EVERY TILE
+    # The bench writes the threshold to all tiles. Each tile's list reaches it once with id 0
+    # alone surviving, once with id 1 alone and once with both, and a threshold one bit off
+    # changes which revisits are fetched again.
+    patterns = {
+        5: [1, 2, 3, 4, 1, 5, 6, 2, 7, 8, 9, 3, 1, 10, 11, 12, 13, 11, 5, 13],
+        10: [1, 2, 2, 4, 6, 2, 2, 2, 3, 4, 5, 7, 9, 3, 5, 8, 12, 8, 2, 1, 9, 10, 7, 12, 11, 15,
+             15, 8, 11, 14, 6, 7, 2, 12, 3, 4, 10, 11, 8, 1],
+    }
+    for threshold, pattern in patterns.items():
+        source = 0x3080 + threshold
+        root = builder.new_vertex(0)
+        indices = fresh_indices()
+        parents = [child(tile, indices, root) for tile in range(TILES)]
+        for tile, parent in enumerate(parents):
+            names = {}
+            for symbol in pattern:
+                if symbol not in names:
+                    names[symbol] = child((tile + symbol) % TILES, indices, parent)
+            graph.adjacency[parent] = [names[symbol] for symbol in pattern]
+        graph.adjacency[root] = parents
+        base = Walk(graph, source, (query_id + 64 + threshold, root, 1, BOUND_ALL),
+                    [threshold] * TILES)
+        for bit in range(10):
+            other = Walk(graph, source, (query_id + 64 + threshold, root, 1, BOUND_ALL),
+                         [threshold ^ (1 << bit)] * TILES)
+            if other.vector_requests == base.vector_requests:
+                raise ValueError(f"threshold {threshold}: bit {bit} does not show")
+        builder.add_query(f"threshold{threshold}", source,
+                          (query_id + 64 + threshold, root, 1, BOUND_ALL), [threshold] * TILES,
+                          clears_allowed=True, repeats=True)
+
+    # EVERY FILTER BIT IN EVERY TILE
+    # Run at a threshold of 512. Each tile's list first-visits all 512 filter indices in a random
+    # order and revisits the first 511 before the last one fills the filter and clears it; then
+    # the same again with new ids, in another order, which puts each index in the other slot of
+    # a beat as often as not. A bit that is not set lets a revisit through, and a bit set by
+    # another index's survivor drops a first visit.
+    source = 0x30A0
+    root = builder.new_vertex(0)
+    parents = [builder.new_vertex(tile) for tile in range(TILES)]
+    for parent in parents:
+        listed = []
+        for sweep in range(2):
+            order = list(range(FILTER_BITS))
+            builder.random.shuffle(order)
+            fresh = [builder.vertex_at_index(index) for index in order]
+            revisits = fresh[:-1]
+            builder.random.shuffle(revisits)
+            listed += fresh[:-1] + revisits + fresh[-1:]
+        graph.adjacency[parent] = listed
+    graph.adjacency[root] = parents
+    builder.add_query("sweep_filter", source, (query_id + 81, root, 1, BOUND_ALL),
+                      [FILTER_BITS] * TILES, clears_allowed=True, repeats=True)
+
+    # THRESHOLD AT ITS RESET VALUE
+    # Run while the ring is held in reset after a core reset, so every tile's copy keeps its
+    # reset value. Each tile's list revisits an id early, reaches 256 ids and then revisits two:
+    # only a threshold of exactly 256 drops the first revisit and lets the last two through.
+    source = 0x3090
+    root = builder.new_vertex(0)
+    indices = fresh_indices()
+    parents = [child(tile, indices, root) for tile in range(TILES)]
+    for tile, parent in enumerate(parents):
+        fresh = [child((tile + position) % TILES, indices, parent)
+                 for position in range(FILTER_THRESHOLD_RESET)]
+        graph.adjacency[parent] = fresh[:10] + [fresh[0]] + fresh[10:] + fresh[:2]
+    graph.adjacency[root] = parents
+    seed = (query_id + 80, root, 1, BOUND_ALL)
+    base = Walk(graph, source, seed)
+    for bit in range(10):
+        other = Walk(graph, source, seed, [FILTER_THRESHOLD_RESET ^ (1 << bit)] * TILES)
+        if other.vector_requests == base.vector_requests:
+            raise ValueError(f"reset threshold: bit {bit} does not show")
+    builder.add_query("threshold_reset", source, seed, clears_allowed=True, repeats=True)
     return builder
 
 

@@ -309,8 +309,10 @@ module lakeshore_gse_tb;
   endtask
 
   // PORTS DURING CORE RESET
-  // The port reset passes a synchroniser and a pipeline, so the ports are judged from the 8th
-  // cycle of the reset on. The entry and exit delays are measured and printed once.
+  // The port reset passes four register stages to the top's registers and the tiles' logic
+  // (specification, section Resets), so the ports are judged from the 4th cycle of the reset
+  // on. The entry and exit delays are measured and printed once.
+  localparam int RESET_PORT_CYCLES = 4;
   int core_reset_cycles = 0;
   int core_free_cycles = 0;
   int reset_entry_delay = -1;
@@ -326,7 +328,7 @@ module lakeshore_gse_tb;
     if (!core_rst_n) begin
       core_reset_cycles <= core_reset_cycles + 1;
       core_free_cycles <= 0;
-      if (core_reset_cycles >= 8 && !core_ports_quiet()) begin
+      if (core_reset_cycles >= RESET_PORT_CYCLES && !core_ports_quiet()) begin
         fail("a core port holds ready or valid high during the core reset");
       end
       if (cycle > 100) begin
@@ -1125,9 +1127,15 @@ module lakeshore_gse_tb;
 
   // Result lists against the model.
   task automatic test_model();
+    string names [$];
     load_cases("tests/cases/top_model.hex", model_names);
     use_case_graph = 1'b1;
     run_model_queries(model_names, 20000);
+
+    // a bound equal to a distance, and hops at a power of two, through every tile
+    names = '{"bound0", "bound1", "bound2", "hops6", "hops7"};
+    load_cases("tests/cases/top_races.hex", race_names);
+    run_model_queries(names, 20000);
   endtask
 
   // Sequencer: queries presented during a search and a read-out, seeds presented early, empty
@@ -1411,6 +1419,8 @@ module lakeshore_gse_tb;
     ring_expect(tile_hop(5), FILTER_THRESHOLD, 16'd256, "tile 5 FILTER_THRESHOLD");
     names.push_back("small");
     run_model_queries(names, 8000);
+
+    test_thresholds();
   endtask
 
   // Adjacency stalled while vectors flow, and the reverse, on a 64-id list.
@@ -1487,8 +1497,10 @@ module lakeshore_gse_tb;
     // Grant order at one destination, and a destination flooded while its links stall.
     load_cases("tests/cases/top_races.hex", race_names);
     test_grant_order();
-    flood_case("credit", 1'b0, 500);
-    flood_case("progress", 1'b1, 300);
+    test_bursts();
+    flood_case("credit", 5, STALL_ADJACENCY, 500, 1'b0);
+    flood_case("progress", 5, STALL_BOTH, 300, 1'b0);
+    flood_case("crowd", 2, NO_STALL, 0, 1'b1);
   endtask
 
   // Random back-pressure on every bank link and on ctl_cand_ready.
@@ -1723,7 +1735,10 @@ module lakeshore_gse_tb;
   // marked fetches end in the same cycle. The tiles are identical, so their candidates (or
   // steps) then leave in one cycle too. Both runs are checked against the model.
   string race_names [$] = '{"pair0", "pair24", "aba24", "triple8", "pair31", "tie", "gap_full",
-                            "gap_next", "credit", "progress", "grant"};
+                            "gap_next", "credit", "progress", "grant", "burst0", "burst1", "burst2",
+                            "burst3", "burst4", "burst5", "burst6", "burst7", "crowd", "bound0",
+                            "bound1", "bound2", "hops6", "hops7", "threshold5", "threshold10",
+                            "sweep_filter", "threshold_reset"};
 
   function automatic bit is_marked(input int index, input logic [31:0] vertex);
     for (int k = 0; k < queries[index].mark_count; k++) begin
@@ -1875,43 +1890,49 @@ module lakeshore_gse_tb;
     end
   endtask
 
-  // Flooded destination: tile 5's links are stalled while other tiles send it walk steps.
-  // Every step made is delivered (its list is requested) or dropped, in the crossbar or at a
-  // full output queue. Counters start from a core reset.
-  task automatic flood_case(input string name, input bit stall_vectors, input int hold_cycles);
+  // Flooded destination: tiles send one tile walk steps, while its adjacency link, or its
+  // adjacency and vector links, may be stalled. Every step made is delivered (its list is
+  // requested) or dropped, in the crossbar or at a full output queue, so a step lost or
+  // repeated anywhere on the way shows. Counters start from a core reset.
+  typedef enum int {NO_STALL, STALL_ADJACENCY, STALL_BOTH} stall_t;
+
+  task automatic flood_case(input string name, input int destination, input stall_t stall,
+                            input int hold_cycles, input bit every_tile_drops);
     int index;
     int target;
     int seen;
     int waited;
     int base;
     logic [15:0] value;
+    logic [15:0] crossbar_dropped;
+    int tile_dropped [8];
     int dropped;
     core_reset(16);
     wait_cycles(16);
     index = find_query(name);
     target = completed + 1;
     relax_lists = 1'b1;
-    base = adj_beats[5];
-    if (!stall_vectors) begin
-      adj_hold[5] = 1'b1;
+    base = adj_beats[destination];
+    if (stall == STALL_ADJACENCY) begin
+      adj_hold[destination] = 1'b1;
     end
     submit(index);
-    if (stall_vectors) begin
+    if (stall == STALL_BOTH) begin
       waited = 0;
-      while (adj_beats[5] == base) begin
+      while (adj_beats[destination] == base) begin
         @(posedge core_clk);
         waited++;
         if (waited > 4000) begin
-          fail($sformatf("%s: tile 5 took no adjacency beat", name));
+          fail($sformatf("%s: tile %0d took no adjacency beat", name, destination));
           finish_bench();
         end
       end
-      adj_hold[5] = 1'b1;
-      vec_hold[5] = 1'b1;
+      adj_hold[destination] = 1'b1;
+      vec_hold[destination] = 1'b1;
     end
     wait_cycles(hold_cycles);
-    adj_hold[5] = 1'b0;
-    vec_hold[5] = 1'b0;
+    adj_hold[destination] = 1'b0;
+    vec_hold[destination] = 1'b0;
     wait_completed(target, 8000);
     relax_lists = 1'b0;
     seen = 0;
@@ -1921,12 +1942,20 @@ module lakeshore_gse_tb;
     ring_read(TOP, TOP_DROPPED_STEPS, value);
     dropped = int'(value);
     if (value == 0) begin
-      fail($sformatf("%s: the crossbar dropped no step, so tile 5 was never full", name));
+      fail($sformatf("%s: the crossbar dropped no step, so tile %0d was never full", name, destination));
     end
+    crossbar_dropped = value;
     for (int t = 0; t < 8; t++) begin
       ring_read(tile_hop(t), DROPPED_STEPS, value);
       dropped += int'(value);
+      tile_dropped[t] = int'(value);
+      if (every_tile_drops && value == 0) begin
+        fail($sformatf("%s: tile %0d dropped no step at its output queue", name, t));
+      end
     end
+    $display("%s: dropped %0d in the crossbar, %0d %0d %0d %0d %0d %0d %0d %0d in tiles 0 to 7", name,
+             crossbar_dropped, tile_dropped[0], tile_dropped[1], tile_dropped[2], tile_dropped[3],
+             tile_dropped[4], tile_dropped[5], tile_dropped[6], tile_dropped[7]);
     if (seen + dropped != queries[index].list_count) begin
       fail($sformatf("%s: %0d steps delivered and %0d dropped, but %0d made", name, seen, dropped,
                      queries[index].list_count));
@@ -1934,6 +1963,75 @@ module lakeshore_gse_tb;
       $display("%s: %0d steps made = %0d delivered + %0d dropped", name, queries[index].list_count,
                seen, dropped);
     end
+  endtask
+
+  // Bursts: at each destination in turn, after its last winner was source 7 (the seed for
+  // destination 7), sources 0 to 6 ask in one cycle and must be granted in that order.
+  task automatic test_bursts();
+    for (int destination = 0; destination < 8; destination++) begin
+      string name;
+      int index;
+      longint meet;
+      logic [31:0] order [$];
+      bit in_order;
+      name = $sformatf("burst%0d", destination);
+      index = find_query(name);
+      run_aligned(name, meet);
+      foreach (list_vertex[k]) begin
+        if (list_tile[k] == destination && is_marked(index, list_vertex[k])) begin
+          order.push_back(list_vertex[k]);
+        end
+      end
+      in_order = (order.size() == 7);
+      for (int source = 0; source < 7 && in_order; source++) begin
+        in_order = (order[source] == mark(index, source));
+      end
+      if (!in_order) begin
+        fail($sformatf("%s: tile %0d did not take the steps of sources 0 to 6 in order", name,
+                       destination));
+      end
+    end
+  endtask
+
+  // Threshold in every tile: written to all tiles and seen through each tile's own list, which
+  // reaches the threshold with id 0 alone, id 1 alone and both. The first value is taken from
+  // the write itself, the second from the copy that a core reset makes again.
+  task automatic test_thresholds();
+    int values [2] = '{5, 10};
+    string names [$];
+    load_cases("tests/cases/top_races.hex", race_names);
+    use_case_graph = 1'b1;
+    foreach (values[v]) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        ring_write(tile_hop(tile), FILTER_THRESHOLD, 16'(values[v]));
+      end
+      if (v == 1) begin
+        core_reset(16);
+      end
+      repeat (12) @(posedge ring_clk);
+      names = '{$sformatf("threshold%0d", values[v])};
+      run_model_queries(names, 8000);
+    end
+
+    // every filter bit, set and read through both slots, in every tile
+    for (int tile = 0; tile < 8; tile++) begin
+      ring_write(tile_hop(tile), FILTER_THRESHOLD, 16'd512);
+    end
+    repeat (12) @(posedge ring_clk);
+    names = '{"sweep_filter"};
+    run_model_queries(names, 20000);
+
+    // The ring held in reset across a core reset cannot send the copies again, so every tile
+    // searches with the copy's reset value. The ring reset then leaves 256 in every register.
+    @(negedge ring_clk);
+    ring_rst_n <= 1'b0;
+    core_reset(16);
+    wait_cycles(16);
+    names = '{"threshold_reset"};
+    run_model_queries(names, 8000);
+    @(negedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (12) @(negedge ring_clk);
   endtask
 
   // Exact grant order: destination 5's last winner is source 7, then sources 3, 6 and 7 ask for
