@@ -39,9 +39,14 @@ repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
 detailed_placement
 check_placement -verbose
 
+# SUPPLIES
+# Cells added by placement, the tree and repair join the supply nets.
+global_connect
+
 save_stage cts
 estimate_parasitics -placement
 report_stage cts
+
 # One corner at a time, since a skew or latency figure over both loaded corners
 # pairs the slow corner's arrivals with the fast one's.
 set report $::env(OUT_DIR)/cts.timing.rpt

@@ -61,6 +61,9 @@ The fixes, each kept only where the stage's figures improved:
   repaired at SS, hold at SS and FF with a 10 ps margin, and after legalisation
   setup once more, since legalising the hold buffers cost 3 to 8 ps on the port
   paths.
+- The stage ends with ``global_connect``. The saved database had 7,184 supply
+  pins without a net, on buffers from placement, the tree and repair, and has
+  none now.
 
 Three options of the tree builder changed nothing useful and were dropped:
 ``-balance_levels`` and ``-delay_buffer_derate 0.85`` left the skew at 91 and
