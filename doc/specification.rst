@@ -532,9 +532,9 @@ crossbar and home queue are at the spine centre, the query broadcast register at
 the south strip, the top ring node and control ports at the west end. The core clock enters at
 the south centre. The top routes on M1 to M7, with an M8/M9 mesh for power.
 
-The die is 621.2 x 218.7 um. Channels between tiles are 10 um, the spine 60.48 um, the ends
-12 um and the south strip 11.34 um, which is sized for the vector slices under each column's
-vector pins.
+The die is 621.2 x 220.9 um. Channels between tiles are 10 um, the spine 60.48 um, the ends
+12 um and the south strip 13.50 um, which is sized for the vector slices under each column's
+vector pins and for the query broadcast bus that runs along it.
 
 .. list-table:: Tile placement
    :header-rows: 1
@@ -544,19 +544,21 @@ vector pins.
      - lower-left corner (um)
    * - ``u_tile0``, ``u_tile1``
      - R0
-     - (13.104, 12.432), (164.352, 12.432)
+     - (13.104, 14.592), (164.352, 14.592)
    * - ``u_tile2``, ``u_tile3``
      - MY
-     - (315.624, 12.432), (466.872, 12.432)
+     - (315.624, 14.592), (466.872, 14.592)
    * - ``u_tile4``, ``u_tile5``
      - MX
-     - (13.104, 145.296), (164.352, 145.296)
+     - (13.104, 147.456), (164.352, 147.456)
    * - ``u_tile6``, ``u_tile7``
      - R180
-     - (315.624, 145.296), (466.872, 145.296)
+     - (315.624, 147.456), (466.872, 147.456)
 
 The tile's abstract obstructs every layer it uses (M1 to M6) over the whole tile, so the top
-crosses a tile on M7 only.
+crosses a tile on M7 only. The global router gives its top layer no capacity over a block that
+obstructs the layer below, so the top's global route keeps M8 in the router's range with no
+capacity, and M7 stays open over the tiles while signals stay on M1 to M7.
 
 Power
 -----
