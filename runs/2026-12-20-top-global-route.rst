@@ -189,3 +189,18 @@ route in the same stage, from its clock tree, has no overflow.
 Not checked: detailed routing (and with it the via stacks in the 1 um band above
 the lower row, about 15 M6 tracks high), hold with a clock tree, the shift and
 capture modes and the FF corner. No timing repair ran after the global route.
+
+Rebuilt with the tuned tile views
+---------------------------------
+
+After the tile's clock tree was tuned and its views written again, ``make
+top-place top-route-global NUM_THREADS=6`` rebuilt the top with the 13.50 um
+strip from the repository (placement 10 minutes, global route 14):
+
+.. code-block:: text
+
+   place_detail: setup WNS 3.8 TNS 0.0 hold WNS 29.5 ps, area 90610 um2, utilisation 66.9%
+   Total          9234445       2737599           29.65%            21 / 15 / 12000
+   route_global: setup WNS -185.5 TNS -27234.9 hold WNS 29.8 ps, area 90610 um2, utilisation 66.9%
+
+Hold is with ideal clocks at the top, which has no tree yet.

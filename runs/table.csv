@@ -24,3 +24,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-tile-clock-tree no dummy loads and chain shortened,gse_tile,cts,-8.0,-12.9,9.8,,,6096
 2026-12-20-tile-clock-tree LVT multiplexers and setup after legalisation,gse_tile,cts,0.6,0.0,9.8,,,6097
 2026-12-20-tile-clock-tree select buffer,gse_tile,cts,0.8,0.0,9.8,,,6075
+2026-12-20-top-global-route rebuilt with the tuned tile views,lakeshore_gse,place_detail,3.8,0.0,29.5,,,90610
+2026-12-20-top-global-route rebuilt with the tuned tile views,lakeshore_gse,route_global,-185.5,-27234.9,29.8,12000,,90610

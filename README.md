@@ -21,7 +21,9 @@ Figures are from commit d837f72 (RTL as of b9eee41, flow as of 2a12630); each ru
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
 | cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full, 1,998.5 from the first distance | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
-| placed setup at SS, 5% OCV, uncertainty, scan flops (this milestone) | -42 ps or better | tile -7.0 ps, top +4.1 ps | `make tile-place`, `make top-place`; runs/2026-12-20-top-placement.rst |
+| placed setup at SS, 5% OCV, uncertainty, scan flops (this milestone) | -42 ps or better | tile -7.0 ps, top +3.8 ps (TNS 0) | `make tile-place`, `make top-place`; runs/2026-12-20-top-placement.rst |
+| tile after its clock tree, SS and FF | no negative slack | setup +0.8 ps, hold +28.2 ps (SS) and +9.8 ps (FF), skew 73 ps | `make tile-cts`; runs/2026-12-20-tile-clock-tree.rst |
+| top global route | no overflow | 12,000 overflow, setup -185.5 ps with global-route parasitics | `make top-route-global`; runs/2026-12-20-top-global-route.rst |
 | setup and hold in every mode, SS and FF, routed | no negative slack | not measured (not routed) | |
 | SLVT share | at most 28% per level and cluster | tile 0.02%, top 0.20%, cluster 0.05% (placed) | `make slvt` |
 | static IR drop, both loads | 0.4% tile, 2.0% top | not measured | |
@@ -53,11 +55,13 @@ Closed in this milestone:
 
 Open:
 
-- Routing, clock trees at the top, hold, scan stitching, power grids, drop analysis, GDS and
+- Detailed routing, the top's clock tree, scan stitching, power grids, drop analysis, GDS and
   hand-off views. Every such sign-off item is listed in `signoff/pending`.
-- The top's first global route overflows over the lower row of tiles, where the router hardly uses
-  M7 (runs/2026-12-20-top-placement.rst).
-- The tile's clock tree is a first draft (152 ps of skew, -144 ps setup and -68 ps hold after it).
+- The top's global route still overflows (12,000, mostly under the inner columns' vector slices,
+  where the query broadcast bus passes), and timing after it needs repair on global-route
+  parasitics (runs/2026-12-20-top-global-route.rst).
+- `scan_en` is not yet buffered to its 7,914 sinks in the tile, and the tile's hold buffers come
+  mostly from input minimum delays of zero (runs/2026-12-20-tile-clock-tree.rst).
 - The shift workload runs for the shift-load variant (`-D load=shift`) are not written yet.
 - The top's early check cannot judge paths into the tiles, since CI does not build the tile's
   timing model.
