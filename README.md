@@ -28,7 +28,7 @@ Figures are from commit d837f72 (RTL as of b9eee41, flow as of 2a12630); each ru
 | SLVT share | at most 28% per level and cluster | tile 0.02%, top 0.20%, cluster 0.05% (placed) | `make slvt` |
 | static IR drop, both loads | 0.4% tile, 2.0% top | not measured | |
 | scan | 8 chains a partition, within 2%, lockup latches | scan flops in place, chains not stitched | |
-| bench mutants | 26 of 30, 14 of 20 control | tile 29 of 30, 19 of 20; top 26 of 30, 19 of 20 | sign-off mutants check |
+| bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels | sign-off mutants check, CI run of commit b333506 |
 | bench coverage (from RTL freeze) | 90% lines and branches | tile 100% and 99.5%; top 99.5% and 97.4% | sign-off coverage check |
 | cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised | runs/2026-12-20-tile-first-synthesis.rst |
 | cells, top's own | planned 20,000, corrected to 46,000 | 45,848 synthesised | runs/2026-12-20-top-synthesis.rst |
@@ -65,8 +65,6 @@ Open:
 - The shift workload runs for the shift-load variant (`-D load=shift`) are not written yet.
 - The top's early check cannot judge paths into the tiles, since CI does not build the tile's
   timing model.
-- Mutant survivors that no port shows: a configuration word sent again while pending, and an extra
-  resend after a write to another address. Neither changes a register's value.
 
 ## Layout of the repository
 
