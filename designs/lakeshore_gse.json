@@ -28,7 +28,6 @@
     "rtl/gse_home_queue.sv",
     "rtl/gse_bank_port.sv",
     "rtl/gse_query_bcast.sv",
-    "rtl/gse_ctl_fifo.sv",
     "rtl/gse_ctl_port.sv",
     "rtl/gse_reset_ctrl.sv",
     "rtl/lakeshore_gse.sv"

@@ -39,6 +39,7 @@ module gse_crossbar
       .clk       (clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
+      .open      (1'b1),
       .in_valid  (in_valid[source]),
       .in_ready  (in_ready[source]),
       .in_data   (in_data[source*STEP_W +: STEP_W]),

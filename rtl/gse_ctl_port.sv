@@ -89,7 +89,7 @@ module gse_ctl_port
 
   assign query_open = !closed_next;
 
-  gse_ctl_fifo #(
+  gse_link_fifo #(
     .WIDTH (257)
   ) u_query (
     .clk       (clk),
@@ -111,7 +111,7 @@ module gse_ctl_port
 
   assign seed_open = seed_ready && !seed_held_next;
 
-  gse_ctl_fifo #(
+  gse_link_fifo #(
     .WIDTH (STEP_W)
   ) u_seed (
     .clk       (clk),
@@ -137,6 +137,7 @@ module gse_ctl_port
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .open      (1'b1),
     .in_valid  (read_valid),
     .in_ready  (read_ready),
     .in_data   (read_word),

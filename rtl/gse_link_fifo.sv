@@ -7,6 +7,7 @@ module gse_link_fifo #(
   input  logic             scan_en,
 
   // WRITE SIDE
+  input  logic             open,              // ready may be high in the next cycle
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -19,7 +20,7 @@ module gse_link_fifo #(
 
   logic             head_valid;
   logic             tail_valid;
-  logic             ready_q;           // not full, low in reset
+  logic             ready_q;           // open and not full, low in reset
   logic [WIDTH-1:0] head_data;
   logic [WIDTH-1:0] tail_data;
   logic             push;
@@ -51,7 +52,7 @@ module gse_link_fifo #(
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
-      ready_q <= !(head_valid_next && tail_valid_next);
+      ready_q <= open && !(head_valid_next && tail_valid_next);
     end
   end
 
