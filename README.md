@@ -13,7 +13,7 @@ scan stitching, the power grid and the full sign-off run come next.
 
 ## Targets and measured figures
 
-Figures are from commit b333506 (RTL unchanged since b9eee41) and the runs named in the table; each run's record is under
+Figures are from commit b333506 (RTL of b9eee41; a64e5da later folds two identical FIFO modules into one without changing logic) and the runs named in the table; each run's record is under
 `runs/`.
 
 | target | limit | measured | from |
