@@ -794,6 +794,10 @@ module lakeshore_gse_tb;
     end
   end
 
+  // The data word is the next valid word after the header, so ring_gap idle cycles may
+  // come between them.
+  int ring_gap = 0;
+
   task automatic ring_command(input bit write, input int hop, input logic [7:0] address,
                               input logic [15:0] data, output logic [15:0] header_back,
                               output logic [15:0] data_back, output bit answered);
@@ -801,7 +805,13 @@ module lakeshore_gse_tb;
     @(negedge ring_clk);
     ring_in_valid <= 1'b1;
     ring_in_data <= {write, 1'b0, 4'(hop), 2'b00, address};
+    repeat (ring_gap) begin
+      @(negedge ring_clk);
+      ring_in_valid <= 1'b0;
+      ring_in_data <= 16'hFFFF;
+    end
     @(negedge ring_clk);
+    ring_in_valid <= 1'b1;
     ring_in_data <= data;
     @(negedge ring_clk);
     ring_in_valid <= 1'b0;
@@ -1592,6 +1602,16 @@ module lakeshore_gse_tb;
     ring_expect(tile_hop(6), FILTER_THRESHOLD, 16'd256, "tile 6 FILTER_THRESHOLD");
     names.push_back("tree");
     run_model_queries(names, 8000);
+
+    // Commands with idle ring cycles between header and data word, at every tile.
+    for (int tile = 0; tile < 8; tile++) begin
+      ring_gap = 1 + tile % 3;
+      ring_write(tile_hop(tile), FILTER_THRESHOLD, 16'(300 + tile));
+      ring_expect(tile_hop(tile), FILTER_THRESHOLD, 16'(300 + tile),
+                  $sformatf("tile %0d FILTER_THRESHOLD written and read with %0d idle ring cycles inside",
+                            tile, ring_gap));
+    end
+    ring_gap = 0;
   endtask
 
   // THRESHOLD TIMING
