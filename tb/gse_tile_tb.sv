@@ -1491,6 +1491,9 @@ module gse_tile_tb;
       fail($sformatf("write and read in consecutive cycles returned %04x %04x %04x %04x",
                      seen[0], seen[1], seen[2], seen[3]));
     end
+    // a write whose data word follows two idle ring cycles
+    ring_command(ring_header(1'b1, 0, TILE_REG_FILTER_THRESHOLD), 16'h0021, 2, header_out, data_out);
+    expect_register(TILE_REG_FILTER_THRESHOLD, 16'h0021, "FILTER_THRESHOLD after a write with idle cycles inside");
     write_threshold(256);
     threshold_writes = 2;
     probe_threshold(256, "at reset");
