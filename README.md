@@ -19,7 +19,7 @@ Figures are from commit b333506 (RTL of b9eee41; a64e5da later folds two identic
 | target | limit | measured | from |
 |---|---|---|---|
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
-| cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full, 1,998.5 from the first distance | top bench `workload` |
+| cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full, 1,999.0 from every tile's first distance | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
 | placed setup at SS, 5% OCV, uncertainty, scan flops (this milestone) | -42 ps or better | tile -7.0 ps, top +3.8 ps (TNS 0) | `make tile-place`, `make top-place`; runs/2026-12-20-top-placement.rst |
 | tile after its clock tree, SS and FF | no negative slack | setup +0.8 ps, hold +28.2 ps (SS) and +9.8 ps (FF), skew 73 ps | `make tile-cts`; runs/2026-12-20-tile-clock-tree.rst |
@@ -65,6 +65,15 @@ Open:
 - The shift workload runs for the shift-load variant (`-D load=shift`) are not written yet.
 - The top's early check cannot judge paths into the tiles, since CI does not build the tile's
   timing model.
+- Mutants of other draws (sign-off's `--seed 1` and `--seed 2`) leave survivors: top 28 of 30 and
+  27 of 30, tile 28 of 30 and 27 of 30. Those that no port can show: an always-on clock-gate
+  enable in the adder tree's first level (the extra load is overwritten before use), an OR term in
+  the home list's write that never changes, the beat count in the distance array's busy term,
+  `test_mode` in the tile's shift select and the test clock of the clock multiplexer (shift mode
+  only, no chains in RTL), an adjacency request going out a cycle later (no latency is specified),
+  and the ring crossing's running flags (only within 8 ring cycles after a core reset, with a write
+  just before it ends). Two status-path crossing mutants of the tile (an inverted restart value
+  and an inverted synchroniser) are not yet analysed.
 
 ## Layout of the repository
 
