@@ -499,6 +499,16 @@ module lakeshore_gse_tb;
   logic [31:0] controller_random = 32'h1234567;
   bit readout_seen = 1'b0;
 
+  // Requests per vertex in a block of the case file.
+  function automatic void count_vertices(input int offset, input int count,
+                                         ref int counts [logic [31:0]]);
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] vertex;
+      vertex = case_words[offset + k];
+      counts[vertex] = counts.exists(vertex) ? counts[vertex] + 1 : 1;
+    end
+  endfunction
+
   // Requests seen against the model's, as counts per vertex. The revisit vertex is left to
   // its own run, which knows the threshold in force.
   function automatic int compare_requests(input string what, input string name,
@@ -507,11 +517,7 @@ module lakeshore_gse_tb;
     int expected [logic [31:0]];
     int mismatches;
     mismatches = 0;
-    for (int k = 0; k < count; k++) begin
-      logic [31:0] vertex;
-      vertex = case_words[offset + k];
-      expected[vertex] = expected.exists(vertex) ? expected[vertex] + 1 : 1;
-    end
+    count_vertices(offset, count, expected);
     foreach (expected[vertex]) begin
       if (vertex != skip && (!seen.exists(vertex) || seen[vertex] != expected[vertex])) begin
         mismatches++;
@@ -541,11 +547,7 @@ module lakeshore_gse_tb;
     int expected [logic [31:0]];
     int mismatches;
     mismatches = 0;
-    for (int k = 0; k < count; k++) begin
-      logic [31:0] vertex;
-      vertex = case_words[offset + k];
-      expected[vertex] = expected.exists(vertex) ? expected[vertex] + 1 : 1;
-    end
+    count_vertices(offset, count, expected);
     foreach (list_requests[vertex]) begin
       if (!expected.exists(vertex) || list_requests[vertex] > expected[vertex]) begin
         mismatches++;
