@@ -46,7 +46,8 @@
       "+test=deep_lists",
       "+test=home_bound",
       "+test=filter",
-      "+test=capture"
+      "+test=capture",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -102,9 +102,9 @@
       "+test=restart",
       "+test=ring_reset",
       "+test=stall_adj",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=ring"
+      "+test=backpressure",
+      "+test=ring",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,3 +2,6 @@
 [power]
 mode = "shift"
 workload = "test=shift"
+# The window between the chains filling and the functional check that follows.
+from_ns = "shift_start_ns"
+to_ns = "shift_end_ns"

@@ -40,6 +40,7 @@ module gse_bank_model
 
   longint cycle = 0;
   logic [31:0] random_state = '0;
+  logic [31:0] seed_taken = '0;       // a new seed restarts the stream
 
   // COUNTERS
   int distance_count = 0;
@@ -82,8 +83,9 @@ module gse_bank_model
 
   always @(negedge clk) begin
     cycle <= cycle + 1;
-    if (random_state == 0) begin
+    if (random_state == 0 || random_seed != seed_taken) begin
       random_state = random_seed ^ (32'h9E3779B9 * 32'(TILE + 1));
+      seed_taken = random_seed;
     end
 
     if (!rst_n) begin

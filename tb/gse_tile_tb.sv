@@ -312,13 +312,17 @@ module gse_tile_tb;
   endtask
 
   // CLOCK GENERATION
-  // The ring clock starts at an odd offset and drifts against the core clock.
+  // The ring clock starts at an odd offset and drifts against the core clock. A clock that is
+  // stopped stays low and starts again in its own phase.
+  bit core_clock_run = 1'b1;
+  bit ring_clock_run = 1'b1;
+  bit scan_clock_run = 1'b1;
 
   initial begin
     core_clk = 1'b0;
     #(core_period / 2.0);
     forever begin
-      core_clk = 1'b1;
+      core_clk = core_clock_run;
       #(core_period / 2.0);
       core_clk = 1'b0;
       #(core_period / 2.0);
@@ -329,7 +333,7 @@ module gse_tile_tb;
     ring_clk = 1'b0;
     #3.1;
     forever begin
-      ring_clk = 1'b1;
+      ring_clk = ring_clock_run;
       #(ring_period / 2.0);
       ring_clk = 1'b0;
       #(ring_period / 2.0);
@@ -340,7 +344,9 @@ module gse_tile_tb;
     scan_clk = 1'b0;
     forever begin
       #5.0;
-      scan_clk = ~scan_clk;
+      scan_clk = scan_clock_run;
+      #5.0;
+      scan_clk = 1'b0;
     end
   end
 
@@ -1446,6 +1452,91 @@ module gse_tile_tb;
     probe_threshold(256, "after a ring reset in test mode");
   endtask
 
+  // SCAN SHIFT
+  // Alternating patterns through every chain, the load of the shift drop analysis. Each clock
+  // is stopped while the clock multiplexers switch, as the test procedure guarantees. The
+  // chains exist only in the netlist, so in RTL the registers run their own logic on scan_clk.
+  // The window starts once more bits have been shifted than the longest chain holds.
+  localparam int SHIFT_FILL = 1500;
+  localparam int SHIFT_WINDOW = 1000;
+
+  task automatic stop_clocks();
+    core_clock_run = 1'b0;
+    ring_clock_run = 1'b0;
+    scan_clock_run = 1'b0;
+    #20.0;
+  endtask
+
+  // The outputs hold scan data when the clocks start again, so the port and ring checks wait
+  // for the resets as they do at power-up.
+  task automatic restart_port_checks();
+    core_edges = 0;
+    core_rst_seen_1 = 1'b0;
+    core_rst_seen_2 = 1'b0;
+    vec_req_stalled = 1'b0;
+    adj_req_stalled = 1'b0;
+    msg_out_stalled = 1'b0;
+    cand_stalled = 1'b0;
+    outputs_valid_before = 1'b0;
+    taken_last = 1'b0;
+    taken_before = 1'b0;
+    idle_high_cycles = 0;
+    ring_edges = 0;
+    ring_rst_history = 4'h0;
+    ring_in_valid_seen = 1'b0;
+    last_event_ring_edge = 0;
+  endtask
+
+  task automatic test_shift();
+    real window_start;
+    load_case("reset");
+
+    // INTO SHIFT
+    stop_clocks();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #10.0;
+    scan_clock_run = 1'b1;
+
+    // ALTERNATING PATTERNS
+    // Neighbouring chains take opposite patterns, and every bit changes in every cycle.
+    window_start = 0.0;
+    for (int shift = 0; shift < SHIFT_FILL + SHIFT_WINDOW; shift++) begin
+      if (shift == SHIFT_FILL) begin
+        window_start = $realtime;
+      end
+      scan_in = (shift % 2 == 0) ? 8'h55 : 8'hAA;
+      @(posedge scan_clk);
+      @(negedge scan_clk);
+    end
+    $display("shift: %0d cycles of 10.0 ns, window of %0d cycles after %0d", SHIFT_FILL + SHIFT_WINDOW,
+             SHIFT_WINDOW, SHIFT_FILL);
+    $display("FIGURE shift_start_ns %0.1f", window_start);
+    $display("FIGURE shift_end_ns %0.1f", $realtime);
+
+    // OUT OF SHIFT, BOTH RESETS
+    scan_clock_run = 1'b0;
+    #10.0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h00;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    link_reset = 1'b1;
+    restart_port_checks();
+    #10.0;
+    core_clock_run = 1'b1;
+    ring_clock_run = 1'b1;
+    scan_clock_run = 1'b1;
+    start_resets();
+    core_cycles(4);
+
+    // A SHORT CASE AGAINST THE MODEL
+    expect_register(TILE_REG_FILTER_THRESHOLD, 256, "FILTER_THRESHOLD after the shift");
+    run_case(20000);
+    finish_case(1'b0);
+  endtask
+
   // Register access, the core's copy of the threshold across resets of either side.
   task automatic test_registers();
     logic [15:0] header_out;
@@ -1751,6 +1842,7 @@ module gse_tile_tb;
       "home_bound": test_home_bound();
       "filter": test_filter();
       "capture": test_capture();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

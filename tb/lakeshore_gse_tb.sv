@@ -13,11 +13,16 @@ module lakeshore_gse_tb;
   logic scan_clk3 = 1'b0;
   longint cycle = 0;
 
+  // A stopped clock stays low and starts again in its own phase.
+  bit core_clock_run = 1'b1;
+  bit ring_clock_run = 1'b1;
+  bit scan_clock_run = 1'b1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     drive_delay_ns = 0.75 * period_ns;
     forever begin
-      #(period_ns / 2.0) core_clk = ~core_clk;
+      #(period_ns / 2.0) core_clk = !core_clk && core_clock_run;
     end
   end
 
@@ -25,14 +30,15 @@ module lakeshore_gse_tb;
   initial begin
     #3.1;
     forever begin
-      #5.0 ring_clk = ~ring_clk;
+      #5.0 ring_clk = !ring_clk && ring_clock_run;
     end
   end
 
-  // Shift phases rise at 0, 2.5, 5.0 and 7.5 ns; test_mode stays low, so they clock nothing.
+  // Shift phases rise at 0, 2.5, 5.0 and 7.5 ns. They clock nothing unless test_mode and scan_en
+  // are high.
   initial begin
     forever begin
-      scan_clk0 = 1'b1;
+      scan_clk0 = scan_clock_run;
       #5.0 scan_clk0 = 1'b0;
       #5.0;
     end
@@ -41,7 +47,7 @@ module lakeshore_gse_tb;
   initial begin
     #2.5;
     forever begin
-      scan_clk1 = 1'b1;
+      scan_clk1 = scan_clock_run;
       #5.0 scan_clk1 = 1'b0;
       #5.0;
     end
@@ -50,7 +56,7 @@ module lakeshore_gse_tb;
   initial begin
     #5.0;
     forever begin
-      scan_clk2 = 1'b1;
+      scan_clk2 = scan_clock_run;
       #5.0 scan_clk2 = 1'b0;
       #5.0;
     end
@@ -59,7 +65,7 @@ module lakeshore_gse_tb;
   initial begin
     #7.5;
     forever begin
-      scan_clk3 = 1'b1;
+      scan_clk3 = scan_clock_run;
       #5.0 scan_clk3 = 1'b0;
       #5.0;
     end
@@ -1515,24 +1521,31 @@ module lakeshore_gse_tb;
     flood_case("crowd", 2, NO_STALL, 0, 1'b1);
   endtask
 
-  // Random back-pressure on every bank link and on ctl_cand_ready.
-  task automatic test_backpressure();
+  // Random back-pressure on every bank link and on ctl_cand_ready, in two draws one after the
+  // other: +seed and the next seed, which also overlaps queries and presents seeds early.
+  task automatic backpressure_draw();
     logic [31:0] state;
-    load_cases("tests/cases/top_model.hex", model_names);
-    use_case_graph = 1'b1;
     state = random_seed ^ 32'h51ED270B;
     for (int t = 0; t < 8; t++) begin
       bank_latency[t] = 1 + int'(next_random(state) % 12);
     end
+    overlap = random_seed[1];
+    early_seed = random_seed[1];
+    $display("back-pressure draw of seed %0d", random_seed);
+    run_model_queries(model_names, 40000);
+  endtask
+
+  task automatic test_backpressure();
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b1;
     request_stall_pct = 30;
     response_gap_pct = 30;
     mask_hole_pct = 20;
     cand_ready_pct = 40;
-    if (random_seed[1]) begin
-      overlap = 1'b1;
-      early_seed = 1'b1;
-    end
-    run_model_queries(model_names, 40000);
+    backpressure_draw();
+    random_seed = random_seed + 32'd1;
+    controller_random = 32'h1234567 ^ (random_seed * 32'h2545F491);
+    backpressure_draw();
   endtask
 
   // Status registers of the top and a tile, and a threshold write.
@@ -2078,6 +2091,102 @@ module lakeshore_gse_tb;
     end
   endtask
 
+  // SCAN SHIFT
+  // Alternating patterns through every chain on the four phases, the load of the shift drop
+  // analysis. Each clock is stopped while the clock multiplexers switch, as the test procedure
+  // guarantees. The chains exist only in the netlist, so in RTL the registers run their own
+  // logic on the phase clocks. The window starts once more bits have been shifted than the
+  // longest chain holds, and spans whole periods of every phase.
+  localparam int SHIFT_FILL = 1500;
+  localparam int SHIFT_WINDOW = 1000;
+  logic [3:0] scan_clocks;
+  real shift_start_ns = 0.0;
+  real shift_end_ns = 0.0;
+
+  assign scan_clocks = {scan_clk3, scan_clk2, scan_clk1, scan_clk0};
+
+  // Byte 0 holds the top's chains, byte t + 1 those of tile t.
+  function automatic int byte_phase(input int index);
+    int tile;
+    if (index == 0) begin
+      return 0;
+    end
+    tile = index - 1;
+    return (tile < 4) ? tile : 7 - tile;
+  endfunction
+
+  // Each partition's bits change after the falling edge of its own phase.
+  task automatic shift_phase(input int phase);
+    for (int shift = 0; shift < SHIFT_FILL + SHIFT_WINDOW; shift++) begin
+      if (phase == 0 && shift == SHIFT_FILL) begin
+        shift_start_ns = $realtime;
+      end
+      for (int index = 0; index < 9; index++) begin
+        if (byte_phase(index) == phase) begin
+          scan_in[8*index +: 8] = (shift % 2 == 0) ? 8'h55 : 8'hAA;
+        end
+      end
+      wait (scan_clocks[phase] == 1'b1);
+      wait (scan_clocks[phase] == 1'b0);
+    end
+    if (phase == 0) begin
+      shift_end_ns = $realtime;
+    end
+  endtask
+
+  task automatic test_shift();
+    string names [$];
+
+    // INTO SHIFT
+    core_clock_run = 1'b0;
+    ring_clock_run = 1'b0;
+    scan_clock_run = 1'b0;
+    #20.0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #10.0;
+    scan_clock_run = 1'b1;
+
+    // ALTERNATING PATTERNS
+    // Neighbouring chains take opposite patterns, and every bit changes in every cycle.
+    fork
+      shift_phase(0);
+      shift_phase(1);
+      shift_phase(2);
+      shift_phase(3);
+    join
+    $display("shift: %0d cycles of 10.0 ns on each phase, window of %0d cycles after %0d",
+             SHIFT_FILL + SHIFT_WINDOW, SHIFT_WINDOW, SHIFT_FILL);
+    $display("FIGURE shift_start_ns %0.1f", shift_start_ns);
+    $display("FIGURE shift_end_ns %0.1f", shift_end_ns);
+
+    // OUT OF SHIFT, BOTH RESETS
+    // As at power-up: both resets from the restart of the clocks.
+    scan_clock_run = 1'b0;
+    #10.0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #10.0;
+    core_clock_run = 1'b1;
+    ring_clock_run = 1'b1;
+    scan_clock_run = 1'b1;
+    repeat (48) @(posedge core_clk);
+    core_rst_n <= #(drive_delay_ns) 1'b1;
+    ring_rst_n <= 1'b1;
+    repeat (8) @(posedge ring_clk);
+
+    // A SHORT QUERY AGAINST THE MODEL
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b1;
+    ring_expect(tile_hop(7), FILTER_THRESHOLD, 16'd256, "tile 7 FILTER_THRESHOLD after the shift");
+    names = '{"small"};
+    run_model_queries(names, 8000);
+    ring_expect(TOP, QUERIES_DONE, 16'd1, "QUERIES_DONE after the shift");
+  endtask
+
   // SEQUENCE
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2104,6 +2213,7 @@ module lakeshore_gse_tb;
       "stall_adj":    test_stall_adjacency();
       "backpressure": test_backpressure();
       "ring":         test_ring();
+      "shift":        test_shift();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
