@@ -5,18 +5,19 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
 CI_DIR := build/ci
 
-.PHONY: all pictures slvt slvt-check-test ci function mutants mutants-tile mutants-top latency lanes16 early early-tile early-top model signoff clean
+.PHONY: all handoff pictures slvt slvt-check-test ci function mutants mutants-tile mutants-top latency lanes16 early early-tile early-top model signoff clean
 
 all: tile-place top-place
 
 include flow/flow.mk
 include flow/route.mk
+include $(sort $(wildcard mk/*.mk))
 
 # FUNCTION CHECKS
-# Lock, design description and every bench run of both levels.
+# Lock, design description, every bench run and coverage of both levels.
 function:
-	$(SIGNOFF) run signoff/gse_tile.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CI_DIR)/gse_tile-function
-	$(SIGNOFF) run signoff/lakeshore_gse.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-function
+	$(SIGNOFF) run signoff/gse_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) --out $(CI_DIR)/gse_tile-function
+	$(SIGNOFF) run signoff/lakeshore_gse.toml --only lock,design,bench,coverage -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-function
 
 # Mutants of both benches, each level on its own so that make -j runs them side by side.
 mutants: mutants-tile mutants-top
@@ -41,12 +42,13 @@ early-top: $(TOP_DIR)/synth.v
 	$(SIGNOFF) run signoff/lakeshore_gse.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_THREADS) --out $(CI_DIR)/lakeshore_gse-early
 
 # SLVT SHARE
-# Each level's and the cluster's share of SLVT cells on the placed databases;
+# Each level's and the cluster's share of SLVT cells on the final databases;
 # slvt-check-test shows the check failing with a limit below the measured share.
-SLVT_SHARE = $(OPENROAD) -python -exit scripts/slvt_share.py $(TILE_DIR)/place_detail.odb $(TOP_DIR)/place_detail.odb
-slvt: $(TILE_DIR)/place_detail.odb $(TOP_DIR)/place_detail.odb
+SLVT_STAGE ?= final
+SLVT_SHARE = $(OPENROAD) -python -exit scripts/slvt_share.py $(TILE_DIR)/$(SLVT_STAGE).odb $(TOP_DIR)/$(SLVT_STAGE).odb
+slvt: $(TILE_DIR)/$(SLVT_STAGE).odb $(TOP_DIR)/$(SLVT_STAGE).odb
 	$(SLVT_SHARE) 28
-slvt-check-test: $(TILE_DIR)/place_detail.odb $(TOP_DIR)/place_detail.odb
+slvt-check-test: $(TILE_DIR)/$(SLVT_STAGE).odb $(TOP_DIR)/$(SLVT_STAGE).odb
 	@if $(SLVT_SHARE) 0.01; then echo "slvt_share.py passed a share above its limit"; exit 1; else echo "rejected as expected"; fi
 
 # LAYOUT PICTURES
@@ -64,8 +66,68 @@ runs/top-placed.png: $(TOP_DIR)/place_detail.odb scripts/picture_boxes.py script
 model:
 	scripts/run_models.sh
 
+# SIGN-OFF
+# Both levels from the checkout to GDS, the command on each level for both loads
+# (the shift-load variant with -D load=shift), then the project's own scripts.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff:
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory -k signoff-scripts; echo $$? > build/verdicts/scripts.status
+	$(MAKE) --no-print-directory signoff-verdict
+
+# The project's own checks on the final databases, each with its bad-input case.
+signoff-scripts: scan-check scan-shift reset-check flat-timing clock-report slvt latency \
+  scan-check-test scan-shift-test reset-check-test flat-timing-test clock-report-test slvt-check-test
+	$(MAKE) --no-print-directory tile-check top-check CHECK_STAGE=final
+
+# run_signoff(level, load): the verdict's exit code is kept in a file, so that
+# every run goes ahead and signoff-verdict fails at the end on any FAIL.
+define run_signoff
+	@mkdir -p build/verdicts
+	@echo "signoff $(1) $(2): report in build/signoff/$(1)-$(2)"
+	@$(SIGNOFF) run signoff/$(1).toml -D load=$(2) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/verdicts/$(1)-$(2).log 2>&1; \
+	  echo $$? > build/verdicts/$(1)-$(2).status; tail -3 build/verdicts/$(1)-$(2).log
+endef
+
+.PHONY: signoff-tile signoff-top signoff-scripts signoff-verdict
+signoff-tile: $(TILE_DIR)/final.gds
+	$(call run_signoff,gse_tile,func)
+	$(call run_signoff,gse_tile,shift)
+signoff-top: $(TOP_DIR)/final.gds signoff-tile
+	$(call run_signoff,lakeshore_gse,func)
+	$(call run_signoff,lakeshore_gse,shift)
+signoff-verdict:
+	@grep -H . build/verdicts/*.status; ! grep -qv '^0$$' build/verdicts/*.status
+
 # CONTINUOUS INTEGRATION
-ci: function mutants latency tile-place-global tile-check floorplan-check-test early
+ci: function mutants latency tile-place-global tile-check floorplan-check-test early ci-reset-check
+
+# The reset check's bad-input case runs on the tile's netlist once it is built.
+.PHONY: ci-reset-check
+ci-reset-check: $(TILE_DIR)/synth.v
+	$(MAKE) --no-print-directory reset-check-test
 
 clean:
 	rm -rf build/*
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty of each corner, netlist, SPEF and one SDC a mode, for
+# each level, gathered under build/handoff/NAME.
+define handoff_files
+	@mkdir -p $(BUILD_DIR)/$(1)/handoff
+	@for mode in func capture shift; do \
+	  echo "$(1) handoff SDC $$mode"; \
+	  BLOCK=$(1) MODE=$$mode OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/handoff_sdc.tcl > $(BUILD_DIR)/$(1)/handoff_$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/$(1)/handoff_$$mode.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/$(1)/final.gds $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_SS.lib $(BUILD_DIR)/$(1)/$(1)_FF.lib \
+	  $(BUILD_DIR)/$(1)/$(1)_TT.lib $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.spef $(BUILD_DIR)/$(1)/handoff/
+	@ls -l $(BUILD_DIR)/$(1)/handoff
+endef
+
+.PHONY: handoff handoff-tile handoff-top
+handoff: handoff-tile handoff-top
+handoff-tile: $(TILE_DIR)/final.gds $(TILE_DIR)/views.done
+	$(call handoff_files,gse_tile)

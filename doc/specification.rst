@@ -572,9 +572,15 @@ all top straps.
 Static drop is limited to 3% per rail at 1.25 times each load's power. Drop is linear in
 current, so the limit at the measured power is 2.4%, shared as 0.4% in the tile and 2.0% in the
 top, because the two levels' drops add. The two loads are the sustained distance workload with
-random vectors and all tiles busy, and scan shift of alternating patterns. The power density is
-estimated from the first placed tile with the sustained workload's activity before the grid
-pitch is chosen.
+random vectors and all tiles busy, and scan shift of alternating patterns.
+
+We estimated the tile's power from its clock-tree database at TT, with an input activity of 0.2
+and the core clock at 1.2 GHz: 37 mW in a core of 9,765 um2, or 3.8 W/mm2, of which the
+registers take 56%. The tile grid has rails on M1 and M2, M5 straps every 2.7 um over the whole
+tile and M6 straps every 5.4 um, with one more M6 strap 1.2 um below the spine edge, where the
+port buffers sit. At that power the drop inside the tile read 0.22% in the router's analysis
+fed at the M6 straps (0.80% with M5 straps every 5.4 um outside the lanes and no strap by the
+spine edge).
 
 Test
 ----

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/openroad.tcl
 source flow/lib/regions.tcl
+source flow/lib/scan.tcl
 source flow/$::env(BLOCK)/setup.tcl
 load_kit SS
 open_stage place_global
@@ -10,10 +11,19 @@ set_dont_use $dont_use_cells
 
 # The units are in place, so the fences go before any cell is added.
 release_fences
+puts "scan lockup latches: [stitch_scan_chains $scan_chain_count $scan_lockup_cell $::env(OUT_DIR)/scan_chains.json]"
 
 # PORT BUFFERS
-# Every switching port gets its own buffer beside the pin.
+# Every switching port gets its own buffer beside the pin. Every mode holds
+# scan_en and test_mode constant, and neither buffer_ports nor repair_design
+# touches a net under case analysis, which left scan_en driving every scan flop
+# unbuffered (7,914 pins, 16.9 ns of slew at SS). The case analysis is lifted
+# while the ports are buffered and the design rules repaired.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -buffer_cell $port_buffer
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 source flow/$design/eco.tcl

@@ -1,18 +1,47 @@
+# SHIFT HOLD
+# Hold in shift mode is repaired after the tree, in a session of its own.
+$(TILE_DIR)/hold_shift.key: $(TILE_DIR)/cts.key FORCE
+	$(call stage_key,$< flow/hold_shift.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
+$(TILE_DIR)/hold_shift.odb: $(TILE_DIR)/hold_shift.key $(TILE_DIR)/cts.odb
+	$(call run_openroad,gse_tile,hold_shift)
+
 # GLOBAL ROUTING
-# The tile routes from its clock tree, the top from its placement until it has a
-# tree of its own.
-$(TILE_DIR)/route_global.key: $(TILE_DIR)/cts.key FORCE
-	$(call stage_key,$< flow/route_global.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl,ROUTE_FROM=cts)
-$(TILE_DIR)/route_global.odb: export ROUTE_FROM = cts
-$(TILE_DIR)/route_global.odb: $(TILE_DIR)/route_global.key $(TILE_DIR)/cts.odb
+$(TILE_DIR)/route_global.key: $(TILE_DIR)/hold_shift.key FORCE
+	$(call stage_key,$< flow/route_global.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl,ROUTE_FROM=hold_shift)
+$(TILE_DIR)/route_global.odb: export ROUTE_FROM = hold_shift
+$(TILE_DIR)/route_global.odb: $(TILE_DIR)/route_global.key $(TILE_DIR)/hold_shift.odb
 	$(call run_openroad,gse_tile,route_global)
 
-$(TOP_DIR)/route_global.key: $(TOP_DIR)/place_detail.key FORCE
-	$(call stage_key,$< flow/route_global.tcl $(FLOW_LIB) $(TOP_SETUP),ROUTE_FROM=place_detail)
-$(TOP_DIR)/route_global.odb: export ROUTE_FROM = place_detail
-$(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.key $(TOP_DIR)/place_detail.odb
-	$(call run_openroad,lakeshore_gse,route_global)
-
-.PHONY: tile-route-global top-route-global
+.PHONY: tile-route-global
 tile-route-global: $(TILE_DIR)/route_global.odb
-top-route-global: $(TOP_DIR)/route_global.odb
+
+# DETAILED ROUTING AND FINAL FILES
+$(TILE_DIR)/route_detail.key: $(TILE_DIR)/route_global.key FORCE
+	$(call stage_key,$< flow/route_detail.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl)
+$(TILE_DIR)/route_detail.odb: $(TILE_DIR)/route_detail.key $(TILE_DIR)/route_global.odb
+	$(call run_openroad,gse_tile,route_detail)
+
+$(TILE_DIR)/final.key: $(TILE_DIR)/route_detail.key FORCE
+	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
+$(TILE_DIR)/final.odb: $(TILE_DIR)/final.key $(TILE_DIR)/route_detail.odb
+	$(call run_openroad,gse_tile,final)
+
+# GDS
+# The kit's cell layouts merged into the routed DEF by KLayout.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# def_to_gds(block, extra lefs, extra gds)
+define def_to_gds
+	@echo "$(1) gds: log in $(BUILD_DIR)/$(1)/gds.log"
+	@klayout -zz -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(2)" -rd gds="$(KIT_GDS) $(3)" \
+	  -rd def=$(BUILD_DIR)/$(1)/final.def -rd top=$(1) -rd out=$(BUILD_DIR)/$(1)/final.gds \
+	  -r scripts/def_to_gds.py > $(BUILD_DIR)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/gds.log; exit 1; }
+endef
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb scripts/def_to_gds.py
+	$(call def_to_gds,gse_tile,,)
+
+.PHONY: tile-route tile-final tile-gds
+tile-route: $(TILE_DIR)/route_detail.odb
+tile-final: $(TILE_DIR)/final.odb
+tile-gds: $(TILE_DIR)/final.gds

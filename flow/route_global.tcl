@@ -1,10 +1,16 @@
 source flow/lib/kit.tcl
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
-load_kit SS
+
+# Hold is repaired at FF once the tree exists, so that corner is loaded too.
+if {$::env(ROUTE_FROM) ne "place_detail"} {
+  load_kit {SS FF}
+} else {
+  load_kit SS
+}
 open_stage $::env(ROUTE_FROM)
 read_constraints func
-if {$::env(ROUTE_FROM) eq "cts"} {
+if {$::env(ROUTE_FROM) ne "place_detail"} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   read_constraints func
@@ -26,6 +32,22 @@ foreach {layers adjustment} $route_adjustments {
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage route_global_first
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The placement estimates miss the detours around the congested spine edge, so
+# setup and, once the tree exists, hold are repaired again on the routed wires.
+# The incremental router reroutes only the nets the repair touched.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
+if {$::env(ROUTE_FROM) ne "place_detail"} {
+  repair_timing -hold -hold_margin 4
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt
+global_connect
 write_guides $::env(OUT_DIR)/route_global.guide
 
 save_stage route_global

@@ -6,11 +6,15 @@ source flow/$::env(BLOCK)/setup.tcl
 # corner's clock-to-output times.
 set corner $::env(CORNER)
 load_kit $corner
-open_stage cts
+open_stage $::env(VIEWS_FROM)
 read_sdc constraints/$design.model.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEWS_FROM) eq "final"} {
+  read_spef $::env(OUT_DIR)/final.spef
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$corner -cell_name $design \

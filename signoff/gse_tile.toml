@@ -79,3 +79,53 @@ output_ns = [0.0, 4.5]
 name = ["scan_*", "test_mode"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# SCAN
+# The flow swaps every flop for a scan flop with its enable on scan_en and
+# stitches the chains to the scan ports, which the RTL declares with outputs
+# tied low. Equivalence holds scan_en low, the functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, lockup latches and chains are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a chain passes from one clock tree branch to another"
+
+# RESETS
+# Both resets enter two-stage synchronisers in their own domain. The core reset
+# is a synchronous input of the tile and is re-timed there like the ring reset.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset passes a two-stage synchroniser in its own domain"
+
+# In test mode the synchronisers are bypassed, so the tester drives each reset
+# from its port as a synchronous input.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture", "shift"]
+reason = "test mode bypasses the reset synchronisers, so reset comes straight from the port"
+
+# RING AND CORE
+# The ring node moves configuration words from ring_clk to core_clk and status
+# words back by toggle handshakes, with a level exchange for resets. Every toggle
+# and level leaves a flop and enters a two-stage synchroniser.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node*reset_report$*", "u_ring_node*reset_acknowledge$*", "u_ring_node*reset_demand$*",
+        "u_ring_node*status_request$*", "u_ring_node*status_acknowledge$*",
+        "u_ring_node*config_request$*", "u_ring_node*config_acknowledge$*"]
+reason = "toggle and level handshake between ring_clk and core_clk"
+
+# The words themselves are held while a toggle is in flight, and the receiving
+# register loads only on a transfer that the synchronised toggle shows.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node*status_hold*", "u_ring_node*config_hold*"]
+reason = "held words, loaded on the synchronised toggle of their own handshake"

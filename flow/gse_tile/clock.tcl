@@ -12,33 +12,6 @@ foreach clock_port {core_clk ring_clk} {
   }
 }
 
-# MULTIPLEXER SELECT
-# The multiplexers' select gate takes scan_en straight from the port, whose net
-# reaches every scan flop unbuffered (7,914 pins, 16.9 ns of slew at SS). Its slew
-# passed through the select gate into the late slew at the core tree's root
-# (413 ps). A buffer of its own at the select gate's input keeps it out.
-foreach iterm [[$block findNet scan_en] getITerms] {
-  set gate [$iterm getInst]
-  foreach output [$gate getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      foreach load [[$output getNet] getITerms] {
-        if {[[$load getInst] getMaster] eq [[ord::get_db] findMaster AO21x2_ASAP7_75t_L]} {
-          set select_gate $gate
-        }
-      }
-    }
-  }
-}
-set select_input [$select_gate findITerm B]
-set select_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] select_buffer]
-set select_net [odb::dbNet_create $block select_scan_en]
-[$select_buffer findITerm A] connect [$select_input getNet]
-[$select_buffer findITerm Y] connect $select_net
-$select_input disconnect
-$select_input connect $select_net
-$select_buffer setLocation {*}[$select_gate getLocation]
-$select_buffer setPlacementStatus PLACED
-
 # CLOCK TREE
 # One tree from each clock port through the tile's clock multiplexers and gates.
 # LVT buffers, with the root strong enough for the lane columns' flops. Dummy

@@ -70,8 +70,12 @@ puts [format "spine spans: vector %.1f-%.1f, queue %.1f-%.1f, candidate %.1f-%.1
   $lane_west $lane_east $queue_west $queue_east $candidate_west $candidate_east]
 
 # POWER GRID
-# Rails on M1 and M2, straps on M5 and M6, with M6 as the supply pins. The lane
-# columns draw the most current, so their M5 straps are twice as dense.
+# Rails on M1 and M2, straps on M5 and M6, with M6 as the supply pins. The drop
+# at placement (TT, input activity 0.2, 37 mW) read 0.80% with M5 straps every
+# 5.4 um and the lanes at twice that density. The rails between straps set most
+# of it, so M5 runs every 2.7 um over the whole tile. The port buffers along
+# the spine edge drew from an M5 span of 4.6 um above the last M6 strap, so one
+# more M6 strap runs close to that edge. Both together read 0.22%.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -79,10 +83,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
-  -offset [expr {$lane_west + 2.7}] -number_of_straps [expr {int(($lane_east - $lane_west) / 5.4)}]
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+  -offset [expr {$core_height - 1.2}] -number_of_straps 1
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}

@@ -20,6 +20,12 @@ set pin_layer_side M4
 # PLACEMENT
 set place_density 0.70
 
+# SCAN
+# Chains of this level's own flops, stitched after global placement. The lockup
+# latch is the kit's low-transparent latch.
+set scan_chain_count 8
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+
 # UNITS BY INSTANCE NAME
 # Patterns for get_cells; %d is the lane index or the vec_data bit.
 set lane_cells {u_distance_array/g_lane[%d].u_lane/*}

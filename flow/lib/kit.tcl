@@ -35,3 +35,5 @@ proc kit_lefs {} {
   }
   return $lefs
 }
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

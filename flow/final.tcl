@@ -1,0 +1,36 @@
+source flow/lib/kit.tcl
+source flow/lib/openroad.tcl
+source flow/$::env(BLOCK)/setup.tcl
+load_kit {SS FF}
+open_stage route_detail
+save_stage final
+
+# HAND-OFF FILES
+# The netlist leaves out fillers and taps, which have no logic.
+set out $::env(OUT_DIR)
+write_def $out/final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $out/final.v
+write_verilog -include_pwr_gnd -remove_cells [concat $fill_cells $tap_cell] $out/final.pg.v
+
+# PARASITICS
+# The kit's extraction rules have one process corner, used for both timing corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/final.spef
+
+# TIMING
+read_constraints func
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints func
+read_spef $out/final.spef
+report_stage final
+set report $out/final.timing.rpt
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  set line "final $corner: setup WNS [sta::format_time [sta::worst_slack_scene $scene max] 1] hold WNS [sta::format_time [sta::worst_slack_scene $scene min] 1] ps"
+  puts $line
+  set stream [open $report a]
+  puts $stream $line
+  close $stream
+}

@@ -1,0 +1,81 @@
+source flow/lib/kit.tcl
+source flow/lib/openroad.tcl
+source flow/$::env(BLOCK)/setup.tcl
+# LIBERTY
+# With SE held at 1, OpenSTA keeps only the clock gates' conditional CLK to GCLK
+# arc, which passes no rising edge, so every register behind a gate would go
+# untimed in this mode. The session reads run-time copies of the sequential
+# libraries without the conditions on those arcs. The tables are unchanged.
+proc clock_gate_libraries {corner folder} {
+  file mkdir $folder
+  set libraries {}
+  foreach library [corner_libraries $corner] {
+    if {[string match *_SEQ_* $library]} {
+      set copy $folder/[file tail $library]
+      set source [open $library r]
+      set target [open $copy.part w]
+      set cell ""
+      set pin ""
+      set group ""
+      while {[gets $source line] >= 0} {
+        regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell
+        regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin
+        regexp {^\s*(timing|internal_power)\s*\(} $line -> group
+        if {[string match ICG* $cell] && $pin eq "GCLK" && $group eq "timing" && [regexp {^\s*(when|sdf_cond)\s*:} $line]} {
+          continue
+        }
+        puts $target $line
+      }
+      close $source
+      close $target
+      file rename -force $copy.part $copy
+      set library $copy
+    }
+    lappend libraries $library
+  }
+  return $libraries
+}
+
+suppress_message STA 1212
+suppress_message PPL 70
+foreach lef [kit_lefs] {
+  read_lef $lef
+}
+foreach block $hard_blocks {
+  read_lef [hard_block_view $block lef]
+}
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach library [clock_gate_libraries $corner $::env(OUT_DIR)/lib] {
+    read_liberty -corner $corner $library
+  }
+  foreach block $hard_blocks {
+    read_liberty -corner $corner [hard_block_view $block $corner]
+  }
+}
+set_thread_count $::env(NUM_THREADS)
+open_stage cts
+read_constraints shift
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints shift
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+report_stage hold_shift_before
+
+# SHIFT HOLD
+# In shift mode every register runs on the partition's scan clock, so paths
+# between the core and ring domains become paths within one clock. The ring tree
+# is short (127 ps at FF against 317 ps in the core tree), so these paths and the
+# chains across the domains miss hold by up to 200 ps. The timer checks a scan
+# flop's D pin whatever its scan enable, so every such path is repaired here, in
+# a session of its own because the constraints of one mode can't be replaced by
+# another's in a session.
+repair_timing -hold -hold_margin 4
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage hold_shift
+estimate_parasitics -placement
+report_stage hold_shift
