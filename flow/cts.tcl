@@ -28,7 +28,7 @@ puts "scan inputs moved: [order_scan_chains_by_clock $::env(OUT_DIR)/scan_chains
 estimate_parasitics -placement
 
 # SETUP
-repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
+repair_setup
 
 # HOLD
 # A small margin covers the routed parasitics. With 10 ps the scan chains' direct
@@ -39,10 +39,10 @@ repair_timing -hold -hold_margin 4
 # LEGALISATION
 # Legalising the hold buffers cost 3 to 8 ps of setup on the port paths, so
 # setup is repaired once more on the legal placement.
-detailed_placement
+legalise
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
-detailed_placement
+repair_setup
+legalise
 check_placement -verbose
 
 # SUPPLIES

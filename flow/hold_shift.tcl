@@ -72,7 +72,7 @@ report_stage hold_shift_before
 # a session of its own because the constraints of one mode can't be replaced by
 # another's in a session.
 repair_timing -hold -hold_margin 4
-detailed_placement
+legalise
 check_placement -verbose
 global_connect
 

@@ -41,11 +41,11 @@ report_stage route_global_first
 # The incremental router reroutes only the nets the repair touched.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
+repair_setup
 if {$::env(ROUTE_FROM) ne "place_detail"} {
   repair_timing -hold -hold_margin 4
 }
-detailed_placement
+legalise
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt
 global_connect
 write_guides $::env(OUT_DIR)/route_global.guide

@@ -36,3 +36,52 @@ top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place-global: $(TOP_DIR)/place_global.odb
 top-place: $(TOP_DIR)/place_detail.odb
+
+# CLOCK TREE
+# The shared tree stage with the top's clock script: trees from every clock port,
+# the tile pins balanced against the tiles' own insertion delays, then repair.
+$(TOP_DIR)/cts.key: $(TOP_DIR)/place_detail.key FORCE
+	$(call stage_key,$< flow/cts.tcl $(FLOW_LIB) $(TOP_SETUP) flow/lakeshore_gse/clock.tcl)
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key $(TOP_DIR)/place_detail.odb
+	$(call run_openroad,lakeshore_gse,cts)
+
+# SHIFT HOLD
+# Hold in shift mode is repaired after the tree, in a session of its own, as in
+# the tile.
+$(TOP_DIR)/hold_shift.key: $(TOP_DIR)/cts.key FORCE
+	$(call stage_key,$< flow/hold_shift.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+$(TOP_DIR)/hold_shift.odb: $(TOP_DIR)/hold_shift.key $(TOP_DIR)/cts.odb
+	$(call run_openroad,lakeshore_gse,hold_shift)
+
+# GLOBAL ROUTING
+# From the tree and the shift-mode hold repair, with repair on the global-route
+# parasitics.
+$(TOP_DIR)/route_global.key: $(TOP_DIR)/hold_shift.key FORCE
+	$(call stage_key,$< flow/route_global.tcl $(FLOW_LIB) $(TOP_SETUP),ROUTE_FROM=hold_shift)
+$(TOP_DIR)/route_global.odb: export ROUTE_FROM = hold_shift
+$(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.key $(TOP_DIR)/hold_shift.odb
+	$(call run_openroad,lakeshore_gse,route_global)
+
+# DETAILED ROUTING AND FINAL FILES
+# Not to be run before the global route has no overflow and setup is nearly met.
+$(TOP_DIR)/route_detail.key: $(TOP_DIR)/route_global.key FORCE
+	$(call stage_key,$< flow/route_detail.tcl $(FLOW_LIB) $(TOP_SETUP))
+$(TOP_DIR)/route_detail.odb: $(TOP_DIR)/route_detail.key $(TOP_DIR)/route_global.odb
+	$(call run_openroad,lakeshore_gse,route_detail)
+
+$(TOP_DIR)/final.key: $(TOP_DIR)/route_detail.key FORCE
+	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.key $(TOP_DIR)/route_detail.odb
+	$(call run_openroad,lakeshore_gse,final)
+
+# The tiles' abstract and GDS join the kit's.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds scripts/def_to_gds.py
+	$(call def_to_gds,lakeshore_gse,$(TILE_DIR)/gse_tile.lef,$(TILE_DIR)/final.gds)
+
+.PHONY: top-cts top-hold-shift top-route-global top-route top-final top-gds
+top-cts: $(TOP_DIR)/cts.odb
+top-hold-shift: $(TOP_DIR)/hold_shift.odb
+top-route-global: $(TOP_DIR)/route_global.odb
+top-route: $(TOP_DIR)/route_detail.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds

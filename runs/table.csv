@@ -26,3 +26,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-tile-clock-tree select buffer,gse_tile,cts,0.8,0.0,9.8,,,6075
 2026-12-20-top-global-route rebuilt with the tuned tile views,lakeshore_gse,place_detail,3.8,0.0,29.5,,,90610
 2026-12-20-top-global-route rebuilt with the tuned tile views,lakeshore_gse,route_global,-185.5,-27234.9,29.8,12000,,90610
+2026-12-20-top-clock-tree 15.66 um strip and bump mesh,lakeshore_gse,place_global,-21.4,-21.4,-5.9,,,89091
+2026-12-20-top-clock-tree 15.66 um strip and bump mesh,lakeshore_gse,place_detail,0.4,0.0,30.8,,,90496
+2026-12-20-top-clock-tree tree before repair,lakeshore_gse,cts,-259.6,-12106.1,-138.3,,,90809
+2026-12-20-top-clock-tree placement routed without repair,lakeshore_gse,route_global,-222.0,-15021.8,31.0,35974,,90496
+2026-12-20-top-clock-tree beat by the centre channel,lakeshore_gse,place_detail,0.4,0.0,30.8,,,90545
+2026-12-20-top-clock-tree beat by the centre channel,lakeshore_gse,route_global,-186.3,-11318.4,31.0,3590,,90545
+2026-12-20-tile-scan-chains location order,gse_tile,cts,8.7,0.0,-4.8,,,6587
+2026-12-20-tile-scan-chains location order (two congestion iterations),gse_tile,route_global,,,,59768,,6587
+2026-12-20-tile-scan-chains clock order 10 ps margin,gse_tile,cts,2.2,0.0,4.7,,,6441
+2026-12-20-tile-scan-chains clock order 4 ps margin,gse_tile,cts,2.2,0.0,1.1,,,6241
+2026-12-20-tile-scan-chains committed flow,gse_tile,place_detail,0.3,0.0,27.1,,,5813
+2026-12-20-tile-scan-chains committed flow,gse_tile,cts,1.9,0.0,1.1,,,6241
+2026-12-20-tile-scan-chains committed flow shift mode,gse_tile,hold_shift,447.7,0.0,4.0,,,6283
+2026-12-20-tile-scan-chains committed flow,gse_tile,route_global,-13.1,-129.8,1.6,0,,6307

@@ -91,9 +91,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # POWER GRID
 # Rails on M1 and M2, M5 and M6 straps over the standard cells, M7 straps over
 # everything, down to the tiles' M6 supply pins and to the spine and strip, and
-# an M8/M9 mesh on top. The bumps sit on a 50 um pitch with VDD and VSS
-# alternating; the M9 pairs repeat every 25 um, so every bump has a strap of its
-# own supply under it. This is a first grid, before the pads are placed.
+# an M8/M9 mesh under the bumps.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -104,8 +102,33 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.25
+
+# BUMP MESH
+# The bumps are taken as an array on a 50 um pitch centred on the die, VDD and
+# VSS alternating along both axes, each on a 20 um landing pad. Under every
+# column of pads M9 has two VSS and VDD pairs, so that a pad covers two straps
+# of its own supply, and one pair midway between columns. M8 does the same under
+# the rows. Both layers take straps of at most 2 um, with 1 um between wide
+# straps, so the straps are 1.8 um wide at 1.2 um spacing. The two pairs under a
+# pad stand 4 um apart: pdngen dropped the first strap of a pair placed 1.2 um
+# from the pair before it.
+set bump_pitch 50.0
+set bump_columns [expr {int(floor($die_width / $bump_pitch))}]
+set bump_rows [expr {int(floor($die_height / $bump_pitch))}]
+set bump_west [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_south [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+puts [format "bumps: %d x %d from (%.2f, %.2f) um, pitch %.0f um" \
+  $bump_columns $bump_rows $bump_west $bump_south $bump_pitch]
+set strap_width 1.8
+set strap_spacing 1.2
+set pair [expr {2 * ($strap_width + $strap_spacing)}]
+foreach {layer first} [list M9 [expr {$bump_west - $margin}] M8 [expr {$bump_south - $margin}]] {
+  foreach shift [list [expr {-1.5 * $pair}] [expr {0.5 * $pair - 2.0}] \
+    [expr {0.5 * $bump_pitch - 0.5 * $pair}]] {
+    add_pdn_stripe -grid top -layer $layer -width $strap_width -spacing $strap_spacing \
+      -pitch $bump_pitch -offset [expr {fmod($first + $shift + $bump_pitch, $bump_pitch)}]
+  }
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -18,8 +18,11 @@ set spine_height 60.0
 set end_width 12.0
 # The strip's cells sit thinner than the spine's, because the query broadcast
 # bus runs along the strip over the vector slices and took over half of its
-# horizontal wiring at the first global route.
-set strip_fill 0.45
+# horizontal wiring at the first global route. At 0.45 (13.50 um) the strip
+# still overflowed under the inner columns' vector slices, where the bus to the
+# outer columns passes, and links had no horizontal track there to jog onto
+# their tile pins.
+set strip_fill 0.38
 set spine_fill 0.55
 set macro_keepout 1.0
 
@@ -38,6 +41,20 @@ set place_density 0.65
 # 0.17 fF a micron) adds about 20 ps of its own over 100 um, and four times that
 # over 200 um.
 set max_wire_length 100
+
+# REPAIR AFTER PLACEMENT
+# Repeaters over a tile land up to half a tile (72 x 38 um) from the nearest row.
+# Long-wire repeaters stay, and setup repair after the tree works on the worst
+# paths only: the first pass over every failing endpoint ran six minutes without
+# a change.
+set legalise_reach {72 38}
+set setup_repair_options {-skip_buffer_removal -repair_tns 0 -max_passes 4}
+
+# SCAN
+# Chains of this level's own flops, stitched after global placement. The lockup
+# latch is the kit's low-transparent latch.
+set scan_chain_count 8
+set scan_lockup_cell DLLx1_ASAP7_75t_R
 
 # UNITS BY INSTANCE NAME
 # Patterns for get_cells; %d is the tile index.

@@ -68,3 +68,24 @@ proc hard_block_view {block view} {
   }
   return $folder/${block}_$view.lib
 }
+
+# Setup repair with the block's own options, where its setup sets
+# setup_repair_options (the top keeps its long-wire repeaters).
+proc repair_setup {} {
+  set options {}
+  if {[info exists ::setup_repair_options]} {
+    set options $::setup_repair_options
+  }
+  repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100 {*}$options
+}
+
+# Legalisation within the block's reach (um, x and y), where its setup sets
+# legalise_reach: a repeater over a tile at the top lands up to half a tile from
+# the nearest row.
+proc legalise {} {
+  if {[info exists ::legalise_reach]} {
+    detailed_placement -max_displacement $::legalise_reach
+  } else {
+    detailed_placement
+  }
+}

@@ -1,0 +1,295 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tiles [lmap tile {0 1 2 3 4 5 6 7} {$block findInst [format $tile_instance $tile]}]
+
+# Gates in the fan-in of NET's driver, up to DEPTH gates back, stopping at ports
+# and at the tree's own buffers. Other buffers are passed through and not
+# counted, since the tree builder buffers long wires between the gates.
+proc fanin_cells {net depth} {
+  set found {}
+  set nets [list $net]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    while {[llength $nets] > 0} {
+      set current [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      set driver [$current getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {$inst in $found || [string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set buffer [string match BUF* [[$inst getMaster] getName]]
+      if {!$buffer} {
+        lappend found $inst
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          if {$buffer} {
+            lappend nets [$iterm getNet]
+          } else {
+            lappend next [$iterm getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# CLOCK MULTIPLEXERS
+# Synthesis maps each of the top's two clock multiplexers to an OAI21 and a
+# NAND2x1, and the NAND2 drives the root of the top's register tree. It takes a
+# cell of twice the drive, as the tile's multiplexers do.
+set mux_nets [lmap name {top_core_clk top_ring_clk} {$block findNet $name}]
+foreach net $mux_nets {
+  set mux [[$net getFirstOutput] getInst]
+  if {[regexp {^NAND2x1_ASAP7_75t_[LR]$} [[$mux getMaster] getName]]} {
+    $mux swapMaster [$db findMaster NAND2x2_ASAP7_75t_L]
+  }
+}
+
+# The placer left the gates of each multiplexer apart, and the tree builder then
+# buffered the wire between them. They are moved beside their functional clock
+# port (core_clk at the south centre, ring_clk at the west end), where each tree
+# starts; legalisation after the tree finds them rows.
+foreach net $mux_nets port {core_clk ring_clk} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {max([$box xMin], [[$block getCoreArea] xMin])}]
+  set y [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  foreach inst [fanin_cells $net 2] {
+    $inst setLocation $x $y
+  }
+}
+
+# CLOCK TREES
+# A tree from each clock port: core_clk and ring_clk to the eight tiles and
+# through the top's clock multiplexers to the top's registers, each shift phase
+# to its two tiles (scan_clk0 also to the top's multiplexers). Each tile pin is
+# taken with the insertion delay that the tile's timing model gives it. LVT
+# buffers, as in the tile, and no dummy loads.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
+
+# GATED AND UNGATED REGISTERS
+# The tree builder meets the clock gates' branches by a chain of delay buffers
+# ahead of the ungated registers' tree, and the chain came out one buffer too
+# long: the ungated registers arrived 21 ps after the gated ones on average at
+# SS. The chain is shortened from its head while the gap is above half the head
+# buffer's delay, as in the tile.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Mean SS arrival of the top's gated and ungated registers of CLOCK, in seconds.
+proc branch_means {clock} {
+  set sums {gated 0.0 free 0.0}
+  set counts {gated 0 free 0}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set side [expr {[clock_gate_of [sta::sta_to_db_pin $pin]] eq "" ? "free" : "gated"}]
+    dict set sums $side [expr {[dict get $sums $side] + [dict get $corners SS]}]
+    dict incr counts $side
+  }
+  return [list [expr {[dict get $sums gated] / [dict get $counts gated]}] \
+    [expr {[dict get $sums free] / [dict get $counts free]}]]
+}
+
+proc pin_arrival {iterm clock corner} {
+  set pin [sta::find_pin [$iterm getName /]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $times $clock $corner]
+}
+
+set_propagated_clock [all_clocks]
+set regs_root [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_regs_*core_clk] 0]
+while {$regs_root ne ""} {
+  estimate_parasitics -placement
+  set head ""
+  set net [[[$block findInst $regs_root] findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]]} {
+      break
+    }
+    set head [$driver getInst]
+    set net [[$head findITerm A] getNet]
+  }
+  lassign [branch_means core_clk] gated free
+  if {$head eq ""} {
+    puts [format "Ungated registers %.1f ps after the gated ones, no delay buffer left" [expr {($free - $gated) * 1e12}]]
+    break
+  }
+  set step [expr {[pin_arrival [$head findITerm Y] core_clk SS] - [pin_arrival [$head findITerm A] core_clk SS]}]
+  puts [format "Ungated registers %.1f ps after the gated ones, head delay buffer %.1f ps" \
+    [expr {($free - $gated) * 1e12}] [expr {$step * 1e12}]]
+  if {$free - $gated < $step / 2} {
+    break
+  }
+  set chain [[$head findITerm Y] getNet]
+  set input [[$head findITerm A] getNet]
+  foreach iterm [$chain getITerms] {
+    if {[$iterm getInst] ne $head} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $chain
+}
+
+# TILE PINS AGAINST THE TOP'S REGISTERS
+# A tile's registers are clocked at its pin's arrival plus its own insertion delay, which
+# should meet the mean arrival at the top's registers, so that the port budgets
+# of both levels count from one time. The insertion delay is taken midway
+# between the minimum and maximum clock tree paths of the tile's timing model.
+# Where the tiles come late, buffers go in front of the multiplexer input; where
+# they come early, in front of each tile pin, one at a time while the gap is
+# above half a buffer's delay. Balanced at SS, since setup sets the period.
+set tile_insertions {}
+proc tile_insertion {pin corner} {
+  if {[dict exists $::tile_insertions $pin $corner]} {
+    return [dict get $::tile_insertions $pin $corner]
+  }
+  set stream [open [hard_block_view gse_tile $corner]]
+  set text [read $stream]
+  close $stream
+  regexp {time_unit\s*:\s*"1(\w+)"} $text -> unit
+  set scale [dict get {ps 1e-12 ns 1e-9} $unit]
+  if {![regexp -indices "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text place]} {
+    error "no pin $pin in the tile's timing model at $corner"
+  }
+  set start [lindex $place 0]
+  set end [string length $text]
+  if {[regexp -indices -start [lindex $place 1] {\mpin\s*\(} $text next]} {
+    set end [lindex $next 0]
+  }
+  set group [string range $text $start $end]
+  set delays {}
+  foreach type {min max} {
+    set at [string first "${type}_clock_tree_path" $group]
+    if {$at < 0 || ![regexp -start $at {values\s*\(\s*"\s*([0-9.eE+-]+)} $group -> value]} {
+      error "no ${type}_clock_tree_path on the tile's $pin pin at $corner"
+    }
+    lappend delays [expr {$value * $scale}]
+  }
+  set delay [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+  dict set ::tile_insertions $pin $corner $delay
+  return $delay
+}
+
+
+# The multiplexer input that CLOCK_PORT's tree drives, found from the
+# multiplexer output back through the gates (not the buffers) to the tree.
+proc multiplexer_input {mux_net clock_port} {
+  set port_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+  foreach inst [fanin_cells $mux_net 3] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne $port_net} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {$net eq $port_net} {
+        return $iterm
+      }
+    }
+  }
+  error "no input of the multiplexer at [$mux_net getName] comes from $clock_port"
+}
+
+# A buffer in front of ITERM, placed at LOCATION {x y} (database units).
+proc delay_buffer {iterm location name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Mean gap at CORNER between the tiles' registers (pin arrival and insertion)
+# and the top's registers, in seconds; positive when the tiles come late.
+proc tile_gap {clock tile_pins corner} {
+  set means [lindex [::clock_arrival::measure $clock] 2]
+  set sum 0.0
+  foreach iterm $tile_pins {
+    set sum [expr {$sum + [pin_arrival $iterm $clock $corner] + [tile_insertion [[$iterm getMTerm] getName] $corner]}]
+  }
+  return [expr {$sum / [llength $tile_pins] - [dict get $means $corner]}]
+}
+
+proc balance_tiles {clock clock_port tile_pin mux_net tiles} {
+  set tile_pins [lmap tile $tiles {$tile findITerm $tile_pin}]
+  set entry [multiplexer_input $mux_net $clock_port]
+  set count 0
+  while {1} {
+    estimate_parasitics -placement
+    set gap [tile_gap $clock $tile_pins SS]
+    if {$count == 0} {
+      set step 20e-12
+    } else {
+      set step [expr {abs([pin_arrival [$last findITerm Y] $clock SS] - [pin_arrival [$last findITerm A] $clock SS])}]
+    }
+    puts [format "%s: tile registers %.1f ps from the top's registers at SS (%d delay buffers)" \
+      $clock [expr {$gap * 1e12}] $count]
+    if {abs($gap) < $step / 2 || $count >= 12} {
+      break
+    }
+    if {$gap > 0} {
+      set last [delay_buffer $entry [[$entry getInst] getLocation] ${clock}_delay_top$count]
+    } else {
+      foreach iterm $tile_pins {
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set last [delay_buffer $iterm $location ${clock}_delay_[[$iterm getInst] getName]_$count]
+      }
+    }
+    incr count
+  }
+  set gaps {}
+  foreach corner {SS FF} {
+    lappend gaps [format "%s %.1f ps" $corner [expr {[tile_gap $clock $tile_pins $corner] * 1e12}]]
+  }
+  puts "$clock: tile registers from the top's registers: [join $gaps {, }]"
+}
+
+balance_tiles core_clk core_clk core_clk [$block findNet top_core_clk] $tiles
+balance_tiles ring_clk ring_clk ring_clk [$block findNet top_ring_clk] $tiles
+
+# The first shift phase clocks the top's registers through the core clock
+# multiplexer and tiles 0 and 7 directly, so it is balanced with the shift
+# mode's case analysis, which is then undone for the functional mode.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+balance_tiles scan_clk0 scan_clk0 scan_clk [$block findNet top_core_clk] [list [lindex $tiles 0] [lindex $tiles 7]]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
