@@ -131,3 +131,5 @@ endef
 handoff: handoff-tile handoff-top
 handoff-tile: $(TILE_DIR)/final.gds $(TILE_DIR)/views.done
 	$(call handoff_files,gse_tile)
+handoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/views.done
+	$(call handoff_files,lakeshore_gse)

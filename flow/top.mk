@@ -85,3 +85,17 @@ top-route-global: $(TOP_DIR)/route_global.odb
 top-route: $(TOP_DIR)/route_detail.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
+
+# TIMING MODELS AND ABSTRACT
+# One corner a session, from the routed top, for the chip's integration.
+$(TOP_DIR)/views.key: $(TOP_DIR)/final.key FORCE
+	$(call stage_key,$< flow/views.tcl $(FLOW_LIB) constraints/lakeshore_gse.model.sdc,VIEWS_FROM=final)
+$(TOP_DIR)/views.done: export VIEWS_FROM := final
+$(TOP_DIR)/views.done: $(TOP_DIR)/views.key $(TOP_DIR)/final.odb
+	$(call run_openroad,lakeshore_gse,views,SS)
+	$(call run_openroad,lakeshore_gse,views,FF)
+	$(call run_openroad,lakeshore_gse,views,TT)
+	@touch $@
+
+.PHONY: top-views
+top-views: $(TOP_DIR)/views.done

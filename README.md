@@ -8,28 +8,30 @@ sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 
 ![The placed top: eight tiles (grey) in two rows facing the spine, the crossbar (orange) and home queue (red) at the spine centre, the bank slices (blue) in the south strip, the query register (green) at its centre, and the controller port and ring node (purple) at the west end](runs/top-placed.png)
 
-The design is not signed off. This milestone takes both levels to detailed placement; routing,
-scan stitching, the power grid and the full sign-off run come next.
+The design is not signed off. This milestone takes both levels towards GDS: scan chains,
+clock trees, shift-mode hold, power grids and the routing, GDS and hand-off stages are in the
+flow; the tile is in detailed routing and the top has its clock tree. RTL is unchanged since
+b9eee41 and is not yet declared frozen.
 
 ## Targets and measured figures
 
-Figures are from commit b333506 (RTL of b9eee41; a64e5da later folds two identical FIFO modules into one without changing logic) and the runs named in the table; each run's record is under
+Figures are from commit d43d11e and the runs named in the table; each run's record is under
 `runs/`.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
-| cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full, 1,999.0 from every tile's first distance | top bench `workload` |
+| cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
-| placed setup at SS, 5% OCV, uncertainty, scan flops (this milestone) | -42 ps or better | tile -7.0 ps, top +3.8 ps (TNS 0) | `make tile-place`, `make top-place`; runs/2026-12-20-top-placement.rst |
-| tile after its clock tree, SS and FF | no negative slack | setup +0.8 ps, hold +28.2 ps (SS) and +9.8 ps (FF), skew 73 ps | `make tile-cts`; runs/2026-12-20-tile-clock-tree.rst |
-| top global route | no overflow | 12,000 overflow, setup -185.5 ps with global-route parasitics | `make top-route-global`; runs/2026-12-20-top-global-route.rst |
+| tile setup and hold at SS and FF, 5% OCV, uncertainty | no negative slack | after the tree +1.9 ps setup, +4.4 ps (SS) and +1.1 ps (FF) hold; after global route and repair -13.1 ps setup (TNS -129.8 ps), +1.6 ps hold | `make tile-route-global`; runs/2026-12-20-tile-scan-chains.rst |
+| tile shift-mode hold | no negative slack | +4.0 ps over SS and FF after its repair, before routing | the same run |
+| top global route | no overflow | 3,590 in a scratch run with the query beats through the centre channel (12,000 before) | runs/2026-12-20-top-clock-tree.rst |
 | setup and hold in every mode, SS and FF, routed | no negative slack | not measured (not routed) | |
-| SLVT share | at most 28% per level and cluster | tile 0.02%, top 0.20%, cluster 0.05% (placed) | `make slvt` |
-| static IR drop, both loads | 0.4% tile, 2.0% top | not measured | |
-| scan | 8 chains a partition, within 2%, lockup latches | scan flops in place, chains not stitched | |
-| bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels | sign-off mutants check, CI run of commit b333506 |
-| bench coverage (from RTL freeze) | 90% lines and branches | tile 100% and 99.5%; top 99.5% and 97.4% | sign-off coverage check |
+| SLVT share | at most 28% per level and cluster | tile 0.02%, top 0.20%, cluster 0.05% (placed, last milestone) | `make slvt` |
+| static IR drop, both loads | 0.4% tile, 2.0% top | tile 0.22% in the router's analysis at an estimated 37 mW (TT, activity 0.2); sign-off drop not measured | runs/2026-12-20-tile-scan-chains.rst |
+| scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), 6 lockup latches; top 1,170 to 1,171 (0.09%), 8 | `make scan-check` on the tile's clock-tree database; top on a scratch placement |
+| bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels | sign-off mutants check on the benches of commit ae93806 |
+| bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 99.7% (two exclusions with reasons) | sign-off coverage check, `make function` |
 | cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised | runs/2026-12-20-tile-first-synthesis.rst |
 | cells, top's own | planned 20,000, corrected to 46,000 | 45,848 synthesised | runs/2026-12-20-top-synthesis.rst |
 
@@ -38,33 +40,38 @@ Figures are from commit b333506 (RTL of b9eee41; a64e5da later folds two identic
 
 ## Closed and open
 
-Closed in this milestone:
+Closed:
 
 - Specification, interface and design review (R1 to R18) in `doc/`.
 - RTL of both levels at full size, with clock gates, clock multiplexers and synchronisers behind
   wrappers and scan ports declared.
 - The Python reference model, and Murphi models of the message network and the home queue insert
   pipeline (`make model`, about 2.5 minutes).
-- Self-checking benches of both levels (11 tile runs, 12 top runs), the 16-lane tile check
-  (`make lanes16`), the latency test, mutants in CI.
-- Constraints for `func`, `shift` and `capture` at both levels, and the Tcl flow through detailed
-  placement of the tile and the top, with floorplans from the data flow.
-- Sign-off's early checks pass on the placed tile and on the top's netlist. A whole tile run ends
-  SIGNOFF OPEN: lock, design, bench, coverage, mutants, size and goals pass, and every layout
-  check is listed in `signoff/pending`.
+- Self-checking benches of both levels (12 runs each, the shift workload runs among them), the
+  16-lane tile check (`make lanes16`), the latency test, mutants and coverage in CI.
+- Constraints for `func`, `shift` and `capture` at both levels.
+- The flow: synthesis, floorplan, placement, scan stitching by location and its reorder by clock
+  arrival after the tree, `scan_en` buffering, clock trees, shift-mode hold repair, global route
+  with repair, and the detailed routing, fill, final files, GDS and hand-off stages
+  (`make handoff`).
+- Project checks, each seen to fail on a bad input: scan chains (`make scan-check`), scan shift
+  simulation through every chain (`make scan-shift`), four-state reset (`make reset-check`), flat
+  timing of the cluster (`make flat-timing`), clock insertion and skew (`make clock-report`),
+  SLVT share, latency and the floorplan rules.
 
 Open:
 
-- Detailed routing, the top's clock tree, scan stitching, power grids, drop analysis, GDS and
-  hand-off views. Every such sign-off item is listed in `signoff/pending`.
-- The top's global route still overflows (12,000, mostly under the inner columns' vector slices,
-  where the query broadcast bus passes), and timing after it needs repair on global-route
-  parasitics (runs/2026-12-20-top-global-route.rst).
-- `scan_en` is not yet buffered to its 7,914 sinks in the tile, and the tile's hold buffers come
-  mostly from input minimum delays of zero (runs/2026-12-20-tile-clock-tree.rst).
-- The shift workload runs for the shift-load variant (`-D load=shift`) are not written yet.
-- The top's early check cannot judge paths into the tiles, since CI does not build the tile's
-  timing model.
+- The tile's detailed routing is slow (14,573 violations after the first pass, mostly M2 and M3,
+  36 minutes on 8 threads) and had not finished at d43d11e. No level has a GDS, a whole sign-off
+  run, hand-off views, drop figures of either load or flat timing yet. Every such sign-off item is
+  listed in `signoff/pending`.
+- The top: its clock tree leaves the crossbar's clock-gate enables 240 ps short before repair;
+  the global route still overflows under the inner columns' vector slices; `ring_rst_n` to the far
+  tiles misses its one-period bound by 186 ps at global route (runs/2026-12-20-top-clock-tree.rst).
+- The tile's setup at global route misses by 13.1 ps on `adj_req_ready` to the request registers.
+- RTL freeze is not declared; the top's crossbar clock-gate enables and the ring reset to the far
+  tiles may need RTL changes.
+- `gse_crossbar.sv` line 173 (`DROPPED_STEPS` saturating) is not covered: it needs 65,536 drops.
 - Mutants of other draws (sign-off's `--seed 1` and `--seed 2`) leave survivors: top 28 of 30 and
   27 of 30, tile 28 of 30 and 27 of 30. Those that no port can show: an always-on clock-gate
   enable in the adder tree's first level (the extra load is overwritten before use), an OR term in
@@ -80,13 +87,13 @@ Open:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `gse_pkg.sv` holds formats, `LANES` and the ring map |
-| `tb/` | the self-checking benches of both levels and the bank-array model; `tb/pending` lists known bench misses |
+| `tb/` | the self-checking benches of both levels, the bank-array model, and the benches of the scan shift and four-state reset checks |
 | `model/` | Python reference model (`gse_model.py`, `gse_cluster.py`) and the Murphi models (`model/murphi/`) |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `capture`), arranged by clock and interface |
-| `flow/` | our Tcl flow: shared stage scripts and procs, and a setup, floorplan, clock and ECO file per block |
+| `flow/` | our Tcl flow: shared stage scripts and procs, a setup, floorplan, clock and ECO file per block, and the make rules of each level |
 | `signoff/` | sign-off configuration per level, the locked limits, and `signoff/pending` |
 | `designs/` | design descriptions read by sign-off |
-| `scripts/` | project checks: latency, floorplan rules, 16-lane compare, models |
+| `scripts/` | project checks (latency, floorplan rules, scan chains and shift, four-state reset, flat timing, clock report, SLVT share, 16-lane compare, models) and the GDS and picture scripts |
 | `tests/` | bench case files (generated by the reference model), the latency bench, bad inputs for the checks |
 | `doc/` | specification, interface, design review |
 | `runs/` | run records, `runs/table.csv`, layout pictures |
@@ -94,16 +101,19 @@ Open:
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD, Yosys with
-`read_slang`, Verilator, Python 3, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7` (used in place; run-time copies go under `build/`). `make model`
-also needs `rumur` (Debian package).
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (used in place; run-time copies go under
+`build/`). `make model` also needs `rumur` (Debian package).
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: both levels' lock, design and bench checks, mutants, tile-to-tile latency, the tile's flow to global placement, the floorplan rules and their bad-input case, and sign-off's early checks on the placed tile and the top's netlist |
-| `make tile-place`, `make top-place` | synthesis, floorplan, global and detailed placement of each level |
+| `make ci` | the test command that CI runs: both levels' lock, design, bench and coverage checks, mutants, tile-to-tile latency, the tile's flow to global placement, the floorplan rules and their bad-input case, sign-off's early checks on the placed tile and the top's netlist, and the reset check's bad-input case |
+| `make tile-gds`, `make top-gds` | each level from synthesis to its GDS; `make tile-route-global` and the like stop at a stage |
+| `make signoff` | both levels to GDS, sign-off on each level for both loads, then the project's checks and their bad-input cases; `make signoff-verdict` fails on any FAIL |
+| `make handoff` | GDS, abstract, Liberty of each corner, netlist, SPEF and one SDC a mode under `build/NAME/handoff` |
+| `make scan-check`, `make scan-shift`, `make reset-check`, `make flat-timing`, `make clock-report` | the project's own checks, each with a `-test` target that shows it failing on a bad input |
 | `make model` | the Murphi models (outside CI) |
 | `make lanes16` | the tile bench at 16 lanes |
 
