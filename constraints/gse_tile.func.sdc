@@ -13,9 +13,14 @@ source constraints/gse_tile.budgets.sdc
 source constraints/gse_tile.crossings.sdc
 
 # SCAN CHAIN ENDS
-# The chip drives scan_in and samples scan_out only in shift mode. Here the
-# chains' first and last flops run on the functional clocks, so the setup
-# checks between them and the scan_clk budgets at the ports are not timed. Hold
-# stays checked.
-set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# The chip drives scan_in and samples scan_out on scan_clk only in shift mode.
+# Here the chains' first and last flops run on the functional clocks and the
+# scan clock is stopped, so the paths between scan_clk and those clocks are
+# crossings of clocks that never run together. One shift period bounds them.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {core_clk ring_clk}]
+# The same bound from the functional clocks to scan_clk.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks {core_clk ring_clk}] -to [get_clocks scan_clk]
+# Hold has no meaning between clocks that never run together.
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {core_clk ring_clk}]
+# As above, from the functional clocks to scan_clk.
+set_false_path -hold -from [get_clocks {core_clk ring_clk}] -to [get_clocks scan_clk]

@@ -138,3 +138,24 @@ budget 500 ps) and end on the enables of the 32 ``adj_req_vertex_q`` registers.
 Detailed routing of this database is slow: the first pass ended with 14,573
 violations, mostly on M2 and M3 (end-of-line keep-out, spacing and shorts), in
 36 minutes on 8 threads, and the second pass took about 50 minutes.
+
+Scan chain ends in func and capture modes
+-----------------------------------------
+
+With the chains stitched, sign-off's early check on the tile's clock-tree
+database failed ``constrained`` in func and capture modes:
+
+.. code-block:: text
+
+   fail crossings/func: scan_clk to core_clk: no bound on the paths to msg_in_data_q[35]$_DFFE_PP_/SI, msg_in_data_q[36]$_DFFE_PP_/SI and 6 more
+
+The setup false paths on ``scan_in`` and ``scan_out`` removed the only bound on
+these paths, and the hold check that stayed counted ``scan_in`` from the ideal
+edge of ``scan_clk``, which has no register in those modes: the tree stage
+repaired -363 ps on each chain's first flop with a string of hold buffers. The
+scan clock and the functional clocks never run together, so the paths between
+them are now bounded by one shift period with ``set_max_delay
+-ignore_clock_latency`` and have no hold check, as at the top. The early check
+on the same database with those constraints passes ``constrained``,
+``exceptions`` and ``sdc``. The tile has not been run through the flow with
+them yet.

@@ -40,3 +40,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-tile-scan-chains committed flow,gse_tile,cts,1.9,0.0,1.1,,,6241
 2026-12-20-tile-scan-chains committed flow shift mode,gse_tile,hold_shift,447.7,0.0,4.0,,,6283
 2026-12-20-tile-scan-chains committed flow,gse_tile,route_global,-13.1,-129.8,1.6,0,,6307
+2026-12-20-top-flow-to-global-route,lakeshore_gse,place_global,-15.7,-20.0,-6.5,,,89110
+2026-12-20-top-flow-to-global-route,lakeshore_gse,place_detail,2.7,0.0,30.6,,,90577
+2026-12-20-top-flow-to-global-route tree before repair,lakeshore_gse,cts,-239.6,-11329.3,-440.4,,,90896
+2026-12-20-top-flow-to-global-route,lakeshore_gse,cts,-63.4,-8506.9,-249.8,,,92543
+2026-12-20-top-flow-to-global-route shift mode,lakeshore_gse,hold_shift,7.8,0.0,3.8,,,92675
