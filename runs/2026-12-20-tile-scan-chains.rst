@@ -135,9 +135,27 @@ branches, which both run on ``scan_clk`` in that mode, and the chains across
 them. The setup misses left at global route start at ``adj_req_ready`` (input
 budget 500 ps) and end on the enables of the 32 ``adj_req_vertex_q`` registers.
 
-Detailed routing of this database is slow: the first pass ended with 14,573
-violations, mostly on M2 and M3 (end-of-line keep-out, spacing and shorts), in
-36 minutes on 8 threads, and the second pass took about 50 minutes.
+Detailed routing of this database is slow and converges poorly. On 8 threads the
+first pass ended with 14,573 violations in 36 minutes, the second with 3,124
+after 53 minutes in all, and the third still held about 2,500 after another 38
+minutes. The second pass's table:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     79      0     40      0      1      0
+   EOL                  0    113      0     50      0     37      0      1      0      0
+   Metal Spacing       81     37      0    822      0     90      0     19      0      1
+   Recheck              4    260      0    205      0     30      0      0      0      0
+   Short                0     63      2    146      1     86      0      4      0      0
+   eolKeepOut           0    585      0    165      0    199      0      3      0      0
+
+Spacing on M3 and end-of-line keep-out on M2 lead. The M5 straps, now every
+2.7 um, drop a via stack from M2 to M5 at each crossing with a row's rail, which
+takes M3 and M4 track segments every 0.54 um along each strap. That is the first
+cause to test: a drop comparison and a routed patch with fewer stacks (straps
+every 5.4 um outside the lanes with the extra M6 strap read 0.44%). The run was
+stopped at the end of the session; no routed tile exists yet.
 
 Scan chain ends in func and capture modes
 -----------------------------------------

@@ -15,7 +15,8 @@ b9eee41 and is not yet declared frozen.
 
 ## Targets and measured figures
 
-Figures are from commit d43d11e and the runs named in the table; each run's record is under
+Figures are from the runs named in the table, made with the scripts of commit d43d11e (the tile's
+scan-clock constraints changed after them, in b95b896); each run's record is under
 `runs/`.
 
 | target | limit | measured | from |
@@ -25,7 +26,8 @@ Figures are from commit d43d11e and the runs named in the table; each run's reco
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
 | tile setup and hold at SS and FF, 5% OCV, uncertainty | no negative slack | after the tree +1.9 ps setup, +4.4 ps (SS) and +1.1 ps (FF) hold; after global route and repair -13.1 ps setup (TNS -129.8 ps), +1.6 ps hold | `make tile-route-global`; runs/2026-12-20-tile-scan-chains.rst |
 | tile shift-mode hold | no negative slack | +4.0 ps over SS and FF after its repair, before routing | the same run |
-| top global route | no overflow | 3,590 in a scratch run with the query beats through the centre channel (12,000 before) | runs/2026-12-20-top-clock-tree.rst |
+| top after its tree, SS and FF | no negative slack | setup -63.4 ps (crossbar clock-gate enables), hold -249.8 ps at FF (tile scan ports in func mode); shift-mode hold +3.8 ps after its repair | `make top-route-global`; runs/2026-12-20-top-flow-to-global-route.rst |
+| top global route | no overflow | 3,590 in a scratch run with the query beats through the centre channel (12,000 before); the committed flow's route had not cleared its overflow | runs/2026-12-20-top-clock-tree.rst |
 | setup and hold in every mode, SS and FF, routed | no negative slack | not measured (not routed) | |
 | SLVT share | at most 28% per level and cluster | tile 0.02%, top 0.20%, cluster 0.05% (placed, last milestone) | `make slvt` |
 | static IR drop, both loads | 0.4% tile, 2.0% top | tile 0.22% in the router's analysis at an estimated 37 mW (TT, activity 0.2); sign-off drop not measured | runs/2026-12-20-tile-scan-chains.rst |
@@ -61,13 +63,20 @@ Closed:
 
 Open:
 
-- The tile's detailed routing is slow (14,573 violations after the first pass, mostly M2 and M3,
-  36 minutes on 8 threads) and had not finished at d43d11e. No level has a GDS, a whole sign-off
-  run, hand-off views, drop figures of either load or flat timing yet. Every such sign-off item is
+- The tile's detailed routing converges poorly: 14,573 violations after the first pass, 3,124
+  after the second and about 2,500 during the third (mostly M3 spacing and M2 end-of-line), over
+  90 minutes on 8 threads; the M2 to M5 via stacks under the 2.7 um M5 straps are the first cause
+  to test (runs/2026-12-20-tile-scan-chains.rst). No level has a GDS, a whole sign-off run,
+  hand-off views, drop figures of either load or flat timing yet. Every such sign-off item is
   listed in `signoff/pending`.
-- The top: its clock tree leaves the crossbar's clock-gate enables 240 ps short before repair;
-  the global route still overflows under the inner columns' vector slices; `ring_rst_n` to the far
-  tiles misses its one-period bound by 186 ps at global route (runs/2026-12-20-top-clock-tree.rst).
+- The tile's scan-clock crossings in func and capture modes now carry a one-period bound and no
+  hold check (sign-off's early check passes on the tile's clock-tree database); the tile has not
+  been run through the flow with them.
+- The top: the crossbar's clock gates sit about 240 ps earlier in the tree than the ingress
+  registers that launch their enables (setup -63.4 ps after repair); the tiles' `scan_in` pins in
+  func mode are timed from the scan phase's ideal edge (hold -249.8 ps at FF after 508 buffers);
+  the global route still overflows; `ring_rst_n` to the far tiles misses its one-period bound by
+  186 ps at global route (runs/2026-12-20-top-flow-to-global-route.rst).
 - The tile's setup at global route misses by 13.1 ps on `adj_req_ready` to the request registers.
 - RTL freeze is not declared; the top's crossbar clock-gate enables and the ring reset to the far
   tiles may need RTL changes.
