@@ -77,7 +77,10 @@ Fix
      - 63.9%
 
 The clock order costs scan wire: the chain check's estimate grew from 8.7 mm to
-20 mm over the eight chains.
+20 mm over the eight chains. On the committed flow's clock-tree database the
+reordered chains pass the chain check (``make scan-check-tile`` with that
+database and ``scan_chains_ordered.json``) and the gate-level shift simulation
+(``make scan-shift-tile``: 8 chains, 0 wrong bits).
 
 Tile grid
 ---------

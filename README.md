@@ -31,7 +31,7 @@ scan-clock constraints changed after them, in b95b896); each run's record is und
 | setup and hold in every mode, SS and FF, routed | no negative slack | not measured (not routed) | |
 | SLVT share | at most 28% per level and cluster | tile 0.02%, top 0.20%, cluster 0.05% (placed, last milestone) | `make slvt` |
 | static IR drop, both loads | 0.4% tile, 2.0% top | tile 0.22% in the router's analysis at an estimated 37 mW (TT, activity 0.2); sign-off drop not measured | runs/2026-12-20-tile-scan-chains.rst |
-| scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), 6 lockup latches; top 1,170 to 1,171 (0.09%), 8 | `make scan-check` on the tile's clock-tree database; top on a scratch placement |
+| scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), 6 lockup latches; top 1,170 to 1,171 (0.09%), 8 | `make scan-check` and `make scan-shift` (0 wrong bits) on the tile's clock-tree database; top on a scratch placement |
 | bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels | sign-off mutants check on the benches of commit ae93806 |
 | bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 99.7% (two exclusions with reasons) | sign-off coverage check, `make function` |
 | cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised | runs/2026-12-20-tile-first-synthesis.rst |
