@@ -73,3 +73,13 @@ Global route
 The global route of this database did not clear its overflow within ten
 congestion iterations, and the router started a second round; it had not ended
 when this record was written. Not run: detailed routing, final files and GDS.
+
+Scan chains at the top
+----------------------
+
+On this run's clock-tree database the reordered chains pass the chain check
+(``make scan-check-top`` with ``scan_chains_ordered.json``). The shift
+simulation could not build its model: the query beat buffers and their output
+nets carried the same names (``beat_waypoint0``), which Verilator rejects in a
+netlist. The nets now take a name of their own; the top has not been run again
+with that change, so the top's shift simulation is still to be seen.

@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
       odb::dbNet_destroy $output
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] beat_waypoint$beat_wires]
-    set output [odb::dbNet_create $block beat_waypoint$beat_wires]
+    # The net's name differs from the buffer's, which Verilator requires of a netlist.
+    set output [odb::dbNet_create $block beat_waypoint${beat_wires}_y]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $load connect $output
