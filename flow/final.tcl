@@ -3,6 +3,14 @@ source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
 load_kit {SS FF}
 open_stage route_detail
+
+# FILL
+# Fillers of every threshold flavour, since each row takes its own implant, and
+# no decap cells, which placed after routing can break spacing to the wires. The
+# routed database is saved before this, so a fill fault costs no routing.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 save_stage final
 
 # HAND-OFF FILES

@@ -18,10 +18,4 @@ detailed_route -output_drc $::env(OUT_DIR)/route_detail.drc.rpt -save_guide_upda
 # The kit's technology file has no antenna rules, so this is expected to find none.
 check_antennas -report_file $::env(OUT_DIR)/route_detail.antenna.rpt
 
-# FILL
-# Fillers only, since decap cells placed after routing can break spacing to the wires.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 save_stage route_detail

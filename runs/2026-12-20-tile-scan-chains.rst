@@ -155,28 +155,28 @@ minutes. The second pass's table:
 
 Spacing on M3 and end-of-line keep-out on M2 lead. The M5 straps, now every
 2.7 um, drop a via stack from M2 to M5 at each crossing with a row's rail, which
-takes M3 and M4 track segments every 0.54 um along each strap. That is the first
-cause to test: a drop comparison and a routed patch with fewer stacks (straps
-every 5.4 um outside the lanes with the extra M6 strap read 0.44%). The run was
-stopped at the end of the session; no routed tile exists yet.
+takes M3 and M4 track segments every 0.54 um along each strap; that is the first
+cause to look at for the run time (straps every 5.4 um outside the lanes with the
+extra M6 strap read 0.44% of drop).
 
-Scan chain ends in func and capture modes
------------------------------------------
-
-With the chains stitched, sign-off's early check on the tile's clock-tree
-database failed ``constrained`` in func and capture modes:
+The later passes did converge:
 
 .. code-block:: text
 
-   fail crossings/func: scan_clk to core_clk: no bound on the paths to msg_in_data_q[35]$_DFFE_PP_/SI, msg_in_data_q[36]$_DFFE_PP_/SI and 6 more
+   [INFO DRT-0199]   Number of violations = 14573.
+   [INFO DRT-0199]   Number of violations = 3124.
+   [INFO DRT-0199]   Number of violations = 2677.
+   [INFO DRT-0199]   Number of violations = 176.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 2.
 
-The setup false paths on ``scan_in`` and ``scan_out`` removed the only bound on
-these paths, and the hold check that stayed counted ``scan_in`` from the ideal
-edge of ``scan_clk``, which has no register in those modes: the tree stage
-repaired -363 ps on each chain's first flop with a string of hold buffers. The
-scan clock and the functional clocks never run together, so the paths between
-them are now bounded by one shift period with ``set_max_delay
--ignore_clock_latency`` and have no hold check, as at the top. The early check
-on the same database with those constraints passes ``constrained``,
-``exceptions`` and ``sdc``. The tile has not been run through the flow with
-them yet.
+   [INFO DRT-0199]   Number of violations = 0.
+   [ERROR DPL-0050] No fillers found for LVTN.
+
+The router ended with no violation after about three hours on 8 threads, and the
+stage then stopped at filler placement: the flow listed only the RVT fillers,
+and the rows of LVT cells take their own implant. The stage saved its database
+only after filling, so the routed tile was lost. The routing stage now saves the
+routed database before anything else, and the final stage places fillers of all
+three flavours. The tile has not been routed again.

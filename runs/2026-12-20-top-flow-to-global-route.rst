@@ -70,9 +70,14 @@ took 1,819 hold buffers.
 Global route
 ------------
 
-The global route of this database did not clear its overflow within ten
-congestion iterations, and the router started a second round; it had not ended
-when this record was written. Not run: detailed routing, final files and GDS.
+The global route of this database did not clear its overflow: the router ran
+four rounds of ten congestion iterations in about 90 minutes, disabling the
+non-default rules of clock nets along the way, and the run was stopped there
+with no overflow figure written. This database carries 2,327 more hold buffers
+than the scratch run that read 3,590 (508 of them on the tiles' scan ports and
+1,819 from shift-mode hold), and the tile's own route did the same before its
+chains were reordered, so the hold buffers are the first cause to look at. Not
+run: detailed routing, final files and GDS.
 
 Scan chains at the top
 ----------------------

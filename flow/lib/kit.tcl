@@ -35,5 +35,5 @@ proc kit_lefs {} {
   }
   return $lefs
 }
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

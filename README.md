@@ -63,20 +63,22 @@ Closed:
 
 Open:
 
-- The tile's detailed routing converges poorly: 14,573 violations after the first pass, 3,124
-  after the second and about 2,500 during the third (mostly M3 spacing and M2 end-of-line), over
-  90 minutes on 8 threads; the M2 to M5 via stacks under the 2.7 um M5 straps are the first cause
-  to test (runs/2026-12-20-tile-scan-chains.rst). No level has a GDS, a whole sign-off run,
-  hand-off views, drop figures of either load or flat timing yet. Every such sign-off item is
-  listed in `signoff/pending`.
+- The tile's detailed routing took about three hours on 8 threads to reach no violation (14,573
+  after the first pass, mostly M3 spacing and M2 end-of-line; the M2 to M5 via stacks under the
+  2.7 um M5 straps are the first cause to look at), and the stage then stopped at filler
+  placement for want of LVT fillers, before saving (runs/2026-12-20-tile-scan-chains.rst). The
+  routing stage now saves first and the final stage fills with every flavour. No level has a
+  GDS, a whole sign-off run, hand-off views, drop figures of either load or flat timing yet.
+  Every such sign-off item is listed in `signoff/pending`.
 - The tile's scan-clock crossings in func and capture modes now carry a one-period bound and no
   hold check (sign-off's early check passes on the tile's clock-tree database); the tile has not
   been run through the flow with them.
 - The top: the crossbar's clock gates sit about 240 ps earlier in the tree than the ingress
   registers that launch their enables (setup -63.4 ps after repair); the tiles' `scan_in` pins in
   func mode are timed from the scan phase's ideal edge (hold -249.8 ps at FF after 508 buffers);
-  the global route still overflows; `ring_rst_n` to the far tiles misses its one-period bound by
-  186 ps at global route (runs/2026-12-20-top-flow-to-global-route.rst).
+  the committed flow's global route did not clear its overflow in four rounds of congestion
+  iterations, with 2,327 more hold buffers than the scratch run; `ring_rst_n` to the far tiles
+  misses its one-period bound by 186 ps at global route (runs/2026-12-20-top-flow-to-global-route.rst).
 - The tile's setup at global route misses by 13.1 ps on `adj_req_ready` to the request registers.
 - RTL freeze is not declared; the top's crossbar clock-gate enables and the ring reset to the far
   tiles may need RTL changes.
