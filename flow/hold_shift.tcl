@@ -1,41 +1,12 @@
 source flow/lib/kit.tcl
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
+
 # LIBERTY
 # With SE held at 1, OpenSTA keeps only the clock gates' conditional CLK to GCLK
 # arc, which passes no rising edge, so every register behind a gate would go
 # untimed in this mode. The session reads run-time copies of the sequential
-# libraries without the conditions on those arcs. The tables are unchanged.
-proc clock_gate_libraries {corner folder} {
-  file mkdir $folder
-  set libraries {}
-  foreach library [corner_libraries $corner] {
-    if {[string match *_SEQ_* $library]} {
-      set copy $folder/[file tail $library]
-      set source [open $library r]
-      set target [open $copy.part w]
-      set cell ""
-      set pin ""
-      set group ""
-      while {[gets $source line] >= 0} {
-        regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell
-        regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin
-        regexp {^\s*(timing|internal_power)\s*\(} $line -> group
-        if {[string match ICG* $cell] && $pin eq "GCLK" && $group eq "timing" && [regexp {^\s*(when|sdf_cond)\s*:} $line]} {
-          continue
-        }
-        puts $target $line
-      }
-      close $source
-      close $target
-      file rename -force $copy.part $copy
-      set library $copy
-    }
-    lappend libraries $library
-  }
-  return $libraries
-}
-
+# libraries without the conditions on those arcs (clock_gate_libraries).
 suppress_message STA 1212
 suppress_message PPL 70
 foreach lef [kit_lefs] {

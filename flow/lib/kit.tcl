@@ -27,6 +27,42 @@ proc corner_libraries {corner} {
   return $libraries
 }
 
+# LIBERTY WITH UNCONDITIONAL CLOCK GATES
+# Run-time copies of the sequential libraries without the conditions on the
+# clock gates' CLK to GCLK arcs. With SE held at 1 (shift mode) OpenSTA keeps
+# only the conditional arc, which passes no rising edge, and every register
+# behind a clock gate goes untimed. The arcs' tables are unchanged. Returns the
+# corner's libraries with the copies in place of the originals.
+proc clock_gate_libraries {corner folder} {
+  file mkdir $folder
+  set libraries {}
+  foreach library [corner_libraries $corner] {
+    if {[string match *_SEQ_* $library]} {
+      set copy $folder/[file tail $library]
+      set source [open $library r]
+      set target [open $copy.part w]
+      set cell ""
+      set pin ""
+      set group ""
+      while {[gets $source line] >= 0} {
+        regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell
+        regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin
+        regexp {^\s*(timing|internal_power)\s*\(} $line -> group
+        if {[string match ICG* $cell] && $pin eq "GCLK" && $group eq "timing" && [regexp {^\s*(when|sdf_cond)\s*:} $line]} {
+          continue
+        }
+        puts $target $line
+      }
+      close $source
+      close $target
+      file rename -force $copy.part $copy
+      set library $copy
+    }
+    lappend libraries $library
+  }
+  return $libraries
+}
+
 proc kit_lefs {} {
   set folder $::env(FLOW_HOME)/platforms/asap7/lef
   set lefs [list $folder/asap7_tech_1x_201209.lef]
