@@ -2,7 +2,7 @@ source flow/lib/kit.tcl
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
 load_kit {SS FF}
-open_stage route_detail
+open_stage route_eco
 
 # FILL
 # Fillers of every threshold flavour, since each row takes its own implant, and

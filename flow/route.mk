@@ -21,19 +21,18 @@ $(TILE_DIR)/route_detail.key: $(TILE_DIR)/route_global.key FORCE
 $(TILE_DIR)/route_detail.odb: $(TILE_DIR)/route_detail.key $(TILE_DIR)/route_global.odb
 	$(call run_openroad,gse_tile,route_detail)
 
-$(TILE_DIR)/final.key: $(TILE_DIR)/route_detail.key FORCE
-	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
-$(TILE_DIR)/final.odb: $(TILE_DIR)/final.key $(TILE_DIR)/route_detail.odb
-	$(call run_openroad,gse_tile,final)
-
 # ROUTED ECO
-# The last slew, setup and hold misses, repaired on the extracted routed wires.
-# Not yet in the chain to the final stage: its detailed route crashed on the
-# routed tile (segmentation fault after degenerate-segment errors).
+# The last setup, slew and hold misses, mended by threshold swaps on the
+# extracted routed wires, which need no new routing.
 $(TILE_DIR)/route_eco.key: $(TILE_DIR)/route_detail.key FORCE
 	$(call stage_key,$< flow/route_eco.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
 $(TILE_DIR)/route_eco.odb: $(TILE_DIR)/route_eco.key $(TILE_DIR)/route_detail.odb
 	$(call run_openroad,gse_tile,route_eco)
+
+$(TILE_DIR)/final.key: $(TILE_DIR)/route_eco.key FORCE
+	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
+$(TILE_DIR)/final.odb: $(TILE_DIR)/final.key $(TILE_DIR)/route_eco.odb
+	$(call run_openroad,gse_tile,final)
 
 # GDS
 # The kit's cell layouts merged into the routed DEF by KLayout.

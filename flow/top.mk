@@ -3,7 +3,7 @@
 # model of each corner from the tile's views stage. The top's stages rerun when
 # those views change, not only when the tile's scripts do.
 TILE_VIEW_FILES := $(TILE_DIR)/gse_tile.lef $(foreach corner,SS FF TT,$(TILE_DIR)/gse_tile_$(corner).lib)
-TOP_SETUP := flow/lakeshore_gse/setup.tcl
+TOP_SETUP := flow/lakeshore_gse/setup.tcl flow/lakeshore_gse/tiles.tcl
 
 $(TILE_VIEW_FILES): $(TILE_DIR)/views.done ;
 
@@ -21,10 +21,11 @@ $(TOP_DIR)/floorplan.key: $(TOP_DIR)/synth.key $(TILE_VIEW_FILES) FORCE
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key $(TOP_DIR)/synth.v
 	$(call run_openroad,lakeshore_gse,floorplan)
 
+# The top's own global placement script keeps the resizer's changes virtual.
 $(TOP_DIR)/place_global.key: $(TOP_DIR)/floorplan.key FORCE
-	$(call stage_key,$< flow/place_global.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+	$(call stage_key,$< flow/lakeshore_gse/place_global.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
 $(TOP_DIR)/place_global.odb: $(TOP_DIR)/place_global.key $(TOP_DIR)/floorplan.odb
-	$(call run_openroad,lakeshore_gse,place_global)
+	$(call run_openroad_script,lakeshore_gse,place_global,flow/lakeshore_gse/place_global.tcl)
 
 $(TOP_DIR)/place_detail.key: $(TOP_DIR)/place_global.key FORCE
 	$(call stage_key,$< flow/place_detail.tcl $(FLOW_LIB) $(TOP_SETUP) flow/lakeshore_gse/eco.tcl)
@@ -55,12 +56,13 @@ $(TOP_DIR)/hold_shift.odb: $(TOP_DIR)/hold_shift.key $(TOP_DIR)/cts.odb
 
 # GLOBAL ROUTING
 # From the tree and the shift-mode hold repair, with repair on the global-route
-# parasitics.
+# parasitics, by the top's own script: M7 given back over the tiles, repeaters
+# lifted off them.
 $(TOP_DIR)/route_global.key: $(TOP_DIR)/hold_shift.key FORCE
-	$(call stage_key,$< flow/route_global.tcl $(FLOW_LIB) $(TOP_SETUP),ROUTE_FROM=hold_shift)
+	$(call stage_key,$< flow/lakeshore_gse/route_global.tcl $(FLOW_LIB) $(TOP_SETUP),ROUTE_FROM=hold_shift)
 $(TOP_DIR)/route_global.odb: export ROUTE_FROM = hold_shift
 $(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.key $(TOP_DIR)/hold_shift.odb
-	$(call run_openroad,lakeshore_gse,route_global)
+	$(call run_openroad_script,lakeshore_gse,route_global,flow/lakeshore_gse/route_global.tcl)
 
 # DETAILED ROUTING AND FINAL FILES
 # Not to be run before the global route has no overflow and setup is nearly met.
@@ -69,15 +71,15 @@ $(TOP_DIR)/route_detail.key: $(TOP_DIR)/route_global.key FORCE
 $(TOP_DIR)/route_detail.odb: $(TOP_DIR)/route_detail.key $(TOP_DIR)/route_global.odb
 	$(call run_openroad,lakeshore_gse,route_detail)
 
-$(TOP_DIR)/final.key: $(TOP_DIR)/route_detail.key FORCE
-	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
-$(TOP_DIR)/final.odb: $(TOP_DIR)/final.key $(TOP_DIR)/route_detail.odb
-	$(call run_openroad,lakeshore_gse,final)
-
 $(TOP_DIR)/route_eco.key: $(TOP_DIR)/route_detail.key FORCE
 	$(call stage_key,$< flow/route_eco.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
 $(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_detail.odb
 	$(call run_openroad,lakeshore_gse,route_eco)
+
+$(TOP_DIR)/final.key: $(TOP_DIR)/route_eco.key FORCE
+	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.key $(TOP_DIR)/route_eco.odb
+	$(call run_openroad,lakeshore_gse,final)
 
 # The tiles' abstract and GDS join the kit's.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds scripts/def_to_gds.py

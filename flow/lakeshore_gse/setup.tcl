@@ -18,12 +18,14 @@ set spine_height 60.0
 set end_width 12.0
 # The strip's cells sit thinner than the spine's, because the query broadcast
 # bus runs along the strip over the vector slices and took over half of its
-# horizontal wiring at the first global route. At 0.45 (13.50 um) the strip
-# still overflowed under the inner columns' vector slices, where the bus to the
-# outer columns passes, and links had no horizontal track there to jog onto
-# their tile pins.
-set strip_fill 0.38
-set spine_fill 0.55
+# horizontal wiring at the first global route. At 0.45 (13.50 um) and at 0.38
+# (15.66 um) the strip still overflowed under the inner columns' vector slices,
+# where the bus to the outer columns passes (2,916 of the 9,404 left after ten
+# congestion iterations at 0.38).
+set strip_fill 0.32
+# The spine's centre overflowed by 1,741 horizontally over the crossbar and home
+# queue at 0.55, so their box is drawn wider.
+set spine_fill 0.45
 set macro_keepout 1.0
 
 # GLOBAL ROUTING
@@ -59,6 +61,7 @@ set setup_repair_options {-skip_buffer_removal -repair_tns 0 -max_passes 4}
 # by their leading letters, leaving the delay cells free. Synthesis (Yosys, with
 # no OpenROAD namespace) keeps the kit's list, so the netlist has none.
 if {[namespace exists ::ord]} {
+  source flow/lakeshore_gse/tiles.tcl
   set dont_use_cells {*x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7*
     N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
