@@ -9,7 +9,17 @@ set_propagated_clock [all_clocks]
 read_constraints func
 set_dont_use $dont_use_cells
 
+# Each cell's flavour before the swaps.
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # EXTRACTED PARASITICS
+# Extraction reorders the database's wires, and KLayout then joins some short
+# segments of the written DEF wrongly (11 M2 shapes were missing from the GDS),
+# so this session saves no database: it writes its swaps, and a second session
+# applies them to the routed database (route_eco_apply.tcl).
 set out $::env(OUT_DIR)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
@@ -157,5 +167,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
-save_stage route_eco
 report_stage route_eco
+set stream [open $out/route_eco.swaps w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+    puts $stream "$name $master"
+    incr count
+  }
+}
+close $stream
+puts "route_eco: $count cells swapped"

@@ -72,9 +72,10 @@ $(TOP_DIR)/route_detail.odb: $(TOP_DIR)/route_detail.key $(TOP_DIR)/route_global
 	$(call run_openroad,lakeshore_gse,route_detail)
 
 $(TOP_DIR)/route_eco.key: $(TOP_DIR)/route_detail.key FORCE
-	$(call stage_key,$< flow/route_eco.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+	$(call stage_key,$< flow/route_eco.tcl flow/route_eco_apply.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
 $(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_detail.odb
 	$(call run_openroad,lakeshore_gse,route_eco)
+	$(call run_openroad,lakeshore_gse,route_eco_apply)
 
 $(TOP_DIR)/final.key: $(TOP_DIR)/route_eco.key FORCE
 	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))

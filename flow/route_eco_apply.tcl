@@ -1,0 +1,24 @@
+source flow/lib/kit.tcl
+source flow/lib/openroad.tcl
+source flow/$::env(BLOCK)/setup.tcl
+load_kit SS
+open_stage route_detail
+
+# THRESHOLD SWAPS
+# The swaps chosen by the routed ECO session, on the routed database as the
+# detailed router left it.
+set block [ord::get_db_block]
+set count 0
+set stream [open $::env(OUT_DIR)/route_eco.swaps]
+while {[gets $stream line] >= 0} {
+  # Split, not read as a list, which would drop the escapes of bus brackets.
+  lassign [split $line " "] name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+    error "route_eco: cannot swap $name to $master"
+  }
+  incr count
+}
+close $stream
+puts "route_eco: $count swaps applied"
+save_stage route_eco
