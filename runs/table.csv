@@ -56,3 +56,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-top-clock-multiplexers committed flow,lakeshore_gse,cts,-26.6,-83.8,-20.2,,,91171
 2026-12-20-top-clock-multiplexers committed flow,lakeshore_gse,hold_shift,13.5,0.0,1.8,,,91364
 2026-12-20-top-clock-multiplexers committed flow,lakeshore_gse,route_global,-342.7,-153035.9,-143.3,9404,,91364
+2026-12-20-tile-threshold-swaps,gse_tile,final,-7.1,-17.4,0.4,0,0,6264
