@@ -1,7 +1,6 @@
 # THE TOP'S GLOBAL ROUTE
-# The shared global routing stage, with two steps of the top's own: M7 is given
-# back over the tiles before routing, and repeaters added by the repair after it
-# are lifted off the tiles before they are legalised (see tiles.tcl).
+# The shared global routing stage, with M7 given back over the tiles before
+# routing (see tiles.tcl), and without the repair after it.
 source flow/lib/kit.tcl
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
@@ -28,16 +27,13 @@ global_route -allow_congestion -congestion_iterations 10 \
 estimate_parasitics -global_routing
 report_stage route_global_first
 
-# REPAIR ON GLOBAL-ROUTE PARASITICS
-# Setup and hold are repaired again on the routed wires; the incremental router
-# reroutes only the nets the repair touched.
-global_route -start_incremental
-repair_design
-repair_setup
-repair_timing -hold -hold_margin 4
-lift_off_tiles
-legalise
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt
+# NO REPAIR ON GLOBAL-ROUTE PARASITICS
+# The shared stage repairs design rules, setup and hold on the global route's
+# parasitics with the router in incremental mode. At the top, repair_design
+# made no progress in 15 minutes on the first of 72,381 nets (75 minutes
+# unfinished in the run before), so the top goes to detailed routing as the
+# global router leaves it; after routing only the threshold swaps of the routed
+# ECO stage work on its timing.
 global_connect
 write_guides $::env(OUT_DIR)/route_global.guide
 
