@@ -465,6 +465,9 @@ short ring reset follows a transfer closely, and the defaults are then never cop
    * - first status snapshot after a ring reset
      - within 11 ring cycles of the release. Status reads return their reset values until then.
 
+A core reset leaves the ring side's last status snapshot in place until the first snapshot after
+it, so the snapshot age above holds across a core reset too.
+
 During a core reset the core copy of each configuration register takes its reset value, so the
 tile never runs on an undefined threshold. A query started within 8 ring cycles of a core reset
 may therefore still run with the default threshold. The ring nodes may leave a ring reset up to

@@ -683,6 +683,8 @@ module gse_tile_tb;
   logic outputs_valid_before;
   logic taken_last;                     // a beat or step entered the tile at the last edge
   logic taken_before;
+  logic query_open;                     // a query beat without last was taken
+  logic query_open_before;
   int idle_high_cycles;
   int core_edges;
   int last_event_ring_edge;             // ring edges before the last output or idle rise
@@ -728,6 +730,11 @@ module gse_tile_tb;
       if (tile_idle && taken_before) begin
         fail("tile_idle high while a port register held a beat or step");
       end
+
+      // a query begun two edges ago is held until its last beat
+      if (tile_idle && query_open && query_open_before) begin
+        fail("tile_idle high while a query load is part-way");
+      end
     end
 
     vec_req_stalled <= vec_req_valid && !vec_req_ready;
@@ -742,6 +749,12 @@ module gse_tile_tb;
     taken_last <= (vec_valid && vec_ready) || (adj_valid && adj_ready)
                   || (msg_in_valid && msg_in_ready);
     taken_before <= taken_last;
+    if (core_rst_n !== 1'b1) begin
+      query_open <= 1'b0;
+    end else if (vec_valid && vec_ready && vec_query) begin
+      query_open <= !vec_last;
+    end
+    query_open_before <= query_open;
     idle_high_cycles <= tile_idle ? idle_high_cycles + 1 : 0;
     if ((cand_valid && cand_ready) || (msg_out_valid && msg_out_ready) || (tile_idle && idle_high_cycles == 0)) begin
       last_event_ring_edge <= ring_edges;
@@ -1324,6 +1337,93 @@ module gse_tile_tb;
                     "DISTANCES after the status reads");
   endtask
 
+  // STATUS ACROSS A RING RESET AND TWO CORE RESETS
+  // A ring reset returns the status registers to their reset values, which reads return until
+  // the first snapshot after it, and a snapshot is at most 6 ring cycles old when read
+  // (specification, section Crossings). A core reset begins inside the ring reset and ends 6
+  // ring cycles after the first command allowed, and a second core reset follows it by a few
+  // core cycles, at about the time the reset exchange of the first one ends. No snapshot from
+  // before the resets may reach the reads then, and no traffic follows, so every read of
+  // DISTANCES from the first command allowed must return 0, although the count was not 0
+  // before. The reads go back to back, one every two ring cycles, and the second reset comes at
+  // several offsets, since the end of the exchange is not seen at the ports.
+  localparam int ACROSS_READS = 16;
+  localparam int ACROSS_OFFSETS [6] = '{12, 16, 20, 24, 28, 32};
+
+  task automatic status_across_resets();
+    logic [15:0] header;
+    logic [15:0] value;
+    int waited;
+    header = ring_header(1'b0, 0, TILE_REG_DISTANCES);
+    restart_checks();
+    check_outputs = 1'b0;
+    check_sequences = 1'b0;
+    home_bound = HOME_BOUND_OPEN;
+    foreach (ACROSS_OFFSETS[try]) begin
+      // a count away from 0 in the held snapshot
+      step_source.push_back({16'h0AC0, 32'h00AC_0000 + 32'(8 * try), 8'd0, BOUND_ALL});
+      wait_quiet(4000);
+      status_wait();
+      ring_read(TILE_REG_DISTANCES, value);
+      if (value === 16'd0) begin
+        fail("DISTANCES is 0 before the resets, so a snapshot from before them would not show");
+      end
+
+      // ring reset with the first core reset inside it, then the reads
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      ring_words.delete();
+      ring_cycles(2);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      link_reset = 1'b1;
+      ring_cycles(2);
+      ring_rst_n = 1'b1;
+      ring_cycles(RESTORE_RING_CYCLES - 1);
+      ring_seen.delete();
+      for (int read = 0; read < ACROSS_READS; read++) begin
+        ring_words.push_back({1'b1, header});
+        ring_words.push_back({1'b1, 16'hA5C3});
+      end
+      ring_cycles(6);
+      @(negedge core_clk);
+      link_reset = 1'b0;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+
+      // the second core reset
+      core_cycles(ACROSS_OFFSETS[try]);
+      core_rst_n = 1'b0;
+      link_reset = 1'b1;
+      ring_cycles(12);
+      @(negedge core_clk);
+      link_reset = 1'b0;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+
+      waited = 0;
+      while (ring_seen.size() < 2 * ACROSS_READS && waited < 2 * ACROSS_READS + 40) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      for (int read = 0; read < ACROSS_READS; read++) begin
+        if (ring_seen.size() < 2 * read + 2 || ring_seen[2 * read] !== (header | RING_TAKEN)) begin
+          fail($sformatf("read %0d across the resets not answered", read));
+          break;
+        end else if (ring_seen[2 * read + 1] !== 16'd0) begin
+          fail($sformatf("read %0d across the resets, second core reset %0d cycles after the first: DISTANCES reads %0d, expected 0",
+                         read, ACROSS_OFFSETS[try], ring_seen[2 * read + 1]));
+        end
+      end
+      settle_reset();
+    end
+    $display("status across a ring reset and two core resets: %0d reads of DISTANCES at each of %0d offsets",
+             ACROSS_READS, $size(ACROSS_OFFSETS));
+    distances_since_reset = 0;
+    dropped_since_reset = 0;
+    threshold_writes = 0;
+  endtask
+
   // TESTS
 
   // Sustained workload: steps loop back from msg_out to msg_in, every distance passes.
@@ -1524,6 +1624,7 @@ module gse_tile_tb;
 
     // status snapshots in mid-traffic and at the first read after ring resets
     status_age();
+    status_across_resets();
   endtask
 
   // Capture mode: the tile runs at speed, and its reset synchronisers are bypassed, so the ring
@@ -1582,6 +1683,8 @@ module gse_tile_tb;
     outputs_valid_before = 1'b0;
     taken_last = 1'b0;
     taken_before = 1'b0;
+    query_open = 1'b0;
+    query_open_before = 1'b0;
     idle_high_cycles = 0;
     ring_edges = 0;
     ring_rst_history = 4'h0;
@@ -1880,6 +1983,8 @@ module gse_tile_tb;
     outputs_valid_before = 1'b0;
     taken_last = 1'b0;
     taken_before = 1'b0;
+    query_open = 1'b0;
+    query_open_before = 1'b0;
     idle_high_cycles = 0;
     last_event_ring_edge = 0;
     quiet = 1'b0;

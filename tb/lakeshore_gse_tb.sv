@@ -479,6 +479,7 @@ module lakeshore_gse_tb;
   bit overlap = 1'b0;
   bit early_seed = 1'b0;
   bit seed_hold = 1'b0;
+  int pause_beat = -1;                  // query beat held back while set
   bit cand_hold = 1'b0;
   int cand_ready_pct = 100;
   bit abort_on_reset = 1'b0;
@@ -742,7 +743,7 @@ module lakeshore_gse_tb;
       if (load_slot < submitted.size() && (load_slot == 0 || overlap)) begin
         query_t entry;
         entry = queries[submitted[load_slot]];
-        ctl_qry_valid <= #(drive_delay_ns) (load_beat < 4);
+        ctl_qry_valid <= #(drive_delay_ns) (load_beat < 4) && (load_beat != pause_beat);
         ctl_qry_data <= #(drive_delay_ns) query_beat(entry.query_source, (load_beat < 4) ? load_beat : 0);
         ctl_qry_last <= #(drive_delay_ns) (load_beat == 3);
         ctl_seed_valid <= #(drive_delay_ns) !seed_hold && (load_beat == 4 || early_seed);
@@ -874,6 +875,48 @@ module lakeshore_gse_tb;
     ring_rst_n <= 1'b0;
     repeat (hold_cycles) @(negedge ring_clk);
     ring_rst_n <= 1'b1;
+  endtask
+
+  // READS BACK TO BACK
+  // The core cycle of every rising ring edge, so that the edge at which a node takes a word can
+  // be dated. The top node takes a word at the first rising edge after the bench drives it, and
+  // each later node one ring cycle after the node before it.
+  longint ring_edge_cycle [$];
+
+  always @(posedge ring_clk) begin
+    ring_edge_cycle.push_back(cycle);
+  end
+
+  // Reads of one register with no idle word between commands, one to each hop listed, so a node
+  // read every time answers once every two ring cycles. Returns each value and the core cycle at
+  // which its node took the data word.
+  task automatic ring_read_stream(input int hops [$], input logic [7:0] address,
+                                  output logic [15:0] values [$], output longint taken [$]);
+    int edges [$];
+    ring_words.delete();
+    values.delete();
+    taken.delete();
+    foreach (hops[k]) begin
+      @(negedge ring_clk);
+      ring_in_valid <= 1'b1;
+      ring_in_data <= {1'b0, 1'b0, 4'(hops[k]), 2'b00, address};
+      @(negedge ring_clk);
+      ring_in_data <= 16'h0000;
+      edges.push_back(ring_edge_cycle.size() + hops[k]);
+    end
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    for (int k = 0; k < 24 && ring_words.size() < 2 * hops.size(); k++) begin
+      @(negedge ring_clk);
+    end
+    foreach (hops[k]) begin
+      if (ring_words.size() < 2 * (k + 1) || !ring_words[2 * k][14] || ring_words[2 * k][7:0] != address) begin
+        fail($sformatf("read %0d of a stream to hop %0d address %02x not answered", k, hops[k], address));
+        return;
+      end
+      values.push_back(ring_words[2 * k + 1]);
+      taken.push_back(ring_edge_cycle[edges[k]]);
+    end
   endtask
 
   // Hop numbers and addresses.
@@ -1041,6 +1084,48 @@ module lakeshore_gse_tb;
     ring_expect(TOP, TOP_DROPPED_STEPS, 16'd0, "top DROPPED_STEPS after the core reset");
     ring_expect(tile_hop(0), DISTANCES, 16'd0, "tile 0 DISTANCES after the core reset");
     ring_expect(tile_hop(0), DROPPED_STEPS, 16'd0, "tile 0 DROPPED_STEPS after the core reset");
+
+    test_drop_saturation();
+  endtask
+
+  // CROSSBAR DROPS TO SATURATION
+  // The top's DROPPED_STEPS saturates at 65,535 (interface, top registers). The sustained walk
+  // drops under 2 steps a cycle in the crossbar (8 tiles, one step per distance), so the count
+  // needs more than 32,768 cycles to get there. It is read over and over: it never falls while
+  // the walk goes on, it reaches 65,535 and holds it through the drops that follow, and the core
+  // reset clears it.
+  localparam int SATURATION_CYCLES = 48000;
+  localparam int SATURATION_HOLD_CYCLES = 2000;
+
+  task automatic test_drop_saturation();
+    int index;
+    longint start;
+    longint saturated;
+    logic [15:0] value;
+    logic [15:0] previous;
+    record_history = 1'b0;
+    index = add_query("saturation", 32'h0000_0066, walk_seed(16'h0006, 32'h1357_9BDD, 8'd255, BOUND_ALL));
+    submit(index);
+    start = cycle;
+    previous = '0;
+    while (previous != 16'hFFFF && cycle < start + SATURATION_CYCLES) begin
+      ring_read(TOP, TOP_DROPPED_STEPS, value);
+      if (value < previous) begin
+        fail($sformatf("top DROPPED_STEPS fell from %0d to %0d while steps were dropped", previous, value));
+      end
+      previous = value;
+    end
+    if (previous != 16'hFFFF) begin
+      fail($sformatf("top DROPPED_STEPS reached only %0d in %0d cycles", previous, SATURATION_CYCLES));
+      return;
+    end
+    saturated = cycle;
+    wait_cycles(SATURATION_HOLD_CYCLES);
+    ring_expect(TOP, TOP_DROPPED_STEPS, 16'hFFFF, "top DROPPED_STEPS after more drops");
+    $display("saturation: top DROPPED_STEPS read 65,535 %0d cycles after the walk started", saturated - start);
+    core_reset(16);
+    wait_cycles(12);
+    ring_expect(TOP, TOP_DROPPED_STEPS, 16'd0, "top DROPPED_STEPS after the core reset");
   endtask
 
   // Reads HOME_COUNT back to back. Returns the edge at which the top node answered the first
@@ -1177,6 +1262,46 @@ module lakeshore_gse_tb;
     end
 
     test_minimum_gap();
+    test_paused_load();
+  endtask
+
+  // PAUSED QUERY LOAD
+  // A tile that has taken part of a query holds it until the last beat, so it is not idle
+  // (interface, tile ports: tile_idle). The controller stops after beat 0, then after beat 1,
+  // and every tile's STATUS must read busy while the sequencer reads loading.
+  task automatic test_paused_load();
+    int index;
+    int target;
+    int hops [$];
+    logic [15:0] values [$];
+    longint taken [$];
+    load_cases("tests/cases/top_model.hex", model_names);
+    use_case_graph = 1'b1;
+    overlap = 1'b0;
+    early_seed = 1'b0;
+    index = find_query("small");
+    for (int t = 0; t < 8; t++) begin
+      hops.push_back(tile_hop(t));
+    end
+    for (int pause = 1; pause <= 2; pause++) begin
+      target = completed + 1;
+      pause_beat = pause;
+      submit(index);
+      while (load_beat < pause) begin
+        @(posedge core_clk);
+      end
+      ring_expect(TOP, QUERY_STATE, 16'd1, $sformatf("QUERY_STATE with the load paused after beat %0d", pause - 1));
+      ring_read_stream(hops, STATUS, values, taken);
+      foreach (values[t]) begin
+        if (values[t][0]) begin
+          fail($sformatf("tile %0d STATUS reads idle with the query load paused after beat %0d", t,
+                         pause - 1));
+        end
+      end
+      $display("paused load: every tile busy with the load paused after beat %0d", pause - 1);
+      pause_beat = -1;
+      wait_completed(target, 8000);
+    end
   endtask
 
   // Revisit after a filter clear, and the threshold's core copy across resets of each side.
@@ -1284,6 +1409,109 @@ module lakeshore_gse_tb;
     for (int t = 0; t < 8; t++) begin
       ring_expect(tile_hop(t), DISTANCES, 16'(distances[t] - base[t]),
                   $sformatf("tile %0d DISTANCES since the core reset", t));
+    end
+
+    test_status_after_reset();
+  endtask
+
+  // STATUS AFTER SHORT CORE RESETS
+  // A status read returns a snapshot at most 6 ring cycles old (specification, section
+  // Crossings). Across a core reset a node keeps the snapshot taken before it until the first
+  // one after it, so a read may return the state from before the reset, or one at most 6 ring
+  // cycles old. Each node is read back to back across six one-cycle core resets in mid-search.
+  // The query starts again from the first cycle after each reset, and its seed's tile has its
+  // vector responses held, so that tile stays busy from the seed's arrival until the next reset.
+  // A tile may read idle (the top QUERY_STATE idle) only within 6 ring cycles of a time when it
+  // was idle: from a reset until the seed reaches the tile, or until the sequencer takes beat 0.
+  // A snapshot taken as the reset ends shows only when the status handshake stood at the right
+  // phase, which the ports do not show, so the gap between resets grows by 17 core cycles each
+  // time to move the resets and the reads across it.
+  localparam int STATUS_AGE_CYCLES = 6 * RING_CORE_CYCLES + 2;
+  localparam int SEED_TO_TILE = 6;                      // seed accept, seen at the falling edge, to the input queue
+  localparam int BEAT_TO_STATE = 4;                     // beat 0 accept to the sequencer's state
+  localparam int RESET_TRIALS = 6;
+  localparam int RESET_SPACING = 11 * RING_CORE_CYCLES;
+  localparam int STREAM_READS = 41;
+
+  task automatic test_status_after_reset();
+    int index;
+    int tile;
+    int lead_reset;
+    int lead_stream;
+    int seeds_before;
+    longint idle_from [$];
+    longint idle_to [$];
+    int hops [$];
+    logic [15:0] values [$];
+    longint taken [$];
+    use_case_graph = 1'b0;
+    hash_degree = 16;
+    bank_latency = '{default: 4};
+    abort_on_reset = 1'b1;
+    for (int hop = 0; hop < 9; hop++) begin
+      tile = (hop == TOP) ? 3 : hop - 1;
+      vec_hold[tile] = 1'b1;
+      index = add_query($sformatf("status after reset, hop %0d", hop), 32'h0000_00E0 + 32'(hop),
+                        walk_seed(16'h00E0 + 16'(hop), 32'h00E0_0E00 + 32'(8 * hop) + 32'(tile),
+                                  8'd255, BOUND_ALL));
+      idle_from.delete();
+      idle_to.delete();
+      seeds_before = seeds_accepted;
+      idle_from.push_back(cycle);
+      submit(index);
+      wait (seeds_accepted > seeds_before);
+      idle_to.push_back((hop == TOP) ? first_beat_edge + BEAT_TO_STATE : seed_edge + SEED_TO_TILE);
+      wait_cycles(60);
+
+      // the node takes its first read about 5 ring cycles after the first reset
+      lead_reset = (hop > 5) ? hop - 5 : 0;
+      lead_stream = (hop < 5) ? 5 - hop : 0;
+      fork
+        begin
+          repeat (lead_reset) @(negedge ring_clk);
+          for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+            longint reset_cycle;
+            seeds_before = seeds_accepted;
+            core_reset(1);
+            reset_cycle = cycle;
+            idle_from.push_back(reset_cycle - 1);
+            wait (core_rst_n === 1'b1);
+            submit(index);
+            wait (seeds_accepted > seeds_before);
+            idle_to.push_back((hop == TOP) ? first_beat_edge + BEAT_TO_STATE : seed_edge + SEED_TO_TILE);
+            while (cycle < reset_cycle + RESET_SPACING + 17 * trial) begin
+              @(posedge core_clk);
+            end
+          end
+        end
+        begin
+          hops.delete();
+          repeat (STREAM_READS) hops.push_back(hop);
+          repeat (lead_stream) @(negedge ring_clk);
+          ring_read_stream(hops, (hop == TOP) ? QUERY_STATE : STATUS, values, taken);
+        end
+      join
+
+      foreach (values[k]) begin
+        bit idle;
+        bit allowed;
+        idle = (hop == TOP) ? (values[k] == 16'd0) : values[k][0];
+        allowed = 1'b0;
+        foreach (idle_from[n]) begin
+          if (taken[k] >= idle_from[n] && taken[k] <= idle_to[n] + STATUS_AGE_CYCLES) begin
+            allowed = 1'b1;
+          end
+        end
+        if (idle && !allowed) begin
+          fail($sformatf("hop %0d reads idle at cycle %0d, more than 6 ring cycles after it was last idle",
+                         hop, taken[k]));
+        end
+      end
+      $display("status after short core resets, hop %0d: %0d reads, %0d resets", hop, values.size(),
+               RESET_TRIALS);
+      core_reset(4);
+      vec_hold[tile] = 1'b0;
+      wait_cycles(20);
     end
   endtask
 
