@@ -63,11 +63,13 @@ foreach net $mux_nets {
 # functional clock (the selects, and the scan phase's path into the NAND2) gets
 # a buffer of its own beside the gate.
 
-# A buffer in front of ITERM, placed at LOCATION {x y} (database units).
+# A buffer in front of ITERM, placed at LOCATION {x y} (database units). Its
+# output net takes a name of its own: Verilator rejects a netlist in which an
+# instance and a net share a name, which stopped the top's scan shift simulation.
 proc delay_buffer {iterm location name {master BUFx4_ASAP7_75t_L} {type CLOCK}} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_y]
   $net setSigType $type
   [$buffer findITerm A] connect [$iterm getNet]
   $iterm disconnect
