@@ -140,3 +140,63 @@ iterations, non-default rules off, SS):
 In the last run the overflow left lies at x 275 to 325 um: over the edges of
 the tiles beside the centre channel in both rows (528 and 914, gcells of no
 capacity) and in the spine's centre (1,059, home list and crossbar nets).
+
+The committed flow
+------------------
+
+``make build/lakeshore_gse/route_detail.odb NUM_THREADS=13`` then ran the top
+from its floorplan with the scripts of commit 59d1bac and the tile's views
+after its threshold swaps:
+
+.. code-block:: text
+
+   place_detail: setup WNS -18.1 TNS -18.1 hold WNS 31.5 ps, area 90409 um2, utilisation 65.2%
+   cts_tree: setup WNS -192.8 TNS -42372.4 hold WNS -83.3 ps, area 90790 um2, utilisation 65.4%
+   cts: setup WNS -80.0 TNS -6840.4 hold WNS -36.6 ps, area 91312 um2, utilisation 65.8%
+   tile scan inputs: 673 delay cells
+   hold_shift: setup WNS 3.1 TNS 0.0 hold WNS 4.0 ps, area 91535 um2, utilisation 66.0%
+   Total         15889416       2883134           18.14%            15 /  9 / 4301
+   route_global: setup WNS -291.3 TNS -180798.0 hold WNS -118.6 ps, area 91535 um2, utilisation 66.0%
+
+After the tree the worst paths end on the crossbar's clock-gate enables again
+(``u_crossbar/g_source[4].u_ingress.u_tail_gate.u_icg``, -80.0 ps, from
+source 7's ``head_valid``): with the spine's box 157 um wide instead of 129,
+the allocator's wires are longer than in the last record's run (-26.6 ps).
+
+Global route, ten congestion iterations: 4,301 of overflow (M6 3,196, M4 523,
+M2 501), against 9,404 in the last record. What is left lies at x 275 to
+325 um: over the tiles' edges beside the centre channel in both rows (1,544
+and 1,287, gcells of no capacity; ``msg_out_data`` of tiles 1 and 5, the
+crossbar's output clocks, the root of the core tree) and in the spine over
+the home list (1,132). The spine's horizontal tracks there are the next
+limit: a taller spine is the next fix to try.
+
+The repair on global-route parasitics (the shared stage's, with the router in
+incremental mode) showed no progress in 15 minutes on the first of 72,381
+nets, as in the last record's run (75 minutes unfinished), and was stopped.
+The top's global route now saves the database as the router leaves it.
+
+The placement picture (runs/top-placed.png, this run's ``place_detail``)
+shows the home queue (17,599 cells of its list alone) filling the west half of
+the spine's centre box, over the inner ends of tiles 1 and 5, where those
+tiles' message and candidate pins meet the spine, and the crossbar the east
+half. The crossbar's links to tiles 1 and 5 cross the home queue, which is
+where the spine's overflow lies; giving the two units boxes of their own
+(crossbar at the centre, the home list beside it) is a fix to weigh with a
+taller spine.
+
+Detailed route
+--------------
+
+The detailed route of this database (13 threads) took 1 h 24 min for two
+passes and was stopped at the session's landing, unfinished:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 48389.
+   [INFO DRT-0267] cpu time = 07:07:39, elapsed time = 00:39:26, memory = 21376.62 (MB), peak = 25201.55 (MB)
+   [INFO DRT-0199]   Number of violations = 15335.
+   [INFO DRT-0267] cpu time = 08:57:34, elapsed time = 00:45:24, memory = 22205.18 (MB), peak = 26839.13 (MB)
+
+Where the violations lie was not read (the router writes its report at the
+end). Not run: the routed ECO, final files, GDS, sign-off.

@@ -57,3 +57,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-top-clock-multiplexers committed flow,lakeshore_gse,hold_shift,13.5,0.0,1.8,,,91364
 2026-12-20-top-clock-multiplexers committed flow,lakeshore_gse,route_global,-342.7,-153035.9,-143.3,9404,,91364
 2026-12-20-tile-threshold-swaps,gse_tile,final,-7.1,-17.4,0.4,0,0,6264
+2026-12-20-top-route-fixes,lakeshore_gse,place_detail,-18.1,-18.1,31.5,,,90409
+2026-12-20-top-route-fixes,lakeshore_gse,cts,-80.0,-6840.4,-36.6,,,91312
+2026-12-20-top-route-fixes shift mode,lakeshore_gse,hold_shift,3.1,0.0,4.0,,,91535
+2026-12-20-top-route-fixes,lakeshore_gse,route_global,-291.3,-180798.0,-118.6,4301,,91535
+2026-12-20-top-route-fixes stopped after two passes,lakeshore_gse,route_detail,,,,,15335,91535

@@ -9,34 +9,36 @@ sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 ![The placed top: eight tiles (grey) in two rows facing the spine, the crossbar (orange) and home queue (red) at the spine centre, the bank slices (blue) in the south strip, the query register (green) at its centre, and the controller port and ring node (purple) at the west end](runs/top-placed.png)
 
 The design is not signed off. This milestone takes both levels towards GDS. The tile is routed
-with no violation, streamed to GDS and through whole sign-off runs with both loads, whose misses
-are setup, hold and slew on the routed wires. The top has its clock tree and shift-mode hold and
-is in global routing, where 9,404 of overflow remain. RTL last changed in
-3156c01 (the seed register) and is not yet declared frozen.
+with no violation, mended by threshold swaps on its routed wires, streamed to GDS and through whole
+sign-off runs with both loads, whose verdicts are open on slack (-3.0 and -1.0 ps) and slew only.
+The top is placed, has its clock trees and shift-mode hold, and is globally routed with 4,301 of
+overflow; its detailed route was stopped at this landing after two passes (48,389, then 15,335
+violations, 1 h 24 min on 13 threads). RTL last changed in 3156c01 (the seed register) and
+is not declared frozen.
 
 ## Targets and measured figures
 
 Figures are from the runs named in the table, each recorded under `runs/`. The tile's come from
-the scripts of commit bb90af7 (with the GDS script's fix), the top's from commit 9f94734 with the
-tile's clock-tree views.
+the scripts of commit 02a376e, the top's from commit 59d1bac with those tile views (the top's
+clock script changed after that run; see Open).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
 | cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
-| tile setup and hold, every mode, SS and FF, routed | no negative slack | setup -18.1 ps at SS (39 endpoints), hold -0.8 ps at FF in func and capture, -1.0 ps in shift | tile sign-off run, runs/2026-12-20-tile-routed.rst |
-| tile slew | 320 ps | 247 pins over at SS, worst 420 ps | the same run |
-| tile routing and DRC | no violation | router 0; DRC 0 outside the 13 rules that stock blocks break (21,465 markers there, 36 of 120 windows) | the same run |
-| tile static IR drop, both loads | 0.4% | 0.21% (1.49 mV) with the functional load, 0.05% (0.32 mV) with the shift load | tile sign-off runs (`-D load=func`, `-D load=shift`), runs/2026-12-20-tile-routed.rst |
-| tile power | for the drop figures | 18.4 mW at TT with the functional load (clock 4.2 mW), 5.8 mW with the shift load | the same runs |
+| tile setup and hold, every mode, SS and FF, routed | no negative slack | setup -3.0 ps at SS in func and capture (2 endpoints, input `adj_req_ready`), hold -1.0 ps at FF in shift (`msg_in_data[40]`); func hold met | tile sign-off runs after the threshold swaps, runs/2026-12-20-tile-threshold-swaps.rst |
+| tile slew | 320 ps | 202 pins over at SS, worst 408 ps | the same runs |
+| tile routing, LVS trace and DRC | no violation | router 0; LVS trace passes; DRC 0 outside the 13 rules that stock blocks break (21,465 markers there, 36 of 120 windows) | the same runs, runs/2026-12-20-tile-routed.rst |
+| tile static IR drop, both loads | 0.4% | 0.21% (1.49 mV) with the functional load, 0.05% (0.32 mV) with the shift load | tile sign-off runs (`-D load=func`, `-D load=shift`) after the threshold swaps |
+| tile power | for the drop figures | 18.4 mW at TT with the functional load, 5.8 mW with the shift load | the same runs |
 | tile clocks, routed | for the record | core_clk skew 61 ps at SS and 44 ps at FF (mean insertion 310 and 178 ps), ring_clk 11 and 8 ps, scan_clk in shift mode 220 and 131 ps; utilisation 64.1% | `scripts/clock_report.sh` with `LEVELS` naming the tile alone and the sign-off run's SPEF; the flat figures were not measured and fail |
-| top after its tree, SS and FF | no negative slack | setup -26.6 ps, hold -20.2 ps at FF; shift-mode hold +1.8 ps after 1,887 buffers | `make top-route-global`; runs/2026-12-20-top-clock-multiplexers.rst |
-| top global route | no overflow | 9,404 (M6 4,677, M4 2,289, M2 2,095), setup -342.7 ps before repair | the same run |
-| SLVT share | at most 28% per level and cluster | tile 0.17% (routed), top 1.06% (after its tree), cluster 0.31% | `openroad -python -exit scripts/slvt_share.py` on the tile's final and the top's clock-tree database |
-| scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), 6 lockup latches, every chain shifts with 0 wrong bits on the routed netlist; top 1,170 to 1,171 (0.09%), 8 | `make scan-check-tile scan-shift-tile` on the tile's final database; top on its clock-tree database, last milestone |
-| bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels | sign-off mutants check, tile on the bench of commit 088bc4f, top on the RTL of commit 3156c01 |
-| bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 99.7% (two exclusions with reasons) | sign-off coverage check, `make function` |
+| top after its tree, SS and FF | no negative slack | setup -80.0 ps (crossbar clock-gate enables), hold -36.6 ps at FF; shift-mode hold +4.0 ps | `make build/lakeshore_gse/route_detail.odb`, runs/2026-12-20-top-route-fixes.rst |
+| top global route | no overflow | 4,301 after ten congestion iterations (M6 3,196, M4 523, M2 501), setup -291.3 ps on its parasitics, not repaired | the same run |
+| SLVT share | at most 28% per level and cluster | tile 0.28% (final), top 5.35% (global route), cluster 1.13% | `openroad -python -exit scripts/slvt_share.py` on the tile's final and the top's global-route database |
+| scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), 6 lockup latches, every chain shifts with 0 wrong bits on the routed netlist; top 1,180 to 1,181 flops (0.08%), 7 lockup latches, chain check passes on the global-route database, and its shift simulation does not build (see Open) | `make scan-check-tile scan-shift-tile` on the tile's final database; `make scan-check-top scan-shift-top SCAN_TOP_DB=build/lakeshore_gse/route_global.odb` |
+| bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e |
+| bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% (two exclusions with reasons) | sign-off coverage check on the benches of commit 86f1b1e |
 | cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised, 41,490 placed with the tree, scan and repair | runs/2026-12-20-tile-first-synthesis.rst, tile sign-off run |
 | cells, top's own | planned 20,000, corrected to 46,000 | 45,848 synthesised | runs/2026-12-20-top-synthesis.rst |
 | tile die and core | | die 141.264 x 72.36 um, core 139.104 x 70.2 um | tile sign-off run |
@@ -56,20 +58,33 @@ Closed:
   pipeline (`make model`, about 2.5 minutes).
 - Self-checking benches of both levels (12 runs each, the shift workload runs among them), the
   16-lane tile check (`make lanes16`), the latency test, mutants and coverage in CI. The tile's
-  ring-reset run also holds status reads to their specified age.
+  ring-reset run also holds status reads to their specified age and reads status across a ring
+  reset with two core resets; the top reads every ring node around short core resets and every
+  tile's STATUS during a paused query load, and drives the crossbar's drop count to saturation.
 - Constraints for `func`, `shift` and `capture` at both levels.
 - The flow: synthesis, floorplan, placement, scan stitching by location and its reorder by clock
   arrival after the tree, `scan_en` buffering, clock trees, shift-mode hold repair, global route
-  with repair, detailed routing, fill, final files, GDS and hand-off stages (`make handoff`). The
-  tile's views come from its final database by default.
-- The tile routed with no violation in 1 h 56 min on 11 threads, streamed to GDS, and run through
-  sign-off with both loads (runs/2026-12-20-tile-routed.rst). Placement, grid, routing, DRC, LVS by
-  tracing, equivalence, RTL comparison, gate-level simulation, power, drop, corners, parasitics,
-  clocks, crossings and the SDC checks pass; the verdict stays open on slack and slew.
+  with repair (the top's own stage routes without it), detailed routing, threshold swaps on the
+  routed wires, fill, final files, GDS and hand-off stages (`make handoff`). The tile's views come
+  from its final database by default.
+- The tile routed with no violation in 1 h 56 min on 11 threads (runs/2026-12-20-tile-routed.rst),
+  then mended by threshold swaps on its extracted routed wires, which need no new routing (the
+  routed ECO stage, in the chain to the final stage): setup -18.1 to -7.1 ps, hold at FF -1.6 to
+  +0.4 ps (runs/2026-12-20-tile-threshold-swaps.rst). Sign-off with both loads on that database
+  (runs/signoff.csv renewed, the shift load recorded for the first time): placement, grid,
+  routing, LVS trace, DRC, equivalence, RTL comparison, gate-level simulation, power, drop,
+  corners, parasitics, clocks, crossings and the SDC checks pass; both verdicts are OPEN on slack
+  and slew only.
 - The top's clock multiplexers no longer carry their selects' slews into the tree, its clock gates
   are low-Vt, the tiles' `scan_in` pins have delay chains sized from their hold slack, and the
-  shift-mode branches are balanced: after the tree setup -26.6 ps and hold -20.2 ps, from -63.4
-  and -249.8 ps (runs/2026-12-20-top-clock-multiplexers.rst).
+  shift-mode branches are balanced (runs/2026-12-20-top-clock-multiplexers.rst).
+- The top's global route read by cause (runs/2026-12-20-top-route-fixes.rst): the router halves
+  M7 over the tiles (a transition layer over their M6 obstruction), repeaters and the query beats
+  crowded the centre channel and jogged over tiles, and timing-driven placement pushed its
+  buffers out of the fences. With M7 given back, repeaters lifted straight off the tiles, the
+  beats dropped over the inner ends of tiles 1 and 2, lower fills in the strip and spine, and the
+  placer's changes kept virtual, the overflow after ten congestion iterations fell from 9,404 to
+  4,301.
 - Project checks, each seen to fail on a bad input: scan chains (`make scan-check`), scan shift
   simulation through every chain (`make scan-shift`), four-state reset (`make reset-check`), flat
   timing of the cluster (`make flat-timing`), clock insertion and skew (`make clock-report`),
@@ -77,39 +92,48 @@ Closed:
 
 Open:
 
-- Tile: setup -18.1 ps, hold -0.8 ps (func, capture) and -1.0 ps (shift) at FF, and 247 pins
-  over the slew limit on the routed wires. The routed ECO stage (`make tile-route-eco`, not yet in
-  the chain to the final stage) repairs slew, setup (to +2.5 ps) and hold (to +2.2 ps) on the
-  extracted wires and strips the 982 changed nets' wires, but its detailed route then walked the
-  whole tile for 45 minutes and crashed (a segmentation fault after `bp.y() >= ep.y()` errors on
-  existing segments). Shift-mode hold is not part of that ECO.
-- Top: the global route keeps 9,404 of overflow after ten congestion iterations (M6 over the lower
-  row of tiles and in the spine, M2 and M4 in the spine centre and the strip), and setup reads
-  -342.7 ps on global-route parasitics before repair; the repair after the route was stopped
-  unfinished after 75 minutes. Without the tree's non-default rules the router finishes; with
-  them it ran for over an hour. Not run at the top: detailed routing, GDS,
-  sign-off, the scan shift simulation and flat timing on final netlists.
-- Both levels: the project scripts on final databases (flat timing, clock report, scan shift,
-  SLVT share) are not run; shift-mode hold at FF after routing is measured on the tile only.
-- RTL freeze is not declared: the top is not routed, and its congestion may still call for a
-  change.
-- `gse_crossbar.sv` line 173 (`DROPPED_STEPS` saturating) is not covered: it needs 65,536 drops.
-- Mutants of other draws (sign-off's `--seed 1` and `--seed 2`) leave survivors: tile 29 of 30
-  and 28 of 30 (control 20 of 20 and 19 of 20, commit 088bc4f), top 28 of 30 and 27 of 30 (RTL
-  before commit 3156c01). Those that no port can show: an always-on clock-gate enable in the adder
-  tree's first level (the extra load is overwritten before use), an OR term in the home list's
-  write that never changes, the beat count in the distance array's busy term, `test_mode` in the
-  tile's shift select and the test clock of the clock multiplexer (shift mode only, no chains in
-  RTL), an adjacency request going out a cycle later (no latency is specified), the configuration
-  crossing's running flag (only within 8 ring cycles after a core reset, with a write just before
-  it ends), and two status-request mutants of the tile's crossing (an inverted restart value and
-  an inverted synchroniser). Both make the ring node accept each status word one handshake phase
-  early, so snapshots arrive twice as often and younger, which the specification allows; what
-  they break is the stability of the held word while its toggle crosses, which RTL simulation
-  cannot show.
+- Tile: setup -3.0 ps at SS (two endpoints behind the input `adj_req_ready`, whose cells are all
+  SL already), hold -1.0 ps at FF in shift mode (`msg_in_data[40]`, not in the ECO session, which
+  reads the functional constraints), and 202 pins over the slew limit (worst 408 ps). All three
+  need new routing: the slow edges come from the wires, and the port path needs sizing. The
+  earlier routed ECO with buffers crashed in its detailed route (the router walked the whole tile
+  with 1.3 million violations, then a segmentation fault).
+- Top: detailed routing not finished. Two passes took 1 h 24 min on 13 threads (48,389, then
+  15,335 violations) and the run was stopped at this landing, so there is no top GDS, sign-off
+  run, drop figure, flat timing on final netlists or clock report on routed wires. The global
+  route's remaining overflow (4,301) lies where the home queue fills the west half of the spine's
+  centre box, over tiles 1 and 5's message pins (runs/top-placed.png); a taller spine and boxes of
+  their own for the crossbar and the home list are the next fixes.
+- Top scan shift simulation: Verilator rejected the netlist (buffers of the top's clock script
+  and their output nets shared names). The clock script now names the nets apart (commit
+  b5f4d9e); the top has not been run again with it.
+- Top timing: after the tree -80.0 ps (the crossbar's clock-gate enables, whose gates sit early in
+  the tree), and -291.3 ps on global-route parasitics (controller ports, the home queue's merge);
+  repair on global-route parasitics made no progress in 15 minutes, so the top goes to detailed
+  routing unrepaired and only the threshold swaps work on it after routing. A fix of the crossbar
+  enables needs RTL (enables launched a cycle earlier from registered state) or balanced gated
+  branches.
+- RTL freeze is not declared: the top's runs call for the crossbar change above.
+- Both levels: the project scripts on final databases at the top (flat timing, clock report,
+  scan shift, SLVT share) are not run.
+- Mutants of other draws leave four survivors that no port can show, by the bench's reading of
+  the RTL: the expander's unrequested count never reaches 2 (it holds at most two steps, one of
+  them with its request sent), so bit 1 stuck at 0 changes nothing; the home list's
+  `takes_key[20]` in the write term is high only when entry 19 is already valid; dropping
+  `!reset_acknowledge` from the configuration crossing's running flag starts the restore one ring
+  cycle early, within the specified figures; and dropping `!adj_req_valid_q` from the expander's
+  request load sends an adjacency request one cycle later, with no latency specified (the
+  workload figures are unchanged).
+- The top's core-reset status check is probabilistic: the stale snapshot it looks for appears
+  only at some phases of the status handshake, which the ports do not show. A copy of that mutant
+  placed in every ring node was caught at 8 of the 9 nodes, not at tile 7's.
+- A mismatch found by reading the RTL, not settled: the ring-side copy of the status words resets
+  to 0, while the interface gives STATUS a reset value of 1; a status read between a ring reset
+  and the first snapshot would return 0. A short run with an idle tile read 1 at the first allowed
+  read.
 - A weakness found by the tile bench: after a ring reset of one or two cycles, the first status
   read that the ring master may issue returns the register's reset value, since the first
-  snapshot lands up to 11 ring cycles after the release. The specification now states this.
+  snapshot lands up to 11 ring cycles after the release. The specification states this.
 
 ## Layout of the repository
 
