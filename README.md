@@ -42,6 +42,7 @@ clock script changed after that run; see Open).
 | cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised, 41,490 placed with the tree, scan and repair | runs/2026-12-20-tile-first-synthesis.rst, tile sign-off run |
 | cells, top's own | planned 20,000, corrected to 46,000 | 45,848 synthesised | runs/2026-12-20-top-synthesis.rst |
 | tile die and core | | die 141.264 x 72.36 um, core 139.104 x 70.2 um | tile sign-off run |
+| top die and core | | die 621.216 x 226.260 um, core 619.056 x 224.100 um | the top's floorplan stage, runs/2026-12-20-top-route-fixes.rst |
 
 `LANES` is 32. Sixteen lanes would halve throughput and still miss the 28,000-cell estimate
 (30,334 cells), so the planned sizes were corrected instead.
