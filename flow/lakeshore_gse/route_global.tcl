@@ -24,8 +24,6 @@ give_back_m7
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage route_global_first
 
 # NO REPAIR ON GLOBAL-ROUTE PARASITICS
 # The shared stage repairs design rules, setup and hold on the global route's

@@ -37,7 +37,7 @@ clock script changed after that run; see Open).
 | top global route | no overflow | 4,301 after ten congestion iterations (M6 3,196, M4 523, M2 501), setup -291.3 ps on its parasitics, not repaired | the same run |
 | SLVT share | at most 28% per level and cluster | tile 0.28% (final), top 5.35% (global route), cluster 1.13% | `openroad -python -exit scripts/slvt_share.py` on the tile's final and the top's global-route database |
 | scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), 6 lockup latches, every chain shifts with 0 wrong bits on the routed netlist; top 1,180 to 1,181 flops (0.08%), 7 lockup latches, chain check passes on the global-route database, and its shift simulation does not build (see Open) | `make scan-check-tile scan-shift-tile` on the tile's final database; `make scan-check-top scan-shift-top SCAN_TOP_DB=build/lakeshore_gse/route_global.odb` |
-| bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e |
+| bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e, runs/2026-12-20-bench-mutant-draws.rst |
 | bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% (two exclusions with reasons) | sign-off coverage check on the benches of commit 86f1b1e |
 | cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised, 41,490 placed with the tree, scan and repair | runs/2026-12-20-tile-first-synthesis.rst, tile sign-off run |
 | cells, top's own | planned 20,000, corrected to 46,000 | 45,848 synthesised | runs/2026-12-20-top-synthesis.rst |
