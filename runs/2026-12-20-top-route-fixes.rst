@@ -72,7 +72,8 @@ Fixes
   tracks. The overflow and the routes themselves are what was judged.
 - Every cell over a tile moves straight north or south off it before
   legalisation, keeping its x (``lift_off_tiles``), after the placement
-  repair and after the repair on global-route parasitics.
+  repair. (The repair after the global route, where it was first used too,
+  was dropped from the top's stage later; see below.)
 - The query beats go by way of one buffer each in the strip's top row under
   the inner ends of tiles 1 and 2, beyond their last bank pin (x 260.5 to
   303.6 and 317.6 to 360.8 um), so they come down on M7 over the part of the
