@@ -93,15 +93,20 @@ define run_signoff
 	  echo $$? > build/verdicts/$(1)-$(2).status; tail -3 build/verdicts/$(1)-$(2).log
 endef
 
-.PHONY: signoff-tile signoff-top signoff-scripts signoff-verdict
+.PHONY: signoff-tile signoff-top signoff-scripts signoff-verdict bump-sources
 signoff-tile: $(TILE_DIR)/final.gds
 	$(call run_signoff,gse_tile,func)
 	$(call run_signoff,gse_tile,shift)
-signoff-top: $(TOP_DIR)/final.gds signoff-tile
+signoff-top: $(TOP_DIR)/final.gds signoff-tile bump-sources
 	$(call run_signoff,lakeshore_gse,func)
 	$(call run_signoff,lakeshore_gse,shift)
 signoff-verdict:
 	@grep -H . build/verdicts/*.status; ! grep -qv '^0$$' build/verdicts/*.status
+
+# The top's drop analysis is fed at its bumps, whose places follow the die.
+bump-sources: $(TOP_DIR)/floorplan.odb
+	DB=$< TOML_FILES="signoff/lakeshore_gse.func.toml signoff/lakeshore_gse.shift.toml" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/bump_sources.tcl
 
 # CONTINUOUS INTEGRATION
 ci: function mutants latency tile-place-global tile-check floorplan-check-test early ci-reset-check

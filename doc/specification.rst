@@ -279,8 +279,7 @@ every tile has taken it, so every tile is idle through its query load. It rises 
 the last beat is in the slices and falls on the edge that accepts the seed. ``bank_vec_ready`` of
 every tile is low in idle and during the load, and the vector links open with the seed. The
 sequencer registers the accepted seed and holds it until the crossbar's ingress FIFO takes it,
-because that FIFO loads through a clock gate at the spine centre and the accept comes from the
-west end. A seed reaches its tile's input queue five edges after it is accepted. In read-out the list is sent in
+because the accept comes from the west end and that FIFO loads at the spine centre. A seed reaches its tile's input queue five edges after it is accepted. In read-out the list is sent in
 ascending key order. An empty list is one transfer
 with ``ctl_cand_last`` and ``ctl_cand_empty`` set. The home list clears when the read-out has
 ended, and only then does ``ctl_qry_ready`` rise. ``ctl_idle`` is high only in idle.
@@ -403,7 +402,10 @@ Each partition has a clock multiplexer (``gse_clock_mux``) per domain, selected 
 and ``scan_en`` together. It is switched only while both its clocks are stopped, which the test
 procedure guarantees. Clock gates (``gse_clock_gate`` on ``ICGx1_ASAP7_75t_R``) sit on every
 register group with a common enable (query slices, lane pipelines, queue storage, the visited
-filter, the home list). Their test enable is ``scan_en``.
+filter, the home list). Their test enable is ``scan_en``. The top's link FIFOs (the crossbar's
+ingress and the controller port) load by enable instead. Their enables come late in the cycle,
+from the crossbar's arbitration and from the controller's ports, and a gate's clock pin sits far
+up the tree from the registers that launch them.
 
 Resets
 ~~~~~~
@@ -532,16 +534,17 @@ tiles 4 to 7 the upper row, mirrored about X so that their spine edge faces down
 each row's east half are also mirrored about Y, so every tile's message and candidate pins face
 the crossbar at the spine centre. Channels between tiles are at most 12 um and carry clock,
 ring, reset and scan. The spine is sized by its horizontal routing (about 1,100 wires cross
-either side of the crossbar), not by its cells, and starts at 60 um. The ``bank_*`` ports lie on
-the south edge under their own tile. Their register slices sit in a strip along the south edge,
-and the links to the tiles' spine edge run on M7 over the lower row and through the channels. The
-crossbar and home queue are at the spine centre, the query broadcast register at the centre of
-the south strip, the top ring node and control ports at the west end. The core clock enters at
-the south centre. The top routes on M1 to M7, with an M8/M9 mesh for power.
+either side of the crossbar), not by its cells. At 60 um its horizontal tracks over the home
+list overflowed at the first full global route, so it is 72 um. The ``bank_*`` ports lie on the
+south edge under their own tile. Their register slices sit in a strip along the south edge, and
+the links to the tiles' spine edge run on M7 over the lower row and through the channels. The
+crossbar is at the spine centre with the home queue west of it, the query broadcast register at
+the centre of the south strip, the top ring node and control ports at the west end. The core
+clock enters at the south centre. The top routes on M1 to M7, with an M8/M9 mesh for power.
 
-The die is 621.2 x 220.9 um. Channels between tiles are 10 um, the spine 60.48 um, the ends
-12 um and the south strip 13.50 um, which is sized for the vector slices under each column's
-vector pins and for the query broadcast bus that runs along it.
+The die is 627.264 x 238.140 um (core 625.104 x 235.980 um). Channels between tiles are 11.95 um,
+the spine 72.36 um, the ends 12 um and the south strip 18.90 um, which is sized for the vector
+slices under each column's vector pins and for the query broadcast bus that runs along it.
 
 .. list-table:: Tile placement
    :header-rows: 1
@@ -712,6 +715,10 @@ synthesis (LVT and RVT, scan flops, kept hierarchy) gave more, with ``LANES`` at
      - 20,000
      - 44,016
      - 5,760 um\ :sup:`2`
+   * - ``lakeshore_gse`` own logic, link FIFOs loading by enable
+     -
+     - 52,467
+     - 6,661 um\ :sup:`2`
    * - cluster
      - 244,000
      - about 339,000
@@ -722,8 +729,10 @@ About 45% of the tile's area is flops (7,800 scan flops), from the queues held i
 cycle needs a 56-bit compare and an equality test at each of its 32 entries. Every flop of the
 kit has only an inverted output, so about 8,600 inverters follow the top's flops. Sixteen lanes
 would not bring the tile to the estimate either, and would halve throughput, so ``LANES`` stays
-at 32. We therefore take these figures as the planned sizes: a tile of about 37,000 cells, a top
-of about 44,000 and a cluster of about 340,000. Both stay within the sign-off size limits. The
+at 32. The top's link FIFOs later gave up their clock gates, which added the enable
+multiplexers of about 2,000 flops (see Clocks, resets and modes). We therefore take these
+figures as the planned sizes: a tile of about 37,000 cells, a top of about 53,000 and a cluster
+of about 350,000. Both stay within the sign-off size limits. The
 tile outline follows from its area (see Floorplan).
 
 Verification

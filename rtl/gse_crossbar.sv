@@ -38,7 +38,6 @@ module gse_crossbar
     ) u_ingress (
       .clk       (clk),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
       .open      (1'b1),
       .in_valid  (in_valid[source]),
       .in_ready  (in_ready[source]),

@@ -4,7 +4,6 @@ module gse_ctl_port
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   // CLUSTER CONTROLLER
   input  logic                 ctl_qry_valid,
@@ -94,7 +93,6 @@ module gse_ctl_port
   ) u_query (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .open      (query_open),
     .in_valid  (ctl_qry_valid),
     .in_ready  (ctl_qry_ready),
@@ -116,7 +114,6 @@ module gse_ctl_port
   ) u_seed (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .open      (seed_open),
     .in_valid  (ctl_seed_valid),
     .in_ready  (ctl_seed_ready),
@@ -136,7 +133,6 @@ module gse_ctl_port
   ) u_readout (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .open      (1'b1),
     .in_valid  (read_valid),
     .in_ready  (read_ready),

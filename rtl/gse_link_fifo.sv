@@ -4,7 +4,6 @@ module gse_link_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   // WRITE SIDE
   input  logic             open,              // ready may be high in the next cycle
@@ -29,8 +28,6 @@ module gse_link_fifo #(
   logic             tail_valid_next;
   logic             head_load;
   logic             tail_load;
-  logic             head_clock;
-  logic             tail_clock;
 
   // HANDSHAKE
   assign push = in_valid && ready_q;
@@ -57,26 +54,17 @@ module gse_link_fifo #(
   end
 
   // STORAGE
-  gse_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gclk        (head_clock)
-  );
-
-  gse_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (tail_load),
-    .test_enable (scan_en),
-    .gclk        (tail_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    head_data <= tail_valid ? tail_data : in_data;
-  end
-
-  always_ff @(posedge tail_clock) begin
-    tail_data <= in_data;
+  // The registers load by enable, not behind clock gates. A gate's clock pin sits
+  // far up the tree from the registers that launch its enable, and the enables
+  // from the crossbar's arbitration and from the controller's ports missed the
+  // gate's setup check by 80 to 290 ps at the top.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= tail_valid ? tail_data : in_data;
+    end
+    if (tail_load) begin
+      tail_data <= in_data;
+    end
   end
 
   // OUTPUTS

@@ -559,7 +559,6 @@ module lakeshore_gse
   gse_ctl_port u_ctl_port (
     .clk            (top_core_clk),
     .rst_n          (control_rst_n),
-    .scan_en        (scan_en),
     .ctl_qry_valid  (ctl_qry_valid),
     .ctl_qry_ready  (ctl_qry_ready),
     .ctl_qry_last   (ctl_qry_last),

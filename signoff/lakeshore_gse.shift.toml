@@ -8,56 +8,57 @@ to_ns = "shift_end_ns"
 # Feed points: each bump's 20 um landing pad on the two M9 straps of its own
 # supply under it, five points along each strap across the pad. The bumps are
 # the floorplan's array on a 50 um pitch, centred on the die, VDD and VSS
-# alternating; the points were listed from the floorplan's M9 straps.
+# alternating. The lists below are generated from the floorplan's M9 straps by
+# scripts/bump_sources.tcl ('make bump-sources'); edit that, not the lists.
 sources.VDD = [
-  ["M9", 29.608, 28.510], ["M9", 29.608, 32.510], ["M9", 29.608, 36.510], ["M9", 29.608, 40.510], ["M9", 29.608, 44.510], ["M9", 39.608, 28.510], ["M9", 39.608, 32.510], ["M9", 39.608, 36.510], ["M9", 39.608, 40.510], ["M9", 39.608, 44.510],
-  ["M9", 129.608, 28.510], ["M9", 129.608, 32.510], ["M9", 129.608, 36.510], ["M9", 129.608, 40.510], ["M9", 129.608, 44.510], ["M9", 139.608, 28.510], ["M9", 139.608, 32.510], ["M9", 139.608, 36.510], ["M9", 139.608, 40.510], ["M9", 139.608, 44.510],
-  ["M9", 229.608, 28.510], ["M9", 229.608, 32.510], ["M9", 229.608, 36.510], ["M9", 229.608, 40.510], ["M9", 229.608, 44.510], ["M9", 239.608, 28.510], ["M9", 239.608, 32.510], ["M9", 239.608, 36.510], ["M9", 239.608, 40.510], ["M9", 239.608, 44.510],
-  ["M9", 329.608, 28.510], ["M9", 329.608, 32.510], ["M9", 329.608, 36.510], ["M9", 329.608, 40.510], ["M9", 329.608, 44.510], ["M9", 339.608, 28.510], ["M9", 339.608, 32.510], ["M9", 339.608, 36.510], ["M9", 339.608, 40.510], ["M9", 339.608, 44.510],
-  ["M9", 429.608, 28.510], ["M9", 429.608, 32.510], ["M9", 429.608, 36.510], ["M9", 429.608, 40.510], ["M9", 429.608, 44.510], ["M9", 439.608, 28.510], ["M9", 439.608, 32.510], ["M9", 439.608, 36.510], ["M9", 439.608, 40.510], ["M9", 439.608, 44.510],
-  ["M9", 529.608, 28.510], ["M9", 529.608, 32.510], ["M9", 529.608, 36.510], ["M9", 529.608, 40.510], ["M9", 529.608, 44.510], ["M9", 539.608, 28.510], ["M9", 539.608, 32.510], ["M9", 539.608, 36.510], ["M9", 539.608, 40.510], ["M9", 539.608, 44.510],
-  ["M9", 79.608, 78.510], ["M9", 79.608, 82.510], ["M9", 79.608, 86.510], ["M9", 79.608, 90.510], ["M9", 79.608, 94.510], ["M9", 89.608, 78.510], ["M9", 89.608, 82.510], ["M9", 89.608, 86.510], ["M9", 89.608, 90.510], ["M9", 89.608, 94.510],
-  ["M9", 179.608, 78.510], ["M9", 179.608, 82.510], ["M9", 179.608, 86.510], ["M9", 179.608, 90.510], ["M9", 179.608, 94.510], ["M9", 189.608, 78.510], ["M9", 189.608, 82.510], ["M9", 189.608, 86.510], ["M9", 189.608, 90.510], ["M9", 189.608, 94.510],
-  ["M9", 279.608, 78.510], ["M9", 279.608, 82.510], ["M9", 279.608, 86.510], ["M9", 279.608, 90.510], ["M9", 279.608, 94.510], ["M9", 289.608, 78.510], ["M9", 289.608, 82.510], ["M9", 289.608, 86.510], ["M9", 289.608, 90.510], ["M9", 289.608, 94.510],
-  ["M9", 379.608, 78.510], ["M9", 379.608, 82.510], ["M9", 379.608, 86.510], ["M9", 379.608, 90.510], ["M9", 379.608, 94.510], ["M9", 389.608, 78.510], ["M9", 389.608, 82.510], ["M9", 389.608, 86.510], ["M9", 389.608, 90.510], ["M9", 389.608, 94.510],
-  ["M9", 479.608, 78.510], ["M9", 479.608, 82.510], ["M9", 479.608, 86.510], ["M9", 479.608, 90.510], ["M9", 479.608, 94.510], ["M9", 489.608, 78.510], ["M9", 489.608, 82.510], ["M9", 489.608, 86.510], ["M9", 489.608, 90.510], ["M9", 489.608, 94.510],
-  ["M9", 579.608, 78.510], ["M9", 579.608, 82.510], ["M9", 579.608, 86.510], ["M9", 579.608, 90.510], ["M9", 579.608, 94.510], ["M9", 589.608, 78.510], ["M9", 589.608, 82.510], ["M9", 589.608, 86.510], ["M9", 589.608, 90.510], ["M9", 589.608, 94.510],
-  ["M9", 29.608, 128.510], ["M9", 29.608, 132.510], ["M9", 29.608, 136.510], ["M9", 29.608, 140.510], ["M9", 29.608, 144.510], ["M9", 39.608, 128.510], ["M9", 39.608, 132.510], ["M9", 39.608, 136.510], ["M9", 39.608, 140.510], ["M9", 39.608, 144.510],
-  ["M9", 129.608, 128.510], ["M9", 129.608, 132.510], ["M9", 129.608, 136.510], ["M9", 129.608, 140.510], ["M9", 129.608, 144.510], ["M9", 139.608, 128.510], ["M9", 139.608, 132.510], ["M9", 139.608, 136.510], ["M9", 139.608, 140.510], ["M9", 139.608, 144.510],
-  ["M9", 229.608, 128.510], ["M9", 229.608, 132.510], ["M9", 229.608, 136.510], ["M9", 229.608, 140.510], ["M9", 229.608, 144.510], ["M9", 239.608, 128.510], ["M9", 239.608, 132.510], ["M9", 239.608, 136.510], ["M9", 239.608, 140.510], ["M9", 239.608, 144.510],
-  ["M9", 329.608, 128.510], ["M9", 329.608, 132.510], ["M9", 329.608, 136.510], ["M9", 329.608, 140.510], ["M9", 329.608, 144.510], ["M9", 339.608, 128.510], ["M9", 339.608, 132.510], ["M9", 339.608, 136.510], ["M9", 339.608, 140.510], ["M9", 339.608, 144.510],
-  ["M9", 429.608, 128.510], ["M9", 429.608, 132.510], ["M9", 429.608, 136.510], ["M9", 429.608, 140.510], ["M9", 429.608, 144.510], ["M9", 439.608, 128.510], ["M9", 439.608, 132.510], ["M9", 439.608, 136.510], ["M9", 439.608, 140.510], ["M9", 439.608, 144.510],
-  ["M9", 529.608, 128.510], ["M9", 529.608, 132.510], ["M9", 529.608, 136.510], ["M9", 529.608, 140.510], ["M9", 529.608, 144.510], ["M9", 539.608, 128.510], ["M9", 539.608, 132.510], ["M9", 539.608, 136.510], ["M9", 539.608, 140.510], ["M9", 539.608, 144.510],
-  ["M9", 79.608, 178.510], ["M9", 79.608, 182.510], ["M9", 79.608, 186.510], ["M9", 79.608, 190.510], ["M9", 79.608, 194.510], ["M9", 89.608, 178.510], ["M9", 89.608, 182.510], ["M9", 89.608, 186.510], ["M9", 89.608, 190.510], ["M9", 89.608, 194.510],
-  ["M9", 179.608, 178.510], ["M9", 179.608, 182.510], ["M9", 179.608, 186.510], ["M9", 179.608, 190.510], ["M9", 179.608, 194.510], ["M9", 189.608, 178.510], ["M9", 189.608, 182.510], ["M9", 189.608, 186.510], ["M9", 189.608, 190.510], ["M9", 189.608, 194.510],
-  ["M9", 279.608, 178.510], ["M9", 279.608, 182.510], ["M9", 279.608, 186.510], ["M9", 279.608, 190.510], ["M9", 279.608, 194.510], ["M9", 289.608, 178.510], ["M9", 289.608, 182.510], ["M9", 289.608, 186.510], ["M9", 289.608, 190.510], ["M9", 289.608, 194.510],
-  ["M9", 379.608, 178.510], ["M9", 379.608, 182.510], ["M9", 379.608, 186.510], ["M9", 379.608, 190.510], ["M9", 379.608, 194.510], ["M9", 389.608, 178.510], ["M9", 389.608, 182.510], ["M9", 389.608, 186.510], ["M9", 389.608, 190.510], ["M9", 389.608, 194.510],
-  ["M9", 479.608, 178.510], ["M9", 479.608, 182.510], ["M9", 479.608, 186.510], ["M9", 479.608, 190.510], ["M9", 479.608, 194.510], ["M9", 489.608, 178.510], ["M9", 489.608, 182.510], ["M9", 489.608, 186.510], ["M9", 489.608, 190.510], ["M9", 489.608, 194.510],
-  ["M9", 579.608, 178.510], ["M9", 579.608, 182.510], ["M9", 579.608, 186.510], ["M9", 579.608, 190.510], ["M9", 579.608, 194.510], ["M9", 589.608, 178.510], ["M9", 589.608, 182.510], ["M9", 589.608, 186.510], ["M9", 589.608, 190.510], ["M9", 589.608, 194.510],
+  ["M9", 32.632, 36.070], ["M9", 32.632, 40.070], ["M9", 32.632, 44.070], ["M9", 32.632, 48.070], ["M9", 32.632, 52.070], ["M9", 42.632, 36.070], ["M9", 42.632, 40.070], ["M9", 42.632, 44.070], ["M9", 42.632, 48.070], ["M9", 42.632, 52.070],
+  ["M9", 132.632, 36.070], ["M9", 132.632, 40.070], ["M9", 132.632, 44.070], ["M9", 132.632, 48.070], ["M9", 132.632, 52.070], ["M9", 142.632, 36.070], ["M9", 142.632, 40.070], ["M9", 142.632, 44.070], ["M9", 142.632, 48.070], ["M9", 142.632, 52.070],
+  ["M9", 232.632, 36.070], ["M9", 232.632, 40.070], ["M9", 232.632, 44.070], ["M9", 232.632, 48.070], ["M9", 232.632, 52.070], ["M9", 242.632, 36.070], ["M9", 242.632, 40.070], ["M9", 242.632, 44.070], ["M9", 242.632, 48.070], ["M9", 242.632, 52.070],
+  ["M9", 332.632, 36.070], ["M9", 332.632, 40.070], ["M9", 332.632, 44.070], ["M9", 332.632, 48.070], ["M9", 332.632, 52.070], ["M9", 342.632, 36.070], ["M9", 342.632, 40.070], ["M9", 342.632, 44.070], ["M9", 342.632, 48.070], ["M9", 342.632, 52.070],
+  ["M9", 432.632, 36.070], ["M9", 432.632, 40.070], ["M9", 432.632, 44.070], ["M9", 432.632, 48.070], ["M9", 432.632, 52.070], ["M9", 442.632, 36.070], ["M9", 442.632, 40.070], ["M9", 442.632, 44.070], ["M9", 442.632, 48.070], ["M9", 442.632, 52.070],
+  ["M9", 532.632, 36.070], ["M9", 532.632, 40.070], ["M9", 532.632, 44.070], ["M9", 532.632, 48.070], ["M9", 532.632, 52.070], ["M9", 542.632, 36.070], ["M9", 542.632, 40.070], ["M9", 542.632, 44.070], ["M9", 542.632, 48.070], ["M9", 542.632, 52.070],
+  ["M9", 82.632, 86.070], ["M9", 82.632, 90.070], ["M9", 82.632, 94.070], ["M9", 82.632, 98.070], ["M9", 82.632, 102.070], ["M9", 92.632, 86.070], ["M9", 92.632, 90.070], ["M9", 92.632, 94.070], ["M9", 92.632, 98.070], ["M9", 92.632, 102.070],
+  ["M9", 182.632, 86.070], ["M9", 182.632, 90.070], ["M9", 182.632, 94.070], ["M9", 182.632, 98.070], ["M9", 182.632, 102.070], ["M9", 192.632, 86.070], ["M9", 192.632, 90.070], ["M9", 192.632, 94.070], ["M9", 192.632, 98.070], ["M9", 192.632, 102.070],
+  ["M9", 282.632, 86.070], ["M9", 282.632, 90.070], ["M9", 282.632, 94.070], ["M9", 282.632, 98.070], ["M9", 282.632, 102.070], ["M9", 292.632, 86.070], ["M9", 292.632, 90.070], ["M9", 292.632, 94.070], ["M9", 292.632, 98.070], ["M9", 292.632, 102.070],
+  ["M9", 382.632, 86.070], ["M9", 382.632, 90.070], ["M9", 382.632, 94.070], ["M9", 382.632, 98.070], ["M9", 382.632, 102.070], ["M9", 392.632, 86.070], ["M9", 392.632, 90.070], ["M9", 392.632, 94.070], ["M9", 392.632, 98.070], ["M9", 392.632, 102.070],
+  ["M9", 482.632, 86.070], ["M9", 482.632, 90.070], ["M9", 482.632, 94.070], ["M9", 482.632, 98.070], ["M9", 482.632, 102.070], ["M9", 492.632, 86.070], ["M9", 492.632, 90.070], ["M9", 492.632, 94.070], ["M9", 492.632, 98.070], ["M9", 492.632, 102.070],
+  ["M9", 582.632, 86.070], ["M9", 582.632, 90.070], ["M9", 582.632, 94.070], ["M9", 582.632, 98.070], ["M9", 582.632, 102.070], ["M9", 592.632, 86.070], ["M9", 592.632, 90.070], ["M9", 592.632, 94.070], ["M9", 592.632, 98.070], ["M9", 592.632, 102.070],
+  ["M9", 32.632, 136.070], ["M9", 32.632, 140.070], ["M9", 32.632, 144.070], ["M9", 32.632, 148.070], ["M9", 32.632, 152.070], ["M9", 42.632, 136.070], ["M9", 42.632, 140.070], ["M9", 42.632, 144.070], ["M9", 42.632, 148.070], ["M9", 42.632, 152.070],
+  ["M9", 132.632, 136.070], ["M9", 132.632, 140.070], ["M9", 132.632, 144.070], ["M9", 132.632, 148.070], ["M9", 132.632, 152.070], ["M9", 142.632, 136.070], ["M9", 142.632, 140.070], ["M9", 142.632, 144.070], ["M9", 142.632, 148.070], ["M9", 142.632, 152.070],
+  ["M9", 232.632, 136.070], ["M9", 232.632, 140.070], ["M9", 232.632, 144.070], ["M9", 232.632, 148.070], ["M9", 232.632, 152.070], ["M9", 242.632, 136.070], ["M9", 242.632, 140.070], ["M9", 242.632, 144.070], ["M9", 242.632, 148.070], ["M9", 242.632, 152.070],
+  ["M9", 332.632, 136.070], ["M9", 332.632, 140.070], ["M9", 332.632, 144.070], ["M9", 332.632, 148.070], ["M9", 332.632, 152.070], ["M9", 342.632, 136.070], ["M9", 342.632, 140.070], ["M9", 342.632, 144.070], ["M9", 342.632, 148.070], ["M9", 342.632, 152.070],
+  ["M9", 432.632, 136.070], ["M9", 432.632, 140.070], ["M9", 432.632, 144.070], ["M9", 432.632, 148.070], ["M9", 432.632, 152.070], ["M9", 442.632, 136.070], ["M9", 442.632, 140.070], ["M9", 442.632, 144.070], ["M9", 442.632, 148.070], ["M9", 442.632, 152.070],
+  ["M9", 532.632, 136.070], ["M9", 532.632, 140.070], ["M9", 532.632, 144.070], ["M9", 532.632, 148.070], ["M9", 532.632, 152.070], ["M9", 542.632, 136.070], ["M9", 542.632, 140.070], ["M9", 542.632, 144.070], ["M9", 542.632, 148.070], ["M9", 542.632, 152.070],
+  ["M9", 82.632, 186.070], ["M9", 82.632, 190.070], ["M9", 82.632, 194.070], ["M9", 82.632, 198.070], ["M9", 82.632, 202.070], ["M9", 92.632, 186.070], ["M9", 92.632, 190.070], ["M9", 92.632, 194.070], ["M9", 92.632, 198.070], ["M9", 92.632, 202.070],
+  ["M9", 182.632, 186.070], ["M9", 182.632, 190.070], ["M9", 182.632, 194.070], ["M9", 182.632, 198.070], ["M9", 182.632, 202.070], ["M9", 192.632, 186.070], ["M9", 192.632, 190.070], ["M9", 192.632, 194.070], ["M9", 192.632, 198.070], ["M9", 192.632, 202.070],
+  ["M9", 282.632, 186.070], ["M9", 282.632, 190.070], ["M9", 282.632, 194.070], ["M9", 282.632, 198.070], ["M9", 282.632, 202.070], ["M9", 292.632, 186.070], ["M9", 292.632, 190.070], ["M9", 292.632, 194.070], ["M9", 292.632, 198.070], ["M9", 292.632, 202.070],
+  ["M9", 382.632, 186.070], ["M9", 382.632, 190.070], ["M9", 382.632, 194.070], ["M9", 382.632, 198.070], ["M9", 382.632, 202.070], ["M9", 392.632, 186.070], ["M9", 392.632, 190.070], ["M9", 392.632, 194.070], ["M9", 392.632, 198.070], ["M9", 392.632, 202.070],
+  ["M9", 482.632, 186.070], ["M9", 482.632, 190.070], ["M9", 482.632, 194.070], ["M9", 482.632, 198.070], ["M9", 482.632, 202.070], ["M9", 492.632, 186.070], ["M9", 492.632, 190.070], ["M9", 492.632, 194.070], ["M9", 492.632, 198.070], ["M9", 492.632, 202.070],
+  ["M9", 582.632, 186.070], ["M9", 582.632, 190.070], ["M9", 582.632, 194.070], ["M9", 582.632, 198.070], ["M9", 582.632, 202.070], ["M9", 592.632, 186.070], ["M9", 592.632, 190.070], ["M9", 592.632, 194.070], ["M9", 592.632, 198.070], ["M9", 592.632, 202.070],
 ]
 sources.VSS = [
-  ["M9", 76.608, 28.510], ["M9", 76.608, 32.510], ["M9", 76.608, 36.510], ["M9", 76.608, 40.510], ["M9", 76.608, 44.510], ["M9", 86.608, 28.510], ["M9", 86.608, 32.510], ["M9", 86.608, 36.510], ["M9", 86.608, 40.510], ["M9", 86.608, 44.510],
-  ["M9", 176.608, 28.510], ["M9", 176.608, 32.510], ["M9", 176.608, 36.510], ["M9", 176.608, 40.510], ["M9", 176.608, 44.510], ["M9", 186.608, 28.510], ["M9", 186.608, 32.510], ["M9", 186.608, 36.510], ["M9", 186.608, 40.510], ["M9", 186.608, 44.510],
-  ["M9", 276.608, 28.510], ["M9", 276.608, 32.510], ["M9", 276.608, 36.510], ["M9", 276.608, 40.510], ["M9", 276.608, 44.510], ["M9", 286.608, 28.510], ["M9", 286.608, 32.510], ["M9", 286.608, 36.510], ["M9", 286.608, 40.510], ["M9", 286.608, 44.510],
-  ["M9", 376.608, 28.510], ["M9", 376.608, 32.510], ["M9", 376.608, 36.510], ["M9", 376.608, 40.510], ["M9", 376.608, 44.510], ["M9", 386.608, 28.510], ["M9", 386.608, 32.510], ["M9", 386.608, 36.510], ["M9", 386.608, 40.510], ["M9", 386.608, 44.510],
-  ["M9", 476.608, 28.510], ["M9", 476.608, 32.510], ["M9", 476.608, 36.510], ["M9", 476.608, 40.510], ["M9", 476.608, 44.510], ["M9", 486.608, 28.510], ["M9", 486.608, 32.510], ["M9", 486.608, 36.510], ["M9", 486.608, 40.510], ["M9", 486.608, 44.510],
-  ["M9", 576.608, 28.510], ["M9", 576.608, 32.510], ["M9", 576.608, 36.510], ["M9", 576.608, 40.510], ["M9", 576.608, 44.510], ["M9", 586.608, 28.510], ["M9", 586.608, 32.510], ["M9", 586.608, 36.510], ["M9", 586.608, 40.510], ["M9", 586.608, 44.510],
-  ["M9", 26.608, 78.510], ["M9", 26.608, 82.510], ["M9", 26.608, 86.510], ["M9", 26.608, 90.510], ["M9", 26.608, 94.510], ["M9", 36.608, 78.510], ["M9", 36.608, 82.510], ["M9", 36.608, 86.510], ["M9", 36.608, 90.510], ["M9", 36.608, 94.510],
-  ["M9", 126.608, 78.510], ["M9", 126.608, 82.510], ["M9", 126.608, 86.510], ["M9", 126.608, 90.510], ["M9", 126.608, 94.510], ["M9", 136.608, 78.510], ["M9", 136.608, 82.510], ["M9", 136.608, 86.510], ["M9", 136.608, 90.510], ["M9", 136.608, 94.510],
-  ["M9", 226.608, 78.510], ["M9", 226.608, 82.510], ["M9", 226.608, 86.510], ["M9", 226.608, 90.510], ["M9", 226.608, 94.510], ["M9", 236.608, 78.510], ["M9", 236.608, 82.510], ["M9", 236.608, 86.510], ["M9", 236.608, 90.510], ["M9", 236.608, 94.510],
-  ["M9", 326.608, 78.510], ["M9", 326.608, 82.510], ["M9", 326.608, 86.510], ["M9", 326.608, 90.510], ["M9", 326.608, 94.510], ["M9", 336.608, 78.510], ["M9", 336.608, 82.510], ["M9", 336.608, 86.510], ["M9", 336.608, 90.510], ["M9", 336.608, 94.510],
-  ["M9", 426.608, 78.510], ["M9", 426.608, 82.510], ["M9", 426.608, 86.510], ["M9", 426.608, 90.510], ["M9", 426.608, 94.510], ["M9", 436.608, 78.510], ["M9", 436.608, 82.510], ["M9", 436.608, 86.510], ["M9", 436.608, 90.510], ["M9", 436.608, 94.510],
-  ["M9", 526.608, 78.510], ["M9", 526.608, 82.510], ["M9", 526.608, 86.510], ["M9", 526.608, 90.510], ["M9", 526.608, 94.510], ["M9", 536.608, 78.510], ["M9", 536.608, 82.510], ["M9", 536.608, 86.510], ["M9", 536.608, 90.510], ["M9", 536.608, 94.510],
-  ["M9", 76.608, 128.510], ["M9", 76.608, 132.510], ["M9", 76.608, 136.510], ["M9", 76.608, 140.510], ["M9", 76.608, 144.510], ["M9", 86.608, 128.510], ["M9", 86.608, 132.510], ["M9", 86.608, 136.510], ["M9", 86.608, 140.510], ["M9", 86.608, 144.510],
-  ["M9", 176.608, 128.510], ["M9", 176.608, 132.510], ["M9", 176.608, 136.510], ["M9", 176.608, 140.510], ["M9", 176.608, 144.510], ["M9", 186.608, 128.510], ["M9", 186.608, 132.510], ["M9", 186.608, 136.510], ["M9", 186.608, 140.510], ["M9", 186.608, 144.510],
-  ["M9", 276.608, 128.510], ["M9", 276.608, 132.510], ["M9", 276.608, 136.510], ["M9", 276.608, 140.510], ["M9", 276.608, 144.510], ["M9", 286.608, 128.510], ["M9", 286.608, 132.510], ["M9", 286.608, 136.510], ["M9", 286.608, 140.510], ["M9", 286.608, 144.510],
-  ["M9", 376.608, 128.510], ["M9", 376.608, 132.510], ["M9", 376.608, 136.510], ["M9", 376.608, 140.510], ["M9", 376.608, 144.510], ["M9", 386.608, 128.510], ["M9", 386.608, 132.510], ["M9", 386.608, 136.510], ["M9", 386.608, 140.510], ["M9", 386.608, 144.510],
-  ["M9", 476.608, 128.510], ["M9", 476.608, 132.510], ["M9", 476.608, 136.510], ["M9", 476.608, 140.510], ["M9", 476.608, 144.510], ["M9", 486.608, 128.510], ["M9", 486.608, 132.510], ["M9", 486.608, 136.510], ["M9", 486.608, 140.510], ["M9", 486.608, 144.510],
-  ["M9", 576.608, 128.510], ["M9", 576.608, 132.510], ["M9", 576.608, 136.510], ["M9", 576.608, 140.510], ["M9", 576.608, 144.510], ["M9", 586.608, 128.510], ["M9", 586.608, 132.510], ["M9", 586.608, 136.510], ["M9", 586.608, 140.510], ["M9", 586.608, 144.510],
-  ["M9", 26.608, 178.510], ["M9", 26.608, 182.510], ["M9", 26.608, 186.510], ["M9", 26.608, 190.510], ["M9", 26.608, 194.510], ["M9", 36.608, 178.510], ["M9", 36.608, 182.510], ["M9", 36.608, 186.510], ["M9", 36.608, 190.510], ["M9", 36.608, 194.510],
-  ["M9", 126.608, 178.510], ["M9", 126.608, 182.510], ["M9", 126.608, 186.510], ["M9", 126.608, 190.510], ["M9", 126.608, 194.510], ["M9", 136.608, 178.510], ["M9", 136.608, 182.510], ["M9", 136.608, 186.510], ["M9", 136.608, 190.510], ["M9", 136.608, 194.510],
-  ["M9", 226.608, 178.510], ["M9", 226.608, 182.510], ["M9", 226.608, 186.510], ["M9", 226.608, 190.510], ["M9", 226.608, 194.510], ["M9", 236.608, 178.510], ["M9", 236.608, 182.510], ["M9", 236.608, 186.510], ["M9", 236.608, 190.510], ["M9", 236.608, 194.510],
-  ["M9", 326.608, 178.510], ["M9", 326.608, 182.510], ["M9", 326.608, 186.510], ["M9", 326.608, 190.510], ["M9", 326.608, 194.510], ["M9", 336.608, 178.510], ["M9", 336.608, 182.510], ["M9", 336.608, 186.510], ["M9", 336.608, 190.510], ["M9", 336.608, 194.510],
-  ["M9", 426.608, 178.510], ["M9", 426.608, 182.510], ["M9", 426.608, 186.510], ["M9", 426.608, 190.510], ["M9", 426.608, 194.510], ["M9", 436.608, 178.510], ["M9", 436.608, 182.510], ["M9", 436.608, 186.510], ["M9", 436.608, 190.510], ["M9", 436.608, 194.510],
-  ["M9", 526.608, 178.510], ["M9", 526.608, 182.510], ["M9", 526.608, 186.510], ["M9", 526.608, 190.510], ["M9", 526.608, 194.510], ["M9", 536.608, 178.510], ["M9", 536.608, 182.510], ["M9", 536.608, 186.510], ["M9", 536.608, 190.510], ["M9", 536.608, 194.510],
+  ["M9", 79.632, 36.070], ["M9", 79.632, 40.070], ["M9", 79.632, 44.070], ["M9", 79.632, 48.070], ["M9", 79.632, 52.070], ["M9", 89.632, 36.070], ["M9", 89.632, 40.070], ["M9", 89.632, 44.070], ["M9", 89.632, 48.070], ["M9", 89.632, 52.070],
+  ["M9", 179.632, 36.070], ["M9", 179.632, 40.070], ["M9", 179.632, 44.070], ["M9", 179.632, 48.070], ["M9", 179.632, 52.070], ["M9", 189.632, 36.070], ["M9", 189.632, 40.070], ["M9", 189.632, 44.070], ["M9", 189.632, 48.070], ["M9", 189.632, 52.070],
+  ["M9", 279.632, 36.070], ["M9", 279.632, 40.070], ["M9", 279.632, 44.070], ["M9", 279.632, 48.070], ["M9", 279.632, 52.070], ["M9", 289.632, 36.070], ["M9", 289.632, 40.070], ["M9", 289.632, 44.070], ["M9", 289.632, 48.070], ["M9", 289.632, 52.070],
+  ["M9", 379.632, 36.070], ["M9", 379.632, 40.070], ["M9", 379.632, 44.070], ["M9", 379.632, 48.070], ["M9", 379.632, 52.070], ["M9", 389.632, 36.070], ["M9", 389.632, 40.070], ["M9", 389.632, 44.070], ["M9", 389.632, 48.070], ["M9", 389.632, 52.070],
+  ["M9", 479.632, 36.070], ["M9", 479.632, 40.070], ["M9", 479.632, 44.070], ["M9", 479.632, 48.070], ["M9", 479.632, 52.070], ["M9", 489.632, 36.070], ["M9", 489.632, 40.070], ["M9", 489.632, 44.070], ["M9", 489.632, 48.070], ["M9", 489.632, 52.070],
+  ["M9", 579.632, 36.070], ["M9", 579.632, 40.070], ["M9", 579.632, 44.070], ["M9", 579.632, 48.070], ["M9", 579.632, 52.070], ["M9", 589.632, 36.070], ["M9", 589.632, 40.070], ["M9", 589.632, 44.070], ["M9", 589.632, 48.070], ["M9", 589.632, 52.070],
+  ["M9", 29.632, 86.070], ["M9", 29.632, 90.070], ["M9", 29.632, 94.070], ["M9", 29.632, 98.070], ["M9", 29.632, 102.070], ["M9", 39.632, 86.070], ["M9", 39.632, 90.070], ["M9", 39.632, 94.070], ["M9", 39.632, 98.070], ["M9", 39.632, 102.070],
+  ["M9", 129.632, 86.070], ["M9", 129.632, 90.070], ["M9", 129.632, 94.070], ["M9", 129.632, 98.070], ["M9", 129.632, 102.070], ["M9", 139.632, 86.070], ["M9", 139.632, 90.070], ["M9", 139.632, 94.070], ["M9", 139.632, 98.070], ["M9", 139.632, 102.070],
+  ["M9", 229.632, 86.070], ["M9", 229.632, 90.070], ["M9", 229.632, 94.070], ["M9", 229.632, 98.070], ["M9", 229.632, 102.070], ["M9", 239.632, 86.070], ["M9", 239.632, 90.070], ["M9", 239.632, 94.070], ["M9", 239.632, 98.070], ["M9", 239.632, 102.070],
+  ["M9", 329.632, 86.070], ["M9", 329.632, 90.070], ["M9", 329.632, 94.070], ["M9", 329.632, 98.070], ["M9", 329.632, 102.070], ["M9", 339.632, 86.070], ["M9", 339.632, 90.070], ["M9", 339.632, 94.070], ["M9", 339.632, 98.070], ["M9", 339.632, 102.070],
+  ["M9", 429.632, 86.070], ["M9", 429.632, 90.070], ["M9", 429.632, 94.070], ["M9", 429.632, 98.070], ["M9", 429.632, 102.070], ["M9", 439.632, 86.070], ["M9", 439.632, 90.070], ["M9", 439.632, 94.070], ["M9", 439.632, 98.070], ["M9", 439.632, 102.070],
+  ["M9", 529.632, 86.070], ["M9", 529.632, 90.070], ["M9", 529.632, 94.070], ["M9", 529.632, 98.070], ["M9", 529.632, 102.070], ["M9", 539.632, 86.070], ["M9", 539.632, 90.070], ["M9", 539.632, 94.070], ["M9", 539.632, 98.070], ["M9", 539.632, 102.070],
+  ["M9", 79.632, 136.070], ["M9", 79.632, 140.070], ["M9", 79.632, 144.070], ["M9", 79.632, 148.070], ["M9", 79.632, 152.070], ["M9", 89.632, 136.070], ["M9", 89.632, 140.070], ["M9", 89.632, 144.070], ["M9", 89.632, 148.070], ["M9", 89.632, 152.070],
+  ["M9", 179.632, 136.070], ["M9", 179.632, 140.070], ["M9", 179.632, 144.070], ["M9", 179.632, 148.070], ["M9", 179.632, 152.070], ["M9", 189.632, 136.070], ["M9", 189.632, 140.070], ["M9", 189.632, 144.070], ["M9", 189.632, 148.070], ["M9", 189.632, 152.070],
+  ["M9", 279.632, 136.070], ["M9", 279.632, 140.070], ["M9", 279.632, 144.070], ["M9", 279.632, 148.070], ["M9", 279.632, 152.070], ["M9", 289.632, 136.070], ["M9", 289.632, 140.070], ["M9", 289.632, 144.070], ["M9", 289.632, 148.070], ["M9", 289.632, 152.070],
+  ["M9", 379.632, 136.070], ["M9", 379.632, 140.070], ["M9", 379.632, 144.070], ["M9", 379.632, 148.070], ["M9", 379.632, 152.070], ["M9", 389.632, 136.070], ["M9", 389.632, 140.070], ["M9", 389.632, 144.070], ["M9", 389.632, 148.070], ["M9", 389.632, 152.070],
+  ["M9", 479.632, 136.070], ["M9", 479.632, 140.070], ["M9", 479.632, 144.070], ["M9", 479.632, 148.070], ["M9", 479.632, 152.070], ["M9", 489.632, 136.070], ["M9", 489.632, 140.070], ["M9", 489.632, 144.070], ["M9", 489.632, 148.070], ["M9", 489.632, 152.070],
+  ["M9", 579.632, 136.070], ["M9", 579.632, 140.070], ["M9", 579.632, 144.070], ["M9", 579.632, 148.070], ["M9", 579.632, 152.070], ["M9", 589.632, 136.070], ["M9", 589.632, 140.070], ["M9", 589.632, 144.070], ["M9", 589.632, 148.070], ["M9", 589.632, 152.070],
+  ["M9", 29.632, 186.070], ["M9", 29.632, 190.070], ["M9", 29.632, 194.070], ["M9", 29.632, 198.070], ["M9", 29.632, 202.070], ["M9", 39.632, 186.070], ["M9", 39.632, 190.070], ["M9", 39.632, 194.070], ["M9", 39.632, 198.070], ["M9", 39.632, 202.070],
+  ["M9", 129.632, 186.070], ["M9", 129.632, 190.070], ["M9", 129.632, 194.070], ["M9", 129.632, 198.070], ["M9", 129.632, 202.070], ["M9", 139.632, 186.070], ["M9", 139.632, 190.070], ["M9", 139.632, 194.070], ["M9", 139.632, 198.070], ["M9", 139.632, 202.070],
+  ["M9", 229.632, 186.070], ["M9", 229.632, 190.070], ["M9", 229.632, 194.070], ["M9", 229.632, 198.070], ["M9", 229.632, 202.070], ["M9", 239.632, 186.070], ["M9", 239.632, 190.070], ["M9", 239.632, 194.070], ["M9", 239.632, 198.070], ["M9", 239.632, 202.070],
+  ["M9", 329.632, 186.070], ["M9", 329.632, 190.070], ["M9", 329.632, 194.070], ["M9", 329.632, 198.070], ["M9", 329.632, 202.070], ["M9", 339.632, 186.070], ["M9", 339.632, 190.070], ["M9", 339.632, 194.070], ["M9", 339.632, 198.070], ["M9", 339.632, 202.070],
+  ["M9", 429.632, 186.070], ["M9", 429.632, 190.070], ["M9", 429.632, 194.070], ["M9", 429.632, 198.070], ["M9", 429.632, 202.070], ["M9", 439.632, 186.070], ["M9", 439.632, 190.070], ["M9", 439.632, 194.070], ["M9", 439.632, 198.070], ["M9", 439.632, 202.070],
+  ["M9", 529.632, 186.070], ["M9", 529.632, 190.070], ["M9", 529.632, 194.070], ["M9", 529.632, 198.070], ["M9", 529.632, 202.070], ["M9", 539.632, 186.070], ["M9", 539.632, 190.070], ["M9", 539.632, 194.070], ["M9", 539.632, 198.070], ["M9", 539.632, 202.070],
 ]

@@ -190,10 +190,11 @@ place_pin_row $upper_pins west $pin_layer_west [expr {$upper_row + 2.0}] [expr {
 # UNITS
 # Fenced for global placement by instance name: each column's bank slices (its
 # lower and upper tile's) in the strip under it, the query broadcast register at
-# the strip's centre, the crossbar and home queue at the spine's centre, the
-# controller port and the top ring node at the spine's west end, beside their
-# ports. A box is as wide as its cells need at the fill of its area.
-set spine_area [cell_area $spine_cells]
+# the strip's centre, the crossbar at the spine's centre with the home queue
+# west of it, the controller port and the top ring node at the spine's west end,
+# beside their ports. A box is as wide as its cells need at the fill of its area.
+set crossbar_area [cell_area $crossbar_cells]
+set home_area [cell_area $home_cells]
 set west_area [cell_area $west_cells]
 set query_width [expr {max($channel_width, $query_area / ($strip_fill * $strip_height))}]
 set query_west [expr {$centre - $query_width / 2}]
@@ -208,8 +209,10 @@ for {set column 0} {$column < 4} {incr column} {
   set patterns [list [lindex $bank_patterns $column] [lindex $bank_patterns [expr {$column + 4}]]]
   fence_cells bank_column$column $patterns [list $west $core_south $east $lower_row]
 }
-set spine_width [expr {$spine_area / ($spine_fill * $spine)}]
-fence_cells spine_centre $spine_cells [list [expr {$centre - $spine_width / 2}] $spine_south \
-  [expr {$centre + $spine_width / 2}] $spine_north]
-set west_width [expr {max($end_width, $west_area / ($spine_fill * $spine))}]
+set crossbar_west [expr {$centre - $crossbar_area / ($crossbar_fill * $spine) / 2}]
+set crossbar_east [expr {$centre + $crossbar_area / ($crossbar_fill * $spine) / 2}]
+fence_cells crossbar $crossbar_cells [list $crossbar_west $spine_south $crossbar_east $spine_north]
+set home_west [expr {$crossbar_west - $home_area / ($home_fill * $spine)}]
+fence_cells home_queue $home_cells [list $home_west $spine_south $crossbar_west $spine_north]
+set west_width [expr {max($end_width, $west_area / ($crossbar_fill * $spine))}]
 fence_cells west_end $west_cells [list $core_west $spine_south [expr {$core_west + $west_width}] $spine_north]

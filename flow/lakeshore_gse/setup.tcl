@@ -13,8 +13,13 @@ set max_routing_layer M7
 set min_clock_layer M4
 set pin_layer_south M5
 set pin_layer_west M4
-set channel_width 10.0
-set spine_height 60.0
+# The centre channel overflowed at both rows' tile edges (clock root, crossbar
+# clocks and the inner tiles' message links), so the channels are drawn just
+# under the planned maximum of 12 um; the tiles' origins snap by up to 24 nm.
+set channel_width 11.95
+# At 60 um the spine's horizontal tracks over the home list overflowed by 1,132
+# after ten congestion iterations.
+set spine_height 72.0
 set end_width 12.0
 # The strip's cells sit thinner than the spine's, because the query broadcast
 # bus runs along the strip over the vector slices and took over half of its
@@ -24,8 +29,11 @@ set end_width 12.0
 # congestion iterations at 0.38).
 set strip_fill 0.32
 # The spine's centre overflowed by 1,741 horizontally over the crossbar and home
-# queue at 0.55, so their box is drawn wider.
-set spine_fill 0.45
+# queue at 0.55 in one box, and by 1,132 over the home list at 0.45. The crossbar
+# keeps a compact box at the centre, where the inner tiles' message pins are, and
+# the home queue a sparser one west of it, on the way to the controller port.
+set crossbar_fill 0.45
+set home_fill 0.35
 set macro_keepout 1.0
 
 # GLOBAL ROUTING
@@ -77,5 +85,6 @@ set scan_lockup_cell DLLx1_ASAP7_75t_R
 set tile_instance {u_tile%d}
 set bank_port_cells {g_bank[%d].u_bank_port/*}
 set query_cells {u_query_bcast/*}
-set spine_cells {u_crossbar/* u_home_queue/*}
+set crossbar_cells {u_crossbar/*}
+set home_cells {u_home_queue/*}
 set west_cells {u_ctl_port/* u_ring_node/*}

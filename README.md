@@ -40,7 +40,7 @@ clock script changed after that run; see Open).
 | bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e, runs/2026-12-20-bench-mutant-draws.rst |
 | bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% (two exclusions with reasons) | sign-off coverage check on the benches of commit 86f1b1e |
 | cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised, 41,490 placed with the tree, scan and repair | runs/2026-12-20-tile-first-synthesis.rst, tile sign-off run |
-| cells, top's own | planned 20,000, corrected to 46,000 | 45,848 synthesised | runs/2026-12-20-top-synthesis.rst |
+| cells, top's own | planned 20,000, corrected to 53,000 | 52,467 synthesised (45,848 before the link FIFOs lost their clock gates) | runs/2026-12-21-top-spine.rst |
 | tile die and core | | die 141.264 x 72.36 um, core 139.104 x 70.2 um | tile sign-off run |
 | top die and core | | die 621.216 x 226.260 um, core 619.056 x 224.100 um | the top's floorplan stage, runs/2026-12-20-top-route-fixes.rst |
 
