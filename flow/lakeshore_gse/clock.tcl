@@ -463,3 +463,9 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# SETUP REPAIR AFTER THE TREE
+# With the ingress FIFOs ungated, 2,522 endpoints failed after the tree, and the
+# repair's last phase, which retimes every failing endpoint, ran over an hour
+# without a result. The repair stops after its regular passes.
+lappend setup_repair_options -skip_last_gasp
