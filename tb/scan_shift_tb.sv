@@ -45,19 +45,48 @@ module scan_shift_tb;
   wire  [PORT_WIDTH-1:0] scan_out;
 
 `ifdef TOP_LEVEL
+  // FUNCTIONAL INPUTS
+  // The shift mode's constraints take no path from these ports, since every
+  // register shifts. They change at random on every shift edge, so a register
+  // that took one would break its chain's pattern.
+  logic [3007:0] noise = '0;
+
+  always @(negedge clock) begin
+    for (int word = 0; word < 94; word++) begin
+      noise[word*32 +: 32] = $urandom;
+    end
+  end
+
   lakeshore_gse dut (
-    .core_clk   (1'b0),
-    .core_rst_n (1'b0),
-    .ring_clk   (1'b0),
-    .ring_rst_n (1'b0),
-    .scan_clk0  (clock),
-    .scan_clk1  (clock),
-    .scan_clk2  (clock),
-    .scan_clk3  (clock),
-    .scan_en    (1'b1),
-    .test_mode  (1'b1),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .core_clk           (1'b0),
+    .core_rst_n         (1'b0),
+    .bank_adj_req_ready (noise[7:0]),
+    .bank_vec_req_ready (noise[15:8]),
+    .bank_vec_valid     (noise[23:16]),
+    .bank_vec_last      (noise[31:24]),
+    .bank_vec_data      (noise[2079:32]),
+    .bank_adj_valid     (noise[2087:2080]),
+    .bank_adj_last      (noise[2095:2088]),
+    .bank_adj_mask      (noise[2111:2096]),
+    .bank_adj_data      (noise[2623:2112]),
+    .ctl_qry_valid      (noise[2624]),
+    .ctl_qry_last       (noise[2625]),
+    .ctl_qry_data       (noise[2881:2626]),
+    .ctl_seed_valid     (noise[2882]),
+    .ctl_seed_data      (noise[2962:2883]),
+    .ctl_cand_ready     (noise[2963]),
+    .ring_clk           (1'b0),
+    .ring_rst_n         (1'b0),
+    .ring_in_valid      (noise[2964]),
+    .ring_in_data       (noise[2980:2965]),
+    .scan_clk0          (clock),
+    .scan_clk1          (clock),
+    .scan_clk2          (clock),
+    .scan_clk3          (clock),
+    .scan_en            (1'b1),
+    .test_mode          (1'b1),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
   );
 `else
   gse_tile dut (
