@@ -73,10 +73,12 @@ scan-shift-tile: | $(LIB_FILES)
 scan-shift-top: | $(LIB_FILES)
 	$(SCAN_SHIFT) $(SCAN_TOP_DB) $(SCAN_TOP_CHAINS) $(SCAN_DIR)/shift-lakeshore_gse
 
-# A chain broken open, and a chain length one flop longer than described.
+# A chain broken open, a flop that takes its functional input while the chains
+# shift, and a chain length one flop longer than described.
 scan-shift-test: scan-shift-test-tile scan-shift-test-top
 scan-shift-test-tile: | $(LIB_FILES)
 	$(call scan_shift_case,gse_tile,$(SCAN_TILE_DB),$(SCAN_TILE_CHAINS))
+	$(MAKE) --no-print-directory scan-shift-case-tile SCAN_SHIFT_CASE=tests/cases/shift_enable_low.tcl
 	@if $(SCAN_SHIFT) $(SCAN_TILE_DB) $(SCAN_TILE_CHAINS) $(SCAN_DIR)/shift-gse_tile-length --length-offset 3:1 \
 	  > $(SCAN_DIR)/shift-gse_tile-length.log 2>&1; then \
 	  echo "gse_tile: the shift simulation passed a wrong chain length"; exit 1; \
@@ -84,4 +86,10 @@ scan-shift-test-tile: | $(LIB_FILES)
 	  grep '^chain 3:' $(SCAN_DIR)/shift-gse_tile-length.log; echo "gse_tile chain 3 one flop longer: rejected as expected"; \
 	fi
 scan-shift-test-top: | $(LIB_FILES)
+	$(call scan_shift_case,lakeshore_gse,$(SCAN_TOP_DB),$(SCAN_TOP_CHAINS))
+	$(MAKE) --no-print-directory scan-shift-case-top SCAN_SHIFT_CASE=tests/cases/shift_enable_low.tcl
+.PHONY: scan-shift-case-tile scan-shift-case-top
+scan-shift-case-tile: | $(LIB_FILES)
+	$(call scan_shift_case,gse_tile,$(SCAN_TILE_DB),$(SCAN_TILE_CHAINS))
+scan-shift-case-top: | $(LIB_FILES)
 	$(call scan_shift_case,lakeshore_gse,$(SCAN_TOP_DB),$(SCAN_TOP_CHAINS))

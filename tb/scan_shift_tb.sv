@@ -44,11 +44,9 @@ module scan_shift_tb;
   logic [PORT_WIDTH-1:0] scan_in = '0;
   wire  [PORT_WIDTH-1:0] scan_out;
 
-`ifdef TOP_LEVEL
   // FUNCTIONAL INPUTS
-  // The shift mode's constraints take no path from these ports, since every
-  // register shifts. They change at random on every shift edge, so a register
-  // that took one would break its chain's pattern.
+  // No register may take one while it shifts. They change at random on every
+  // shift edge, so a register that took one would break its chain's pattern.
   logic [3007:0] noise = '0;
 
   always @(negedge clock) begin
@@ -57,6 +55,7 @@ module scan_shift_tb;
     end
   end
 
+`ifdef TOP_LEVEL
   lakeshore_gse dut (
     .core_clk           (1'b0),
     .core_rst_n         (1'b0),
@@ -90,15 +89,32 @@ module scan_shift_tb;
   );
 `else
   gse_tile dut (
-    .core_clk   (1'b0),
-    .core_rst_n (1'b0),
-    .ring_clk   (1'b0),
-    .ring_rst_n (1'b0),
-    .scan_clk   (clock),
-    .scan_en    (1'b1),
-    .test_mode  (1'b1),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .core_clk      (1'b0),
+    .core_rst_n    (1'b0),
+    .ring_clk      (1'b0),
+    .ring_rst_n    (1'b0),
+    .ring_in_valid (noise[0]),
+    .ring_in_data  (noise[16:1]),
+    .scan_clk      (clock),
+    .scan_en       (1'b1),
+    .test_mode     (1'b1),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .vec_valid     (noise[17]),
+    .vec_last      (noise[18]),
+    .vec_query     (noise[19]),
+    .vec_data      (noise[275:20]),
+    .vec_req_ready (noise[276]),
+    .adj_valid     (noise[277]),
+    .adj_last      (noise[278]),
+    .adj_mask      (noise[280:279]),
+    .adj_data      (noise[344:281]),
+    .adj_req_ready (noise[345]),
+    .msg_in_valid  (noise[346]),
+    .msg_in_data   (noise[426:347]),
+    .msg_out_ready (noise[427]),
+    .cand_ready    (noise[428]),
+    .home_bound    (noise[452:429])
   );
 `endif
 
