@@ -62,3 +62,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20-top-route-fixes shift mode,lakeshore_gse,hold_shift,3.1,0.0,4.0,,,91535
 2026-12-20-top-route-fixes,lakeshore_gse,route_global,-291.3,-180798.0,-118.6,4301,,91535
 2026-12-20-top-route-fixes stopped after two passes,lakeshore_gse,route_detail,,,,,15335,91535
+2026-12-21-top-spine,lakeshore_gse,place_detail,-34.2,-34.6,31.7,,,91108
+2026-12-21-top-spine tree before repair,lakeshore_gse,cts,-142.1,-72806.3,-148.3,,,91479
+2026-12-21-top-spine,lakeshore_gse,cts,-135.8,-44146.8,-80.0,,,92012
+2026-12-21-top-spine shift mode,lakeshore_gse,hold_shift,4.6,0.0,3.2,,,92605
+2026-12-21-top-spine,lakeshore_gse,route_global,-742.3,-665788.2,-87.5,364,,92605
+2026-12-21-top-spine gates balanced (scratch),lakeshore_gse,cts,-138.8,-58823.7,-147.0,,,91485
+2026-12-21-top-spine functional inputs out of shift timing (scratch),lakeshore_gse,route_global,-284.6,-175030.0,-150.4,302,,92020
+2026-12-21-tile-routed-eco stopped by DRT-1231 (scratch),gse_tile,route_detail,,,,,1108,
