@@ -214,3 +214,19 @@ nine delay cells. The worst paths of the scratch route are the
 ``bank_vec_ready`` chains (-284.6 ps), the home queue's read-out
 (``read_index`` to ``stage_word``, -241.3 ps) and the crossbar's heads to its
 output registers (-209.1 ps).
+
+Detailed route
+--------------
+
+The detailed route of this run's global route (13 threads) was stopped at the
+session's landing after 2 h 46 min, in its 16th pass, without a saved
+database. Violations after each pass:
+
+.. code-block:: text
+
+   33090  7601  6369  601  456  405  401  394  392  368  357  299  275  263  262
+
+The last passes left shorts, mostly on M6 (114 after the 12th pass), M4 (63)
+and M5 (62). Where they lie was not read, since the router writes its report
+only at the end. The next run caps the router's passes so that the database is
+saved with what is left, for a scripted repair.

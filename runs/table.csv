@@ -70,3 +70,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21-top-spine gates balanced (scratch),lakeshore_gse,cts,-138.8,-58823.7,-147.0,,,91485
 2026-12-21-top-spine functional inputs out of shift timing (scratch),lakeshore_gse,route_global,-284.6,-175030.0,-150.4,302,,92020
 2026-12-21-tile-routed-eco stopped by DRT-1231 (scratch),gse_tile,route_detail,,,,,1108,
+2026-12-21-top-spine stopped after 15 passes,lakeshore_gse,route_detail,,,,,262,92605

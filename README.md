@@ -6,21 +6,19 @@ and compute squared L2 distances against the query; the top (`lakeshore_gse`) jo
 message crossbar, a home queue of the 32 best candidates, the bank-array port pipelines, the query
 sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 
-![The placed top: eight tiles (grey) in two rows facing the spine, the crossbar (orange) and home queue (red) at the spine centre, the bank slices (blue) in the south strip, the query register (green) at its centre, and the controller port and ring node (purple) at the west end](runs/top-placed.png)
+![The placed top: eight tiles (grey) in two rows facing the spine, the crossbar (orange) at the spine centre with the home queue (red) west of it, the bank slices (blue) in the south strip, the query register (green) at its centre, and the controller port and ring node (purple) at the west end](runs/top-placed.png)
 
 The design is not signed off. This milestone takes both levels towards GDS. The tile is routed
 with no violation, mended by threshold swaps on its routed wires, streamed to GDS and through whole
 sign-off runs with both loads, whose verdicts are open on slack (-3.0 and -1.0 ps) and slew only.
-The top is placed, has its clock trees and shift-mode hold, and is globally routed with 4,301 of
-overflow; its detailed route was stopped at this landing after two passes (48,389, then 15,335
-violations, 1 h 24 min on 13 threads). RTL last changed in 3156c01 (the seed register) and
-is not declared frozen.
+The top's link FIFOs now load by enable instead of behind clock gates, its spine is taller and its
+channels wider, and it runs from synthesis through its tree and global route (364 of overflow) to
+detailed routing; see Open for how far that run got. RTL is frozen at commit 5007c6d.
 
 ## Targets and measured figures
 
 Figures are from the runs named in the table, each recorded under `runs/`. The tile's come from
-the scripts of commit 02a376e, the top's from commit 59d1bac with those tile views (the top's
-clock script changed after that run; see Open).
+the scripts of commit 02a376e, the top's from commit 1145ea0 with those tile views.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -33,16 +31,16 @@ clock script changed after that run; see Open).
 | tile static IR drop, both loads | 0.4% | 0.21% (1.49 mV) with the functional load, 0.05% (0.32 mV) with the shift load | tile sign-off runs (`-D load=func`, `-D load=shift`) after the threshold swaps |
 | tile power | for the drop figures | 18.4 mW at TT with the functional load, 5.8 mW with the shift load | the same runs |
 | tile clocks, routed | for the record | core_clk skew 61 ps at SS and 44 ps at FF (mean insertion 310 and 178 ps), ring_clk 11 and 8 ps, scan_clk in shift mode 220 and 131 ps; utilisation 64.1% | `scripts/clock_report.sh` with `LEVELS` naming the tile alone and the sign-off run's SPEF; the flat figures were not measured and fail |
-| top after its tree, SS and FF | no negative slack | setup -80.0 ps (crossbar clock-gate enables), hold -36.6 ps at FF; shift-mode hold +4.0 ps | `make build/lakeshore_gse/route_detail.odb`, runs/2026-12-20-top-route-fixes.rst |
-| top global route | no overflow | 4,301 after ten congestion iterations (M6 3,196, M4 523, M2 501), setup -291.3 ps on its parasitics, not repaired | the same run |
-| SLVT share | at most 28% per level and cluster | tile 0.28% (final), top 5.35% (global route), cluster 1.13% | `openroad -python -exit scripts/slvt_share.py` on the tile's final and the top's global-route database |
-| scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), 6 lockup latches, every chain shifts with 0 wrong bits on the routed netlist; top 1,180 to 1,181 flops (0.08%), 7 lockup latches, chain check passes on the global-route database, and its shift simulation does not build (see Open) | `make scan-check-tile scan-shift-tile` on the tile's final database; `make scan-check-top scan-shift-top SCAN_TOP_DB=build/lakeshore_gse/route_global.odb` |
+| top after its tree, SS and FF | no negative slack | setup -135.8 ps (`bank_vec_ready` behind a chain of load buffers), hold -80.0 ps at SS and -74.8 ps at FF (controller inputs into the query FIFO, clocked late at the west end); shift-mode hold +3.2 ps after 5,813 hold buffers | `make build/lakeshore_gse/route_detail.odb`, runs/2026-12-21-top-spine.rst |
+| top global route | no overflow | 364 after ten congestion iterations (M6 246, M4 78, M2 19), setup -742.3 ps on its parasitics (the shift-mode hold buffers on the controller inputs), not repaired | the same run |
+| SLVT share | at most 28% per level and cluster | tile 0.28% (final), top 2.00% (global route), cluster 0.60% | `openroad -python -exit scripts/slvt_share.py` on the tile's final and the top's global-route database of runs/2026-12-21-top-spine.rst |
+| scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), 6 lockup latches, every chain shifts with 0 wrong bits on the routed netlist; top 1,180 to 1,181 flops (0.08%), chain check passes and every chain shifts with 0 wrong bits on the global-route database, functional inputs at random at both levels | `make scan-check-tile scan-shift-tile` on the tile's final database; `make scan-check-top scan-shift-top SCAN_TOP_DB=...` on the top's global-route database of runs/2026-12-21-top-spine.rst |
 | bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e, runs/2026-12-20-bench-mutant-draws.rst |
 | bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% (two exclusions with reasons) | sign-off coverage check on the benches of commit 86f1b1e |
 | cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised, 41,490 placed with the tree, scan and repair | runs/2026-12-20-tile-first-synthesis.rst, tile sign-off run |
 | cells, top's own | planned 20,000, corrected to 53,000 | 52,467 synthesised (45,848 before the link FIFOs lost their clock gates) | runs/2026-12-21-top-spine.rst |
 | tile die and core | | die 141.264 x 72.36 um, core 139.104 x 70.2 um | tile sign-off run |
-| top die and core | | die 621.216 x 226.260 um, core 619.056 x 224.100 um | the top's floorplan stage, runs/2026-12-20-top-route-fixes.rst |
+| top die and core | | die 627.264 x 238.140 um, core 625.104 x 235.980 um | the top's floorplan stage, runs/2026-12-21-top-spine.rst |
 
 `LANES` is 32. Sixteen lanes would halve throughput and still miss the 28,000-cell estimate
 (30,334 cells), so the planned sizes were corrected instead.
@@ -86,6 +84,19 @@ Closed:
   beats dropped over the inner ends of tiles 1 and 2, lower fills in the strip and spine, and the
   placer's changes kept virtual, the overflow after ten congestion iterations fell from 9,404 to
   4,301.
+- RTL freeze at commit 5007c6d. The last change: the top's link FIFOs (the crossbar's ingress and
+  the controller port's FIFOs) load by enable instead of behind clock gates, because a gate's
+  clock pin sat 170 to 250 ps up the tree from the registers that launch its enable, and the
+  enables missed the gates' checks by 80 ps after the tree and 291 ps at global route
+  (runs/2026-12-21-top-spine.rst). Later RTL changes need a reason from a report, a review or a
+  failing test.
+- The top's spine is 72 um and its channels 11.95 um, with the crossbar and the home queue in
+  boxes of their own: the overflow after ten congestion iterations fell from 4,301 to 364
+  (runs/2026-12-21-top-spine.rst). The drop analysis' feed points are written from the
+  floorplan's M9 straps (`make bump-sources`); the hand-written list was 1.62 um off the last die.
+- The top's scan shift simulation builds again and passes through all eight chains on this
+  session's global-route netlist; the functional inputs of both levels now change at random on
+  every shift edge, and a flop whose scan enable is held low is rejected at both levels.
 - Project checks, each seen to fail on a bad input: scan chains (`make scan-check`), scan shift
   simulation through every chain (`make scan-shift`), four-state reset (`make reset-check`), flat
   timing of the cluster (`make flat-timing`), clock insertion and skew (`make clock-report`),
@@ -95,26 +106,28 @@ Open:
 
 - Tile: setup -3.0 ps at SS (two endpoints behind the input `adj_req_ready`, whose cells are all
   SL already), hold -1.0 ps at FF in shift mode (`msg_in_data[40]`, not in the ECO session, which
-  reads the functional constraints), and 202 pins over the slew limit (worst 408 ps). All three
-  need new routing: the slow edges come from the wires, and the port path needs sizing. The
-  earlier routed ECO with buffers crashed in its detailed route (the router walked the whole tile
-  with 1.3 million violations, then a segmentation fault).
-- Top: detailed routing not finished. Two passes took 1 h 24 min on 13 threads (48,389, then
-  15,335 violations) and the run was stopped at this landing, so there is no top GDS, sign-off
-  run, drop figure, flat timing on final netlists or clock report on routed wires. The global
-  route's remaining overflow (4,301) lies where the home queue fills the west half of the spine's
-  centre box, over tiles 1 and 5's message pins (runs/top-placed.png); a taller spine and boxes of
-  their own for the crossbar and the home list are the next fixes.
-- Top scan shift simulation: Verilator rejected the netlist (buffers of the top's clock script
-  and their output nets shared names). The clock script now names the nets apart (commit
-  b5f4d9e); the top has not been run again with it.
-- Top timing: after the tree -80.0 ps (the crossbar's clock-gate enables, whose gates sit early in
-  the tree), and -291.3 ps on global-route parasitics (controller ports, the home queue's merge);
-  repair on global-route parasitics made no progress in 15 minutes, so the top goes to detailed
-  routing unrepaired and only the threshold swaps work on it after routing. A fix of the crossbar
-  enables needs RTL (enables launched a cycle earlier from registered state) or balanced gated
-  branches.
-- RTL freeze is not declared: the top's runs call for the crossbar change above.
+  reads the functional constraints), and 202 pins over the slew limit (worst 408 ps, on eight
+  placement buffers' nets of 27 to 55 loads). All three need new routing. A scratch routed ECO with
+  buffers (8 for slew, setup and hold repair, 603 nets rerouted) stopped in its detailed route
+  after 27 minutes on 3 threads with DRT-1231 (a pin without access point, on a net it had not
+  touched), and its track assignment covered every wire of the tile: a routed ECO of the tile is
+  in effect a new detailed route, about 2 hours on 11 threads.
+- Top: detailed routing not finished. From this session's global route (364 of overflow) the
+  router took 33,090, 7,601, 6,369, 601, then 456 down to 262 violations in 15 passes
+  (2 h 46 min on 13 threads; shorts, mostly on M6, M4 and M5) and was stopped at this landing,
+  so there is no top GDS, sign-off run, drop figure, flat timing on final netlists or clock
+  report on routed wires (runs/2026-12-21-top-spine.rst). Its next run needs a cap on the
+  router's passes, so that a database is saved to read the last violations from.
+- Top timing (runs/2026-12-21-top-spine.rst): after the tree -135.8 ps setup (`bank_vec_ready`,
+  whose register also selects 256 data multiplexers, behind a chain of twelve load buffers that
+  the placement repair strung in series) and -80.0 ps hold at SS (the controller's inputs into the
+  query FIFO, whose registers the tree clocks about 60 ps after the mean at the west end). The
+  shift-mode hold repair put 5,813 hold buffers on the functional inputs for the same reason, which
+  costs -742.3 ps of func setup at global route. Gated and ungated registers of one unit are up to
+  150 ps apart with the derates (crossbar heads to output registers, home queue read-out). Next:
+  balance each clock gate against its unit's ungated registers (a scratch trial took setup TNS
+  from -71,729 to -58,824 ps), bring the west end's ungated registers to the mean, and split the
+  port's gate off `vec_open_q`'s load tree.
 - Both levels: the project scripts on final databases at the top (flat timing, clock report,
   scan shift, SLVT share) are not run.
 - Mutants of other draws leave four survivors that no port can show, by the bench's reading of
