@@ -9,7 +9,6 @@ SCAN_TOP_DB ?= $(TOP_DIR)/final.odb
 SCAN_TILE_CHAINS ?= $(TILE_DIR)/scan_chains_ordered.json
 SCAN_TOP_CHAINS ?= $(TOP_DIR)/scan_chains_ordered.json
 SCAN_CASES := $(filter-out tests/cases/scan_trace.tcl,$(wildcard tests/cases/scan_*.tcl))
-SCAN_SHIFT_CASE ?= tests/cases/scan_open_chain.tcl
 SCAN_CHAINS = $(OPENROAD) -python -exit scripts/scan_chains.py
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --lib-dir $(LIB_DIR)
 
@@ -37,18 +36,18 @@ define scan_check_cases
 	done
 endef
 
-# scan_shift_case(level, database, description)
+# scan_shift_case(level, database, description, case)
 define scan_shift_case
 	@mkdir -p $(SCAN_DIR)/cases
 	@test -f $(2) || { echo "no database $(2)"; exit 1; }
-	@copy=$(SCAN_DIR)/cases/$(1)-shift; \
-	$(call apply_scan_case,$(2),$(SCAN_SHIFT_CASE),$$copy); \
+	@copy=$(SCAN_DIR)/cases/$(1)-$(basename $(notdir $(4))); \
+	$(call apply_scan_case,$(2),$(4),$$copy); \
 	if $(SCAN_SHIFT) $$copy.odb $(3) $(SCAN_DIR)/shift-$(1)-case > $$copy.shift.log 2>&1; then \
-	  echo "$(1) $(SCAN_SHIFT_CASE): the shift simulation passed a broken chain"; exit 1; \
+	  echo "$(1) $(4): the shift simulation passed a broken chain"; exit 1; \
 	elif ! grep ' wrong$$' $$copy.shift.log | grep -v ' 0 wrong$$'; then \
 	  tail -5 $$copy.shift.log; echo "$(1): the shift simulation did not run"; exit 1; \
 	else \
-	  echo "$(1) $(SCAN_SHIFT_CASE): rejected as expected"; \
+	  echo "$(1) $(4): rejected as expected"; \
 	fi
 endef
 
@@ -77,8 +76,8 @@ scan-shift-top: | $(LIB_FILES)
 # shift, and a chain length one flop longer than described.
 scan-shift-test: scan-shift-test-tile scan-shift-test-top
 scan-shift-test-tile: | $(LIB_FILES)
-	$(call scan_shift_case,gse_tile,$(SCAN_TILE_DB),$(SCAN_TILE_CHAINS))
-	$(MAKE) --no-print-directory scan-shift-case-tile SCAN_SHIFT_CASE=tests/cases/shift_enable_low.tcl
+	$(call scan_shift_case,gse_tile,$(SCAN_TILE_DB),$(SCAN_TILE_CHAINS),tests/cases/scan_open_chain.tcl)
+	$(call scan_shift_case,gse_tile,$(SCAN_TILE_DB),$(SCAN_TILE_CHAINS),tests/cases/shift_enable_low.tcl)
 	@if $(SCAN_SHIFT) $(SCAN_TILE_DB) $(SCAN_TILE_CHAINS) $(SCAN_DIR)/shift-gse_tile-length --length-offset 3:1 \
 	  > $(SCAN_DIR)/shift-gse_tile-length.log 2>&1; then \
 	  echo "gse_tile: the shift simulation passed a wrong chain length"; exit 1; \
@@ -86,10 +85,5 @@ scan-shift-test-tile: | $(LIB_FILES)
 	  grep '^chain 3:' $(SCAN_DIR)/shift-gse_tile-length.log; echo "gse_tile chain 3 one flop longer: rejected as expected"; \
 	fi
 scan-shift-test-top: | $(LIB_FILES)
-	$(call scan_shift_case,lakeshore_gse,$(SCAN_TOP_DB),$(SCAN_TOP_CHAINS))
-	$(MAKE) --no-print-directory scan-shift-case-top SCAN_SHIFT_CASE=tests/cases/shift_enable_low.tcl
-.PHONY: scan-shift-case-tile scan-shift-case-top
-scan-shift-case-tile: | $(LIB_FILES)
-	$(call scan_shift_case,gse_tile,$(SCAN_TILE_DB),$(SCAN_TILE_CHAINS))
-scan-shift-case-top: | $(LIB_FILES)
-	$(call scan_shift_case,lakeshore_gse,$(SCAN_TOP_DB),$(SCAN_TOP_CHAINS))
+	$(call scan_shift_case,lakeshore_gse,$(SCAN_TOP_DB),$(SCAN_TOP_CHAINS),tests/cases/scan_open_chain.tcl)
+	$(call scan_shift_case,lakeshore_gse,$(SCAN_TOP_DB),$(SCAN_TOP_CHAINS),tests/cases/shift_enable_low.tcl)
