@@ -66,10 +66,11 @@ $(TOP_DIR)/route_global.odb: $(TOP_DIR)/route_global.key $(TOP_DIR)/hold_shift.o
 
 # DETAILED ROUTING AND FINAL FILES
 # Not to be run before the global route has no overflow and setup is nearly met.
+# The top's own script caps the router's passes.
 $(TOP_DIR)/route_detail.key: $(TOP_DIR)/route_global.key FORCE
-	$(call stage_key,$< flow/route_detail.tcl $(FLOW_LIB) $(TOP_SETUP))
+	$(call stage_key,$< flow/lakeshore_gse/route_detail.tcl $(FLOW_LIB) $(TOP_SETUP))
 $(TOP_DIR)/route_detail.odb: $(TOP_DIR)/route_detail.key $(TOP_DIR)/route_global.odb
-	$(call run_openroad,lakeshore_gse,route_detail)
+	$(call run_openroad_script,lakeshore_gse,route_detail,flow/lakeshore_gse/route_detail.tcl)
 
 $(TOP_DIR)/route_eco.key: $(TOP_DIR)/route_detail.key FORCE
 	$(call stage_key,$< flow/route_eco.tcl flow/route_eco_apply.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
