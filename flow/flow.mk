@@ -93,8 +93,7 @@ $(TILE_DIR)/cts.key: $(TILE_DIR)/place_detail.key FORCE
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.key $(TILE_DIR)/place_detail.odb
 	$(call run_openroad,gse_tile,cts)
 
-# The views come from the routed tile. VIEWS_FROM=cts takes them from its
-# clock-tree stage instead, so that the top can start before the tile is routed.
+# The views come from the routed tile.
 VIEWS_FROM ?= final
 $(TILE_DIR)/views.key: $(TILE_DIR)/$(VIEWS_FROM).key FORCE
 	$(call stage_key,$< flow/views.tcl $(FLOW_LIB) constraints/gse_tile.model.sdc,VIEWS_FROM=$(VIEWS_FROM))
@@ -105,13 +104,33 @@ $(TILE_DIR)/views.done: $(TILE_DIR)/views.key $(TILE_DIR)/$(VIEWS_FROM).odb
 	$(call run_openroad,gse_tile,views,TT)
 	@touch $@
 
-.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-cts tile-views
+# EARLY VIEWS
+# The abstract and timing models of the tile after its clock tree, under early/.
+# The top is placed, given its tree and routed on these while the tile is routed;
+# its routed ECO and everything after it read the routed tile's views. The
+# abstract obstructs M1 to M6 over the whole tile and its pins are placed by the
+# floorplan, so it is the same before and after routing; the top's routed ECO
+# checks that.
+TILE_EARLY_DIR := $(TILE_DIR)/early
+$(TILE_EARLY_DIR)/views.key: $(TILE_DIR)/cts.key FORCE
+	$(call stage_key,$< flow/views.tcl $(FLOW_LIB) constraints/gse_tile.model.sdc,VIEWS_FROM=cts)
+$(TILE_EARLY_DIR)/views.done: export VIEWS_FROM := cts
+$(TILE_EARLY_DIR)/views.done: export VIEWS_DIR := $(TILE_EARLY_DIR)
+$(TILE_EARLY_DIR)/views.done: $(TILE_EARLY_DIR)/views.key $(TILE_DIR)/cts.odb
+	$(call run_openroad,gse_tile,views,SS)
+	$(call run_openroad,gse_tile,views,FF)
+	$(call run_openroad,gse_tile,views,TT)
+	@mv $(TILE_DIR)/viewsSS.log $(TILE_DIR)/viewsFF.log $(TILE_DIR)/viewsTT.log $(TILE_EARLY_DIR)/
+	@touch $@
+
+.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-cts tile-views tile-early-views
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 tile-place-global: $(TILE_DIR)/place_global.odb
 tile-place: $(TILE_DIR)/place_detail.odb
 tile-cts: $(TILE_DIR)/cts.odb
 tile-views: $(TILE_DIR)/views.done
+tile-early-views: $(TILE_EARLY_DIR)/views.done
 
 include flow/top.mk
 

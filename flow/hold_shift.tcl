@@ -41,8 +41,9 @@ report_stage hold_shift_before
 # chains across the domains miss hold by up to 200 ps. The timer checks a scan
 # flop's D pin whatever its scan enable, so every such path is repaired here, in
 # a session of its own because the constraints of one mode can't be replaced by
-# another's in a session.
-repair_timing -hold -hold_margin 4
+# another's in a session. The margin is the block's shift_hold_margin (ps), 4
+# where its setup sets none.
+repair_timing -hold -hold_margin [block_setting shift_hold_margin 4]
 legalise
 check_placement -verbose
 global_connect

@@ -39,11 +39,15 @@ report_stage route_global_first
 # The placement estimates miss the detours around the congested spine edge, so
 # setup and, once the tree exists, hold are repaired again on the routed wires.
 # The incremental router reroutes only the nets the repair touched.
+# Where the block's setup sets them, the repair aims under the slew limit and
+# above zero setup and hold slack by margins that stand for the difference
+# between these estimates and the routed wires (route_slew_margin in percent of
+# the limit, route_setup_margin and route_hold_margin in ps).
 global_route -start_incremental
-repair_design
-repair_setup
+repair_design -slew_margin [block_setting route_slew_margin 0]
+repair_setup [block_setting route_setup_margin 0]
 if {$::env(ROUTE_FROM) ne "place_detail"} {
-  repair_timing -hold -hold_margin 4
+  repair_timing -hold -hold_margin [block_setting route_hold_margin 4]
 }
 legalise
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt

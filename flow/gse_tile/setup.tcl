@@ -20,6 +20,17 @@ set pin_layer_side M4
 # PLACEMENT
 set place_density 0.70
 
+# REPAIR MARGINS
+# The first routed tile (tile sign-off runs of runs/2026-12-20-tile-threshold-swaps.rst)
+# missed by what the global-route estimates did not see: 202 pins over the 320 ps
+# slew limit at SS (worst 408 ps, 27% over, on placement buffers' nets of 27 to 55
+# loads), setup -18.1 ps in the flow's derated view before the threshold swaps
+# (behind the input adj_req_ready), and shift-mode hold -1.0 ps at FF on
+# msg_in_data[40] after a repair with 4 ps of margin.
+set route_slew_margin 25
+set route_setup_margin 15
+set shift_hold_margin 10
+
 # SCAN
 # Chains of this level's own flops, stitched after global placement. The lockup
 # latch is the kit's low-transparent latch.

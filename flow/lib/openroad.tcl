@@ -60,23 +60,32 @@ proc report_stage {stage} {
 }
 
 # The abstract (lef) or the timing model of one corner of a hardened block,
-# written by its own views stage.
+# written by its own views stage, or by its early views stage (folder early)
+# where BLOCK_VIEWS names that folder.
 proc hard_block_view {block view} {
   set folder [file join [file dirname $::env(OUT_DIR)] $block]
+  if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+    set folder [file join $folder $::env(BLOCK_VIEWS)]
+  }
   if {$view eq "lef"} {
     return $folder/$block.lef
   }
   return $folder/${block}_$view.lib
 }
 
-# Setup repair with the block's own options, where its setup sets
-# setup_repair_options (the top keeps its long-wire repeaters).
-proc repair_setup {} {
-  set options {}
-  if {[info exists ::setup_repair_options]} {
-    set options $::setup_repair_options
+# A setting from the block's setup, or the default where the setup has none.
+proc block_setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
   }
-  repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100 {*}$options
+  return $default
+}
+
+# Setup repair with the block's own options, where its setup sets
+# setup_repair_options (the top keeps its long-wire repeaters), aiming margin ps
+# above zero slack.
+proc repair_setup {{margin 0}} {
+  repair_timing -setup -setup_margin $margin -max_passes 10 -repair_tns 100 {*}[block_setting setup_repair_options {}]
 }
 
 # Legalisation within the block's reach (um, x and y), where its setup sets
