@@ -29,7 +29,7 @@ set place_density 0.70
 # msg_in_data[40] after a repair with 4 ps of margin.
 set route_slew_margin 25
 set route_setup_margin 15
-set shift_hold_margin 10
+set shift_hold_margin 6
 
 # SCAN
 # Chains of this level's own flops, stitched after global placement. The lockup
