@@ -527,16 +527,23 @@ proc order_scan_chains_by_clock {description ordered window corner} {
     set head [[[$block findInst [lindex $cells 0]] findITerm SI] getNet]
     set tail_net [[[$block findInst [lindex $cells end]] findITerm QN] getNet]
     set out_port [$block findBTerm [dict get $chain scan_out]]
+    # The tail load is the port itself or the input of the buffer nearest the
+    # tail on the way to the port: the port's own buffer, or a repeater that the
+    # design repair put on a long wire to it.
     set tail_load ""
-    set port_net [$out_port getNet]
-    if {$port_net eq $tail_net} {
+    set net [$out_port getNet]
+    if {$net eq $tail_net} {
       set tail_load $out_port
-    } else {
-      set buffer [[$port_net getFirstOutput] getInst]
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] eq $tail_net} {
-          set tail_load $iterm
-        }
+    }
+    while {$tail_load eq "" && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set buffer [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      set input [$buffer findITerm A]
+      set net [$input getNet]
+      if {$net eq $tail_net} {
+        set tail_load $input
       }
     }
     if {$tail_load eq ""} {
