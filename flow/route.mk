@@ -25,9 +25,10 @@ $(TILE_DIR)/route_detail.odb: $(TILE_DIR)/route_detail.key $(TILE_DIR)/route_glo
 # The last setup, slew and hold misses, mended by threshold swaps on the
 # extracted routed wires, which need no new routing.
 $(TILE_DIR)/route_eco.key: $(TILE_DIR)/route_detail.key FORCE
-	$(call stage_key,$< flow/route_eco.tcl flow/route_eco_apply.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
+	$(call stage_key,$< flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
 $(TILE_DIR)/route_eco.odb: $(TILE_DIR)/route_eco.key $(TILE_DIR)/route_detail.odb
 	$(call run_openroad,gse_tile,route_eco)
+	$(call run_openroad,gse_tile,route_eco_shift)
 	$(call run_openroad,gse_tile,route_eco_apply)
 
 $(TILE_DIR)/final.key: $(TILE_DIR)/route_eco.key FORCE

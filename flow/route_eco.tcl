@@ -28,92 +28,15 @@ read_spef $out/route_eco.spef
 report_stage route_eco_before
 
 # THRESHOLD SWAPS ON THE ROUTED WIRES
-# The kit's flavours of a cell share their layout, so a swap between them needs
-# no new placement or routing, and the extracted wires stay valid. An earlier
-# version of this stage repaired with buffers and resized cells and routed the
-# changed nets again; its detailed route crashed. Setup at SS and slew take
-# faster flavours (R to L, L to SL), hold at FF slower ones, and a hold swap
-# that costs setup is undone.
-set faster {R L L SL}
-set slower {SL L L R}
-proc flavour_swap {cell order} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $cell -> stem flavour]} {
-    return ""
-  }
-  if {![dict exists $order $flavour]} {
-    return ""
-  }
-  return $stem[dict get $order $flavour]
-}
-
-proc swap_instance {inst cell} {
-  set library_cell [lindex [get_lib_cells -quiet */$cell] 0]
-  if {$library_cell eq ""} {
-    return 0
-  }
-  replace_cell $inst $library_cell
-  return 1
-}
-
-# Each cell that drives a pin on the path, from the endpoint back to the
-# launching register's output, not into the clock tree.
-proc path_cells {path_end} {
-  set path [$path_end path]
-  set start [[$path start_path] pin]
-  set cells {}
-  foreach pin [$path pins] {
-    if {$pin eq $start} {
-      if {![$pin is_top_level_port] && [$pin is_driver]} {
-        lappend cells [$pin instance]
-      }
-      break
-    }
-    if {[$pin is_top_level_port] || ![$pin is_driver]} {
-      continue
-    }
-    lappend cells [$pin instance]
-  }
-  return $cells
-}
-
-proc swap_paths {check corner order passes} {
-  set total 0
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [find_timing_paths -path_delay $check -corner $corner -slack_max 0 \
-      -group_path_count 2000 -endpoint_path_count 1]
-    if {[llength $ends] == 0} {
-      break
-    }
-    set seen [dict create]
-    set swapped {}
-    foreach end $ends {
-      foreach inst [path_cells $end] {
-        set name [get_full_name $inst]
-        if {[dict exists $seen $name]} {
-          continue
-        }
-        dict set seen $name 1
-        set cell [get_name [$inst liberty_cell]]
-        set to [flavour_swap $cell $order]
-        if {$to ne "" && [swap_instance $inst $to]} {
-          lappend swapped [list $inst $cell]
-        }
-      }
-    }
-    puts "$check swaps at $corner, pass $pass: [llength $ends] endpoints, [llength $swapped] cells"
-    incr total [llength $swapped]
-    if {[llength $swapped] == 0} {
-      break
-    }
-    if {$check eq "min"} {
-      return $swapped
-    }
-  }
-  return $total
-}
+# The procedures are in swaps.tcl, shared with the shift-mode hold session.
+source flow/swaps.tcl
 
 # SETUP
-swap_paths max SS $faster 6
+# Sign-off extracts the wires with its own rules and read the routed tile's worst
+# setup path 1.7 ps short where this session read it 1.4 ps long, so paths within
+# 5 ps of zero slack (or the block's route_eco_setup_margin) take faster
+# flavours too.
+swap_paths max SS $faster 6 [block_setting route_eco_setup_margin 5]
 report_stage route_eco_setup
 
 # SLEW
@@ -168,6 +91,23 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 report_stage route_eco
+
+# CELLS THAT SETUP NEEDS
+# The shift-mode hold session (route_eco_shift.tcl) leaves alone every cell on a
+# path of this mode within 20 ps of missing setup at SS.
+set stream [open $out/route_eco.critical w]
+set critical [dict create]
+foreach end [find_timing_paths -path_delay max -corner SS -slack_max 20 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach inst [path_cells $end] {
+    dict set critical [get_full_name $inst] 1
+  }
+}
+foreach name [dict keys $critical] {
+  puts $stream $name
+}
+close $stream
+puts "route_eco: [dict size $critical] cells on paths within 20 ps of missing setup"
+
 set stream [open $out/route_eco.swaps w]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -5,20 +5,23 @@ load_kit SS
 open_stage route_detail
 
 # THRESHOLD SWAPS
-# The swaps chosen by the routed ECO session, on the routed database as the
-# detailed router left it.
+# The swaps chosen by the routed ECO sessions, the functional one's first and
+# then the shift-mode hold session's, on the routed database as the detailed
+# router left it.
 set block [ord::get_db_block]
-set count 0
-set stream [open $::env(OUT_DIR)/route_eco.swaps]
-while {[gets $stream line] >= 0} {
-  # Split, not read as a list, which would drop the escapes of bus brackets.
-  lassign [split $line " "] name master
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
-    error "route_eco: cannot swap $name to $master"
+foreach file {route_eco.swaps route_eco_shift.swaps} {
+  set count 0
+  set stream [open $::env(OUT_DIR)/$file]
+  while {[gets $stream line] >= 0} {
+    # Split, not read as a list, which would drop the escapes of bus brackets.
+    lassign [split $line " "] name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+      error "route_eco: cannot swap $name to $master"
+    }
+    incr count
   }
-  incr count
+  close $stream
+  puts "route_eco: $count swaps of $file applied"
 }
-close $stream
-puts "route_eco: $count swaps applied"
 save_stage route_eco
