@@ -41,10 +41,12 @@ $(TILE_DIR)/final.odb: $(TILE_DIR)/final.key $(TILE_DIR)/route_eco.odb
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-# def_to_gds(block, extra lefs, extra gds)
+# def_to_gds(block, extra lefs, extra gds). The LEF paths are absolute: the
+# reader takes a relative one from the DEF's folder, and with the tile's LEF not
+# found it placed the flipped tiles one tile away.
 define def_to_gds
 	@echo "$(1) gds: log in $(BUILD_DIR)/$(1)/gds.log"
-	@klayout -zz -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(2)" -rd gds="$(KIT_GDS) $(3)" \
+	@klayout -zz -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(KIT_LEFS) $(2))" -rd gds="$(KIT_GDS) $(3)" \
 	  -rd def_file=$(BUILD_DIR)/$(1)/final.def -rd top=$(1) -rd out=$(BUILD_DIR)/$(1)/final.gds \
 	  -r scripts/def_to_gds.py > $(BUILD_DIR)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/gds.log; exit 1; }
 endef
