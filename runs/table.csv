@@ -71,3 +71,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21-top-spine functional inputs out of shift timing (scratch),lakeshore_gse,route_global,-284.6,-175030.0,-150.4,302,,92020
 2026-12-21-tile-routed-eco stopped by DRT-1231 (scratch),gse_tile,route_detail,,,,,1108,
 2026-12-21-top-spine stopped after 15 passes,lakeshore_gse,route_detail,,,,,262,92605
+2026-12-21-rebuild-early-views shift hold margin 10 (stopped),gse_tile,hold_shift,395.3,0.0,7.7,,,6414
+2026-12-21-rebuild-early-views,gse_tile,route_global,-24.3,-75.9,-3.4,0,,6324
+2026-12-21-rebuild-early-views,gse_tile,route_detail,-25.8,-185.7,-7.2,,0,6324
+2026-12-21-rebuild-early-views ECO of commit a22a883,gse_tile,final,6.1,0.0,-0.3,,0,6324
+2026-12-21-rebuild-early-views,lakeshore_gse,cts,-112.5,-20313.1,-71.5,,,91973
+2026-12-21-rebuild-early-views,lakeshore_gse,route_global,-603.8,-517357.2,-76.1,410,,92611
+2026-12-21-rebuild-early-views capped at 13 passes,lakeshore_gse,route_detail,-620.1,-583877.2,-72.8,,321,92611
+2026-12-21-rebuild-early-views,lakeshore_gse,final,-441.6,-316421.0,-64.4,,321,92611

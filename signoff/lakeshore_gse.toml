@@ -47,6 +47,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a chain passes from one clock tree branch to another"
+
 # RESETS
 # Both resets are asynchronous at the ports and enter two-stage synchronisers
 # in their own domain (specification, Resets).
