@@ -2366,9 +2366,15 @@ module lakeshore_gse_tb;
     string names [$];
 
     // INTO SHIFT
+    // Every assertion is off while the chains shift and until both resets that
+    // follow have reached every register: in a netlist with its chains the
+    // shift loads every flop with pattern bits, which break the units'
+    // invariants (the top's shift run on the routed netlist stopped at 163 ns on
+    // the expander's check in tile 1).
     core_clock_run = 1'b0;
     ring_clock_run = 1'b0;
     scan_clock_run = 1'b0;
+    $assertoff;
     #20.0;
     test_mode = 1'b1;
     scan_en = 1'b1;
@@ -2402,6 +2408,7 @@ module lakeshore_gse_tb;
     ring_clock_run = 1'b1;
     scan_clock_run = 1'b1;
     repeat (48) @(posedge core_clk);
+    $asserton;
     core_rst_n <= #(drive_delay_ns) 1'b1;
     ring_rst_n <= 1'b1;
     repeat (8) @(posedge ring_clk);
@@ -2424,7 +2431,15 @@ module lakeshore_gse_tb;
     $display("run %s, seed %0d, core clock %0.4f ns", test_name, random_seed, period_ns);
 
     // Both resets from time zero; the ring reset spans several ring cycles.
+    // Every assertion is off until the resets have reached every register. They
+    // pass four register stages on the way to the top's units and the tiles
+    // (specification, section Resets), and those stages start from random values
+    // in a gate-level run, so an assertion that only its own unit's reset
+    // disables fired at the first clock edge on the unreset state (every
+    // gate-level run of the top, and the RTL runs with random initial values).
+    $assertoff;
     repeat (48) @(posedge core_clk);
+    $asserton;
     core_rst_n <= #(drive_delay_ns) 1'b1;
     ring_rst_n <= 1'b1;
     repeat (8) @(posedge ring_clk);
