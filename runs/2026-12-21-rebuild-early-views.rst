@@ -262,3 +262,91 @@ to the box that the DEF and the block's LEF give it. On the same DEF the script
 reports the six misplaced tiles with the relative path and exits 1, and passes
 with the absolute one. A sign-off run had started on the first GDS and was
 stopped after 9 minutes; the one below ran on the second.
+
+The top's bench and its gate-level runs
+---------------------------------------
+
+The first sign-off run of the top (stopped, see above) failed every gate-level
+run of both netlists at time 0:
+
+.. code-block:: text
+
+   [0] %Error: gse_neighbour_queue.sv:100: Assertion failed in lakeshore_gse_tb.dut.u_u_tile7.u_neighbour_queue
+
+The sign-off's gate-level runs start every register from a random value
+(``+verilator+rand+reset+2``); its RTL runs do not. The RTL bench binary of the
+same run, started with that option, stopped at time 0 as well, on other units'
+checks (``gse_expander.sv:311`` in tile 7, ``gse_link_fifo.sv:76`` in a crossbar
+ingress, ``gse_neighbour_queue.sv:100``). Each unit's assertions are disabled
+by its own reset input only, and at the top that input comes through four
+register stages, which hold random values until the port reset has passed them.
+The shift-load activity run of the routed netlist stopped at 163 ns on the
+expander's check in tile 1, during the scan shift, which loads every flop with
+pattern bits. The top's bench now holds every assertion off from time 0 until
+48 core cycles into the reset, and from the start of the shift until 48 core
+cycles into the resets that follow it (commit 4b57ee7). ``signoff run
+signoff/lakeshore_gse.toml --only gatesim`` then passed all 24 runs (12 tests
+on the synthesised and the routed netlist).
+
+Sign-off of the top
+-------------------
+
+The top's sign-off configuration also lists its scan lockup latches, as the
+tile's does, and the crossings that the first run drew (commit 9407d56):
+
+- 7,295 paths in each of func and capture between the top's registers and the
+  tiles' pins, which the tile's timing model times against its functional clock
+  and its scan phase together (``core_clk+scan_clk3``); a scan of the run's
+  crossing table found every one between a register and a pin of the same
+  functional clock;
+- the ring reset into each tile's ``ring_rst_n`` pin, which the tile
+  synchronises itself;
+- two handshake names of the ring node that match nothing were dropped.
+
+``signoff run ... --only crossings,structure`` then passed both checks.
+
+The shift-load variant (``-D load=shift --only power,ir``, bench of commit
+4b57ee7):
+
+.. code-block:: text
+
+   power: 59.77 mW at TT (each tile counted with the 5.869 mW of its own shift-load run)
+   drop/VDD passes
+   drop/VSS: 13.451 % (at most 2), 94.2 mV at wire27481 (102.33, 93.42)
+
+The worst VSS point lies in the spine's lowest row, just above tile 0's top
+edge. Why VSS drops there and VDD does not was not read.
+
+Project scripts on the final databases
+--------------------------------------
+
+- ``make scan-check-tile scan-shift-tile scan-check-top scan-shift-top``: pass;
+  every chain of both levels shifts with 0 wrong bits (tile 981 to 982 flops,
+  top 1,180 to 1,181).
+- ``make slvt``: tile 96 of 42,126 cells (0.23%), the top's own 8,235 of 77,974
+  (10.56%), the cluster 9,003 of 414,982 (2.17%); limit 28%.
+- ``make flat-timing``: the func and capture sessions ran on the first sign-off
+  run's SPEF; that run was then started again, which emptied its folder, so the
+  shift sessions failed to read the SPEF and were run again into their own
+  folders (``FLAT_MODES=shift FLAT_DIR=build/flat-shift
+  REPORT_DIR=build/reports-shift``) on the second run's extraction of the same
+  database:
+
+  .. code-block:: text
+
+     func setup SS -416.8/-245359.7, func hold SS -83.2/-18213.8, func hold FF -104.7/-27961.1 (ring_clk -22.3)
+     capture setup SS -415.0/-242393.0 (ring_clk -72.6), capture hold SS -87.5/-20735.6, capture hold FF -107.6/-32089.3
+     shift setup SS -72.6/-1216.7, shift hold SS -120.7/-18628.6, shift hold FF -175.9/-142482.0 (scan_clk0; scan_clk1 to 3 +0.6)
+     FAIL: 15 drivers without parasitics and 5470 with some loads without
+
+- ``make clock-report`` (insertion and spread in ps, SS/FF):
+
+  .. code-block:: text
+
+     gse_tile: core_clk 60/43 (mean 311/178), ring_clk 11/8 (mean 100/58), scan_clk 219/130 (mean 424/243)
+     flat func SS core_clk: own 9,316 registers 620.1 to 815.1 (mean 677.7), tiles' 61,864 registers 523.5 to 689.8 (mean 604.9)
+     lakeshore_gse shift SS scan_clk0: 9,454 registers 589.1 to 1231.4 (mean 1092.0)
+     FAIL: flat shift SS: not measured, build/flat/shift-SS.clocks missing
+
+  The report fails on its flat shift rows, which it reads from the first flat
+  timing call's folder.
