@@ -350,3 +350,29 @@ Project scripts on the final databases
 
   The report fails on its flat shift rows, which it reads from the first flat
   timing call's folder.
+
+The top's whole sign-off run
+----------------------------
+
+``signoff run signoff/lakeshore_gse.toml -D load=func -j 12 --record`` on the
+routed top (bench of commit 4b57ee7, configuration of commit 9407d56) was
+stopped at this landing after 67 minutes, before its timing, power, drop,
+routing and level checks had reported, so it wrote no verdict and no rows to
+runs/signoff.csv. Its DRC alone took 45 minutes on 303 of the die's 1,512
+windows; the timing sessions then ran one at a time behind the power analysis.
+What it reported:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, coverage, equiv, gatesim (24 of 24),
+         rtl, mutants, crossings, grid, macros, placement
+   PASS  drc items (303 of 1512 windows; 168,466 markers in 15 rules that stock blocks break)
+   FAIL  drc: nothing fails under the pending row lakeshore_gse:drc: remove the row
+   OPEN  lvs: 4 shorts: VDD to VSS to beat_waypoint174_y to beat_waypoint180_y,
+         ring_data[28] to u_ring_node/net26402, net19907 to ring_data[85], net26581 to net29099
+   N/A   frozen, rebuilt, antenna
+
+The drc row was removed from the pending list after the run. The shift-load
+variant ran as a whole once, on the bench before commit 4b57ee7, and was stopped
+in its DRC after 17 checks, when the functional run was started again with more
+jobs; its power and drop come from the ``--only power,ir`` run above.

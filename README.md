@@ -6,41 +6,51 @@ and compute squared L2 distances against the query; the top (`lakeshore_gse`) jo
 message crossbar, a home queue of the 32 best candidates, the bank-array port pipelines, the query
 sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 
-![The placed top: eight tiles (grey) in two rows facing the spine, the crossbar (orange) at the spine centre with the home queue (red) west of it, the bank slices (blue) in the south strip, the query register (green) at its centre, and the controller port and ring node (purple) at the west end](runs/top-placed.png)
+![The routed top: eight tiles in two rows facing the spine, with the top's own wires on M2 to M7; M7 (olive) carries the bank links over the lower row and the query beats over the spine's centre](runs/top-routed.png)
 
-The design is not signed off. This milestone takes both levels towards GDS. The tile is routed
-with no violation, mended by threshold swaps on its routed wires, streamed to GDS and through whole
-sign-off runs with both loads, whose verdicts are open on slack (-3.0 and -1.0 ps) and slew only.
-The top's link FIFOs now load by enable instead of behind clock gates, its spine is taller and its
-channels wider, and it runs from synthesis through its tree and global route (364 of overflow) to
-detailed routing; see Open for how far that run got. RTL is frozen at commit 5007c6d.
+The design is not signed off. This milestone takes both levels from the repository to GDS and
+through whole sign-off runs. The tile is routed with no violation and its sign-off runs with both
+loads are OPEN on two small misses (shift-mode hold -2.5 ps on two inputs, 24 pins over the slew
+limit on one net). The top is placed and routed on the tile's views from its clock tree, so that
+it need not wait for the tile's detailed route; its router stopped at its cap with 321 violations,
+and its whole sign-off run was stopped at this landing after 67 minutes, before its timing, power
+and drop checks reported: every check that reported passes its items but the LVS trace (four shorts, one
+of them VDD to VSS), and the shift load's drop fails on VSS (13.45%). RTL is frozen at commit 5007c6d.
 
 ## Targets and measured figures
 
-Figures are from the runs named in the table, each recorded under `runs/`. The tile's come from
-the scripts of commit 02a376e, the top's from commit 1145ea0 with those tile views.
+Figures are from the runs named in the table, each recorded under `runs/`. Both levels were
+rebuilt from an empty build folder in this run (runs/2026-12-21-rebuild-early-views.rst); the
+flow's scripts are those of commit b47d84c, after which only the top's bench (commit 4b57ee7), the
+sign-off configuration and the records changed.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
 | cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
-| tile setup and hold, every mode, SS and FF, routed | no negative slack | setup -3.0 ps at SS in func and capture (2 endpoints, input `adj_req_ready`), hold -1.0 ps at FF in shift (`msg_in_data[40]`); func hold met | tile sign-off runs after the threshold swaps, runs/2026-12-20-tile-threshold-swaps.rst |
-| tile slew | 320 ps | 202 pins over at SS, worst 408 ps | the same runs |
-| tile routing, LVS trace and DRC | no violation | router 0; LVS trace passes; DRC 0 outside the 13 rules that stock blocks break (21,465 markers there, 36 of 120 windows) | the same runs, runs/2026-12-20-tile-routed.rst |
-| tile static IR drop, both loads | 0.4% | 0.21% (1.49 mV) with the functional load, 0.05% (0.32 mV) with the shift load | tile sign-off runs (`-D load=func`, `-D load=shift`) after the threshold swaps |
-| tile power | for the drop figures | 18.4 mW at TT with the functional load, 5.8 mW with the shift load | the same runs |
-| tile clocks, routed | for the record | core_clk skew 61 ps at SS and 44 ps at FF (mean insertion 310 and 178 ps), ring_clk 11 and 8 ps, scan_clk in shift mode 220 and 131 ps; utilisation 64.1% | `scripts/clock_report.sh` with `LEVELS` naming the tile alone and the sign-off run's SPEF; the flat figures were not measured and fail |
-| top after its tree, SS and FF | no negative slack | setup -135.8 ps (`bank_vec_ready` behind a chain of load buffers), hold -80.0 ps at SS and -74.8 ps at FF (controller inputs into the query FIFO, clocked late at the west end); shift-mode hold +3.2 ps after 5,813 hold buffers | `make build/lakeshore_gse/route_detail.odb`, runs/2026-12-21-top-spine.rst |
-| top global route | no overflow | 364 after ten congestion iterations (M6 246, M4 78, M2 19), setup -742.3 ps on its parasitics (the shift-mode hold buffers on the controller inputs), not repaired | the same run |
-| SLVT share | at most 28% per level and cluster | tile 0.28% (final), top 2.00% (global route), cluster 0.60% | `openroad -python -exit scripts/slvt_share.py` on the tile's final and the top's global-route database of runs/2026-12-21-top-spine.rst |
-| scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), 6 lockup latches, every chain shifts with 0 wrong bits on the routed netlist; top 1,180 to 1,181 flops (0.08%), chain check passes and every chain shifts with 0 wrong bits on the global-route database, functional inputs at random at both levels | `make scan-check-tile scan-shift-tile` on the tile's final database; `make scan-check-top scan-shift-top SCAN_TOP_DB=...` on the top's global-route database of runs/2026-12-21-top-spine.rst |
-| bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e, runs/2026-12-20-bench-mutant-draws.rst |
-| bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% (two exclusions with reasons) | sign-off coverage check on the benches of commit 86f1b1e |
-| cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised, 41,490 placed with the tree, scan and repair | runs/2026-12-20-tile-first-synthesis.rst, tile sign-off run |
-| cells, top's own | planned 20,000, corrected to 53,000 | 52,467 synthesised (45,848 before the link FIFOs lost their clock gates) | runs/2026-12-21-top-spine.rst |
+| tile setup and hold, every mode, SS and FF, routed | no negative slack | setup +9.3 ps; hold -2.5 ps at FF in shift (`msg_in_data[39]` and `[42]`, every cell on the paths regular-Vt already); func and capture hold met | tile sign-off runs, both loads |
+| tile slew | 320 ps | 24 pins over at SS, worst 360 ps, all on one net (`u_neighbour_queue/net794`, 31 loads) | the same runs |
+| tile routing, LVS trace and DRC | no violation | router 0; LVS trace, DRC (outside the rules that stock blocks break) and routing checks pass | the same runs |
+| tile static IR drop, both loads | 0.4% | 0.21% (1.50 mV) with the functional load, 0.05% (0.32 mV) with the shift load | the same runs (`-D load=func`, `-D load=shift`) |
+| tile power | for the drop figures | 18.5 mW at TT with the functional load, 5.9 mW with the shift load | the same runs |
+| tile clocks, routed | for the record | core_clk skew 60 ps at SS and 43 ps at FF (mean insertion 311 and 178 ps), ring_clk 11 and 8 ps, scan_clk in shift mode 219 and 130 ps; utilisation 64.8% | `make clock-report` on the final databases and the sign-off runs' SPEF |
+| top after its tree, SS and FF | no negative slack | setup -112.5 ps, hold -71.5 ps at SS; 3,352 functional inputs short of hold at SS before repair (worst -199.1 ps), since the port budgets count from the mean register arrival and the input registers are clocked 60 to 120 ps after it; shift-mode hold +3.5 ps after 6,256 delay cells | runs/2026-12-21-rebuild-early-views.rst |
+| top global route | no overflow | 410 after ten congestion iterations (M6 276, M4 89, M2 23); setup -603.8 ps on its parasitics (the shift-mode delay cells on the controller inputs) | the same run |
+| top detailed route | no violation | 321 after thirteen passes (capped), 264 of them against the tiles' abstracts at their edges | the same run |
+| top routed, flow's view after the routed ECO | no negative slack | setup -441.6 ps at SS, hold -64.4 ps at FF in func, -101.9 ps at FF in shift | the same run |
+| top sign-off, functional load | SIGNOFF PASS | stopped at this landing after 67 minutes, with 19 checks reported: lock, size, design, structure, bench, coverage, equivalence, gate-level simulation (24 of 24), RTL comparison, mutants, crossings, grid, DRC (303 of 1,512 windows; its row failed only as a stale pending row, since removed), macros and placement pass; LVS trace OPEN on 4 shorts (VDD to VSS through two query-beat waypoint nets, and three signal pairs); antenna N/A; slack, clocks, electrical, power, drop, routing and the rest not reported | `signoff run signoff/lakeshore_gse.toml -D load=func -j 12 --record` |
+| top static IR drop, both loads | 2% (the top's share of 3%) | functional load not measured (the whole run was stopped before its drop check); shift load VSS 13.45% (94.2 mV, in the spine's lowest row over tile 0), VDD passes; 59.8 mW at TT | `signoff run signoff/lakeshore_gse.toml -D load=shift --only power,ir` on the bench of commit 4b57ee7 |
+| top clocks, routed | for the record | flat, func: core_clk at the top's own 9,316 registers 620 to 815 ps at SS (mean 678, spread 195) and at the tiles' 61,864 registers mean 605 ps (spread over all 292 ps at SS, 193 ps at FF); the top alone in shift mode: scan_clk0 at a mean of 1,092 ps at SS, spread 642 ps; the report fails on its flat shift rows, which it reads from the first flat timing call's folder | `make clock-report` on the final databases and the sign-off runs' SPEF |
+| flat timing of the cluster, routed | no negative slack | func: setup -416.8 ps at SS, hold -83.2 ps at SS and -104.7 ps at FF (ring_clk -22.3 ps); capture: setup -415.0 ps (ring_clk -72.6 ps), hold -87.5 and -107.6 ps; shift: setup -72.6 ps, hold -120.7 ps at SS and -175.9 ps at FF (scan_clk0, 3,115 endpoints; the other phases +0.6 ps); the check also fails on 15 drivers without parasitics and 5,470 with some loads without | `make flat-timing` on both levels' final netlists and the sign-off runs' SPEF; the shift mode in a second call (`FLAT_MODES=shift`) after the top's sign-off folder was written again |
+| SLVT share | at most 28% per level and cluster | tile 0.23%, top 10.56%, cluster 2.17% | `make slvt` on both final databases |
+| scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), top 1,180 to 1,181 (0.08%); the chain checks pass and every chain shifts with 0 wrong bits on both final databases, functional inputs at random | `make scan-check scan-shift` |
+| bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e, runs/2026-12-20-bench-mutant-draws.rst; the top's also in the sign-off run above |
+| bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% (two exclusions with reasons) | sign-off coverage check |
+| cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised, 42,126 placed with the tree, scan and repair | tile sign-off run, the tile's global-route stage |
+| cells, top's own | planned 20,000, corrected to 53,000 | 52,467 synthesised, 77,974 placed with the tree, scan, repeaters and hold cells | runs/2026-12-21-top-spine.rst, `make slvt` |
 | tile die and core | | die 141.264 x 72.36 um, core 139.104 x 70.2 um | tile sign-off run |
-| top die and core | | die 627.264 x 238.140 um, core 625.104 x 235.980 um | the top's floorplan stage, runs/2026-12-21-top-spine.rst |
+| top die and core | | die 627.264 x 238.140 um, core 625.104 x 235.980 um | the top's floorplan stage |
 
 `LANES` is 32. Sixteen lanes would halve throughput and still miss the 28,000-cell estimate
 (30,334 cells), so the planned sizes were corrected instead.
@@ -60,76 +70,72 @@ Closed:
   ring-reset run also holds status reads to their specified age and reads status across a ring
   reset with two core resets; the top reads every ring node around short core resets and every
   tile's STATUS during a paused query load, and drives the crossbar's drop count to saturation.
+  The top's bench holds its assertions off until the resets have reached every register, at
+  power-up and after the scan shift: its gate-level runs had stopped at time 0 on units' checks
+  over unreset state, and its shift run on the routed netlist on pattern bits. Sign-off's
+  gate-level check then passes all 24 runs on both of the top's netlists.
 - Constraints for `func`, `shift` and `capture` at both levels.
 - The flow: synthesis, floorplan, placement, scan stitching by location and its reorder by clock
   arrival after the tree, `scan_en` buffering, clock trees, shift-mode hold repair, global route
-  with repair (the top's own stage routes without it), detailed routing, threshold swaps on the
-  routed wires, fill, final files, GDS and hand-off stages (`make handoff`). The tile's views come
-  from its final database by default.
-- The tile routed with no violation in 1 h 56 min on 11 threads (runs/2026-12-20-tile-routed.rst),
-  then mended by threshold swaps on its extracted routed wires, which need no new routing (the
-  routed ECO stage, in the chain to the final stage): setup -18.1 to -7.1 ps, hold at FF -1.6 to
-  +0.4 ps (runs/2026-12-20-tile-threshold-swaps.rst). Sign-off with both loads on that database
-  (runs/signoff.csv renewed, the shift load recorded for the first time): placement, grid,
-  routing, LVS trace, DRC, equivalence, RTL comparison, gate-level simulation, power, drop,
-  corners, parasitics, clocks, crossings and the SDC checks pass; both verdicts are OPEN on slack
-  and slew only.
-- The top's clock multiplexers no longer carry their selects' slews into the tree, its clock gates
-  are low-Vt, the tiles' `scan_in` pins have delay chains sized from their hold slack, and the
-  shift-mode branches are balanced (runs/2026-12-20-top-clock-multiplexers.rst).
-- The top's global route read by cause (runs/2026-12-20-top-route-fixes.rst): the router halves
-  M7 over the tiles (a transition layer over their M6 obstruction), repeaters and the query beats
-  crowded the centre channel and jogged over tiles, and timing-driven placement pushed its
-  buffers out of the fences. With M7 given back, repeaters lifted straight off the tiles, the
-  beats dropped over the inner ends of tiles 1 and 2, lower fills in the strip and spine, and the
-  placer's changes kept virtual, the overflow after ten congestion iterations fell from 9,404 to
-  4,301.
-- RTL freeze at commit 5007c6d. The last change: the top's link FIFOs (the crossbar's ingress and
-  the controller port's FIFOs) load by enable instead of behind clock gates, because a gate's
-  clock pin sat 170 to 250 ps up the tree from the registers that launch its enable, and the
-  enables missed the gates' checks by 80 ps after the tree and 291 ps at global route
-  (runs/2026-12-21-top-spine.rst). Later RTL changes need a reason from a report, a review or a
-  failing test.
-- The top's spine is 72 um and its channels 11.95 um, with the crossbar and the home queue in
-  boxes of their own: the overflow after ten congestion iterations fell from 4,301 to 364
-  (runs/2026-12-21-top-spine.rst). The drop analysis' feed points are written from the
-  floorplan's M9 straps (`make bump-sources`); the hand-written list was 1.62 um off the last die.
-- The top's scan shift simulation builds again and passes through all eight chains on this
-  session's global-route netlist; the functional inputs of both levels now change at random on
-  every shift edge, and a flop whose scan enable is held low is rejected at both levels.
+  with repair, detailed routing, threshold swaps on the routed wires in the functional and the
+  shift mode, fill, final files, GDS and hand-off stages (`make handoff`). The tile also writes
+  early views after its tree, on which the top is placed, given its tree and routed while the
+  tile is routed; the top's routed ECO and everything after it read the routed tile's views, and
+  the two abstracts are checked to be the same. `make` rebuilt both levels from an empty build
+  folder in this run (runs/2026-12-21-rebuild-early-views.rst).
+- The tile with repair margins for what the global-route estimates miss (25% under the slew
+  limit, 15 ps of setup, 6 ps of shift-mode hold): routed with no violation in 1 h 18 min on 10
+  threads; setup met after the routed ECO (+9.3 ps at sign-off); slew misses from 202 pins to 24
+  on one net. Sign-off with both loads (runs/signoff.csv renewed): 25 checks pass in each, OPEN
+  on slack and electrical only.
+- The top routed and streamed to GDS. The GDS merge now names every LEF by its absolute path and
+  holds every block instance to its DEF box: with a relative path the reader had made a dummy
+  tile macro and placed the six flipped tiles one tile away, and the check reports those six.
+- The top's sign-off configuration lists its scan lockup latches as the tile's does, and its
+  crossings: the ring reset into each tile's own synchroniser, and the paths between the top's
+  registers and the tiles' pins, which the tile's model times against both its functional clock
+  and its scan phase (7,295 such paths in each of func and capture, every one within one
+  functional clock). Sign-off's structure and crossings checks pass with them.
+- RTL freeze at commit 5007c6d. The last change: the top's link FIFOs load by enable instead of
+  behind clock gates (runs/2026-12-21-top-spine.rst). Later RTL changes need a reason from a
+  report, a review or a failing test.
 - Project checks, each seen to fail on a bad input: scan chains (`make scan-check`), scan shift
   simulation through every chain (`make scan-shift`), four-state reset (`make reset-check`), flat
   timing of the cluster (`make flat-timing`), clock insertion and skew (`make clock-report`),
-  SLVT share, latency and the floorplan rules.
+  SLVT share, latency, the floorplan rules, and the block placement check of the GDS merge.
+  On this run's final databases the scan chain check and the shift simulation pass at both
+  levels (every chain, 0 wrong bits) and the SLVT share passes; flat timing and the clock report
+  ran and fail on the figures in the table.
 
 Open:
 
-- Tile: setup -3.0 ps at SS (two endpoints behind the input `adj_req_ready`, whose cells are all
-  SL already), hold -1.0 ps at FF in shift mode (`msg_in_data[40]`, not in the ECO session, which
-  reads the functional constraints), and 202 pins over the slew limit (worst 408 ps, on eight
-  placement buffers' nets of 27 to 55 loads). All three need new routing. A scratch routed ECO with
-  buffers (8 for slew, setup and hold repair, 603 nets rerouted) stopped in its detailed route
-  after 27 minutes on 3 threads with DRT-1231 (a pin without access point, on a net it had not
-  touched), and its track assignment covered every wire of the tile: a routed ECO of the tile is
-  in effect a new detailed route, about 2 hours on 11 threads.
-- Top: detailed routing not finished. From this session's global route (364 of overflow) the
-  router took 33,090, 7,601, 6,369, 601, then 456 down to 262 violations in 15 passes
-  (2 h 46 min on 13 threads; shorts, mostly on M6, M4 and M5) and was stopped at this landing,
-  so there is no top GDS, sign-off run, drop figure, flat timing on final netlists or clock
-  report on routed wires (runs/2026-12-21-top-spine.rst). Its next run needs a cap on the
-  router's passes, so that a database is saved to read the last violations from.
-- Top timing (runs/2026-12-21-top-spine.rst): after the tree -135.8 ps setup (`bank_vec_ready`,
-  whose register also selects 256 data multiplexers, behind a chain of twelve load buffers that
-  the placement repair strung in series) and -80.0 ps hold at SS (the controller's inputs into the
-  query FIFO, whose registers the tree clocks about 60 ps after the mean at the west end). The
-  shift-mode hold repair put 5,813 hold buffers on the functional inputs for the same reason, which
-  costs -742.3 ps of func setup at global route. Gated and ungated registers of one unit are up to
-  150 ps apart with the derates (crossbar heads to output registers, home queue read-out). Next:
-  balance each clock gate against its unit's ungated registers (a scratch trial took setup TNS
-  from -71,729 to -58,824 ps), bring the west end's ungated registers to the mean, and split the
-  port's gate off `vec_open_q`'s load tree.
-- Both levels: the project scripts on final databases at the top (flat timing, clock report,
-  scan shift, SLVT share) are not run.
+- The top's sign-off run with its functional load was stopped at this landing before its timing,
+  power, drop and routing checks reported (a whole run of the top takes over an hour at 12 jobs,
+  its DRC alone about 45 minutes); the routed top has no full sign-off report yet. Its LVS trace
+  finds four shorts, one of them between VDD and VSS through the nets of two query-beat
+  waypoint buffers.
+- The top's drop with the shift load: VSS 13.45% (94.2 mV) at a buffer in the spine's lowest
+  row over tile 0, against the top's 2%; VDD passes. Why VSS drops there was not read.
+- Tile: hold -2.5 ps at FF in shift mode on `msg_in_data[39]` and `[42]` (every cell on the paths
+  regular-Vt already, so the routed ECO has no slower flavour left) and 24 slew pins on one
+  placement buffer's net of 31 loads. Both need new cells and new routing: a larger shift-mode
+  hold margin for the input ports alone, and a split of high-fanout nets before routing.
+- Top timing: the functional inputs' hold. The port budgets count from a register at the mean
+  clock arrival, the timer gives no reconvergence credit between that register's clock path and
+  the capturing register's, and with 5% derates on a 650 ps insertion every input needs about
+  70 ps of data path, 130 to 200 ps where the capturing register is clocked 60 to 120 ps after
+  the mean (the controller port at the west end, the bank slices behind long leaf wires). The
+  shift-mode repair puts the delay in at FF on the scan clock's longer insertion, which costs the
+  functional mode about 600 ps of setup at SS. Next: the input registers clocked ahead of the
+  mean by a branch of their own, built with the tree, or a shorter tree. A scratch trial that
+  moved each group of them one level up the tree lost at the higher buffer's long wire what the
+  level saved (runs/2026-12-21-rebuild-early-views.rst).
+- Top detailed route: 321 violations at the router's cap, most against the tiles' abstracts
+  (their obstruction covers M1 to M6 up to the edge where the pins are); global route 410 of
+  overflow. The `bank_vec_ready` gates still hang behind chains of up to eleven load buffers.
+- The top's sign-off run with the shift load as a whole was stopped in its DRC at this landing
+  (every check before it had reported); the shift load's power and drop come from
+  `signoff run ... -D load=shift --only power,ir`.
 - Mutants of other draws leave four survivors that no port can show, by the bench's reading of
   the RTL: the expander's unrequested count never reaches 2 (it holds at most two steps, one of
   them with its request sent), so bit 1 stuck at 0 changes nothing; the home list's
@@ -148,6 +154,9 @@ Open:
 - A weakness found by the tile bench: after a ring reset of one or two cycles, the first status
   read that the ring master may issue returns the register's reset value, since the first
   snapshot lands up to 11 ring cycles after the release. The specification states this.
+- The units' assertions are disabled by their own reset only, so at the top they are live while
+  the reset travels the four register stages to them; the bench holds them off instead. An
+  assertion that waits for a reset would belong in the RTL, which is frozen.
 
 ## Layout of the repository
 
@@ -177,7 +186,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (used in place; run-time c
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: both levels' lock, design, bench and coverage checks, mutants, tile-to-tile latency, the tile's flow to global placement, the floorplan rules and their bad-input case, sign-off's early checks on the placed tile and the top's netlist, and the reset check's bad-input case |
-| `make tile-gds`, `make top-gds` | each level from synthesis to its GDS; `make tile-route-global` and the like stop at a stage |
+| `make tile-gds`, `make top-gds` | each level from synthesis to its GDS; `make tile-route-global` and the like stop at a stage; the top starts from the tile's early views (`make tile-early-views`, after the tile's tree), and its routed ECO waits for the routed tile's views |
 | `make signoff` | both levels to GDS, sign-off on each level for both loads, then the project's checks and their bad-input cases; `make signoff-verdict` fails on any FAIL |
 | `make handoff` | GDS, abstract, Liberty of each corner, netlist, SPEF and one SDC a mode under `build/NAME/handoff` |
 | `make scan-check`, `make scan-shift`, `make reset-check`, `make flat-timing`, `make clock-report` | the project's own checks, each with a `-test` target that shows it failing on a bad input |
