@@ -376,3 +376,13 @@ The drc row was removed from the pending list after the run. The shift-load
 variant ran as a whole once, on the bench before commit 4b57ee7, and was stopped
 in its DRC after 17 checks, when the functional run was started again with more
 jobs; its power and drop come from the ``--only power,ir`` run above.
+
+Known duplication
+-----------------
+
+The shift-mode hold session of the routed ECO (``flow/route_eco_shift.tcl``)
+reads the kit and the shift mode's clock-gate libraries with the same 25 lines
+as the shift-mode hold stage (``flow/hold_shift.tcl``). Folding them into one
+procedure of the flow library changes the key of every stage of both levels,
+so that the next build would route both again; it is left for the next change
+that reruns the levels from their trees.

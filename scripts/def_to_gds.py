@@ -29,8 +29,9 @@ for lef in lefs.split():
             blocks[name] = (float(width), float(height))
 
 placed = {}
-components = re.search(r"COMPONENTS\s+\d+\s*;(.*?)END COMPONENTS", open(def_file).read(), re.S)
-units = float(re.search(r"UNITS DISTANCE MICRONS\s+(\d+)", open(def_file).read()).group(1))
+def_text = open(def_file).read()
+components = re.search(r"COMPONENTS\s+\d+\s*;(.*?)END COMPONENTS", def_text, re.S)
+units = float(re.search(r"UNITS DISTANCE MICRONS\s+(\d+)", def_text).group(1))
 for line in components.group(1).split(";"):
     found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", line)
     if found and found.group(2) in blocks:
