@@ -22,7 +22,8 @@ of them VDD to VSS), and the shift load's drop fails on VSS (13.45%). RTL is fro
 Figures are from the runs named in the table, each recorded under `runs/`. Both levels were
 rebuilt from an empty build folder in this run (runs/2026-12-21-rebuild-early-views.rst); the
 flow's scripts are those of commit b47d84c, after which only the top's bench (commit 4b57ee7), the
-sign-off configuration and the records changed.
+sign-off configuration, the records and the GDS merge's reading of the DEF (commit 93dc1d2, the
+same GDS) changed.
 
 | target | limit | measured | from |
 |---|---|---|---|
