@@ -18,8 +18,9 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TILE_ORIENT = {0: "R0", 1: "R0", 2: "MY", 3: "MY", 4: "MX", 5: "MX", 6: "R180", 7: "R180"}
 
 RULES = {
-    "gse_tile": {"max_layer": "M6", "utilisation": (0.50, 0.78), "aspect": (1.8, 2.2), "start": (0.55, 0.61)},
-    "lakeshore_gse": {"max_layer": "M7", "channel_um": 12.0},
+    "gse_tile": {"max_layer": "M6", "utilisation": (0.50, 0.78), "aspect": (1.8, 2.2), "start": (0.55, 0.61),
+                 "rail_reach_um": 12.0},
+    "lakeshore_gse": {"max_layer": "M7", "channel_um": 12.0, "rail_reach_um": 12.0},
 }
 
 
@@ -207,6 +208,48 @@ def check_scan(report, block):
     report.check(open_enable == 0, "scan enable", f"{open_enable} scan flops with an open SE")
 
 
+def check_rails(report, block, dbu, reach_um):
+    """Every stretch of a cell row's supply rail lies within reach_um of a via up
+    from M2, that is of a strap: a rail that the straps miss feeds its cells
+    along the thin M1 and M2 rails from the nearest strap, however far."""
+    worst = []
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        if net is None:
+            report.check(False, "supply rails", f"no {name} net")
+            continue
+        rails = []
+        vias = []
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if wire.isVia():
+                    via = wire.getTechVia() or wire.getBlockVia()
+                    if via is not None and via.getBottomLayer().getName() == "M2":
+                        vias.append(((wire.xMin() + wire.xMax()) // 2, (wire.yMin() + wire.yMax()) // 2))
+                elif wire.getTechLayer().getName() == "M2" and wire.getWireShapeType() == "FOLLOWPIN":
+                    rails.append((wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax()))
+        if not rails:
+            report.check(False, "supply rails", f"no {name} followpin rail on M2")
+            continue
+        by_row = {}
+        for x, y in vias:
+            by_row.setdefault(y, []).append(x)
+        for x0, y0, x1, y1 in rails:
+            xs = sorted(x for y, row in by_row.items() if y0 <= y <= y1 for x in row if x0 <= x <= x1)
+            if not xs:
+                reach = float("inf")
+            else:
+                gaps = [(b - a) / 2 for a, b in zip(xs, xs[1:])]
+                reach = max([xs[0] - x0, x1 - xs[-1]] + gaps) / dbu
+            worst.append((reach, name, y0 / dbu, x0 / dbu, x1 / dbu))
+    worst.sort(reverse=True)
+    bad = [entry for entry in worst if entry[0] > reach_um]
+    shown = ", ".join(f"{n} at y {y:.2f} um ({x0:.1f} to {x1:.1f}): {r:.1f} um" for r, n, y, x0, x1 in bad[:4])
+    report.check(bool(worst) and not bad, "supply rails",
+                 f"{len(worst)} rail segments, farthest {worst[0][0] if worst else 0:.1f} um from a strap via, "
+                 f"at most {reach_um}; {len(bad)} over {shown}")
+
+
 def check_top(report, block, dbu):
     rules = RULES["lakeshore_gse"]
     die = check_pins(report, block, rules["max_layer"])
@@ -278,6 +321,7 @@ def main():
         check_tile(report, block, dbu)
     else:
         check_top(report, block, dbu)
+    check_rails(report, block, dbu, RULES[name]["rail_reach_um"])
     print(f"{name}: {report.failures} floorplan rule(s) broken")
     sys.exit(1 if report.failures else 0)
 

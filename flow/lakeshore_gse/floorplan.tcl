@@ -83,10 +83,16 @@ for {set tile 0} {$tile < 8} {incr tile} {
 
 # ROWS AND TAPS
 # No rows within the keep-out around each tile, and a tap at least every 25 um
-# of every remaining row, in the channels too.
-cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+# of every remaining row, in the channels too. Above and below a tile the rows
+# keep one row pair more: pdngen ends the straps over the spine and the strip at
+# their first via outside the tiles' supply halo, and with rows from the
+# keep-out on the spine's lowest row had its VSS rail meet no strap between the
+# channels (78 um from a strap via at most; VSS dropped 13.45% there with the
+# shift load). The floorplan check holds every rail to 12 um from a strap via.
+set row_keepout_y [expr {$macro_keepout + 0.54}]
+cut_rows -halo_width_x $macro_keepout -halo_width_y $row_keepout_y
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+  -halo_width_x $macro_keepout -halo_width_y $row_keepout_y
 
 # POWER GRID
 # Rails on M1 and M2, M5 and M6 straps over the standard cells, M7 straps over
