@@ -22,12 +22,16 @@ set ring_registers scan_clk0
 # synchroniser's first stage is left out: its D pin takes the reset port alone,
 # which keeps its bound that way (a false path from the clocks instead made
 # every timing update many times slower).
+# The synthesised netlist, which sign-off's early check reads, has no scan
+# flops yet, and then there is no such path.
 set shift_data_pins {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"] {
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"] {
   if {![string match {*reset_sync*first_stage*} [get_full_name $pin]]} {
     lappend shift_data_pins $pin
   }
 }
-set_false_path -to $shift_data_pins
+if {[llength $shift_data_pins] > 0} {
+  set_false_path -to $shift_data_pins
+}
 
 source constraints/lakeshore_gse.budgets.sdc
