@@ -10,4 +10,16 @@ set_case_analysis 1 [get_ports scan_en]
 set core_registers scan_clk
 set ring_registers scan_clk
 
+# FUNCTIONAL DATA
+# With scan_en held at 1 every scan flop loads its SI pin: the cell's next
+# state is SE & SI | !SE & D, and the scan chain check finds the SE pin of every
+# scan flop on scan_en without an inversion. A scan flop's D pin is therefore
+# not sampled in this mode, and the paths that end on one are false here. The
+# timer keeps them otherwise, since the cell's setup and hold arcs on D include
+# one without a condition on SE; repairing their hold in this mode put delay
+# cells on functional paths. The scan shift simulation, which shifts every
+# chain with the functional inputs at random, reads no wrong bit.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+  -filter "lib_pin_name == D"]
+
 source constraints/gse_tile.budgets.sdc

@@ -38,9 +38,12 @@ report_stage hold_shift_before
 # In shift mode every register runs on the partition's scan clock, so paths
 # between the core and ring domains become paths within one clock. The ring tree
 # is short (127 ps at FF against 317 ps in the core tree), so these paths and the
-# chains across the domains miss hold by up to 200 ps. The timer checks a scan
-# flop's D pin whatever its scan enable, so every such path is repaired here, in
-# a session of its own because the constraints of one mode can't be replaced by
+# chains across the domains miss hold by up to 200 ps. The shift constraints
+# make the paths into scan flops' D pins false (with scan_en at 1 a scan flop
+# loads SI), so the repair mends the chains, the scan enable and the clock
+# gates' enables; repairing the D pins too had put thousands of delay cells on
+# functional paths at the top (6,256 there, and 1,493 in the tile). It runs in a
+# session of its own because the constraints of one mode can't be replaced by
 # another's in a session. The margin is the block's shift_hold_margin (ps), 4
 # where its setup sets none.
 repair_timing -hold -hold_margin [block_setting shift_hold_margin 4]

@@ -24,4 +24,76 @@ foreach file {route_eco.swaps route_eco_shift.swaps} {
   close $stream
   puts "route_eco: $count swaps of $file applied"
 }
+
+# SLEW AND CAPACITANCE ON THE ROUTED WIRES
+# The repair at global route aims under the limits by the block's margin, yet
+# some routed nets still pass them: the routed tile had 24 pins over the slew
+# limit, all on one placement buffer's net whose 31 loads lie 50 um from it
+# (360 ps against 320 at sign-off). The repair runs again here on the extracted
+# wires (the routed ECO session's parasitics), aiming under the limits by the
+# block's route_eco_slew_margin (percent), where the block's setup sets
+# route_eco_repair (the top's global route has settings of its own, which this
+# session does not repeat). Only the nets of the cells that it
+# adds, resizes or moves lose their wires; the incremental global router and
+# the detailed router route those again, and every other net keeps its wires.
+if {[block_setting route_eco_repair 0]} {
+  read_constraints func
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_constraints func
+  set_dont_use $dont_use_cells
+  read_spef $::env(OUT_DIR)/route_eco.spef
+  # The layers and the capacity held back for pin access as at global route
+  # (route_global.tcl) for a block without router settings of its own.
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin [block_setting route_eco_slew_margin 10] \
+    -cap_margin [block_setting route_eco_slew_margin 10]
+  # Cells that the repair left as they were stay where they are while the new
+  # and resized ones are legalised.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+        [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalise
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "route_eco: [dict size $touched] nets routed again after the slew repair"
+  global_route -end_incremental
+  global_connect
+  if {[dict size $touched] > 0} {
+    detailed_route -output_drc $::env(OUT_DIR)/route_eco.drc.rpt -verbose 1
+  }
+}
 save_stage route_eco

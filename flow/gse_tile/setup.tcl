@@ -30,6 +30,12 @@ set place_density 0.70
 set route_slew_margin 25
 set route_setup_margin 15
 set shift_hold_margin 6
+# The routed tile of runs/2026-12-21-rebuild-early-views.rst still had 24 pins
+# over the slew limit, all on one net (360 ps at sign-off): the routed ECO
+# repairs slew and capacitance on the extracted wires, 10% under the limits, and
+# routes the nets it touches again.
+set route_eco_repair 1
+set route_eco_slew_margin 10
 
 # SCAN
 # Chains of this level's own flops, stitched after global placement. The lockup
