@@ -18,8 +18,9 @@ set ring_registers scan_clk
 # timer keeps them otherwise, since the cell's setup and hold arcs on D include
 # one without a condition on SE; repairing their hold in this mode put delay
 # cells on functional paths. The scan shift simulation, which shifts every
-# chain with the functional inputs at random, reads no wrong bit.
-set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
-  -filter "lib_pin_name == D"]
+# chain with the functional inputs at random, reads no wrong bit. The paths
+# from the reset ports, which no clock launches, keep their bound.
+set_false_path -from [all_clocks] \
+  -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 
 source constraints/gse_tile.budgets.sdc
