@@ -18,9 +18,16 @@ set ring_registers scan_clk
 # timer keeps them otherwise, since the cell's setup and hold arcs on D include
 # one without a condition on SE; repairing their hold in this mode put delay
 # cells on functional paths. The scan shift simulation, which shifts every
-# chain with the functional inputs at random, reads no wrong bit. The paths
-# from the reset ports, which no clock launches, keep their bound.
-set_false_path -from [all_clocks] \
-  -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+# chain with the functional inputs at random, reads no wrong bit. A reset
+# synchroniser's first stage is left out: its D pin takes the reset port alone,
+# which keeps its bound that way (a false path from the clocks instead made
+# every timing update many times slower).
+set shift_data_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"] {
+  if {![string match {*reset_sync*first_stage*} [get_full_name $pin]]} {
+    lappend shift_data_pins $pin
+  }
+}
+set_false_path -to $shift_data_pins
 
 source constraints/gse_tile.budgets.sdc
