@@ -31,3 +31,21 @@ gse_tile-shift,setup_slack_ns,0.009256
 gse_tile-shift,synth_cells,36822
 gse_tile-shift,timed_endpoints,48004
 gse_tile-shift,wire_length_um,262709
+lakeshore_gse-shift,bench_distances_per_kcycle,2000
+lakeshore_gse-shift,bench_shift_end_ns,25145
+lakeshore_gse-shift,bench_shift_start_ns,15145
+lakeshore_gse-shift,bench_window_end_ns,1963.3
+lakeshore_gse-shift,bench_window_start_ns,296.7
+lakeshore_gse-shift,cell_area_um2,10537.4
+lakeshore_gse-shift,core_area_um2,147512
+lakeshore_gse-shift,die_area_um2,149377
+lakeshore_gse-shift,excepted_endpoints,38706
+lakeshore_gse-shift,exceptions,16
+lakeshore_gse-shift,hold_slack_ns,-0.111852
+lakeshore_gse-shift,max_delays_ns,10.8333
+lakeshore_gse-shift,period_ns,0.8333
+lakeshore_gse-shift,power_mw,12.8189
+lakeshore_gse-shift,setup_slack_ns,-0.49176
+lakeshore_gse-shift,synth_cells,52459
+lakeshore_gse-shift,timed_endpoints,70103
+lakeshore_gse-shift,wire_length_um,1.66059e+06

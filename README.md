@@ -12,18 +12,29 @@ The design is not signed off. This milestone takes both levels from the reposito
 through whole sign-off runs. The tile is routed with no violation and its sign-off runs with both
 loads are OPEN on two small misses (shift-mode hold -2.5 ps on two inputs, 24 pins over the slew
 limit on one net). The top is placed and routed on the tile's views from its clock tree, so that
-it need not wait for the tile's detailed route; its router stopped at its cap with 321 violations,
-and its whole sign-off run was stopped at this landing after 67 minutes, before its timing, power
-and drop checks reported: every check that reported passes its items but the LVS trace (four shorts, one
-of them VDD to VSS), and the shift load's drop fails on VSS (13.45%). RTL is frozen at commit 5007c6d.
+it need not wait for the tile's detailed route; its router stopped at its cap with 321 violations.
+The top's first whole sign-off run, with the shift load, ended SIGNOFF OPEN with 22 checks
+passing and routing, the drop, the LVS trace, slack, clocks, electrical and levels open
+(4 h 54 min, most of it in three exception audits that run one after the other on one core);
+its run with the functional load reported every check up to slack and its drop, and was stopped
+in those audits. RTL is frozen at commit 5007c6d.
+
+The runs' misses were read, and three changes followed, each tried on a copy of the build and none
+yet taken through a whole rebuild and sign-off: the shift mode's paths into scan flops' D pins
+are false (their hold repair had put 6,256 delay cells on the top's functional inputs; the top's
+global route then read setup -246.0 ps instead of -603.8 ps), the top's rows keep off the tiles
+by one row pair more (the spine's lowest VSS rail met no strap, which made both loads' worst VSS
+drop), and the tile's routed ECO repairs slew with new routing
+(runs/2026-12-21-top-whole-signoff.rst).
 
 ## Targets and measured figures
 
 Figures are from the runs named in the table, each recorded under `runs/`. Both levels were
-rebuilt from an empty build folder in this run (runs/2026-12-21-rebuild-early-views.rst); the
-flow's scripts are those of commit b47d84c, after which only the top's bench (commit 4b57ee7), the
-sign-off configuration, the records and the GDS merge's reading of the DEF (commit 93dc1d2, the
-same GDS) changed.
+rebuilt from an empty build folder in runs/2026-12-21-rebuild-early-views.rst, with the flow's
+scripts of commit b47d84c; the top's whole sign-off runs of runs/2026-12-21-top-whole-signoff.rst
+read that build with the sign-off configuration and benches of commit b84b073. The constraint,
+floorplan and routed-ECO changes after commit b84b073 (to this commit) are not in those figures:
+their trials are in the rows that say so, and `make` rebuilds both levels with them.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -40,8 +51,9 @@ same GDS) changed.
 | top global route | no overflow | 410 after ten congestion iterations (M6 276, M4 89, M2 23); setup -603.8 ps on its parasitics (the shift-mode delay cells on the controller inputs) | the same run |
 | top detailed route | no violation | 321 after thirteen passes (capped), 264 of them against the tiles' abstracts at their edges | the same run |
 | top routed, flow's view after the routed ECO | no negative slack | setup -441.6 ps at SS, hold -64.4 ps at FF in func, -101.9 ps at FF in shift | the same run |
-| top sign-off, functional load | SIGNOFF PASS | stopped at this landing after 67 minutes, with 19 checks reported: lock, size, design, structure, bench, coverage, equivalence, gate-level simulation (24 of 24), RTL comparison, mutants, crossings, grid, DRC (303 of 1,512 windows; its row failed only as a stale pending row, since removed), macros and placement pass; LVS trace OPEN on 4 shorts (VDD to VSS through two query-beat waypoint nets, and three signal pairs); antenna N/A; slack, clocks, electrical, power, drop, routing and the rest not reported | `signoff run signoff/lakeshore_gse.toml -D load=func -j 12 --record` |
-| top static IR drop, both loads | 2% (the top's share of 3%) | functional load not measured (the whole run was stopped before its drop check); shift load VSS 13.45% (94.2 mV, in the spine's lowest row over tile 0), VDD passes; 59.8 mW at TT | `signoff run signoff/lakeshore_gse.toml -D load=shift --only power,ir` on the bench of commit 4b57ee7 |
+| top sign-off, both loads | SIGNOFF PASS | shift load: SIGNOFF OPEN, 22 checks pass (lock, size, design, structure, bench, coverage, equivalence, gate-level simulation 24 of 24, RTL comparison, mutants, crossings, grid, power, macros, placement, parasitics, corners, DRC on 303 of 1,512 windows, constrained, exceptions, sdc, goals); open: routing (37 shorts and 20 spacing misses, most against tile 2's abstract), the LVS trace (4 shorts, one VDD to VSS), slack (setup -491.8 ps at SS in func and capture, hold -63.3 ps at FF in func, -111.9 ps at FF in shift on a D pin), clocks (port registers up to 137.4 ps from the mean arrival against 41.7 ps), electrical (240 pins over the slew limit, worst 934 ps), the drop, and levels (the tile's GDS was written again after its recorded runs). Functional load: the same for every check it reported, stopped in its exception audits | `signoff run signoff/lakeshore_gse.toml -D load=shift -j 6 --record` (runs/signoff.csv), and the functional load's run; runs/2026-12-21-top-whole-signoff.rst |
+| top static IR drop, both loads | 2% (the top's share of 3%) | functional load: VSS 19.94% (140 mV) at a clock buffer in the spine's lowest row, VDD 5.96% (41.7 mV) in the south strip under tile 7's bank slice; shift load: VSS 13.42% (93.9 mV) in the spine's lowest row, VDD passes. That row's VSS rail met no strap via between the channels (78.4 um from one at most), since the rows started at the keep-out and the straps end at their first via outside the tiles' supply halo; the rows now keep one row pair more (trial floorplan: 8.5 um at most, drop not yet measured); the strip's VDD figure was not read further | the top's whole sign-off runs, both loads |
+| top, shift-mode data paths false (trial) | no negative slack, no overflow | from the floorplan on the same tile views: 246 shift-mode delay cells (6,256 before); global route setup -246.0 ps (TNS -149,409 ps), overflow 302; the worst paths are now the home list's read index through four BUFx16 repeaters into the staging words, and the crossbar's ingress heads; not routed further | runs/2026-12-21-top-whole-signoff.rst |
 | top clocks, routed | for the record | flat, func: core_clk at the top's own 9,316 registers 620 to 815 ps at SS (mean 678, spread 195) and at the tiles' 61,864 registers mean 605 ps (spread over all 292 ps at SS, 193 ps at FF); the top alone in shift mode: scan_clk0 at a mean of 1,092 ps at SS, spread 642 ps; the report fails on its flat shift rows, which it reads from the first flat timing call's folder | `make clock-report` on the final databases and the sign-off runs' SPEF |
 | flat timing of the cluster, routed | no negative slack | func: setup -416.8 ps at SS, hold -83.2 ps at SS and -104.7 ps at FF (ring_clk -22.3 ps); capture: setup -415.0 ps (ring_clk -72.6 ps), hold -87.5 and -107.6 ps; shift: setup -72.6 ps, hold -120.7 ps at SS and -175.9 ps at FF (scan_clk0, 3,115 endpoints; the other phases +0.6 ps); the check also fails on 15 drivers without parasitics and 5,470 with some loads without | `make flat-timing` on both levels' final netlists and the sign-off runs' SPEF; the shift mode in a second call (`FLAT_MODES=shift`) after the top's sign-off folder was written again |
 | SLVT share | at most 28% per level and cluster | tile 0.23%, top 10.56%, cluster 2.17% | `make slvt` on both final databases |
