@@ -196,4 +196,18 @@ the chains between the core and ring trees and the clock gates' enables. The
 ECO's detailed route of eight nets reported 536 violations after its first
 pass and none after its fourth; why the first pass left so many was not read.
 
-TILE_SIGNOFF
+Sign-off of the rebuilt tile, whole, with both loads, at commit 3cd3381
+(``signoff run signoff/gse_tile.toml -D load=LOAD -j 7 --record``, the two
+runs side by side, about 16 minutes each; runs/signoff.csv renewed):
+
+.. code-block:: text
+
+   SIGNOFF PASS gse_tile-func: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gse_tile-shift: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.001757 hold_slack_ns=0.001776 power_mw=18.307 (func), 5.8409 (shift)
+   drop/VDD 0.2 %, drop/VSS 0.213 % (1.49 mV) with the functional load; 0.040 % and 0.045 % with the shift load
+   drc: 36 of the die's 120 windows; 22109 markers in 13 rules that stock blocks break too, not judged
+
+The exceptions check notes the shift mode's false path as one for the project
+to prove; the proof stands in the shift constraints above it. The top's
+recorded runs read the tile's earlier build, whose GDS this run did not judge.

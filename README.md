@@ -9,9 +9,8 @@ sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 ![The routed top: eight tiles in two rows facing the spine, with the top's own wires on M2 to M7; M7 (olive) carries the bank links over the lower row and the query beats over the spine's centre](runs/top-routed.png)
 
 The design is not signed off. This milestone takes both levels from the repository to GDS and
-through whole sign-off runs. The tile is routed with no violation and its sign-off runs with both
-loads are OPEN on two small misses (shift-mode hold -2.5 ps on two inputs, 24 pins over the slew
-limit on one net). The top is placed and routed on the tile's views from its clock tree, so that
+through whole sign-off runs. The tile, rebuilt with the changes below, is signed off: SIGNOFF PASS
+with both loads (27 checks each; setup +1.8 ps, hold +1.8 ps, drop 0.21% and 0.05%). The top is placed and routed on the tile's views from its clock tree, so that
 it need not wait for the tile's detailed route; its router stopped at its cap with 321 violations.
 The top's first whole sign-off run, with the shift load, ended SIGNOFF OPEN with 22 checks
 passing and routing, the drop, the LVS trace, slack, clocks, electrical and levels open
@@ -19,8 +18,8 @@ passing and routing, the drop, the LVS trace, slack, clocks, electrical and leve
 its run with the functional load reported every check up to slack and its drop, and was stopped
 in those audits. RTL is frozen at commit 5007c6d.
 
-The runs' misses were read, and three changes followed, each tried on a copy of the build and none
-yet taken through a whole rebuild and sign-off: the shift mode's paths into scan flops' D pins
+The runs' misses were read, and three changes followed, each tried on a copy of the build, the
+tile's taken through a whole rebuild and sign-off, the top's only to global route: the shift mode's paths into scan flops' D pins
 are false (their hold repair had put 6,256 delay cells on the top's functional inputs; the top's
 global route then read setup -246.0 ps instead of -603.8 ps), the top's rows keep off the tiles
 by one row pair more (the spine's lowest VSS rail met no strap, which made both loads' worst VSS
@@ -32,21 +31,22 @@ drop), and the tile's routed ECO repairs slew with new routing
 Figures are from the runs named in the table, each recorded under `runs/`. Both levels were
 rebuilt from an empty build folder in runs/2026-12-21-rebuild-early-views.rst, with the flow's
 scripts of commit b47d84c; the top's whole sign-off runs of runs/2026-12-21-top-whole-signoff.rst
-read that build with the sign-off configuration and benches of commit b84b073. The constraint,
-floorplan and routed-ECO changes after commit b84b073 (to this commit) are not in those figures:
-their trials are in the rows that say so, and `make` rebuilds both levels with them.
+read that build with the sign-off configuration and benches of commit b84b073. The tile's rows
+come from the tile rebuilt with this landing's changes (commit d6c8a6f, the tile's files as in
+this commit) and its whole sign-off runs at commit 3cd3381. The top's changes after commit
+b84b073 are in its rows only as trials that say so; `make` rebuilds both levels with them.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
 | cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
-| tile setup and hold, every mode, SS and FF, routed | no negative slack | setup +9.3 ps; hold -2.5 ps at FF in shift (`msg_in_data[39]` and `[42]`, every cell on the paths regular-Vt already); func and capture hold met | tile sign-off runs, both loads |
-| tile slew | 320 ps | 24 pins over at SS, worst 360 ps, all on one net (`u_neighbour_queue/net794`, 31 loads) | the same runs |
-| tile routing, LVS trace and DRC | no violation | router 0; LVS trace, DRC (outside the rules that stock blocks break) and routing checks pass | the same runs |
-| tile static IR drop, both loads | 0.4% | 0.21% (1.50 mV) with the functional load, 0.05% (0.32 mV) with the shift load | the same runs (`-D load=func`, `-D load=shift`) |
-| tile power | for the drop figures | 18.5 mW at TT with the functional load, 5.9 mW with the shift load | the same runs |
-| tile clocks, routed | for the record | core_clk skew 60 ps at SS and 43 ps at FF (mean insertion 311 and 178 ps), ring_clk 11 and 8 ps, scan_clk in shift mode 219 and 130 ps; utilisation 64.8% | `make clock-report` on the final databases and the sign-off runs' SPEF |
+| tile setup and hold, every mode, SS and FF, routed | no negative slack | rebuilt tile: setup +1.8 ps, hold +1.8 ps, every mode and corner met (the build of the recorded top runs: setup +9.3 ps, hold -2.5 ps at FF in shift on two D pins, now false in shift mode) | the tile's whole sign-off runs, both loads: SIGNOFF PASS (runs/2026-12-21-top-whole-signoff.rst) |
+| tile slew | 320 ps | no pin over (the earlier build: 24 pins on one net, worst 360 ps; the routed ECO's slew repair put 4 buffers in and routed 8 nets again) | the same runs |
+| tile routing, LVS trace and DRC | no violation | router 0 (and 0 after the ECO's route); LVS trace, DRC (36 of 120 windows, outside the rules that stock blocks break) and routing checks pass | the same runs |
+| tile static IR drop, both loads | 0.4% | 0.21% (1.49 mV) with the functional load, 0.05% (0.32 mV) with the shift load | the same runs (`-D load=func`, `-D load=shift`) |
+| tile power | for the drop figures | 18.3 mW at TT with the functional load, 5.8 mW with the shift load | the same runs |
+| tile clocks, routed | for the record | the earlier build: core_clk skew 60 ps at SS and 43 ps at FF (mean insertion 311 and 178 ps), ring_clk 11 and 8 ps, scan_clk in shift mode 219 and 130 ps; utilisation 64.8% | `make clock-report` on the final databases and the sign-off runs' SPEF |
 | top after its tree, SS and FF | no negative slack | setup -112.5 ps, hold -71.5 ps at SS; 3,352 functional inputs short of hold at SS before repair (worst -199.1 ps), since the port budgets count from the mean register arrival and the input registers are clocked 60 to 120 ps after it; shift-mode hold +3.5 ps after 6,256 delay cells | runs/2026-12-21-rebuild-early-views.rst |
 | top global route | no overflow | 410 after ten congestion iterations (M6 276, M4 89, M2 23); setup -603.8 ps on its parasitics (the shift-mode delay cells on the controller inputs) | the same run |
 | top detailed route | no violation | 321 after thirteen passes (capped), 264 of them against the tiles' abstracts at their edges | the same run |
@@ -109,46 +109,55 @@ Closed:
   registers and the tiles' pins, which the tile's model times against both its functional clock
   and its scan phase (7,295 such paths in each of func and capture, every one within one
   functional clock). Sign-off's structure and crossings checks pass with them.
+- The top's first whole sign-off run, with the shift load: SIGNOFF OPEN, 22 checks pass, every
+  open item with its pending row (runs/2026-12-21-top-whole-signoff.rst, runs/signoff.csv).
 - RTL freeze at commit 5007c6d. The last change: the top's link FIFOs load by enable instead of
   behind clock gates (runs/2026-12-21-top-spine.rst). Later RTL changes need a reason from a
   report, a review or a failing test.
 - Project checks, each seen to fail on a bad input: scan chains (`make scan-check`), scan shift
   simulation through every chain (`make scan-shift`), four-state reset (`make reset-check`), flat
   timing of the cluster (`make flat-timing`), clock insertion and skew (`make clock-report`),
-  SLVT share, latency, the floorplan rules, and the block placement check of the GDS merge.
+  SLVT share, latency, the floorplan rules (now also every rail within 12 um of a strap via; it
+  fails on the top's floorplan of the recorded runs, 78.4 um), and the block placement check of
+  the GDS merge.
   On this run's final databases the scan chain check and the shift simulation pass at both
   levels (every chain, 0 wrong bits) and the SLVT share passes; flat timing and the clock report
   ran and fail on the figures in the table.
 
 Open:
 
-- The top's sign-off run with its functional load was stopped at this landing before its timing,
-  power, drop and routing checks reported (a whole run of the top takes over an hour at 12 jobs,
-  its DRC alone about 45 minutes); the routed top has no full sign-off report yet. Its LVS trace
-  finds four shorts, one of them between VDD and VSS through the nets of two query-beat
-  waypoint buffers.
-- The top's drop with the shift load: VSS 13.45% (94.2 mV) at a buffer in the spine's lowest
-  row over tile 0, against the top's 2%; VDD passes. Why VSS drops there was not read.
-- Tile: hold -2.5 ps at FF in shift mode on `msg_in_data[39]` and `[42]` (every cell on the paths
-  regular-Vt already, so the routed ECO has no slower flavour left) and 24 slew pins on one
-  placement buffer's net of 31 loads. Both need new cells and new routing: a larger shift-mode
-  hold margin for the input ports alone, and a split of high-fanout nets before routing.
+- The top not yet rebuilt with this landing's changes (runs/2026-12-21-top-whole-signoff.rst): the shift mode's paths into scan flops' D pins are
+  false at both levels (with scan_en at 1 a scan flop loads SI; the scan check holds every SE on
+  `scan_en`, and the shift simulation shifts with random functional inputs), the top's rows keep
+  one row pair more off the tiles so that every rail meets a strap, and the tile's routed ECO
+  repairs slew with new routing. Trials: the top to global route (setup -246.0 ps instead of
+  -603.8 ps, 246 shift-mode delay cells instead of 6,256); sign-off's slack, constrained,
+  exceptions and sdc checks on the tile's routed database with the new constraints (pass);
+  the tile rebuilt from synthesis with its changes (973 shift-mode delay cells instead of 1,493,
+  routed with no violation; the routed slew repair added 4 buffers and routed 8 nets again), on
+  which sign-off passes whole with both loads (SIGNOFF PASS). The top was not rebuilt with its
+  changes; its recorded runs read the tile's earlier build.
+- The top's whole sign-off run with the functional load: it reported every check up to slack and
+  its drop, and was stopped in its exception audits, which take 55 to 72 minutes a mode on one
+  core, one mode after the other (its first attempt was killed for memory with two top runs and a
+  tile route side by side). The shift-load run is the top's full report.
+- The top's drop: VSS 19.94% with the functional load and 13.42% with the shift load on the
+  spine's lowest row, whose VSS rail met no strap (fixed in the floorplan, not yet rebuilt); VDD
+  5.96% with the functional load in the south strip under tile 7's bank slice, not read further.
 - Top timing: the functional inputs' hold. The port budgets count from a register at the mean
   clock arrival, the timer gives no reconvergence credit between that register's clock path and
   the capturing register's, and with 5% derates on a 650 ps insertion every input needs about
   70 ps of data path, 130 to 200 ps where the capturing register is clocked 60 to 120 ps after
   the mean (the controller port at the west end, the bank slices behind long leaf wires). The
-  shift-mode repair puts the delay in at FF on the scan clock's longer insertion, which costs the
-  functional mode about 600 ps of setup at SS. Next: the input registers clocked ahead of the
+  shift-mode repair put its delay in at FF, on the scan clock's longer insertion and mostly into
+  D pins, which are false in shift mode (now declared so), and cost the functional mode about
+  600 ps of setup at SS (sign-off: -491.7 ps). Next: the input registers clocked ahead of the
   mean by a branch of their own, built with the tree, or a shorter tree. A scratch trial that
   moved each group of them one level up the tree lost at the higher buffer's long wire what the
   level saved (runs/2026-12-21-rebuild-early-views.rst).
 - Top detailed route: 321 violations at the router's cap, most against the tiles' abstracts
   (their obstruction covers M1 to M6 up to the edge where the pins are); global route 410 of
   overflow. The `bank_vec_ready` gates still hang behind chains of up to eleven load buffers.
-- The top's sign-off run with the shift load as a whole was stopped in its DRC at this landing
-  (every check before it had reported); the shift load's power and drop come from
-  `signoff run ... -D load=shift --only power,ir`.
 - Mutants of other draws leave four survivors that no port can show, by the bench's reading of
   the RTL: the expander's unrequested count never reaches 2 (it holds at most two steps, one of
   them with its request sent), so bit 1 stuck at 0 changes nothing; the home list's
