@@ -32,8 +32,7 @@ foreach {tile side} {1 east 2 west} {
   } else {
     lappend spots [list [expr {[$box xMin] + $margin}] [expr {$bank_west - $margin}]]
   }
-  # Rows end one row pair beyond the keep-out below a tile (floorplan, ROWS AND TAPS).
-  set waypoint_y [expr {[$box yMin] - round(($macro_keepout + 0.54) * $dbu) - [[[ord::get_db] findMaster BUFx4_ASAP7_75t_L] getHeight]}]
+  set waypoint_y [expr {[$box yMin] - round($row_keepout_y * $dbu) - [[[ord::get_db] findMaster BUFx4_ASAP7_75t_L] getHeight]}]
 }
 set spot_width 0
 foreach spot $spots {

@@ -89,7 +89,6 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # keep-out on the spine's lowest row had its VSS rail meet no strap between the
 # channels (78 um from a strap via at most; VSS dropped 13.45% there with the
 # shift load). The floorplan check holds every rail to 12 um from a strap via.
-set row_keepout_y [expr {$macro_keepout + 0.54}]
 cut_rows -halo_width_x $macro_keepout -halo_width_y $row_keepout_y
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_keepout -halo_width_y $row_keepout_y

@@ -35,6 +35,9 @@ set strip_fill 0.32
 set crossbar_fill 0.45
 set home_fill 0.35
 set macro_keepout 1.0
+# Above and below a tile the rows keep one row pair more than the keep-out
+# (floorplan, ROWS AND TAPS).
+set row_keepout_y [expr {$macro_keepout + 0.54}]
 
 # GLOBAL ROUTING
 # The global router gives the top routing layer no capacity over a block that
