@@ -85,3 +85,15 @@ at FF, on the tiles' scan inputs in func mode) and was stopped; the cause was
 not read. Hold is repaired after detailed routing (``flow/route_hold.tcl``).
 
 The target of +15 ps at global route is not met (+2.8 ps).
+
+Detailed route
+--------------
+
+``make top-route`` (8 threads, the router capped at twelve passes) started
+from this global route. It was stopped in its second pass, after about 80
+minutes, to give the machine to the tile's sign-off runs: 50,058 violations
+after the first pass, 26,328 at 80% and 23,439 at 90% of the second. No
+database was saved, so the violations were not read by place or kind, and the
+routed ECO, the routed hold stage, the GDS and the top's sign-off runs did not
+run on this build. Where the violations fall against the tiles' abstracts
+(264 of the recorded build's 321) is not known for this build.

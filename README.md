@@ -8,60 +8,53 @@ sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 
 ![The routed top: eight tiles in two rows facing the spine, with the top's own wires on M2 to M7; M7 (olive) carries the bank links over the lower row and the query beats over the spine's centre](runs/top-routed.png)
 
-The design is not signed off. This milestone takes both levels from the repository to GDS and
-through whole sign-off runs. The tile, rebuilt with the changes below, is signed off: SIGNOFF PASS
-with both loads (27 checks each; setup +1.8 ps, hold +1.8 ps, drop 0.21% and 0.05%). The top is placed and routed on the tile's views from its clock tree, so that
-it need not wait for the tile's detailed route; its router stopped at its cap with 321 violations.
-The top's first whole sign-off run, with the shift load, ended SIGNOFF OPEN with 22 checks
-passing and routing, the drop, the LVS trace, slack, clocks, electrical and levels open
-(4 h 54 min, most of it in three exception audits that run one after the other on one core);
-its run with the functional load reported every check up to slack and its drop, and was stopped
-in those audits. RTL is frozen at commit 5007c6d.
-
-The runs' misses were read, and three changes followed, each tried on a copy of the build, the
-tile's taken through a whole rebuild and sign-off, the top's only to global route: the shift mode's paths into scan flops' D pins
-are false (their hold repair had put 6,256 delay cells on the top's functional inputs; the top's
-global route then read setup -246.0 ps instead of -603.8 ps), the top's rows keep off the tiles
-by one row pair more (the spine's lowest VSS rail met no strap, which made both loads' worst VSS
-drop), and the tile's routed ECO repairs slew with new routing
-(runs/2026-12-21-top-whole-signoff.rst).
+The design is not signed off. On 2026-12-22 both levels were rebuilt from an empty build folder
+(a new machine; no earlier build survived) with this milestone's closure changes: the RTL changes
+that the last runs' paths called for, spare cells, deterministic GDS, the strip's denser power grid,
+the top's own clock trunks, the shift mode's D-pin paths false, setup repair on the top's global
+route, and the routed ECO's repair. The tile's whole sign-off runs on this build, with both loads, read SIGNOFF FAIL on one check alone, electrical: 14 pins at up to 333.3 ps of slew at FF against 320 ps on the loads of one buffer; its pending row was added after those runs, and no run has read the OPEN verdict since. Its hold at FF is +3.1 ps, under the 5 ps margin flat timing needs (a pending row). The top was placed, given its clock trunks and
+routed globally: every port register within 41.7 ps of its clock's mean at SS and FF (516 of 3,956
+over with the stock tree), and on the global route setup +2.8 ps after repair (-132.2 ps before,
+-603.8 ps in the recorded build) with 30 of overflow (410). Its detailed route was started and
+stopped within this session's time; the top's routed ECO, its sign-off runs and its drop were not
+run on this build, so the top's sign-off figures below are still those of the recorded build
+(runs/2026-12-21-top-whole-signoff.rst). RTL is frozen at commit 462e634.
 
 ## Targets and measured figures
 
-Figures are from the runs named in the table, each recorded under `runs/`. Both levels were
-rebuilt from an empty build folder in runs/2026-12-21-rebuild-early-views.rst, with the flow's
-scripts of commit b47d84c; the top's whole sign-off runs of runs/2026-12-21-top-whole-signoff.rst
-read that build with the sign-off configuration and benches of commit b84b073. The tile's rows
-come from the tile rebuilt with this landing's changes (commit d6c8a6f, the tile's files as in
-this commit) and its whole sign-off runs at commit 3cd3381. The top's changes after commit
-b84b073 are in its rows only as trials that say so; `make` rebuilds both levels with them.
+Figures are from the runs named in the table, each recorded under `runs/`. "This build" is the
+rebuild of 2026-12-22 from an empty build folder (runs/2026-12-22-top-rebuild.rst,
+runs/2026-12-22-top-clock-trunks.rst), the tile's sign-off runs on it at commit e5792d7
+(runs/signoff.csv). "The recorded build" is the build of runs/2026-12-21-rebuild-early-views.rst and
+its top sign-off runs (runs/2026-12-21-top-whole-signoff.rst), which this build replaces; the top's
+rows that name it have not been measured again.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
 | cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
-| tile setup and hold, every mode, SS and FF, routed | no negative slack | rebuilt tile: setup +1.8 ps, hold +1.8 ps, every mode and corner met (the build of the recorded top runs: setup +9.3 ps, hold -2.5 ps at FF in shift on two D pins, now false in shift mode) | the tile's whole sign-off runs, both loads: SIGNOFF PASS (runs/2026-12-21-top-whole-signoff.rst) |
-| tile slew | 320 ps | no pin over (the earlier build: 24 pins on one net, worst 360 ps; the routed ECO's slew repair put 4 buffers in and routed 8 nets again) | the same runs |
-| tile routing, LVS trace and DRC | no violation | router 0 (and 0 after the ECO's route); LVS trace, DRC (36 of 120 windows, outside the rules that stock blocks break) and routing checks pass | the same runs |
-| tile static IR drop, both loads | 0.4% | 0.21% (1.49 mV) with the functional load, 0.05% (0.32 mV) with the shift load | the same runs (`-D load=func`, `-D load=shift`) |
-| tile power | for the drop figures | 18.3 mW at TT with the functional load, 5.8 mW with the shift load | the same runs |
+| tile setup and hold, every mode, SS and FF, routed | no negative slack; hold at least 5 ps at FF (the tile's share of flat timing) | setup +8.1 ps at SS; hold +3.1 ps at FF in func and capture (msg_in_data[61] into its input register), +4.2 ps in shift (scan_in[2] into a scan flop's SI): under the 5 ps margin (pending) | the tile's whole sign-off runs on this build, both loads |
+| tile slew | 320 ps | 14 pins at up to 333.3 ps at FF in every mode (the loads of place790, a BUFx10 of 42 loads): fails (pending) | the same runs |
+| tile routing, LVS trace and DRC | no violation | routing 6 of 6, LVS trace clean, DRC clean on 36 of 120 windows | the same runs |
+| tile static IR drop, both loads | 0.4% | functional load: VDD 0.206% (1.44 mV), VSS 0.252% (1.76 mV); shift load: VDD 0.041%, VSS 0.039% | the same runs (`-D load=func`, `-D load=shift`) |
+| tile power | for the drop figures | 18.58 mW (functional load), 5.847 mW (shift load), at TT | the same runs |
 | tile clocks, routed | for the record | the earlier build: core_clk skew 60 ps at SS and 43 ps at FF (mean insertion 311 and 178 ps), ring_clk 11 and 8 ps, scan_clk in shift mode 219 and 130 ps; utilisation 64.8% | `make clock-report` on the final databases and the sign-off runs' SPEF |
-| top after its tree, SS and FF | no negative slack | setup -112.5 ps, hold -71.5 ps at SS; 3,352 functional inputs short of hold at SS before repair (worst -199.1 ps), since the port budgets count from the mean register arrival and the input registers are clocked 60 to 120 ps after it; shift-mode hold +3.5 ps after 6,256 delay cells | runs/2026-12-21-rebuild-early-views.rst |
-| top global route | no overflow | 410 after ten congestion iterations (M6 276, M4 89, M2 23); setup -603.8 ps on its parasitics (the shift-mode delay cells on the controller inputs) | the same run |
-| top detailed route | no violation | 321 after thirteen passes (capped), 264 of them against the tiles' abstracts at their edges | the same run |
-| top routed, flow's view after the routed ECO | no negative slack | setup -441.6 ps at SS, hold -64.4 ps at FF in func, -101.9 ps at FF in shift | the same run |
-| top sign-off, both loads | SIGNOFF PASS | shift load: SIGNOFF OPEN, 22 checks pass (lock, size, design, structure, bench, coverage, equivalence, gate-level simulation 24 of 24, RTL comparison, mutants, crossings, grid, power, macros, placement, parasitics, corners, DRC on 303 of 1,512 windows, constrained, exceptions, sdc, goals); open: routing (37 shorts and 20 spacing misses, most against tile 2's abstract), the LVS trace (4 shorts, one VDD to VSS), slack (setup -491.8 ps at SS in func and capture, hold -63.3 ps at FF in func, -111.9 ps at FF in shift on a D pin), clocks (port registers up to 137.4 ps from the mean arrival against 41.7 ps), electrical (240 pins over the slew limit, worst 934 ps), the drop, and levels (the tile's GDS was written again after its recorded runs). Functional load: the same for every check it reported, stopped in its exception audits | `signoff run signoff/lakeshore_gse.toml -D load=shift -j 6 --record` (runs/signoff.csv), and the functional load's run; runs/2026-12-21-top-whole-signoff.rst |
-| top static IR drop, both loads | 2% (the top's share of 3%) | functional load: VSS 19.94% (140 mV) at a clock buffer in the spine's lowest row, VDD 5.96% (41.7 mV) in the south strip under tile 7's bank slice; shift load: VSS 13.42% (93.9 mV) in the spine's lowest row, VDD passes. That row's VSS rail met no strap via between the channels (78.4 um from one at most), since the rows started at the keep-out and the straps end at their first via outside the tiles' supply halo; the rows now keep one row pair more (trial floorplan: 8.5 um at most, drop not yet measured); the strip's VDD figure was not read further | the top's whole sign-off runs, both loads |
-| top, shift-mode data paths false (trial) | no negative slack, no overflow | from the floorplan on the same tile views: 246 shift-mode delay cells (6,256 before); global route setup -246.0 ps (TNS -149,409 ps), overflow 302; the worst paths are now the home list's read index through four BUFx16 repeaters into the staging words, and the crossbar's ingress heads; not routed further | runs/2026-12-21-top-whole-signoff.rst |
-| top clocks, routed | for the record | flat, func: core_clk at the top's own 9,316 registers 620 to 815 ps at SS (mean 678, spread 195) and at the tiles' 61,864 registers mean 605 ps (spread over all 292 ps at SS, 193 ps at FF); the top alone in shift mode: scan_clk0 at a mean of 1,092 ps at SS, spread 642 ps; the report fails on its flat shift rows, which it reads from the first flat timing call's folder | `make clock-report` on the final databases and the sign-off runs' SPEF |
-| flat timing of the cluster, routed | no negative slack | func: setup -416.8 ps at SS, hold -83.2 ps at SS and -104.7 ps at FF (ring_clk -22.3 ps); capture: setup -415.0 ps (ring_clk -72.6 ps), hold -87.5 and -107.6 ps; shift: setup -72.6 ps, hold -120.7 ps at SS and -175.9 ps at FF (scan_clk0, 3,115 endpoints; the other phases +0.6 ps); the check also fails on 15 drivers without parasitics and 5,470 with some loads without | `make flat-timing` on both levels' final netlists and the sign-off runs' SPEF; the shift mode in a second call (`FLAT_MODES=shift`) after the top's sign-off folder was written again |
-| SLVT share | at most 28% per level and cluster | tile 0.23%, top 10.56%, cluster 2.17% | `make slvt` on both final databases |
-| scan | 8 chains a partition, within 2%, lockup latches | tile 981 to 982 flops (0.1%), top 1,180 to 1,181 (0.08%); the chain checks pass and every chain shifts with 0 wrong bits on both final databases, functional inputs at random | `make scan-check scan-shift` |
+| top after its tree, SS and FF | no negative slack | this build: setup -21.7 ps at SS (TNS -862.3 ps), hold -36.3 ps at FF after the tree's repair; shift-mode hold +4.0 ps after its repair (the recorded build: setup -112.5 ps, 6,256 shift-mode delay cells) | the tree and shift-hold stages' reports, runs/2026-12-22-top-rebuild.rst |
+| top global route | no overflow; setup +15 ps | this build: overflow 30 after ten congestion iterations (M6 23; the recorded build 410); setup -132.2 ps before the repair, +2.8 ps after it (TNS 0); hold -59.9 ps at FF, left to the routed stage | runs/2026-12-22-top-rebuild.rst |
+| top detailed route | no violation | this build: stopped in its second pass to free the machine for the tile's sign-off (50,058 violations after the first pass, 23,439 at 90% of the second, about 80 minutes on 8 threads); the recorded build: 321 after thirteen passes (capped), 264 of them against the tiles' abstracts at their edges | runs/2026-12-22-top-rebuild.rst |
+| top routed, flow's view after the routed ECO | no negative slack | the recorded build: setup -441.6 ps at SS, hold -64.4 ps at FF in func, -101.9 ps at FF in shift; not run on this build | runs/2026-12-21-rebuild-early-views.rst |
+| top sign-off, both loads | SIGNOFF PASS | the recorded build: shift load: SIGNOFF OPEN, 22 checks pass (lock, size, design, structure, bench, coverage, equivalence, gate-level simulation 24 of 24, RTL comparison, mutants, crossings, grid, power, macros, placement, parasitics, corners, DRC on 303 of 1,512 windows, constrained, exceptions, sdc, goals); open: routing (37 shorts and 20 spacing misses, most against tile 2's abstract), the LVS trace (4 shorts, one VDD to VSS), slack (setup -491.8 ps at SS in func and capture, hold -63.3 ps at FF in func, -111.9 ps at FF in shift on a D pin), clocks (port registers up to 137.4 ps from the mean arrival against 41.7 ps), electrical (240 pins over the slew limit, worst 934 ps), the drop, and levels (the tile's GDS was written again after its recorded runs). Functional load: the same for every check it reported, stopped in its exception audits | `signoff run signoff/lakeshore_gse.toml -D load=shift -j 6 --record` (runs/signoff.csv), and the functional load's run; runs/2026-12-21-top-whole-signoff.rst |
+| top static IR drop, both loads | 2% (the top's share of 3%) | the recorded build: functional load: VSS 19.94% (140 mV) at a clock buffer in the spine's lowest row, VDD 5.96% (41.7 mV) in the south strip under tile 7's bank slice; shift load: VSS 13.42% (93.9 mV) in the spine's lowest row, VDD passes. That row's VSS rail met no strap via between the channels (78.4 um from one at most), since the rows started at the keep-out and the straps end at their first via outside the tiles' supply halo; the rows now keep one row pair more (trial floorplan: 8.5 um at most, drop not yet measured); the strip's VDD figure was not read further | the top's whole sign-off runs, both loads |
+| top sign-off run time | the release run within 6 hours | the recorded build's whole run 4 h 54 min; its three exception audits take 53 to 72 minutes a mode on one core, spent in tracing each of the 3,752 data ports alone before and after the exceptions (0.42 and 0.49 s a search), not in matching any exception, so no constraint was rewritten | runs/2026-12-22-top-exception-audit.rst |
+| top clocks | port registers within 41.7 ps of the mean at every corner and mode; the top's core registers within about 80 ps at SS | this build, tree stage: core_clk at the top's 9,682 registers 532.4 to 624.1 ps at SS (mean 570.5, spread 91.6; every named group within 41.8 ps), port registers 0 of 3,957 over (worst -20.3 ps at SS, +36.3 ps at FF), scan_clk0 in shift mode mean 843.8 ps, spread 92.3; at global route mean 594.8 ps, spread 84.9, port registers 0 over, tile 7's clock pin 70 ps after the other tiles'. The recorded build (stock tree): 620 to 815 ps, mean 678, 516 port registers over, scan_clk0 mean 1,092 ps, spread 642 | runs/2026-12-22-top-clock-trunks.rst |
+| flat timing of the cluster, routed | no negative slack | the recorded build: func: setup -416.8 ps at SS, hold -83.2 ps at SS and -104.7 ps at FF (ring_clk -22.3 ps); capture: setup -415.0 ps (ring_clk -72.6 ps), hold -87.5 and -107.6 ps; shift: setup -72.6 ps, hold -120.7 ps at SS and -175.9 ps at FF (scan_clk0, 3,115 endpoints; the other phases +0.6 ps); the check also fails on 15 drivers without parasitics and 5,470 with some loads without | `make flat-timing` on both levels' final netlists and the sign-off runs' SPEF; the shift mode in a second call (`FLAT_MODES=shift`) after the top's sign-off folder was written again |
+| SLVT share | at most 28% per level and cluster | the recorded build: tile 0.23%, top 10.56%, cluster 2.17% | `make slvt` on both final databases |
+| scan | 8 chains a partition, within 2%, lockup latches | the recorded build: tile 981 to 982 flops (0.1%), top 1,180 to 1,181 (0.08%); the chain checks pass and every chain shifts with 0 wrong bits on both final databases, functional inputs at random | `make scan-check scan-shift` |
 | bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e, runs/2026-12-20-bench-mutant-draws.rst; the top's also in the sign-off run above |
 | bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% (two exclusions with reasons) | sign-off coverage check |
-| cells, tile | planned 28,000, corrected to 37,000 | 36,822 synthesised, 42,126 placed with the tree, scan and repair | tile sign-off run, the tile's global-route stage |
-| cells, top's own | planned 20,000, corrected to 53,000 | 52,467 synthesised, 77,974 placed with the tree, scan, repeaters and hold cells | runs/2026-12-21-top-spine.rst, `make slvt` |
+| cells, tile | planned 28,000, corrected to 37,000 | this build: 36,779 synthesised, 41,959 placed with the tree, scan, spares and repair at global route | the tile's synthesis and global-route stages |
+| cells, top's own | planned 20,000, corrected to 53,000 | this build: 53,464 synthesised, 73,061 placed with the trunks, tree, scan, spares and repair at global route | the top's synthesis and global-route stages |
 | tile die and core | | die 141.264 x 72.36 um, core 139.104 x 70.2 um | tile sign-off run |
 | top die and core | | die 627.264 x 238.140 um, core 625.104 x 235.980 um | the top's floorplan stage |
 
@@ -111,9 +104,30 @@ Closed:
   functional clock). Sign-off's structure and crossings checks pass with them.
 - The top's first whole sign-off run, with the shift load: SIGNOFF OPEN, 22 checks pass, every
   open item with its pending row (runs/2026-12-21-top-whole-signoff.rst, runs/signoff.csv).
-- RTL freeze at commit 5007c6d. The last change: the top's link FIFOs load by enable instead of
-  behind clock gates (runs/2026-12-21-top-spine.rst). Later RTL changes need a reason from a
-  report, a review or a failing test.
+- RTL freeze at commit 462e634. The changes after the freeze of 5007c6d, each for a path of the
+  last runs or a failing test, made together so that each level was rebuilt once: the home list's
+  read index in nine copies (it fed the staging words through four BUFx16 repeaters of 33 to 41
+  loads), the bank slices' vector link enable in nine copies (`bank_vec_ready` behind up to twelve
+  load buffers), the crossbar's ingress heads with a registered one-hot destination and the
+  arbiter's order decoded ahead of the requests, and the ring-side copy of the status words reset
+  to the interface's values (STATUS 1; a directed read between a ring reset and the first snapshot
+  now holds it). Benches, mutants (30 of 30, 20 of 20 at both levels), equivalence, the latency
+  test (5 on all 64 pairs) and the 16-lane check passed on them (runs/2026-12-22-status-checks.rst).
+  Later RTL changes need a reason from a report, a review or a failing test.
+- The top's core-reset status check is deterministic: the bench drives a core reset at every phase
+  of the status handshake at every ring node, tile 7's included, and a copy of the mutant placed in
+  each node is caught at all nine (runs/2026-12-22-status-checks.rst).
+- Spare cells in both levels, about 1% of the cells, gates and scan flops with inputs tied, left
+  out of the chains by the scan check with its reason (runs/2026-12-22-spare-cells.rst).
+- A GDS written twice from an unchanged database is the same to the byte (no writing time in it).
+- The top's own clock trunks: every port register within 41.7 ps of its clock's mean at SS and FF
+  at the tree stage and at global route, against 516 over with the stock tree
+  (runs/2026-12-22-top-clock-trunks.rst).
+- Setup repair on the top's global route (+2.8 ps from -132.2 ps, about 5 minutes), where the top
+  had gone to detailed routing unrepaired (runs/2026-12-22-top-rebuild.rst).
+- The strip's drop at its cause: M5 straps every 3.6 um, an M6 pair over the strip, bumps over it
+  (the project's own estimate on the placed top: functional VDD 5.66% to 1.64%, VSS 4.40% to
+  1.39%; runs/2026-12-22-top-strip-drop.rst). Sign-off's drop was not run on it.
 - Project checks, each seen to fail on a bad input: scan chains (`make scan-check`), scan shift
   simulation through every chain (`make scan-shift`), four-state reset (`make reset-check`), flat
   timing of the cluster (`make flat-timing`, which in shift mode also fails on a scan input
@@ -145,17 +159,29 @@ Open:
   of this project, since none was kept; the sign-off configurations get their `[[rebuilt]]`
   entries for `views/` with the release commit, since until the views are committed the rebuilt
   check fails every whole run.
-- The top not yet rebuilt with this landing's changes (runs/2026-12-21-top-whole-signoff.rst): the shift mode's paths into scan flops' D pins are
-  false at both levels (with scan_en at 1 a scan flop loads SI; the scan check holds every SE on
-  `scan_en`, and the shift simulation shifts with random functional inputs), the top's rows keep
-  one row pair more off the tiles so that every rail meets a strap, and the tile's routed ECO
-  repairs slew with new routing. Trials: the top to global route (setup -246.0 ps instead of
-  -603.8 ps, 246 shift-mode delay cells instead of 6,256); sign-off's slack, constrained,
-  exceptions and sdc checks on the tile's routed database with the new constraints (pass);
-  the tile rebuilt from synthesis with its changes (973 shift-mode delay cells instead of 1,493,
-  routed with no violation; the routed slew repair added 4 buffers and routed 8 nets again), on
-  which sign-off passes whole with both loads (SIGNOFF PASS). The top was not rebuilt with its
-  changes; its recorded runs read the tile's earlier build.
+- The top on this build past global route: its detailed route was started and stopped within the
+  session's time (50,058 violations after its first pass, 23,439 at 90% of its second), so its routed ECO, GDS, views and whole sign-off runs with both loads,
+  the flat timing of the cluster, the clock report on the routed top and the drop at both loads
+  wait for the next session. Its hold is left to the routed stage (`flow/route_hold.tcl`), which
+  has not run at the top.
+- The routed hold stage: on the rebuilt tile its functional repair (285 buffers, 5.9 to 7.0 ps on
+  the flow's extraction) left 1,134 routing violations after the ECO's detailed route, whose first
+  pass stopped with DRT-1231 (no access point for a scan flop's SE pin that the ECO did not touch)
+  and whose second ran in the same session. The tile runs without it, its hold resting on the
+  routed ECO's threshold swaps; the top's use of it is untried.
+- The top's global route meets +2.8 ps of setup against the +15 ps target. Tile 7's clock pin
+  came 70 ps late at global route: one trunk net runs a 195 um detour on its global route where
+  the tree stage's estimate took 140 um; the balance holds only on estimates.
+- The tile's early views give a clock insertion 31 to 35 ps (core_clk) and 48 ps (scan_clk) longer
+  than the routed tile's views of the same build (ring_clk within 1.3 ps), so the top, balanced to
+  the early views, has its tiles' registers early against its own by about that much on the routed
+  views (runs/2026-12-22-top-clock-trunks.rst).
+- The top's core registers spread 91.6 ps at SS at the tree stage (target about 80 ps): every
+  named group lies within 41.8 ps, and 127 registers outside them set the spread; not read further.
+- Run time: the top's exception audits take about an hour a mode on one core in the tool's tracing
+  of each data port, which no rewrite of the exceptions changes; with the top's build (about 3
+  hours on this machine to a routed database) the release run from an empty folder is estimated
+  over the 6 hours that the milestone allows. Not yet measured on a release run.
 - The top's whole sign-off run with the functional load: it reported every check up to slack and
   its drop, and was stopped in its exception audits, which take 55 to 72 minutes a mode on one
   core, one mode after the other (its first attempt was killed for memory with two top runs and a
@@ -185,13 +211,6 @@ Open:
   cycle early, within the specified figures; and dropping `!adj_req_valid_q` from the expander's
   request load sends an adjacency request one cycle later, with no latency specified (the
   workload figures are unchanged).
-- The top's core-reset status check is probabilistic: the stale snapshot it looks for appears
-  only at some phases of the status handshake, which the ports do not show. A copy of that mutant
-  placed in every ring node was caught at 8 of the 9 nodes, not at tile 7's.
-- A mismatch found by reading the RTL, not settled: the ring-side copy of the status words resets
-  to 0, while the interface gives STATUS a reset value of 1; a status read between a ring reset
-  and the first snapshot would return 0. A short run with an idle tile read 1 at the first allowed
-  read.
 - A weakness found by the tile bench: after a ring reset of one or two cycles, the first status
   read that the ring master may issue returns the register's reset value, since the first
   snapshot lands up to 11 ring cycles after the release. The specification states this.
