@@ -18,7 +18,11 @@ set_propagated_clock [all_clocks]
 if {$::env(VIEWS_FROM) eq "final"} {
   read_spef $::env(OUT_DIR)/final.spef
 } else {
+  # The same estimate as the tree stage's: clock wires at M5's resistance.
+  # With the platform's clock estimate alone, the views read the tile's
+  # insertion 31 to 48 ps over the routed tile's.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
