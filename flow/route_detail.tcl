@@ -12,7 +12,10 @@ read_constraints func
 # The guides come with the database. Signals stay within the block's routing
 # layers, whatever layer the global router was allowed to look at.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $::env(OUT_DIR)/route_detail.drc.rpt -save_guide_updates -verbose 1
+# A report after every pass, so that a run stopped early can still be read
+# by place and kind.
+detailed_route -output_drc $::env(OUT_DIR)/route_detail.drc.rpt -drc_report_iter_step 1 \
+  -save_guide_updates -verbose 1
 
 # ANTENNAS
 # The kit's technology file has no antenna rules, so this is expected to find none.

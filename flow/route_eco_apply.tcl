@@ -1,29 +1,10 @@
 source flow/lib/kit.tcl
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
-load_kit SS
+# Both corners: sign-off read the rebuilt tile's worst slew at FF (333.3 ps
+# against 320), where a session at SS alone saw none over.
+load_kit {SS FF}
 open_stage route_detail
-
-# THRESHOLD SWAPS
-# The swaps chosen by the routed ECO sessions, the functional one's first and
-# then the shift-mode hold session's, on the routed database as the detailed
-# router left it.
-set block [ord::get_db_block]
-foreach file {route_eco.swaps route_eco_shift.swaps} {
-  set count 0
-  set stream [open $::env(OUT_DIR)/$file]
-  while {[gets $stream line] >= 0} {
-    # Split, not read as a list, which would drop the escapes of bus brackets.
-    lassign [split $line " "] name master
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
-      error "route_eco: cannot swap $name to $master"
-    }
-    incr count
-  }
-  close $stream
-  puts "route_eco: $count swaps of $file applied"
-}
 
 source flow/route_eco_lib.tcl
 
@@ -37,6 +18,8 @@ source flow/route_eco_lib.tcl
 # route_eco_repair. Only the nets of the cells that it
 # adds, resizes or moves lose their wires; the incremental global router and
 # the detailed router route those again, and every other net keeps its wires.
+set block [ord::get_db_block]
+set placed [placed_cells]
 set repair [block_setting route_eco_repair 0]
 if {$repair} {
   read_constraints func
@@ -57,8 +40,14 @@ if {$repair} {
   # 10% of the slew limit and none over it took buffers, and the detailed route
   # of the ECO then stopped with DRT-1231 (no access point for a scan flop's SE
   # pin on one of those nets) however many neighbours' wires it routed again.
+  # The check holds the kit's 320 ps slew limit under by the block's
+  # route_eco_trigger_margin (percent), since sign-off's extraction reads some
+  # nets slower than this session's.
+  set trigger [block_setting route_eco_trigger_margin 0]
+  set_max_transition [expr {320.0 * (1.0 - $trigger / 100.0)}] [current_design]
   set over [drivers_over_limits]
-  puts "route_eco: [dict size $over] drivers over the slew or capacitance limit on the extracted wires"
+  set_max_transition 320 [current_design]
+  puts "route_eco: [dict size $over] drivers within $trigger% of the slew limit or over the capacitance limit on the extracted wires, at SS or FF"
   if {[dict size $over] == 0} {
     set repair 0
   }
@@ -77,10 +66,6 @@ if {$repair} {
 
   # The layers and the capacity held back as at global route (eco_routing_settings).
   eco_routing_settings
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
   global_route -start_incremental
   repair_design -slew_margin $margin -cap_margin $margin
   legalise_changed $placed
@@ -115,4 +100,34 @@ if {$repair} {
   set count [route_changed $placed $::env(OUT_DIR)/route_eco.drc.rpt $::env(OUT_DIR)/route_eco_apply.log]
   puts "route_eco: $count nets routed again after the slew repair"
 }
+
+# THRESHOLD SWAPS
+# The swaps chosen by the routed ECO sessions, the functional one's first and
+# then the shift-mode hold session's, on the routed database as the detailed
+# router left it, after the repair and its routing above. With the swaps
+# applied first, the ECO's detailed route stopped each time with DRT-1231 on
+# the same scan flop's SE pin, whatever nets it routed again; that a swapped
+# cell's pins lose their stored access points is the cause supposed here, and
+# this order tests it. A cell that the repair resized keeps its new size.
+foreach file {route_eco.swaps route_eco_shift.swaps} {
+  set count 0
+  set stream [open $::env(OUT_DIR)/$file]
+  while {[gets $stream line] >= 0} {
+    # Split, not read as a list, which would drop the escapes of bus brackets.
+    lassign [split $line " "] name master
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [dict exists $placed $name] &&
+        [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+      puts "route_eco: $name keeps the repair's [[$inst getMaster] getName], not $master"
+      continue
+    }
+    if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+      error "route_eco: cannot swap $name to $master"
+    }
+    incr count
+  }
+  close $stream
+  puts "route_eco: $count swaps of $file applied"
+}
+
 save_stage route_eco

@@ -29,21 +29,33 @@ set place_density 0.70
 # msg_in_data[40] after a repair with 4 ps of margin.
 set route_slew_margin 25
 set route_setup_margin 15
-set shift_hold_margin 6
+# The tile rebuilt on 2026-12-22 signed off with hold +3.1 ps at FF in func and
+# capture (an input, msg_in_data[61], into its register) after a repair margin
+# of 4 ps at global route and routed swaps within 6 ps, and +4.2 ps in shift
+# (scan_in[2] into a scan flop's SI) after a margin of 6 ps: sign-off reads
+# about 2 to 3 ps less than the flow's margins. Each margin is 3 ps (func) and
+# 1 ps (shift) higher, for the 5 ps that flat timing needs.
+set route_hold_margin 7
+set shift_hold_margin 7
 # The rebuilt tile signed off with +1.8 ps of hold at FF in every mode, on a scan
 # chain's step into a neighbour-queue entry, and flat timing of the cluster reads
 # a block's own hold 4 to 6 ps worse than the block alone. Repair margins of 8 ps
 # at global route and in shift mode put 1,897 delay cells into the chains in
 # shift mode instead of 1,014, and the global route then failed on congestion
-# (GRT-0232), so the routed ECO takes every hold path within 6 ps of zero at FF
-# instead, where only the few paths that routing has moved remain.
-set route_eco_hold_margin 6
+# (GRT-0232), so the routed ECO's threshold swaps take every hold path within
+# a margin of zero at FF instead, where only the few paths that routing has
+# moved remain: 6 ps left +3.1 ps at sign-off, so 9 ps now.
+set route_eco_hold_margin 9
 # The routed tile of runs/2026-12-21-rebuild-early-views.rst still had 24 pins
 # over the slew limit, all on one net (360 ps at sign-off): the routed ECO
 # repairs slew and capacitance on the extracted wires, 10% under the limits, and
 # routes the nets it touches again.
 set route_eco_repair 1
 set route_eco_slew_margin 10
+# The repair runs where a pin is within route_eco_trigger_margin (percent) of the
+# slew limit at SS or FF: the rebuilt tile, with no pin over 320 ps on the flow's
+# extraction, had 14 pins at up to 333.3 ps at FF at sign-off (4% over).
+set route_eco_trigger_margin 5
 
 # SCAN
 # Chains of this level's own flops, stitched after global placement. The lockup
