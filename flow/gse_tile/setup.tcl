@@ -29,14 +29,13 @@ set place_density 0.70
 # msg_in_data[40] after a repair with 4 ps of margin.
 set route_slew_margin 25
 set route_setup_margin 15
+set shift_hold_margin 6
 # The tile rebuilt on 2026-12-22 signed off with hold +3.1 ps at FF in func and
-# capture (an input, msg_in_data[61], into its register) after a repair margin
-# of 4 ps at global route and routed swaps within 6 ps, and +4.2 ps in shift
-# (scan_in[2] into a scan flop's SI) after a margin of 6 ps: sign-off reads
-# about 2 to 3 ps less than the flow's margins. Each margin is 3 ps (func) and
-# 1 ps (shift) higher, for the 5 ps that flat timing needs.
-set route_hold_margin 7
-set shift_hold_margin 7
+# capture (an input, msg_in_data[61], into its register) and +4.2 ps in shift
+# (scan_in[2] into a scan flop's SI): sign-off reads about 2 to 3 ps less than
+# the flow's margins. Margins of 7 ps at global route (func) and in shift mode
+# put 320 hold buffers into the tile at global route, and its incremental route
+# then failed on congestion (GRT-0232), so those stay at 4 and 6 ps.
 # The rebuilt tile signed off with +1.8 ps of hold at FF in every mode, on a scan
 # chain's step into a neighbour-queue entry, and flat timing of the cluster reads
 # a block's own hold 4 to 6 ps worse than the block alone. Repair margins of 8 ps
