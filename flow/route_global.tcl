@@ -59,6 +59,16 @@ if {$::env(ROUTE_FROM) ne "place_detail"} {
 }
 legalise
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt
+
+# A FULL ROUTE AFTER THE REPAIR
+# After the incremental route the tile's parasitic estimate found pins without
+# a route (EST-0026, over a thousand, the new hold buffers' inputs among them)
+# and read hold -38.8 ps at FF and setup -6.4 ps where the repair had left
+# +4.0 and +14.9 ps; a full global route of the same saved database read
+# -4.3 and -12.9 ps. Every net is routed again here, so that the report below
+# and the detailed router's guides see complete routes.
+global_route -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt
 global_connect
 write_guides $::env(OUT_DIR)/route_global.guide
 

@@ -68,6 +68,20 @@ repair_timing -setup -setup_margin [block_setting route_setup_margin 15] -max_pa
 lift_off_tiles
 legalise
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt
+
+# A FULL ROUTE AFTER THE REPAIR
+# After the incremental route the tile's parasitic estimate found over a
+# thousand pins without a route (EST-0026) and read hold 43 ps and setup 21 ps
+# worse than the repair had left; a full global route of the same database did
+# not. Every net is routed again, with M7 blocked along the tiles' short edges
+# as in the first route, so that the report below and the detailed router's
+# guides see complete routes.
+set edge_blockages [block_m7_over_tile_edges]
+global_route -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 global_connect
 write_guides $::env(OUT_DIR)/route_global.guide
 
