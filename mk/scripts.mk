@@ -89,3 +89,24 @@ clock-report-test: | $(LIB_FILES)
 	    cat $$log; echo "$$name: failed, but not on its case"; exit 1; \
 	  fi; \
 	done
+
+# TILE LATENCY
+# The tile's clock insertion in the early views that the top is balanced to,
+# against the routed tile's views (scripts/tile_latency.py);
+# tile-latency-test shows it refusing a view without a clock tree path.
+.PHONY: tile-latency tile-latency-test
+tile-latency: $(TILE_EARLY_DIR)/views.done $(TILE_DIR)/views.done
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/tile_latency.py $(TILE_EARLY_DIR) $(TILE_DIR) | tee $(REPORT_DIR)/tile_latency.txt
+tile-latency-test: $(TILE_EARLY_DIR)/views.done
+	@rm -rf $(REPORT_DIR)/latency-test; mkdir -p $(REPORT_DIR)/latency-test
+	@for corner in SS FF TT; do \
+	  sed 's/max_clock_tree_path/no_clock_tree_path/' $(TILE_EARLY_DIR)/gse_tile_$$corner.lib > $(REPORT_DIR)/latency-test/gse_tile_$$corner.lib; \
+	done
+	@if $(PYTHON) scripts/tile_latency.py $(TILE_EARLY_DIR) $(REPORT_DIR)/latency-test > $(REPORT_DIR)/latency-test/log 2>&1; then \
+	  echo "tile_latency.py passed a view without clock tree paths"; exit 1; \
+	elif grep -q "no max_clock_tree_path" $(REPORT_DIR)/latency-test/log; then \
+	  echo "rejected as expected"; \
+	else \
+	  cat $(REPORT_DIR)/latency-test/log; echo "tile_latency.py failed, but not on the missing path"; exit 1; \
+	fi
