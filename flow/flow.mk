@@ -65,6 +65,20 @@ define run_openroad_mode
 	  || { tail -20 $(BUILD_DIR)/$(1)/$(2)_$(3).log; exit 1; }
 endef
 
+# run_eco_apply(block): the routed ECO's apply session; where its detailed route
+# stops (DRT-1231 on the tile), the session runs again without the repair, and
+# says so, so that the stage keeps the swaps and sign-off judges the limits.
+define run_eco_apply
+	@echo "$(1) route_eco_apply: log in $(BUILD_DIR)/$(1)/route_eco_apply.log"
+	@BLOCK=$(1) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/route_eco_apply.tcl > $(BUILD_DIR)/$(1)/route_eco_apply.log 2>&1 \
+	  || { mv $(BUILD_DIR)/$(1)/route_eco_apply.log $(BUILD_DIR)/$(1)/route_eco_apply.stopped.log; \
+	       echo "$(1) route_eco_apply: the repair's detailed route stopped ($(BUILD_DIR)/$(1)/route_eco_apply.stopped.log); applied again without the repair"; \
+	       ROUTE_ECO_REPAIR=0 BLOCK=$(1) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) \
+	       $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/route_eco_apply.tcl > $(BUILD_DIR)/$(1)/route_eco_apply.log 2>&1 \
+	       || { tail -20 $(BUILD_DIR)/$(1)/route_eco_apply.log; exit 1; }; }
+endef
+
 define run_yosys
 	@echo "$(1) synth: log in $(BUILD_DIR)/$(1)/synth.log"
 	@BLOCK=$(1) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) RTL_FILES="$(2)" \

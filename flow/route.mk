@@ -38,7 +38,7 @@ $(TILE_DIR)/route_eco.key: $(TILE_DIR)/route_detail.key FORCE
 $(TILE_DIR)/route_eco.odb: $(TILE_DIR)/route_eco.key $(TILE_DIR)/route_detail.odb
 	$(call run_openroad,gse_tile,route_eco)
 	$(call run_openroad,gse_tile,route_eco_shift)
-	$(call run_openroad,gse_tile,route_eco_apply)
+	$(call run_eco_apply,gse_tile)
 
 $(TILE_DIR)/final.key: $(TILE_DIR)/route_eco.key FORCE
 	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))

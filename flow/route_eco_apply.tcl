@@ -21,6 +21,12 @@ source flow/route_eco_lib.tcl
 set block [ord::get_db_block]
 set placed [placed_cells]
 set repair [block_setting route_eco_repair 0]
+# ROUTE_ECO_REPAIR=0: the session again without the repair, after a run whose
+# detailed route stopped (route.mk, top.mk); the swaps alone are applied.
+if {[info exists ::env(ROUTE_ECO_REPAIR)] && $::env(ROUTE_ECO_REPAIR) eq "0"} {
+  puts "route_eco: the repair is left out (ROUTE_ECO_REPAIR=0), after its detailed route stopped"
+  set repair 0
+}
 if {$repair} {
   read_constraints func
   set ::clock_tree_built 1
@@ -106,9 +112,10 @@ if {$repair} {
 # then the shift-mode hold session's, on the routed database as the detailed
 # router left it, after the repair and its routing above. With the swaps
 # applied first, the ECO's detailed route stopped each time with DRT-1231 on
-# the same scan flop's SE pin, whatever nets it routed again; that a swapped
-# cell's pins lose their stored access points is the cause supposed here, and
-# this order tests it. A cell that the repair resized keeps its new size.
+# the same scan flop's SE pin, whatever nets it routed again. With the swaps
+# after the repair, it stopped so again, in its third pass, on a register's D
+# pin (second 2026-12-22 build), so the swaps were not the cause. A cell that
+# the repair resized keeps its new size.
 foreach file {route_eco.swaps route_eco_shift.swaps} {
   set count 0
   set stream [open $::env(OUT_DIR)/$file]

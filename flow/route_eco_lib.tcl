@@ -97,6 +97,19 @@ proc legalise_changed {placed} {
   if {[llength [info procs lift_off_tiles]] > 0} {
     lift_off_tiles
   }
+  # A site of padding on each side of the changed cells keeps them from
+  # abutting a held cell: the ECO's detailed route on the tile stopped with
+  # DRT-1231 on a register's D pin next to its repair (whether abutment caused
+  # it was not shown).
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend changed [$inst getName]
+    }
+  }
+  if {[llength $changed] > 0} {
+    set_placement_padding -instances [get_cells $changed] -left 1 -right 1
+  }
   legalise
   foreach inst $locked {
     $inst setPlacementStatus PLACED

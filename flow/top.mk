@@ -89,7 +89,7 @@ $(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_detail.odb
 	  || { echo "the routed tile's abstract differs from the early one the top was routed on"; exit 1; }
 	$(call run_openroad,lakeshore_gse,route_eco)
 	$(call run_openroad,lakeshore_gse,route_eco_shift)
-	$(call run_openroad,lakeshore_gse,route_eco_apply)
+	$(call run_eco_apply,lakeshore_gse)
 	$(call run_openroad_mode,lakeshore_gse,route_hold_extract,func)
 	$(call run_openroad_mode,lakeshore_gse,route_hold,func)
 	$(call run_openroad_mode,lakeshore_gse,route_hold_extract,capture)
