@@ -105,3 +105,58 @@ while {1} {
   odb::dbNet_destroy $chain
   estimate_parasitics -placement
 }
+
+# THE EXPANDER'S REQUEST REGISTER, LATER
+# The request register (u_expander/adj_req_vertex_q) samples the input
+# adj_req_ready, whose budget counts from the mean clock arrival, and drives
+# only the request outputs (318 ps of setup to spare at the tree stage). Its
+# leaf came 51 ps before the mean at SS, and its paths from adj_req_ready were
+# the tile's worst after routing (-27.5 ps at SS on the second 2026-12-22
+# rebuild, -10.7 ps after the routed swaps). Buffers are put after that leaf's
+# driver, one at a time, until its registers come within 10 ps of the mean,
+# four at most. Each leaf must clock these registers alone.
+set late_pattern {u_expander/adj_req_vertex_q*}
+proc name_arrival {name clock} {
+  set pin [sta::find_pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $times $clock SS]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set total [expr {$total + [name_arrival [get_full_name $pin] core_clk]}]
+  incr count
+}
+set core_mean [expr {$total / $count}]
+set late_nets {}
+foreach pin [get_pins -of_objects [get_cells $late_pattern] -filter "is_clock==1"] {
+  dict set late_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+set stage 0
+foreach net_name [dict keys $late_nets] {
+  foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+    if {![string match $late_pattern [get_full_name [get_cells -of_objects $load]]]} {
+      error "the request register's leaf $net_name also clocks [get_full_name $load]"
+    }
+  }
+  set net $net_name
+  for {set step 1} {$step <= 4} {incr step} {
+    set load [lindex [get_pins -of_objects [get_nets $net] -filter "direction==input"] 0]
+    set early [expr {$core_mean - [name_arrival [get_full_name $load] core_clk]}]
+    puts [format "%s: %.1f ps before the mean of core_clk's registers (%.1f ps)" $net [expr {$early * 1e12}] [expr {$core_mean * 1e12}]]
+    if {$early < 10e-12} {
+      break
+    }
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+    set location [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    incr stage
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] \
+      -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
+      -buffer_name clkbuf_request_late_$stage -net_name clknet_request_late_$stage
+    set net [get_full_name [get_nets -of_objects [get_pins $load]]]
+    estimate_parasitics -placement
+  }
+}
