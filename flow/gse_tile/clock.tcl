@@ -119,6 +119,9 @@ set late_pattern {u_expander/adj_req_vertex_q*}
 proc name_arrival {name clock} {
   set pin [sta::find_pin $name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock SS]} {
+    return ""
+  }
   return [dict get $times $clock SS]
 }
 set_propagated_clock [all_clocks]
@@ -126,8 +129,11 @@ estimate_parasitics -placement
 set total 0.0
 set count 0
 foreach pin [all_registers -clock core_clk -clock_pins] {
-  set total [expr {$total + [name_arrival [get_full_name $pin] core_clk]}]
-  incr count
+  set arrival [name_arrival [get_full_name $pin] core_clk]
+  if {$arrival ne ""} {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
 }
 set core_mean [expr {$total / $count}]
 set late_nets {}
