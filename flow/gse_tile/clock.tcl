@@ -116,24 +116,13 @@ while {1} {
 # driver, one at a time, until its registers come within 10 ps of the mean,
 # four at most. Each leaf must clock these registers alone.
 set late_pattern {u_expander/adj_req_vertex_q*}
-proc name_arrival {name clock} {
-  set pin [sta::find_pin $name]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times $clock SS]} {
-    return ""
-  }
-  return [dict get $times $clock SS]
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set total 0.0
 set count 0
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set arrival [name_arrival [get_full_name $pin] core_clk]
-  if {$arrival ne ""} {
-    set total [expr {$total + $arrival}]
-    incr count
-  }
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+  set total [expr {$total + [dict get $corners SS]}]
+  incr count
 }
 set core_mean [expr {$total / $count}]
 set late_nets {}
@@ -150,7 +139,7 @@ foreach net_name [dict keys $late_nets] {
   set net $net_name
   for {set step 1} {$step <= 4} {incr step} {
     set load [lindex [get_pins -of_objects [get_nets $net] -filter "direction==input"] 0]
-    set early [expr {$core_mean - [name_arrival [get_full_name $load] core_clk]}]
+    set early [expr {$core_mean - [pin_arrival [$block findITerm [get_full_name $load]] core_clk]}]
     puts [format "%s: %.1f ps before the mean of core_clk's registers (%.1f ps)" $net [expr {$early * 1e12}] [expr {$core_mean * 1e12}]]
     if {$early < 10e-12} {
       break
