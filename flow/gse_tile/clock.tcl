@@ -114,7 +114,8 @@ while {1} {
 # the tile's worst after routing (-27.5 ps at SS on the second 2026-12-22
 # rebuild, -10.7 ps after the routed swaps). Buffers are put after that leaf's
 # driver, one at a time, until its registers come within 10 ps of the mean,
-# four at most. Each leaf must clock these registers alone.
+# four at most; on a leaf shared with other registers, the first buffer takes
+# only the request register's clock pins.
 set late_pattern {u_expander/adj_req_vertex_q*}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -129,16 +130,18 @@ set late_nets {}
 foreach pin [get_pins -of_objects [get_cells $late_pattern] -filter "is_clock==1"] {
   dict set late_nets [get_full_name [get_nets -of_objects $pin]] 1
 }
-set stage 0
+set leaf 0
 foreach net_name [dict keys $late_nets] {
+  incr leaf
+  set loads {}
   foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
-    if {![string match $late_pattern [get_full_name [get_cells -of_objects $load]]]} {
-      error "the request register's leaf $net_name also clocks [get_full_name $load]"
+    if {[string match $late_pattern [get_full_name [get_cells -of_objects $load]]]} {
+      lappend loads $load
     }
   }
   set net $net_name
   for {set step 1} {$step <= 4} {incr step} {
-    set load [lindex [get_pins -of_objects [get_nets $net] -filter "direction==input"] 0]
+    set load [lindex $loads 0]
     set early [expr {$core_mean - [pin_arrival [$block findITerm [get_full_name $load]] core_clk]}]
     puts [format "%s: %.1f ps before the mean of core_clk's registers (%.1f ps)" $net [expr {$early * 1e12}] [expr {$core_mean * 1e12}]]
     if {$early < 10e-12} {
@@ -147,11 +150,17 @@ foreach net_name [dict keys $late_nets] {
     set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
     set location [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
     set micron [expr {double([$block getDbUnitsPerMicron])}]
-    incr stage
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] \
-      -location [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]] \
-      -buffer_name clkbuf_request_late_$stage -net_name clknet_request_late_$stage
-    set net [get_full_name [get_nets -of_objects [get_pins $load]]]
+    set at [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]]
+    # The first buffer takes only the request register's pins off a shared
+    # leaf; the next ones follow it.
+    if {$step == 1} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $at \
+        -buffer_name clkbuf_request_late_${leaf}_$step -net_name clknet_request_late_${leaf}_$step
+    } else {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -location $at \
+        -buffer_name clkbuf_request_late_${leaf}_$step -net_name clknet_request_late_${leaf}_$step
+    }
+    set net [get_full_name [get_nets -of_objects $load]]
     estimate_parasitics -placement
   }
 }
