@@ -142,13 +142,13 @@ foreach net_name [dict keys $late_nets] {
   set net $net_name
   for {set step 1} {$step <= 4} {incr step} {
     set load [lindex $loads 0]
-    set early [expr {$core_mean - [pin_arrival [$block findITerm [get_full_name $load]] core_clk]}]
+    set early [expr {$core_mean - [pin_arrival [sta::sta_to_db_pin $load] core_clk]}]
     puts [format "%s: %.1f ps before the mean of core_clk's registers (%.1f ps)" $net [expr {$early * 1e12}] [expr {$core_mean * 1e12}]]
     if {$early < 10e-12} {
       break
     }
     set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
-    set location [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
+    set location [[[sta::sta_to_db_pin $driver] getInst] getLocation]
     set micron [expr {double([$block getDbUnitsPerMicron])}]
     set at [list [expr {[lindex $location 0] / $micron}] [expr {[lindex $location 1] / $micron}]]
     # The first buffer takes only the request register's pins off a shared
