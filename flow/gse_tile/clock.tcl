@@ -110,12 +110,15 @@ while {1} {
 # The request register (u_expander/adj_req_vertex_q) samples the input
 # adj_req_ready, whose budget counts from the mean clock arrival, and drives
 # only the request outputs (318 ps of setup to spare at the tree stage). Its
-# leaf came 51 ps before the mean at SS, and its paths from adj_req_ready were
-# the tile's worst after routing (-27.5 ps at SS on the second 2026-12-22
-# rebuild, -10.7 ps after the routed swaps). Buffers are put after that leaf's
-# driver, one at a time, until its registers come within 10 ps of the mean,
-# four at most; on a leaf shared with other registers, the first buffer takes
-# only the request register's clock pins.
+# paths from adj_req_ready were the tile's worst after routing (-27.5 ps at SS
+# on the second 2026-12-22 rebuild, -10.7 ps after the routed swaps): its
+# leaves sit within 7 ps of the mean, but the late derate on the reference
+# and the early derate on its own clock (5% of some 320 ps each) put its
+# capture 51 ps before the reference in the setup check. Buffers are put
+# after each of its leaves, one at a time, until its registers come at least
+# 20 ps after the mean at SS, four at most, which stays within the 41.7 ps
+# that port registers may lie from the mean; on a leaf shared with other
+# registers, the first buffer takes only the request register's clock pins.
 set late_pattern {u_expander/adj_req_vertex_q*}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -144,7 +147,7 @@ foreach net_name [dict keys $late_nets] {
     set load [lindex $loads 0]
     set early [expr {$core_mean - [pin_arrival [sta::sta_to_db_pin $load] core_clk]}]
     puts [format "%s: %.1f ps before the mean of core_clk's registers (%.1f ps)" $net [expr {$early * 1e12}] [expr {$core_mean * 1e12}]]
-    if {$early < 10e-12} {
+    if {$early < -20e-12} {
       break
     }
     set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
