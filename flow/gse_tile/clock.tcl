@@ -145,6 +145,9 @@ foreach net_name [dict keys $late_nets] {
   set net $net_name
   for {set step 1} {$step <= 4} {incr step} {
     set load [lindex $loads 0]
+    # Arrivals are read from the timer's paths, which a netlist change leaves
+    # stale until timing is updated.
+    sta::worst_slack_cmd max
     set early [expr {$core_mean - [pin_arrival [sta::sta_to_db_pin $load] core_clk]}]
     puts [format "%s: %.1f ps before the mean of core_clk's registers (%.1f ps)" $net [expr {$early * 1e12}] [expr {$core_mean * 1e12}]]
     if {$early < -20e-12} {
