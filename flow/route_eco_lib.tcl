@@ -165,6 +165,15 @@ proc route_changed {placed report log} {
   for {set attempt 1} {1} {incr attempt} {
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
     if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+      # A retry in the same session has ended with hundreds of violations
+      # (866 after its first pass on the second 2026-12-22 build): a route
+      # that leaves any is refused, so that the apply stage falls back.
+      set stream [open $report]
+      set left [regexp -all -line {^violation type:} [read $stream]]
+      close $stream
+      if {$left > 0} {
+        error "route_eco: the detailed route left $left violations ($report)"
+      }
       return $routed
     }
     set pin_name ""
