@@ -8,7 +8,8 @@ for the top, side by side. This record covers what that rebuild showed about
 the global route stages' figures and the tile's early views. Figures are from
 the stage logs and reports under ``build/gse_tile`` and
 ``build/lakeshore_gse`` (not committed) and from the scratch sessions named
-below.
+below. Records and pending rows call this rebuild "the second 2026-12-22 build";
+its tile is the last of the three tile builds of the session (below).
 
 Pins without a route after the incremental global route
 -------------------------------------------------------
@@ -133,3 +134,110 @@ registers 0 of 3,957 over 41.7 ps from the mean at SS and FF (worst +29.8 ps
 at SS, +41.1 ps at FF, ``g_bank[2].u_bank_port/link_open``); scan_clk0 in
 shift mode 0 of 3,986 over. The tree stage read setup +0.1 ps at SS and hold
 -33.2 ps at FF after its repair (the earlier build -21.7 and -36.3 ps).
+
+Early views against the routed tile, this build
+-----------------------------------------------
+
+``make tile-latency`` on this build (early views rewritten from the tile's
+final tree stage, commit a7b58b2; routed views from its final database): the
+routed tile's insertion is 2.5 to 7.6 ps under the early views for core_clk,
+0.5 to 1.1 ps for ring_clk and 6.3 to 12.7 ps for scan_clk, against 31 to 49
+ps before the M5 estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin, corner
+     - early views (min, max, mid), ps
+     - routed views (min, max, mid), ps
+     - routed less early, mid
+   * - core_clk, SS
+     - 234.5, 326.5, 280.5
+     - 227.4, 318.5, 272.9
+     - -7.6
+   * - core_clk, FF
+     - 139.1, 198.9, 169.0
+     - 133.4, 199.6, 166.5
+     - -2.5
+   * - core_clk, TT
+     - 173.6, 242.5, 208.0
+     - 167.3, 241.9, 204.6
+     - -3.5
+   * - ring_clk, SS
+     - 82.7, 98.4, 90.5
+     - 80.3, 98.5, 89.4
+     - -1.1
+   * - scan_clk, SS
+     - 194.0, 432.3, 313.1
+     - 181.2, 419.7, 300.5
+     - -12.7
+   * - scan_clk, FF
+     - 118.6, 260.2, 189.4
+     - 108.5, 257.7, 183.1
+     - -6.3
+
+The top of this build was balanced to early views with the same core_clk
+figures (280.5 ps at SS), written before the request register's late buffers.
+
+The tile on this build
+----------------------
+
+Three tile builds ran in this session: the first to its routed ECO with one
+repair at global route, the last two with the second repair (the last also
+with the request register's late buffers, commit a7b58b2), each from an empty
+or changed tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first build: setup at SS, hold at FF
+     - last build: setup at SS, hold at FF
+   * - tree, after repair
+     - 
+     - +0.3 ps, -4.1 ps
+   * - global route, after the first repair (complete routes)
+     - -12.9 ps, -4.3 ps
+     - +13.2 ps, -7.6 ps
+   * - global route, after the second repair
+     - (none)
+     - -48.9 ps (TNS -939.0), -5.1 ps
+   * - detailed route (flow's extraction)
+     - -27.5 ps, -8.8 ps
+     - -84.2 ps (TNS -1,595.3), -7.8 ps
+   * - after the routed threshold swaps
+     - -10.7 ps, -1.7 ps
+     - -2.9 ps, -0.6 ps (1,508 cells swapped)
+
+Detailed routing of the last build: 16,180 violations after the first pass,
+then 3,617, 3,005, 167, 36 and 0, in 76 minutes on 8 threads beside the top's
+route. Its worst setup paths after the swaps: ``u_distance_array/vec_ready``
+to the output ``vec_ready`` (-2.9 ps) and ``adj_req_ready`` into the request
+register (-2.4 ps; the request register's leaves were put 20 to 26 ps after
+the mean, from within 7 ps of it). Its worst hold: -0.6 ps at FF.
+
+The routed ECO's repair (pins within 5% of the slew limit at SS or FF): four
+drivers on the first build, repaired in one round and routed; the detailed route
+stopped with DRT-1231 in its third pass on
+``u_neighbour_queue/g_entry[9].entry_data[53]``'s D pin, with the swaps not yet
+applied, so the swaps were not its cause; its in-session retry read 866
+violations after its first pass and was stopped. On the last build, with a
+site of padding around the changed cells, the repair took 20 drivers, its four
+rounds left one over and its detailed route stopped with DRT-1231 on
+``u_visited_filter/bits[463]``'s SE pin; its retry was stopped, and the apply
+session ran again without the repair (``ROUTE_ECO_REPAIR=0``), as the stage
+now does on its own when the route stops or leaves a violation. The tile's
+final database has the swaps alone.
+
+The top's detailed route
+------------------------
+
+``make top-route`` on 7 threads from the top's global route on complete routes
+(beside the tile's runs): 48,976 violations after the first pass, then 21,598,
+22,438, 8,289, 5,325, 4,292, 3,334, 2,804, 2,397, 2,205 and 1,932 after the
+eleventh, in 3 h 15 min. It was stopped in its twelfth pass to leave the
+machine to the tile's sign-off runs before the session's end; no database or
+final report was saved, and the router wrote no report after its passes at
+this size (the tile's run wrote one after each pass from the second), so the
+violations were not read by place. The top's routed ECO, GDS and sign-off did
+not run on this build.

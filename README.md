@@ -8,53 +8,64 @@ sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 
 ![The routed top: eight tiles in two rows facing the spine, with the top's own wires on M2 to M7; M7 (olive) carries the bank links over the lower row and the query beats over the spine's centre](runs/top-routed.png)
 
-The design is not signed off. On 2026-12-22 both levels were rebuilt from an empty build folder
-(a new machine; no earlier build survived) with this milestone's closure changes: the RTL changes
-that the last runs' paths called for, spare cells, deterministic GDS, the strip's denser power grid,
-the top's own clock trunks, the shift mode's D-pin paths false, setup repair on the top's global
-route, and the routed ECO's repair. The tile's whole sign-off runs on this build, with both loads, read SIGNOFF FAIL on one check alone, electrical: 14 pins at up to 333.3 ps of slew at FF against 320 ps on the loads of one buffer; its pending row was added after those runs, and no run has read the OPEN verdict since. Its hold at FF is +3.1 ps, under the 5 ps margin flat timing needs (a pending row). The top was placed, given its clock trunks and
-routed globally: every port register within 41.7 ps of its clock's mean at SS and FF (516 of 3,956
-over with the stock tree), and on the global route setup +2.8 ps after repair (-132.2 ps before,
--603.8 ps in the recorded build) with 30 of overflow (410). Its detailed route was started and
-stopped within this session's time; the top's routed ECO, its sign-off runs and its drop were not
-run on this build, so the top's sign-off figures below are still those of the recorded build
-(runs/2026-12-21-top-whole-signoff.rst). RTL is frozen at commit 462e634.
+The design is not signed off. In the second session of 2026-12-22 both levels were rebuilt from an
+empty build folder (a new machine) with the flow of commit a7b58b2 (the tile) and 7a1c369 (the
+top, to detailed routing): the global route stages now route every net again after their
+repair, since the incremental route had left over a thousand pins unrouted and its timing
+figures were not those of complete routes; the tile's early views estimate its clock wires as
+its tree stage does; the tile's request register is clocked later, for its input path; and the
+routed ECO pads the cells it changes and falls back to its swaps where its detailed route stops.
+The tile's whole sign-off runs on this build (commit 1b9624d, both loads) read SIGNOFF FAIL:
+25 checks pass, slack fails (output setup -9.7 ps at SS on `vec_ready`, hold -0.16 ps at FF in
+every mode) and electrical is open (121 pins over the slew limit, worst 533.7 ps), since its
+global route's second repair and full route read -48.9 ps where the first had left +13.2 ps, and
+its routed repair's detailed route stopped with DRT-1231, so the final database has the routed
+swaps alone. This tile is worse than the build before it, whose sign-off failed electrical alone
+(14 pins at 333 ps) with setup +8.1 ps and hold +3.1 ps; both are recorded. On complete routes the top's global route reads setup -39.5 ps (the earlier +2.8 ps
+was read on incomplete routes), its tree spreads the top's registers 67.6 ps at SS with every port
+register within 41.7 ps of the mean, and its detailed route went from 48,976 violations after its first pass to 1,932 after its
+eleventh in 3 h 15 min, when it was stopped unfinished. The top's routed ECO, its
+sign-off runs and its drop were not run on this build, so the top's sign-off figures below are
+still those of the recorded build (runs/2026-12-21-top-whole-signoff.rst). RTL is frozen at
+commit 462e634.
 
 ## Targets and measured figures
 
 Figures are from the runs named in the table, each recorded under `runs/`. "This build" is the
-rebuild of 2026-12-22 from an empty build folder (runs/2026-12-22-top-rebuild.rst,
-runs/2026-12-22-top-clock-trunks.rst), the tile's sign-off runs on it at commit e5792d7
-(runs/signoff.csv). "The recorded build" is the build of runs/2026-12-21-rebuild-early-views.rst and
-its top sign-off runs (runs/2026-12-21-top-whole-signoff.rst), which this build replaces; the top's
-rows that name it have not been measured again.
+second rebuild of 2026-12-22 from an empty build folder (runs/2026-12-22-global-route-complete.rst):
+the tile with the flow of commit a7b58b2, its sign-off runs at commit 1b9624d (runs/signoff.csv);
+the top to its unfinished detailed route with the flow of 7a1c369. "The build before" is the first
+rebuild of 2026-12-22 (runs/2026-12-22-tile-rebuild.rst, runs/2026-12-22-top-rebuild.rst), whose
+tile sign-off runs ran at commit e5792d7. "The recorded build" is the build of
+runs/2026-12-21-rebuild-early-views.rst and its top sign-off runs
+(runs/2026-12-21-top-whole-signoff.rst); the top's rows that name it have not been measured again.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
 | cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
-| tile setup and hold, every mode, SS and FF, routed | no negative slack; hold at least 5 ps at FF (the tile's share of flat timing) | setup +8.1 ps at SS; hold +3.1 ps at FF in func and capture (msg_in_data[61] into its input register), +4.2 ps in shift (scan_in[2] into a scan flop's SI): under the 5 ps margin (pending) | the tile's whole sign-off runs on this build, both loads |
-| tile slew | 320 ps | 14 pins at up to 333.3 ps at FF in every mode (the loads of place790, a BUFx10 of 42 loads): fails (pending) | the same runs |
-| tile routing, LVS trace and DRC | no violation | routing 6 of 6, LVS trace clean, DRC clean on 36 of 120 windows | the same runs |
-| tile static IR drop, both loads | 0.4% | functional load: VDD 0.206% (1.44 mV), VSS 0.252% (1.76 mV); shift load: VDD 0.041%, VSS 0.039% | the same runs (`-D load=func`, `-D load=shift`) |
-| tile power | for the drop figures | 18.58 mW (functional load), 5.847 mW (shift load), at TT | the same runs |
+| tile setup and hold, every mode, SS and FF, routed | no negative slack; hold at least 5 ps at FF (the tile's share of flat timing) | this build: output setup -9.7 ps at SS in func and capture (`u_distance_array/vec_ready` to `vec_ready`), hold -0.16 ps at FF in every mode (a distance lane's scan step); fails. The build before: setup +8.1 ps, hold +3.1 ps (func, capture) and +4.2 ps (shift) | the tile's whole sign-off runs, both loads |
+| tile slew | 320 ps | this build: 121 pins over at SS (worst `u_expander/_1739_/A1`, 533.7 ps), the routed repair's route having stopped; the build before: 14 pins at up to 333.3 ps at FF | the same runs |
+| tile routing, LVS trace and DRC | no violation | routing, the LVS trace and DRC pass on this build (detailed route 0 violations after six passes) | the same runs |
+| tile static IR drop, both loads | 0.4% | this build: functional load VDD 0.209%, VSS 0.256% (1.79 mV); shift load VDD 0.042%, VSS 0.039%; at 1.25 times the power 0.320% and 0.053% at most (drop maps runs/tile-drop-LOAD-RAIL.png) | the same runs (`-D load=func`, `-D load=shift`), `make ir-report-tile` |
+| tile power | for the drop figures | this build: 18.60 mW (functional load), 5.86 mW (shift load), at TT | the same runs |
 | tile clocks, routed | for the record | the earlier build: core_clk skew 60 ps at SS and 43 ps at FF (mean insertion 311 and 178 ps), ring_clk 11 and 8 ps, scan_clk in shift mode 219 and 130 ps; utilisation 64.8% | `make clock-report` on the final databases and the sign-off runs' SPEF |
-| top after its tree, SS and FF | no negative slack | this build: setup -21.7 ps at SS (TNS -862.3 ps), hold -36.3 ps at FF after the tree's repair; shift-mode hold +4.0 ps after its repair (the recorded build: setup -112.5 ps, 6,256 shift-mode delay cells) | the tree and shift-hold stages' reports, runs/2026-12-22-top-rebuild.rst |
-| top global route | no overflow; setup +15 ps | this build: overflow 30 after ten congestion iterations (M6 23; the recorded build 410); setup -132.2 ps before the repair, +2.8 ps after it (TNS 0); hold -59.9 ps at FF, left to the routed stage | runs/2026-12-22-top-rebuild.rst |
-| top detailed route | no violation | this build: stopped in its second pass to free the machine for the tile's sign-off (50,058 violations after the first pass, 23,439 at 90% of the second, about 80 minutes on 8 threads); the recorded build: 321 after thirteen passes (capped), 264 of them against the tiles' abstracts at their edges | runs/2026-12-22-top-rebuild.rst |
+| top after its tree, SS and FF | no negative slack | this build: setup +0.1 ps at SS, hold -33.2 ps at FF after the tree's repair; shift-mode hold +4.0 ps after its repair (the build before: setup -21.7 ps, hold -36.3 ps; the recorded build: setup -112.5 ps, 6,256 shift-mode delay cells) | the tree and shift-hold stages' reports, runs/2026-12-22-global-route-complete.rst |
+| top global route | no overflow; setup +15 ps | this build, on complete routes: setup -137.6 ps before the repair, -39.5 ps after it (TNS -14,233.7 ps; the repair's own figure +14.9 ps), the query broadcast's `qry_ready_q` into the query FIFO's head registers; hold -44.9 ps at FF, left to the routed stage; overflow 14 after the first route (the build before: 30; the recorded build 410). The build before read +2.8 ps after the repair on incomplete routes, not comparable | runs/2026-12-22-global-route-complete.rst |
+| top detailed route | no violation | this build: stopped in its twelfth pass, 48,976 violations after the first pass, 21,598, 22,438, 8,289, 5,325, 4,292, 3,334, 2,804, 2,397, 2,205 and 1,932 after the eleventh (3 h 15 min on 7 threads), not read by place; the build before: stopped in its second pass; the recorded build: 321 after thirteen passes (capped), 264 of them against the tiles' abstracts at their edges | runs/2026-12-22-global-route-complete.rst |
 | top routed, flow's view after the routed ECO | no negative slack | the recorded build: setup -441.6 ps at SS, hold -64.4 ps at FF in func, -101.9 ps at FF in shift; not run on this build | runs/2026-12-21-rebuild-early-views.rst |
 | top sign-off, both loads | SIGNOFF PASS | the recorded build: shift load: SIGNOFF OPEN, 22 checks pass (lock, size, design, structure, bench, coverage, equivalence, gate-level simulation 24 of 24, RTL comparison, mutants, crossings, grid, power, macros, placement, parasitics, corners, DRC on 303 of 1,512 windows, constrained, exceptions, sdc, goals); open: routing (37 shorts and 20 spacing misses, most against tile 2's abstract), the LVS trace (4 shorts, one VDD to VSS), slack (setup -491.8 ps at SS in func and capture, hold -63.3 ps at FF in func, -111.9 ps at FF in shift on a D pin), clocks (port registers up to 137.4 ps from the mean arrival against 41.7 ps), electrical (240 pins over the slew limit, worst 934 ps), the drop, and levels (the tile's GDS was written again after its recorded runs). Functional load: the same for every check it reported, stopped in its exception audits | `signoff run signoff/lakeshore_gse.toml -D load=shift -j 6 --record` (runs/signoff.csv), and the functional load's run; runs/2026-12-21-top-whole-signoff.rst |
 | top static IR drop, both loads | 2% (the top's share of 3%) | the recorded build: functional load: VSS 19.94% (140 mV) at a clock buffer in the spine's lowest row, VDD 5.96% (41.7 mV) in the south strip under tile 7's bank slice; shift load: VSS 13.42% (93.9 mV) in the spine's lowest row, VDD passes. That row's VSS rail met no strap via between the channels (78.4 um from one at most), since the rows started at the keep-out and the straps end at their first via outside the tiles' supply halo; the rows now keep one row pair more (trial floorplan: 8.5 um at most, drop not yet measured); the strip's VDD figure was not read further | the top's whole sign-off runs, both loads |
 | top sign-off run time | the release run within 6 hours | the recorded build's whole run 4 h 54 min; its three exception audits take 53 to 72 minutes a mode on one core, spent in tracing each of the 3,752 data ports alone before and after the exceptions (0.42 and 0.49 s a search), not in matching any exception, so no constraint was rewritten | runs/2026-12-22-top-exception-audit.rst |
-| top clocks | port registers within 41.7 ps of the mean at every corner and mode; the top's core registers within about 80 ps at SS | this build, tree stage: core_clk at the top's 9,682 registers 532.4 to 624.1 ps at SS (mean 570.5, spread 91.6; every named group within 41.8 ps), port registers 0 of 3,957 over (worst -20.3 ps at SS, +36.3 ps at FF), scan_clk0 in shift mode mean 843.8 ps, spread 92.3; at global route mean 594.8 ps, spread 84.9, port registers 0 over, tile 7's clock pin 70 ps after the other tiles'. The recorded build (stock tree): 620 to 815 ps, mean 678, 516 port registers over, scan_clk0 mean 1,092 ps, spread 642 | runs/2026-12-22-top-clock-trunks.rst |
+| top clocks | port registers within 41.7 ps of the mean at every corner and mode; the top's core registers within about 80 ps at SS | this build, tree stage (early tile views with the M5 clock estimate): core_clk at the top's 9,681 registers 513.0 to 580.6 ps at SS (mean 544.6, spread 67.6), FF mean 330.0, spread 62.6; tiles' pins 262 to 272 ps at SS; port registers 0 of 3,957 over (worst +29.8 ps at SS, +41.1 ps at FF), scan_clk0 in shift mode 0 of 3,986 over. The build before: 532.4 to 624.1 ps (spread 91.6), tile 7's pin 70 ps late at global route. The recorded build (stock tree): 620 to 815 ps, 516 port registers over | runs/2026-12-22-global-route-complete.rst, runs/2026-12-22-top-clock-trunks.rst |
 | flat timing of the cluster, routed | no negative slack | the recorded build: func: setup -416.8 ps at SS, hold -83.2 ps at SS and -104.7 ps at FF (ring_clk -22.3 ps); capture: setup -415.0 ps (ring_clk -72.6 ps), hold -87.5 and -107.6 ps; shift: setup -72.6 ps, hold -120.7 ps at SS and -175.9 ps at FF (scan_clk0, 3,115 endpoints; the other phases +0.6 ps); the check also fails on 15 drivers without parasitics and 5,470 with some loads without | `make flat-timing` on both levels' final netlists and the sign-off runs' SPEF; the shift mode in a second call (`FLAT_MODES=shift`) after the top's sign-off folder was written again |
 | SLVT share | at most 28% per level and cluster | the recorded build: tile 0.23%, top 10.56%, cluster 2.17% | `make slvt` on both final databases |
 | scan | 8 chains a partition, within 2%, lockup latches | the recorded build: tile 981 to 982 flops (0.1%), top 1,180 to 1,181 (0.08%); the chain checks pass and every chain shifts with 0 wrong bits on both final databases, functional inputs at random | `make scan-check scan-shift` |
 | bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e, runs/2026-12-20-bench-mutant-draws.rst; the top's also in the sign-off run above |
 | bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% (two exclusions with reasons) | sign-off coverage check |
-| cells, tile | planned 28,000, corrected to 37,000 | this build: 36,779 synthesised, 41,959 placed with the tree, scan, spares and repair at global route | the tile's synthesis and global-route stages |
-| cells, top's own | planned 20,000, corrected to 53,000 | this build: 53,464 synthesised, 73,061 placed with the trunks, tree, scan, spares and repair at global route | the top's synthesis and global-route stages |
+| cells, tile | planned 28,000, corrected to 37,000 | this build: 36,779 synthesised, 41,980 placed with the tree, scan, spares and both repairs at global route | the tile's synthesis and global-route stages |
+| cells, top's own | planned 20,000, corrected to 53,000 | this build: 53,464 synthesised, 72,922 placed with the trunks, tree, scan, spares and repair at global route | the top's synthesis and global-route stages |
 | tile die and core | | die 141.264 x 72.36 um, core 139.104 x 70.2 um | tile sign-off run |
 | top die and core | | die 627.264 x 238.140 um, core 625.104 x 235.980 um | the top's floorplan stage |
 
@@ -123,8 +134,14 @@ Closed:
 - The top's own clock trunks: every port register within 41.7 ps of its clock's mean at SS and FF
   at the tree stage and at global route, against 516 over with the stock tree
   (runs/2026-12-22-top-clock-trunks.rst).
-- Setup repair on the top's global route (+2.8 ps from -132.2 ps, about 5 minutes), where the top
-  had gone to detailed routing unrepaired (runs/2026-12-22-top-rebuild.rst).
+- Complete routes at global route: both levels' global route stages route every net again after
+  their repair, since the incremental route had left over a thousand pins unrouted (EST-0026) and
+  read the tile's hold 43 ps worse and the top's setup 54 ps better than complete routes do; the
+  detailed router gets complete guides (runs/2026-12-22-global-route-complete.rst).
+- The tile's early views estimate its clock wires on M5, as its tree stage does: core_clk 280.5 ps
+  at SS against 304.8 ps before (`make tile-latency` sets them beside the routed views).
+- The top's core registers within 67.6 ps of each other at SS at the tree stage (target about
+  80 ps), every port register within 41.7 ps of its clock's mean at SS and FF
 - The strip's drop at its cause: M5 straps every 3.6 um, an M6 pair over the strip, bumps over it
   (the project's own estimate on the placed top: functional VDD 5.66% to 1.64%, VSS 4.40% to
   1.39%; runs/2026-12-22-top-strip-drop.rst). Sign-off's drop was not run on it.
@@ -154,6 +171,12 @@ Closed:
 
 Open:
 
+- The tile on this build fails slack and slew at sign-off (table): worse than the build before,
+  which failed slew alone. Between the two, the tile's global route gained a full route after its
+  repair and a second repair with a second full route; the second's figures moved from +13.2 to
+  -48.9 ps, and detailed routing read -84.2 ps, which the routed swaps took to -2.9 ps. Next: the
+  second repair left out (its own figures argue against it), and the routed repair's DRT-1231
+  mended before the tile is built again (runs/2026-12-22-global-route-complete.rst).
 - The hand-off of routed views: `make handoff` has not run with these tables, since this build
   has no final database yet. The drop report writer (`make ir-report`) has read no sign-off run
   of this project, since none was kept; the sign-off configurations get their `[[rebuilt]]`
@@ -164,20 +187,24 @@ Open:
   the flat timing of the cluster, the clock report on the routed top and the drop at both loads
   wait for the next session. Its hold is left to the routed stage (`flow/route_hold.tcl`), which
   has not run at the top.
-- The routed hold stage: on the rebuilt tile its functional repair (285 buffers, 5.9 to 7.0 ps on
-  the flow's extraction) left 1,134 routing violations after the ECO's detailed route, whose first
-  pass stopped with DRT-1231 (no access point for a scan flop's SE pin that the ECO did not touch)
-  and whose second ran in the same session. The tile runs without it, its hold resting on the
-  routed ECO's threshold swaps; the top's use of it is untried.
-- The top's global route meets +2.8 ps of setup against the +15 ps target. Tile 7's clock pin
-  came 70 ps late at global route: one trunk net runs a 195 um detour on its global route where
-  the tree stage's estimate took 140 um; the balance holds only on estimates.
-- The tile's early views give a clock insertion 31 to 35 ps (core_clk) and 48 ps (scan_clk) longer
-  than the routed tile's views of the same build (ring_clk within 1.3 ps), so the top, balanced to
-  the early views, has its tiles' registers early against its own by about that much on the routed
-  views (runs/2026-12-22-top-clock-trunks.rst).
-- The top's core registers spread 91.6 ps at SS at the tree stage (target about 80 ps): every
-  named group lies within 41.8 ps, and 127 registers outside them set the spread; not read further.
+- The routed hold stage and the routed repair's new routing: on the tile the ECO's detailed route
+  stops with DRT-1231 (no access point) on a register pin that the ECO did not touch, with or
+  without the threshold swaps applied first and with a site of padding around the changed cells;
+  an in-session retry that routes the pin's net again ends with hundreds of violations. The apply
+  stage now refuses such a route and falls back to the swaps alone, so the tile's slew repair did
+  not land on this build. The cause was not found; a retry in a fresh session is untried. The
+  top's use of the routed hold stage is untried.
+- The top's global route reads setup -39.5 ps on complete routes against the +15 ps target: the
+  query broadcast's `qry_ready_q` into the controller port's query FIFO head registers, 365 ps of
+  repeated wire to the FIFO's fan-out tree and three levels of load buffers (31, 14 and 10 loads).
+  The earlier +2.8 ps was read on incomplete routes. Not yet mended.
+- The tile's early views against the routed tile's: the routed insertion is 2.5 to 7.6 ps under
+  the early views for core_clk and 6.3 to 12.7 ps for scan_clk, against a few ps asked (31 to 49
+  ps before the M5 estimate; `make tile-latency`, runs/2026-12-22-global-route-complete.rst).
+- The tile's global route figures move by tens of ps between full routes of nearly the same
+  netlist: on this build the first repair left setup +13.2 ps on complete routes, and the second
+  repair's 82 hold buffers and the next full route read -48.9 ps (the expander's `push0_q` into
+  the neighbour queue's entries); a global-route figure is a weak target on the tile.
 - Run time: the top's exception audits take about an hour a mode on one core in the tool's tracing
   of each data port, which no rewrite of the exceptions changes; with the top's build (about 3
   hours on this machine to a routed database) the release run from an empty folder is estimated
