@@ -183,7 +183,9 @@ Open:
   entries for `views/` with the release commit, since until the views are committed the rebuilt
   check fails every whole run.
 - The top on this build past global route: its detailed route was started and stopped within the
-  session's time (50,058 violations after its first pass, 23,439 at 90% of its second), so its routed ECO, GDS, views and whole sign-off runs with both loads,
+  session's time (on this build 1,932 violations after eleven passes in 3 h 15 min, not read by
+  place; the router wrote no report after its passes at this size), so its routed ECO, GDS, views
+  and whole sign-off runs with both loads,
   the flat timing of the cluster, the clock report on the routed top and the drop at both loads
   wait for the next session. Its hold is left to the routed stage (`flow/route_hold.tcl`), which
   has not run at the top.
