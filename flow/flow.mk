@@ -66,13 +66,16 @@ define run_openroad_mode
 endef
 
 # run_eco_apply(block): the routed ECO's apply session; where its detailed route
-# stops (DRT-1231 on the tile), the session runs again without the repair, and
-# says so, so that the stage keeps the swaps and sign-off judges the limits.
+# stops or leaves violations (DRT-1231 on the tile; the session marks it in
+# route_eco_apply.route_stopped), the session runs again without the repair,
+# and says so, so that the stage keeps the swaps and sign-off judges the
+# limits. Any other failure stops the stage.
 define run_eco_apply
 	@echo "$(1) route_eco_apply: log in $(BUILD_DIR)/$(1)/route_eco_apply.log"
 	@BLOCK=$(1) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/route_eco_apply.tcl > $(BUILD_DIR)/$(1)/route_eco_apply.log 2>&1 \
-	  || { mv $(BUILD_DIR)/$(1)/route_eco_apply.log $(BUILD_DIR)/$(1)/route_eco_apply.stopped.log; \
+	  || { test -f $(BUILD_DIR)/$(1)/route_eco_apply.route_stopped || { tail -20 $(BUILD_DIR)/$(1)/route_eco_apply.log; exit 1; }; \
+	       mv $(BUILD_DIR)/$(1)/route_eco_apply.log $(BUILD_DIR)/$(1)/route_eco_apply.stopped.log; \
 	       echo "$(1) route_eco_apply: the repair's detailed route stopped ($(BUILD_DIR)/$(1)/route_eco_apply.stopped.log); applied again without the repair"; \
 	       ROUTE_ECO_REPAIR=0 BLOCK=$(1) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) \
 	       $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/route_eco_apply.tcl > $(BUILD_DIR)/$(1)/route_eco_apply.log 2>&1 \

@@ -20,6 +20,11 @@ source flow/route_eco_lib.tcl
 # the detailed router route those again, and every other net keeps its wires.
 set block [ord::get_db_block]
 set placed [placed_cells]
+# A route of the repair that stops or leaves violations is marked in this file,
+# so that make runs the session again without the repair only then, and not
+# on any other error; a mark of an earlier run goes first.
+set stopped $::env(OUT_DIR)/route_eco_apply.route_stopped
+file delete -force $stopped
 set repair [block_setting route_eco_repair 0]
 # ROUTE_ECO_REPAIR=0: the session again without the repair, after a run whose
 # detailed route stopped (route.mk, top.mk); the swaps alone are applied.
@@ -103,7 +108,13 @@ if {$repair} {
     }
     legalise_changed $placed
   }
-  set count [route_changed $placed $::env(OUT_DIR)/route_eco.drc.rpt $::env(OUT_DIR)/route_eco_apply.log]
+  # A route that stops or leaves violations is marked (stopped, above).
+  if {[catch {route_changed $placed $::env(OUT_DIR)/route_eco.drc.rpt $::env(OUT_DIR)/route_eco_apply.log} count]} {
+    set stream [open $stopped w]
+    puts $stream $count
+    close $stream
+    error $count
+  }
   puts "route_eco: $count nets routed again after the slew repair"
 }
 
