@@ -65,21 +65,37 @@ define run_openroad_mode
 	  || { tail -20 $(BUILD_DIR)/$(1)/$(2)_$(3).log; exit 1; }
 endef
 
-# run_eco_apply(block): the routed ECO's apply session; where its detailed route
-# stops or leaves violations (DRT-1231 on the tile; the session marks it in
-# route_eco_apply.route_stopped), the session runs again without the repair,
-# and says so, so that the stage keeps the swaps and sign-off judges the
-# limits. Any other failure stops the stage.
+# run_eco_apply(block): the routed ECO's apply session (flow/eco_session.sh,
+# which runs the detailed route again in fresh sessions after DRT-1231); where
+# its route stops for good or leaves violations (route_eco.route_stopped), the
+# session runs again without the repair, and says so, so that the stage keeps
+# the swaps and sign-off judges the limits. Any other failure stops the stage.
 define run_eco_apply
 	@echo "$(1) route_eco_apply: log in $(BUILD_DIR)/$(1)/route_eco_apply.log"
-	@BLOCK=$(1) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/route_eco_apply.tcl > $(BUILD_DIR)/$(1)/route_eco_apply.log 2>&1 \
-	  || { test -f $(BUILD_DIR)/$(1)/route_eco_apply.route_stopped || { tail -20 $(BUILD_DIR)/$(1)/route_eco_apply.log; exit 1; }; \
-	       mv $(BUILD_DIR)/$(1)/route_eco_apply.log $(BUILD_DIR)/$(1)/route_eco_apply.stopped.log; \
-	       echo "$(1) route_eco_apply: the repair's detailed route stopped ($(BUILD_DIR)/$(1)/route_eco_apply.stopped.log); applied again without the repair"; \
-	       ROUTE_ECO_REPAIR=0 BLOCK=$(1) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) \
-	       $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/route_eco_apply.tcl > $(BUILD_DIR)/$(1)/route_eco_apply.log 2>&1 \
-	       || { tail -20 $(BUILD_DIR)/$(1)/route_eco_apply.log; exit 1; }; }
+	@export BLOCK=$(1) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) OPENROAD=$(OPENROAD); \
+	  flow/eco_session.sh $(BUILD_DIR)/$(1)/route_eco_apply.log route_eco_apply; status=$$?; \
+	  if [ $$status = 1 ]; then tail -20 $(BUILD_DIR)/$(1)/route_eco_apply.log; exit 1; fi; \
+	  if [ $$status = 2 ]; then \
+	    mv $(BUILD_DIR)/$(1)/route_eco_apply.log $(BUILD_DIR)/$(1)/route_eco_apply.stopped.log; \
+	    echo "$(1) route_eco_apply: the repair's detailed route stopped ($(BUILD_DIR)/$(1)/route_eco.route_stopped); applied again without the repair"; \
+	    ROUTE_ECO_REPAIR=0 $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/route_eco_apply.tcl > $(BUILD_DIR)/$(1)/route_eco_apply.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/$(1)/route_eco_apply.log; exit 1; }; \
+	  fi
+endef
+
+# run_eco_hold(block, mode): a routed hold session (route_hold.tcl) for one mode,
+# with the fresh-session retries of its detailed route (flow/eco_session.sh).
+# Where its route stops for good, the database stays as the session before it
+# left it, and the stage says so and goes on; sign-off judges the hold.
+define run_eco_hold
+	@echo "$(1) route_hold $(2): log in $(BUILD_DIR)/$(1)/route_hold_$(2).log"
+	@export BLOCK=$(1) MODE=$(2) OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) OPENROAD=$(OPENROAD); \
+	  flow/eco_session.sh $(BUILD_DIR)/$(1)/route_hold_$(2).log route_hold; status=$$?; \
+	  if [ $$status = 1 ]; then tail -20 $(BUILD_DIR)/$(1)/route_hold_$(2).log; exit 1; fi; \
+	  if [ $$status = 2 ]; then \
+	    echo "$(1) route_hold $(2): its detailed route stopped ($(BUILD_DIR)/$(1)/route_eco.route_stopped); the database keeps no hold buffers of this mode"; \
+	    mv $(BUILD_DIR)/$(1)/route_eco.route_stopped $(BUILD_DIR)/$(1)/route_hold_$(2).route_stopped; \
+	  fi
 endef
 
 define run_yosys

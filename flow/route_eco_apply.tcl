@@ -8,6 +8,32 @@ open_stage route_detail
 
 source flow/route_eco_lib.tcl
 
+set block [ord::get_db_block]
+# THRESHOLD SWAPS
+# The swaps chosen by the routed ECO sessions, the functional one's first and
+# then the shift-mode hold session's, on the routed database as the detailed
+# router left it, before the repair below, so that the repair sees the slew
+# that the swaps leave (the functional session swaps the drivers of nets near
+# the slew limit to faster flavours). With the swaps applied first, the ECO's
+# detailed route stopped with DRT-1231 on a scan flop's SE pin; with the swaps
+# after the repair, it stopped so too, on a register's D pin (second
+# 2026-12-22 build), so the swaps were not the cause.
+foreach file {route_eco.swaps route_eco_shift.swaps} {
+  set count 0
+  set stream [open $::env(OUT_DIR)/$file]
+  while {[gets $stream line] >= 0} {
+    # Split, not read as a list, which would drop the escapes of bus brackets.
+    lassign [split $line " "] name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+      error "route_eco: cannot swap $name to $master"
+    }
+    incr count
+  }
+  close $stream
+  puts "route_eco: $count swaps of $file applied"
+}
+
 # SLEW AND CAPACITANCE ON THE ROUTED WIRES
 # The repair at global route aims under the limits by the block's margin, yet
 # some routed nets still pass them: the routed tile had 24 pins over the slew
@@ -18,13 +44,11 @@ source flow/route_eco_lib.tcl
 # route_eco_repair. Only the nets of the cells that it
 # adds, resizes or moves lose their wires; the incremental global router and
 # the detailed router route those again, and every other net keeps its wires.
-set block [ord::get_db_block]
 set placed [placed_cells]
-# A route of the repair that stops or leaves violations is marked in this file,
-# so that make runs the session again without the repair only then, and not
-# on any other error; a mark of an earlier run goes first.
-set stopped $::env(OUT_DIR)/route_eco_apply.route_stopped
-file delete -force $stopped
+# A route of the repair that stops or leaves violations is marked
+# (eco_route_failed), so that make runs the session again without the repair
+# only then, and not on any other error; marks of an earlier run go first.
+file delete -force $::env(OUT_DIR)/route_eco.route_stopped $::env(OUT_DIR)/route_eco_retry.next
 set repair [block_setting route_eco_repair 0]
 # ROUTE_ECO_REPAIR=0: the session again without the repair, after a run whose
 # detailed route stopped (route.mk, top.mk); the swaps alone are applied.
@@ -108,44 +132,11 @@ if {$repair} {
     }
     legalise_changed $placed
   }
-  # A route that stops or leaves violations is marked (stopped, above).
-  if {[catch {route_changed $placed $::env(OUT_DIR)/route_eco.drc.rpt $::env(OUT_DIR)/route_eco_apply.log} count]} {
-    set stream [open $stopped w]
-    puts $stream $count
-    close $stream
-    error $count
+  # A route that stops is saved for a fresh session or marked (eco_route_failed).
+  if {[catch {route_changed $placed $::env(OUT_DIR)/route_eco.drc.rpt $::env(OUT_DIR)/route_eco_apply.log} count options]} {
+    eco_route_failed route_eco $count $options
   }
   puts "route_eco: $count nets routed again after the slew repair"
-}
-
-# THRESHOLD SWAPS
-# The swaps chosen by the routed ECO sessions, the functional one's first and
-# then the shift-mode hold session's, on the routed database as the detailed
-# router left it, after the repair and its routing above. With the swaps
-# applied first, the ECO's detailed route stopped each time with DRT-1231 on
-# the same scan flop's SE pin, whatever nets it routed again. With the swaps
-# after the repair, it stopped so again, in its third pass, on a register's D
-# pin (second 2026-12-22 build), so the swaps were not the cause. A cell that
-# the repair resized keeps its new size.
-foreach file {route_eco.swaps route_eco_shift.swaps} {
-  set count 0
-  set stream [open $::env(OUT_DIR)/$file]
-  while {[gets $stream line] >= 0} {
-    # Split, not read as a list, which would drop the escapes of bus brackets.
-    lassign [split $line " "] name master
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [dict exists $placed $name] &&
-        [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-      puts "route_eco: $name keeps the repair's [[$inst getMaster] getName], not $master"
-      continue
-    }
-    if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
-      error "route_eco: cannot swap $name to $master"
-    }
-    incr count
-  }
-  close $stream
-  puts "route_eco: $count swaps of $file applied"
 }
 
 save_stage route_eco

@@ -137,17 +137,8 @@ proc eco_routing_settings {} {
 }
 
 # The wires of the changed nets taken off, the incremental global route ended
-# and the changed nets routed in detail on every signal layer. Returns the count
-# of nets routed again.
-#
-# The detailed router can stop with DRT-1231 (a pin without an access point)
-# on a net that the ECO did not touch: on the rebuilt tile it stopped so on the
-# same scan flop's SE pin (its scan enable net of 58 pins) with nine slew
-# buffers elsewhere, with 285 hold buffers, and with the nets of every cell
-# within 1 um of a new one routed again. Tcl sees only the message's code, so
-# the pin's name is read from the session's log (log, the file that make
-# writes the session's output to); that pin's net loses its wires too, keeps
-# its global-route guides, and the route runs again, up to three times.
+# and the changed nets routed in detail on every signal layer
+# (route_detail_eco). Returns the count of nets routed again.
 proc route_changed {placed report log} {
   set touched [changed_nets $placed]
   foreach net [dict values $touched] {
@@ -161,43 +152,78 @@ proc route_changed {placed report log} {
   if {[dict size $touched] == 0} {
     return 0
   }
-  set routed [dict size $touched]
-  for {set attempt 1} {1} {incr attempt} {
-    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
-      # A retry in the same session has ended with hundreds of violations
-      # (866 after its first pass on the second 2026-12-22 build): a route
-      # that leaves any is refused, so that the apply stage falls back.
-      set stream [open $report]
-      set left [regexp -all -line {^violation type:} [read $stream]]
-      close $stream
-      if {$left > 0} {
-        error "route_eco: the detailed route left $left violations ($report)"
-      }
-      return $routed
+  route_detail_eco $report $log
+  return [dict size $touched]
+}
+
+# The detailed route of an ECO: every net without wires is routed along its
+# guides, which the database keeps.
+#
+# The detailed router can stop with DRT-1231 (a pin without an access point)
+# on a net that the ECO did not touch: on the rebuilt tile it stopped so on the
+# same scan flop's SE pin (its scan enable net of 58 pins) with nine slew
+# buffers elsewhere, with 285 hold buffers, and with the nets of every cell
+# within 1 um of a new one routed again; on the second 2026-12-22 build on a
+# register's D pin. A retry in the same session ended with 866 violations after
+# its first pass. So the pin's net loses its wires too, and the error says
+# ROUTE_ECO RETRY: the caller saves the database (save_for_retry) and a fresh
+# session routes it again (route_eco_retry.tcl, run by flow/eco_session.sh).
+# Tcl sees only the message's code, so the pin's name is read from the
+# session's log (log, the file that make writes the session's output to).
+# A route that ends with any violation is refused with ROUTE_ECO STOPPED.
+proc route_detail_eco {report log} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
+  if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+    set stream [open $report]
+    set left [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    if {$left > 0} {
+      return -code error -errorcode {ROUTE_ECO STOPPED} \
+        "route_eco: the detailed route left $left violations ($report)"
     }
-    set pin_name ""
-    if {[string match *DRT-1231* $message] && [file exists $log]} {
-      set stream [open $log]
-      foreach line [split [read $stream] "\n"] {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-      }
-      close $stream
-    }
-    if {$attempt == 3 || $pin_name eq ""} {
-      error $message
-    }
-    set iterm [[ord::get_db_block] findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "$message: no net on $pin_name"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr routed
-    puts "route_eco: [$net getName] routed again, since $pin_name had no access point"
+    return
   }
+  set pin_name ""
+  if {[string match *DRT-1231* $message] && [file exists $log]} {
+    set stream [open $log]
+    foreach line [split [read $stream] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $stream
+  }
+  if {$pin_name eq ""} {
+    return -code error -errorcode {ROUTE_ECO STOPPED} $message
+  }
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return -code error -errorcode {ROUTE_ECO STOPPED} "$message: no net on $pin_name"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "route_eco: [$net getName] loses its wires, since $pin_name had no access point"
+  return -code error -errorcode {ROUTE_ECO RETRY} "route_eco: DRT-1231 on $pin_name, to be routed again in a fresh session"
+}
+
+# After ROUTE_ECO RETRY: the database as it stands goes to route_eco_retry.odb
+# and the stage that the route completes (stage) to route_eco_retry.next, which
+# route_eco_retry.tcl reads. After ROUTE_ECO STOPPED: the message goes to
+# route_eco.route_stopped. Any other error is left as it is. Then the error
+# goes on.
+proc eco_route_failed {stage message options} {
+  set code [dict get $options -errorcode]
+  if {$code eq {ROUTE_ECO RETRY}} {
+    save_stage route_eco_retry
+    set stream [open $::env(OUT_DIR)/route_eco_retry.next w]
+    puts $stream $stage
+    close $stream
+  } elseif {$code eq {ROUTE_ECO STOPPED}} {
+    set stream [open $::env(OUT_DIR)/route_eco.route_stopped w]
+    puts $stream $message
+    close $stream
+  }
+  return -options $options $message
 }
 
 # Each placed cell's master, location and orientation, by name, for

@@ -70,27 +70,15 @@ global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_glob
 global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt
 
-# A SECOND REPAIR ON THE COMPLETE ROUTES
-# On the complete routes the tile read setup -12.9 ps (the input adj_req_ready
-# into the expander's request register) and hold -4.3 ps at FF, and after
-# detailed routing -27.5 and -8.8 ps, which the routed swaps took only to
-# -10.7 and -1.7 ps. Unless the block's setup sets route_second_repair to 0, setup
-# and hold are repaired once more from the complete routes, with the same
-# margins, and every net is routed again.
-if {[block_setting route_second_repair 1] && $::env(ROUTE_FROM) ne "place_detail"} {
-  estimate_parasitics -global_routing
-  report_stage route_global_complete
-  global_route -start_incremental
-  repair_setup [block_setting route_setup_margin 0]
-  repair_timing -hold -hold_margin [block_setting route_hold_margin 4]
-  legalise
-  repair_timing -setup -setup_margin [block_setting route_setup_margin 0] -max_passes 10 \
-    -repair_tns 100 -skip_buffer_removal
-  legalise
-  global_route -end_incremental -allow_congestion
-  global_route -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt
-}
+# NO SECOND REPAIR
+# A second repair of setup and hold on the complete routes, followed by another
+# full route, was tried on the second 2026-12-22 build: the tile's setup went
+# from +13.2 ps after the first repair to -48.9 ps after the second route
+# (the push0_q registers into the neighbour queue's entries), and -84.2 ps after
+# detailed routing (runs/2026-12-22-global-route-complete.rst). Each full route
+# moves nets that the repair did not touch, so the repair's figures do not carry
+# into it. The first repair stands alone; the routed ECO mends what routing
+# moves.
 global_connect
 write_guides $::env(OUT_DIR)/route_global.guide
 

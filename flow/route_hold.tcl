@@ -32,6 +32,10 @@ repair_timing -hold -hold_margin [block_setting routed_hold_margin 7]
 legalise_changed $placed
 estimate_changed_nets $placed
 report_stage route_hold_$mode
-set count [route_changed $placed $out/route_hold_$mode.drc.rpt $out/route_hold_$mode.log]
+# A route that stops is saved for a fresh session or marked (eco_route_failed).
+file delete -force $out/route_eco.route_stopped $out/route_eco_retry.next
+if {[catch {route_changed $placed $out/route_hold_$mode.drc.rpt $out/route_hold_$mode.log} count options]} {
+  eco_route_failed route_eco $count $options
+}
 puts "route_hold: $mode, $count nets routed again"
 save_stage route_eco

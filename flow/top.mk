@@ -83,7 +83,7 @@ $(TOP_DIR)/route_detail.odb: $(TOP_DIR)/route_detail.key $(TOP_DIR)/route_global
 # From here on the routed tile's views; its abstract must be the one the top was
 # routed on.
 $(TOP_DIR)/route_eco.key: $(TOP_DIR)/route_detail.key $(TILE_VIEW_FILES) FORCE
-	$(call stage_key,$< $(TILE_VIEW_FILES) flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_hold_extract.tcl flow/route_hold.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+	$(call stage_key,$< $(TILE_VIEW_FILES) flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/route_hold_extract.tcl flow/route_hold.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
 $(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_detail.odb
 	@cmp $(TILE_EARLY_DIR)/gse_tile.lef $(TILE_DIR)/gse_tile.lef \
 	  || { echo "the routed tile's abstract differs from the early one the top was routed on"; exit 1; }
@@ -91,11 +91,11 @@ $(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_detail.odb
 	$(call run_openroad,lakeshore_gse,route_eco_shift)
 	$(call run_eco_apply,lakeshore_gse)
 	$(call run_openroad_mode,lakeshore_gse,route_hold_extract,func)
-	$(call run_openroad_mode,lakeshore_gse,route_hold,func)
+	$(call run_eco_hold,lakeshore_gse,func)
 	$(call run_openroad_mode,lakeshore_gse,route_hold_extract,capture)
-	$(call run_openroad_mode,lakeshore_gse,route_hold,capture)
+	$(call run_eco_hold,lakeshore_gse,capture)
 	$(call run_openroad_mode,lakeshore_gse,route_hold_extract,shift)
-	$(call run_openroad_mode,lakeshore_gse,route_hold,shift)
+	$(call run_eco_hold,lakeshore_gse,shift)
 
 $(TOP_DIR)/final.key: $(TOP_DIR)/route_eco.key FORCE
 	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
