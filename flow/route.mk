@@ -23,25 +23,21 @@ $(TILE_DIR)/route_detail.odb: $(TILE_DIR)/route_detail.key $(TILE_DIR)/route_glo
 
 # ROUTED ECO
 # The last setup, slew and hold misses, mended by threshold swaps on the
-# extracted routed wires, which need no new routing; then slew repair with new
-# routing of the nets it changes (route_eco_apply.tcl), and hold buffers on the
-# extracted wires of the functional mode, where its hold is within the block's
-# margin (route_hold_extract.tcl, route_hold.tcl); the top runs the hold
-# sessions for every mode (top.mk). On the rebuilt tile the functional mode's
-# 285 hold buffers left 1,134 violations after the ECO's detailed route, whose
-# first pass had stopped with DRT-1231 and whose second ran in the same
-# session; such a route now runs again in a fresh session (flow/eco_session.sh),
-# and where it still stops, the database keeps the swaps alone. The tile's
-# functional hold repair also sees its scan steps into SI pins, which
-# sign-off times in every mode.
+# extracted routed wires, which need no new routing; then, in the apply
+# session (route_eco_apply.tcl), slew repair and the functional mode's hold
+# buffers on the extracted wires, with the tile's own settings
+# (flow/gse_tile/route_eco.tcl): a new detailed route of the whole tile along
+# its guides, since the incremental one stopped with DRT-1231 on pins the ECO
+# had not touched, in the session and in fresh ones. A route that still stops
+# runs again in fresh sessions (flow/eco_session.sh), and where it stops for
+# good, the database keeps the swaps alone. The top runs the routed hold
+# sessions for every mode after its apply session (top.mk).
 $(TILE_DIR)/route_eco.key: $(TILE_DIR)/route_detail.key FORCE
-	$(call stage_key,$< flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/route_hold_extract.tcl flow/route_hold.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*),routed hold: func)
+	$(call stage_key,$< flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/gse_tile/route_eco.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*),routed hold: in the apply session)
 $(TILE_DIR)/route_eco.odb: $(TILE_DIR)/route_eco.key $(TILE_DIR)/route_detail.odb
 	$(call run_openroad,gse_tile,route_eco)
 	$(call run_openroad,gse_tile,route_eco_shift)
 	$(call run_eco_apply,gse_tile)
-	$(call run_openroad_mode,gse_tile,route_hold_extract,func)
-	$(call run_eco_hold,gse_tile,func)
 
 $(TILE_DIR)/final.key: $(TILE_DIR)/route_eco.key FORCE
 	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))

@@ -7,6 +7,10 @@ load_kit {SS FF}
 open_stage route_detail
 
 source flow/route_eco_lib.tcl
+# The block's own settings for the routed ECO, where it has them.
+if {[file exists flow/$::env(BLOCK)/route_eco.tcl]} {
+  source flow/$::env(BLOCK)/route_eco.tcl
+}
 
 set block [ord::get_db_block]
 # THRESHOLD SWAPS
@@ -83,7 +87,23 @@ if {$repair} {
   set over [drivers_over_limits]
   set_max_transition 320 [current_design]
   puts "route_eco: [dict size $over] drivers within $trigger% of the slew limit or over the capacitance limit on the extracted wires, at SS or FF"
-  if {[dict size $over] == 0} {
+  set slew_repair [expr {[dict size $over] > 0}]
+
+  # HOLD
+  # Where the block's setup sets route_eco_hold_repair, hold in the functional
+  # mode is repaired here too, with buffers, up to the block's
+  # routed_hold_margin (ps) at SS and FF, after the threshold swaps above:
+  # sign-off reads the tile's hold 2 to 3 ps under the flow's figure and flat
+  # timing a block's own hold 4 to 6 ps under the block's, and the swaps alone
+  # left -0.6 ps in the flow's view on the second 2026-12-22 build.
+  set hold_margin [block_setting routed_hold_margin 7]
+  set hold_repair 0
+  if {[block_setting route_eco_hold_repair 0]} {
+    set hold [sta::worst_slack_cmd min]
+    puts "route_eco: worst hold [sta::format_time $hold 1] ps at SS and FF after the swaps, margin $hold_margin ps"
+    set hold_repair [expr {$hold < $hold_margin * 1e-12}]
+  }
+  if {!$slew_repair && !$hold_repair} {
     set repair 0
   }
 }
@@ -102,8 +122,10 @@ if {$repair} {
   # The layers and the capacity held back as at global route (eco_routing_settings).
   eco_routing_settings
   global_route -start_incremental
-  repair_design -slew_margin $margin -cap_margin $margin
-  legalise_changed $placed
+  if {$slew_repair} {
+    repair_design -slew_margin $margin -cap_margin $margin
+    legalise_changed $placed
+  }
 
   # NETS THAT THE DESIGN REPAIR PASSES OVER
   # repair_design skips a net whose driver is constant under the mode's case
@@ -117,7 +139,7 @@ if {$repair} {
   # its own with repeaters at most max_wire_length apart, a driver whose own
   # pin is over also one size up, and the new cells are legalised again.
   set max_length [sta::distance_ui_sta [block_setting max_wire_length 0]]
-  for {set round 1} {1} {incr round} {
+  for {set round 1} {$slew_repair} {incr round} {
     estimate_changed_nets $placed
     set drivers [drivers_over_limits]
     puts "route_eco: [dict size $drivers] drivers over the slew or capacitance limit after round $round"
@@ -132,11 +154,31 @@ if {$repair} {
     }
     legalise_changed $placed
   }
+  if {$hold_repair} {
+    estimate_changed_nets $placed
+    repair_timing -hold -hold_margin $hold_margin
+    legalise_changed $placed
+    estimate_changed_nets $placed
+    puts "route_eco: hold after the repair [sta::format_time [sta::worst_slack_cmd min] 1] ps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps on the extracted wires and the changed nets' estimates"
+  }
+
+  # NEW ROUTING
+  # The block's route_eco_reroute: changed, the changed nets alone lose their
+  # wires and are routed again (route_changed); all, every signal net loses its
+  # wires and the detailed router routes the block again along its guides
+  # (route_all), since on the tile the incremental detailed route stopped with
+  # DRT-1231 on pins that the ECO had not touched, in the session and again in
+  # fresh sessions (a scan flop's SE pin each time, a new one in each session).
   # A route that stops is saved for a fresh session or marked (eco_route_failed).
-  if {[catch {route_changed $placed $::env(OUT_DIR)/route_eco.drc.rpt $::env(OUT_DIR)/route_eco_apply.log} count options]} {
+  if {[block_setting route_eco_reroute changed] eq "all"} {
+    set command [list route_all $::env(OUT_DIR)/route_eco.drc.rpt $::env(OUT_DIR)/route_eco_apply.log]
+  } else {
+    set command [list route_changed $placed $::env(OUT_DIR)/route_eco.drc.rpt $::env(OUT_DIR)/route_eco_apply.log]
+  }
+  if {[catch $command count options]} {
     eco_route_failed route_eco $count $options
   }
-  puts "route_eco: $count nets routed again after the slew repair"
+  puts "route_eco: $count nets routed again after the repair"
 }
 
 save_stage route_eco

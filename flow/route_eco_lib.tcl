@@ -156,6 +156,27 @@ proc route_changed {placed report log} {
   return [dict size $touched]
 }
 
+# Every signal net's wires taken off, the incremental global route ended and
+# the block routed in detail again along the guides that the database keeps.
+# Returns the count of nets routed.
+proc route_all {report log} {
+  global_route -end_incremental
+  global_connect
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  route_detail_eco $report $log
+  return $count
+}
+
 # The detailed route of an ECO: every net without wires is routed along its
 # guides, which the database keeps.
 #
@@ -173,7 +194,7 @@ proc route_changed {placed report log} {
 # A route that ends with any violation is refused with ROUTE_ECO STOPPED.
 proc route_detail_eco {report log} {
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
-  if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1} message]} {
     set stream [open $report]
     set left [regexp -all -line {^violation type:} [read $stream]]
     close $stream
