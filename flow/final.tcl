@@ -2,7 +2,13 @@ source flow/lib/kit.tcl
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
 load_kit {SS FF}
-open_stage route_eco
+# The stage before this one: the block's FINAL_FROM (the tile's route_late),
+# else the routed ECO's.
+if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
+  open_stage $::env(FINAL_FROM)
+} else {
+  open_stage route_eco
+}
 
 # FILL
 # Fillers of every threshold flavour, since each row takes its own implant, and

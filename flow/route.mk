@@ -39,9 +39,20 @@ $(TILE_DIR)/route_eco.odb: $(TILE_DIR)/route_eco.key $(TILE_DIR)/route_detail.od
 	$(call run_openroad,gse_tile,route_eco_shift)
 	$(call run_eco_apply,gse_tile)
 
-$(TILE_DIR)/final.key: $(TILE_DIR)/route_eco.key FORCE
-	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
-$(TILE_DIR)/final.odb: $(TILE_DIR)/final.key $(TILE_DIR)/route_eco.odb
+# SETUP SWAPS AFTER THE ROUTED ECO
+# The apply session routes the tile again after its hold buffers, which move
+# setup (route_late.tcl): setup swaps on the new extracted wires, applied in a
+# session of their own (route_late_apply.tcl), which saves route_late.
+$(TILE_DIR)/route_late.key: $(TILE_DIR)/route_eco.key FORCE
+	$(call stage_key,$< flow/route_late.tcl flow/route_late_apply.tcl flow/swaps.tcl flow/gse_tile/route_eco.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
+$(TILE_DIR)/route_late.odb: $(TILE_DIR)/route_late.key $(TILE_DIR)/route_eco.odb
+	$(call run_openroad,gse_tile,route_late)
+	$(call run_openroad,gse_tile,route_late_apply)
+
+$(TILE_DIR)/final.key: $(TILE_DIR)/route_late.key FORCE
+	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*),FINAL_FROM=route_late)
+$(TILE_DIR)/final.odb: export FINAL_FROM = route_late
+$(TILE_DIR)/final.odb: $(TILE_DIR)/final.key $(TILE_DIR)/route_late.odb
 	$(call run_openroad,gse_tile,final)
 
 # GDS
@@ -61,8 +72,9 @@ endef
 $(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb scripts/def_to_gds.py
 	$(call def_to_gds,gse_tile,,)
 
-.PHONY: tile-route tile-route-eco tile-final tile-gds
+.PHONY: tile-route tile-route-eco tile-route-late tile-final tile-gds
 tile-route: $(TILE_DIR)/route_detail.odb
 tile-route-eco: $(TILE_DIR)/route_eco.odb
+tile-route-late: $(TILE_DIR)/route_late.odb
 tile-final: $(TILE_DIR)/final.odb
 tile-gds: $(TILE_DIR)/final.gds
