@@ -164,3 +164,44 @@ command = "make scan-shift-tile SCAN_TILE_DB=build/gse_tile/place_detail.odb SCA
 says = "SCAN SHIFT FAIL"
 needs = ["build/gse_tile/synth.v", "build/gse_tile/place_detail.odb"]
 release = true
+
+# COMMITTED HAND-OFF VIEWS
+# The small views of the tile's hand-off (the abstract, the timing model of
+# each corner, the SDC of each mode, the scan chain table and the spine pin
+# order), copied by `make handoff-views-tile` from build/gse_tile/handoff into
+# views/gse_tile, held equal to the ones that `make handoff-tile` builds.
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.lef"
+built = "build/gse_tile/handoff/gse_tile.lef"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile_SS.lib"
+built = "build/gse_tile/handoff/gse_tile_SS.lib"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile_FF.lib"
+built = "build/gse_tile/handoff/gse_tile_FF.lib"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile_TT.lib"
+built = "build/gse_tile/handoff/gse_tile_TT.lib"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.func.sdc"
+built = "build/gse_tile/handoff/gse_tile.func.sdc"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.capture.sdc"
+built = "build/gse_tile/handoff/gse_tile.capture.sdc"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.shift.sdc"
+built = "build/gse_tile/handoff/gse_tile.shift.sdc"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.scan_chains.csv"
+built = "build/gse_tile/handoff/gse_tile.scan_chains.csv"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.pin_order.csv"
+built = "build/gse_tile/handoff/gse_tile.pin_order.csv"
