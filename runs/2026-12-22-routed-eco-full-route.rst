@@ -1,0 +1,116 @@
+The tile's routed ECO with a new detailed route, and no second repair
+=====================================================================
+
+The tile was built again from its global route in the third session of
+2026-12-22 (commits c2a4e4c to 093bbfb, 8 threads), on the second 2026-12-22
+build's synthesis, placement and tree, which the changes below do not touch.
+Records and pending rows call it "the third 2026-12-22 build". Figures are
+from the stage logs and reports under ``build/gse_tile`` (not committed), from
+scratch sessions on copies of the second build's databases under
+``build/probe`` (not committed), and from the tile's whole sign-off runs named
+at the end.
+
+No second repair at global route
+--------------------------------
+
+The second build repaired setup and hold a second time on complete routes and
+routed every net again; setup went from +13.2 ps to -48.9 ps, and -84.2 ps after
+detailed routing (runs/2026-12-22-global-route-complete.rst). That second repair
+is gone from ``flow/route_global.tcl``: the first repair is followed by the full
+route alone. The stage's figures are those of the second build before its
+second repair, as the stage is deterministic with its thread count pinned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's view, SS and FF)
+     - setup WNS
+     - hold WNS at FF
+   * - global route, before the repair
+     - -42.8 ps
+     - -9.4 ps
+   * - global route, after the repair and the full route
+     - +13.2 ps
+     - -7.6 ps
+   * - detailed route (0 violations after eight passes, 1 h 6 min)
+     - -2.6 ps
+     - -8.0 ps
+   * - after the functional threshold swaps
+     - +6.4 ps
+     - -8.0 ps (the hold pass was undone: it took setup under zero)
+   * - after the shift-mode swaps (1,362 cells slower)
+     - +6.4 ps
+     - -0.8 ps
+   * - after the routed ECO's repair, estimates on the changed nets
+     - -9.2 ps
+     - +8.0 ps
+   * - after the ECO's new detailed route (extracted)
+     - +0.8 ps
+     - +5.2 ps
+   * - after the late setup swaps (13 cells), the final database
+     - +9.6 ps
+     - +5.2 ps
+
+The detailed route went 15,310, 3,412, 2,911, 192, 23, 15, 7 and 0 violations
+after its passes; the second build's, from the twice-repaired global route,
+had read -84.2 ps of setup after it.
+
+DRT-1231 in the routed ECO's detailed route
+-------------------------------------------
+
+The routed ECO's incremental detailed route had stopped with DRT-1231 (a pin
+without an access point) on pins that the ECO did not touch, on both earlier
+2026-12-22 builds. A copy of the second build's routed database, its swaps and
+its extraction was run through the apply stage again, with a retry of the
+route in a fresh session (``flow/eco_session.sh``, ``flow/route_eco_retry.tcl``:
+the stopped pin's net loses its wires, the database is saved, and a new
+session routes every unrouted net along the guides that the database keeps):
+
+- the apply session (15 slew buffers) stopped as before, at 40% of the first
+  pass, on ``u_visited_filter/bits[463]``'s SE pin (a net of the scan enable's
+  buffer tree);
+- the fresh session passed that point and stopped at 90% of its first pass on
+  another SE pin, ``u_expander/decide_vertex1[22]``. Neither flop nor any of
+  their neighbours had been swapped or moved; the router's pin access had
+  found access points for every pin (``#stdCellPinNoAp = 0``) before each
+  route. The first pass of each of these incremental routes reported hundreds
+  of violations across the tile (440 to 907), so the router was routing far
+  more than the changed nets. The cause inside the router was not found.
+
+A fresh-session retry therefore does not converge on this tile: each session
+meets a new pin. The tile's routed ECO now takes the other way that the
+sign-off notes name: every signal net loses its wires, the guides stay, and the
+router routes the whole tile again (``route_eco_reroute all`` in
+``flow/gse_tile/route_eco.tcl``). The same copy of the second build passed its
+first pass that way without DRT-1231 (16,232 violations after it; the session
+was then stopped to free the machine). On this build the apply session's new
+route ended clean: 15,669, 3,310, 3,070, 236, 16 and 0 violations, about 55
+minutes on 8 threads, with no DRT-1231. The fresh-session retry stays in the
+flow for the top, whose routed hold sessions use the incremental route.
+
+Hold buffers and setup swaps on the routed wires
+------------------------------------------------
+
+Since the ECO now routes the tile again anyway, the apply session also
+repairs the functional mode's hold with buffers, up to 8 ps at SS and FF on
+the flow's extraction (``route_eco_hold_repair``, ``routed_hold_margin``), before
+the route: 47 hold buffers, and 6 slew buffers for the 4 drivers within 5% of
+the slew limit. The functional mode times the tile's scan steps into SI pins
+too, which were the worst hold paths at global route. The hold buffers took
+setup to -9.2 ps on the estimates of the changed nets; extracted after the new
+route it read +0.8 ps. A new stage, ``route_late`` (``flow/route_late.tcl``,
+``flow/route_late_apply.tcl``), extracts the new wires and gives faster
+flavours to the combinational cells of the paths within 5 ps of missing setup
+at SS (registers and hold buffers keep theirs, so that no scan step loses hold
+in shift mode, which the stage does not time), and undoes a pass that takes
+hold under the margin: 13 cells, setup +9.6 ps, hold +5.2 ps at FF.
+
+Not run or not read
+-------------------
+
+- The incremental route's DRT-1231 was not traced into the router; the
+  fresh-session retry was seen to stop again once, on the copy of the second
+  build, and not three times.
+- The full route moves every wire, so the routed ECO's threshold swaps were
+  chosen on wires that no longer exist; the late swaps and sign-off read the
+  new ones. Shift-mode hold after the new route is read by sign-off only.
