@@ -120,27 +120,30 @@ measured yet. The top's rows below are therefore those of the earlier tree.
      -
 
 The flat shift-mode rows were not measured in that run, because the clock report read them from
-a folder that the flat timing's shift sessions had not written. For reference, the tile alone,
-counted from its own pins on the routed tile of the same record:
+a folder that the flat timing's shift sessions had not written. For reference, the signed-off
+tile alone (the third 2026-12-22 build, run record *The tile's routed ECO with a new detailed
+route, and no second repair*): the insertion from each clock pin to the tile's registers, as its
+routed timing models give it (``make tile-latency``, shortest to longest, and the middle that the
+top balances to):
 
-.. list-table:: Tile clocks from the tile's pins
+.. list-table:: Tile clocks from the tile's pins, signed-off tile
    :header-rows: 1
 
    * - tile pin
-     - insertion SS / FF
-     - spread SS / FF
+     - SS: shortest, longest, middle
+     - FF: shortest, longest, middle
    * - ``core_clk``
-     - 311 / 178 ps
-     - 60 / 43 ps
+     - 228.6, 326.5, 277.5 ps
+     - 134.7, 208.6, 171.6 ps
    * - ``ring_clk``
-     - 100 / 58 ps
-     - 11 / 8 ps
+     - 81.3, 99.8, 90.5 ps
+     - 48.2, 60.0, 54.1 ps
    * - ``scan_clk`` (shift mode)
-     - 424 / 243 ps
-     - 219 / 130 ps
+     - 185.1, 426.8, 305.9 ps
+     - 111.7, 265.8, 188.8 ps
 
-The newest tile figure is from its tree stage with spare cells, on placement estimates, not
-routed: ``core_clk`` from 267.3 to 383.9 ps at SS (run record *Spare cells in both levels*).
+The tile's early views, on which the top is placed and given its tree, give the same middles
+within 3.0 ps for ``core_clk``, 0.6 ps for ``ring_clk`` and 7.2 ps for ``scan_clk``.
 
 What the chip's tree must meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,12 +422,12 @@ figures.
      - figure
      - from
    * - tile, functional
-     - VDD 0.20%, VSS 0.213% (1.49 mV)
-     - the rebuilt tile's whole sign-off run, run record *The top's whole sign-off runs, false data
-       paths in shift mode, a floating rail*
+     - VDD 0.210%, VSS 0.259% (1.81 mV); 0.323% at 1.25 times the power
+     - the signed-off tile's whole sign-off run (``-D load=func``, commit 9668222), run record
+       *The tile's routed ECO with a new detailed route, and no second repair*; ``make ir-report-tile``
    * - tile, shift
-     - VDD 0.040%, VSS 0.045%
-     - the same
+     - VDD 0.041%, VSS 0.038%; 0.051% at 1.25 times the power
+     - the same, ``-D load=shift``
    * - top, functional
      - VSS 19.94% (140 mV), VDD 5.96% (41.7 mV)
      - the top's whole sign-off run of that record, on a floorplan since changed
@@ -461,9 +464,9 @@ Power is at TT, from sign-off's power check on the activity of those runs.
      - shift load
      - from
    * - tile
-     - 18.3 mW
+     - 18.58 mW
      - 5.84 mW
-     - the rebuilt tile's whole sign-off runs, run record *The top's whole sign-off runs*
+     - the signed-off tile's whole sign-off runs (commit 9668222)
    * - top's own cells
      - 34.9 mW
      - 12.8 mW
@@ -567,7 +570,8 @@ a cycle, so fewer than 2 a cycle can be dropped.
 Known limitations
 -----------------
 
-- The cluster is not signed off. The open items below are the misses of the last recorded runs.
+- The cluster is not signed off: the tile is (both loads, commit 9668222), the top is not. The
+  open items below are the misses of the last recorded runs.
 - A dropped walk step is lost for good. The ring counters show how many, not which.
 - ``core_rst_n`` resets the bank array's and the controller's link logic with the cluster, so a
   core reset of the cluster alone, without them, is outside the interface.
@@ -611,7 +615,8 @@ been added since.
        which need repeaters and new routing
    * - ``lakeshore_gse:levels``
      - the top's recorded run read a tile GDS written after the tile's recorded runs, so no tile
-       run judged it; the rebuilt tile passes, but the top has not been rebuilt on it
+       run judged it; the tile of the third 2026-12-22 build is signed off, and the top has not
+       been built on it
    * - ``flat-timing``
      - setup -416.8 ps at SS (func), hold -104.7 ps at FF (func) and -175.9 ps at FF in shift; 15
        drivers without parasitics and 5,470 with some loads without
@@ -624,6 +629,20 @@ been added since.
    * - ``lakeshore_gse-func:ir``
      - VSS 19.94% on the same rail; VDD 5.96% in the south strip, for which the grid and bump
        array have changed (estimate 1.64%), not yet rebuilt
+   * - ``route-hold``
+     - the routed hold sessions route their changed nets incrementally, and on the tile that route
+       stopped with DRT-1231 on pins the ECO had not touched, in fresh sessions too; the tile
+       routes itself again in full after its routed ECO instead, which the top's three-hour route
+       does not allow; untried at the top
+   * - ``early-views``
+     - the routed tile's insertion is within 3.0 ps of the early views' for ``core_clk`` and 7.2 ps
+       for ``scan_clk``; the top routed on them has not been timed with the routed tile's views
+   * - ``release-runtime``
+     - the top's whole sign-off run took 4 h 54 min, about an hour a mode in its exception audits;
+       the release run from an empty folder is estimated over 6 hours, not yet measured
+   * - ``tile-hold-margin``
+     - the signed-off tile's shift-mode hold at FF is +3.1 ps (a scan input into its chain's first
+       flop) against the 5 ps that flat timing needs; func and capture have +5.8 ps
 
 The project's README, section Closed and open, lists what else is open: the top's rebuild with the changes of the last records, the
 four surviving mutants of other draws, the probabilistic core-reset status check, and the status

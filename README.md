@@ -8,64 +8,60 @@ sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 
 ![The routed top: eight tiles in two rows facing the spine, with the top's own wires on M2 to M7; M7 (olive) carries the bank links over the lower row and the query beats over the spine's centre](runs/top-routed.png)
 
-The design is not signed off. In the second session of 2026-12-22 both levels were rebuilt from an
-empty build folder (a new machine) with the flow of commit a7b58b2 (the tile) and 7a1c369 (the
-top, to detailed routing): the global route stages now route every net again after their
-repair, since the incremental route had left over a thousand pins unrouted and its timing
-figures were not those of complete routes; the tile's early views estimate its clock wires as
-its tree stage does; the tile's request register is clocked later, for its input path; and the
-routed ECO pads the cells it changes and falls back to its swaps where its detailed route stops.
-The tile's whole sign-off runs on this build (commit 1b9624d, both loads) read SIGNOFF FAIL:
-25 checks pass, slack fails (output setup -9.7 ps at SS on `vec_ready`, hold -0.16 ps at FF in
-every mode) and electrical is open (121 pins over the slew limit, worst 533.7 ps), since its
-global route's second repair and full route read -48.9 ps where the first had left +13.2 ps, and
-its routed repair's detailed route stopped with DRT-1231, so the final database has the routed
-swaps alone. This tile is worse than the build before it, whose sign-off failed electrical alone
-(14 pins at 333 ps) with setup +8.1 ps and hold +3.1 ps; both are recorded. On complete routes the top's global route reads setup -39.5 ps (the earlier +2.8 ps
-was read on incomplete routes), its tree spreads the top's registers 67.6 ps at SS with every port
-register within 41.7 ps of the mean, and its detailed route went from 48,976 violations after its first pass to 1,932 after its
-eleventh in 3 h 15 min, when it was stopped unfinished. The top's routed ECO, its
-sign-off runs and its drop were not run on this build, so the top's sign-off figures below are
-still those of the recorded build (runs/2026-12-21-top-whole-signoff.rst). RTL is frozen at
-commit 462e634.
+The tile (`gse_tile`) is signed off; the top (`lakeshore_gse`) is not. In the third session of
+2026-12-22 the tile was built again from its global route (flow of commit 093bbfb, on the
+second 2026-12-22 build's synthesis, placement and tree): its global route no longer repairs a
+second time, and its routed ECO repairs slew and the functional mode's hold with buffers and then
+routes the whole tile again along its guides, since the incremental detailed route kept stopping
+with DRT-1231 on pins the ECO had not touched (runs/2026-12-22-routed-eco-full-route.rst). The
+tile's whole sign-off runs on this build (commit 9668222, `-D load=func` and `-D load=shift`,
+`--record`) read SIGNOFF PASS: setup +9.6 ps at SS, hold +5.8 ps at FF in func and capture and
++3.1 ps in shift mode, no pin over a limit, no router or DRC violation, drop 0.259% with the
+functional load. Its small hand-off views are committed under `views/gse_tile` and held to the
+build by sign-off's `[[rebuilt]]` check. The tile's shift-mode hold is 1.9 ps short of the 5 ps
+that flat timing of the cluster needs (a pending row). The top was not built again in this
+session: its figures below are those of the second 2026-12-22 build (global route -39.5 ps on
+complete routes, detailed route stopped at 1,932 violations after eleven passes) and of the
+recorded build's sign-off runs (runs/2026-12-21-top-whole-signoff.rst). RTL is frozen at commit
+462e634.
 
 ## Targets and measured figures
 
 Figures are from the runs named in the table, each recorded under `runs/`. "This build" is the
-second rebuild of 2026-12-22 from an empty build folder (runs/2026-12-22-global-route-complete.rst):
-the tile with the flow of commit a7b58b2, its sign-off runs at commit 1b9624d (runs/signoff.csv);
-the top to its unfinished detailed route with the flow of 7a1c369. "The build before" is the first
-rebuild of 2026-12-22 (runs/2026-12-22-tile-rebuild.rst, runs/2026-12-22-top-rebuild.rst), whose
-tile sign-off runs ran at commit e5792d7. "The recorded build" is the build of
-runs/2026-12-21-rebuild-early-views.rst and its top sign-off runs
-(runs/2026-12-21-top-whole-signoff.rst); the top's rows that name it have not been measured again.
+tile of the third 2026-12-22 build (runs/2026-12-22-routed-eco-full-route.rst), built with the
+flow of commit 093bbfb, its sign-off runs at commit 9668222 (runs/signoff.csv). "The second
+2026-12-22 build" is that of runs/2026-12-22-global-route-complete.rst: the top to its unfinished
+detailed route with the flow of 7a1c369, and the tile before this one (sign-off at 1b9624d).
+"The recorded build" is the build of runs/2026-12-21-rebuild-early-views.rst and its top sign-off
+runs (runs/2026-12-21-top-whole-signoff.rst); the top's rows that name it have not been measured
+again.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
 | cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
-| tile setup and hold, every mode, SS and FF, routed | no negative slack; hold at least 5 ps at FF (the tile's share of flat timing) | this build: output setup -9.7 ps at SS in func and capture (`u_distance_array/vec_ready` to `vec_ready`), hold -0.16 ps at FF in every mode (a distance lane's scan step); fails. The build before: setup +8.1 ps, hold +3.1 ps (func, capture) and +4.2 ps (shift) | the tile's whole sign-off runs, both loads |
-| tile slew | 320 ps | this build: 121 pins over at SS (worst `u_expander/_1739_/A1`, 533.7 ps), the routed repair's route having stopped; the build before: 14 pins at up to 333.3 ps at FF | the same runs |
-| tile routing, LVS trace and DRC | no violation | routing, the LVS trace and DRC pass on this build (detailed route 0 violations after six passes) | the same runs |
-| tile static IR drop, both loads | 0.4% | this build: functional load VDD 0.209%, VSS 0.256% (1.79 mV); shift load VDD 0.042%, VSS 0.039%; at 1.25 times the power 0.320% and 0.053% at most (drop maps runs/tile-drop-LOAD-RAIL.png) | the same runs (`-D load=func`, `-D load=shift`), `make ir-report-tile` |
-| tile power | for the drop figures | this build: 18.60 mW (functional load), 5.86 mW (shift load), at TT | the same runs |
-| tile clocks, routed | for the record | the earlier build: core_clk skew 60 ps at SS and 43 ps at FF (mean insertion 311 and 178 ps), ring_clk 11 and 8 ps, scan_clk in shift mode 219 and 130 ps; utilisation 64.8% | `make clock-report` on the final databases and the sign-off runs' SPEF |
-| top after its tree, SS and FF | no negative slack | this build: setup +0.1 ps at SS, hold -33.2 ps at FF after the tree's repair; shift-mode hold +4.0 ps after its repair (the build before: setup -21.7 ps, hold -36.3 ps; the recorded build: setup -112.5 ps, 6,256 shift-mode delay cells) | the tree and shift-hold stages' reports, runs/2026-12-22-global-route-complete.rst |
-| top global route | no overflow; setup +15 ps | this build, on complete routes: setup -137.6 ps before the repair, -39.5 ps after it (TNS -14,233.7 ps; the repair's own figure +14.9 ps), the query broadcast's `qry_ready_q` into the query FIFO's head registers; hold -44.9 ps at FF, left to the routed stage; overflow 14 after the first route (the build before: 30; the recorded build 410). The build before read +2.8 ps after the repair on incomplete routes, not comparable | runs/2026-12-22-global-route-complete.rst |
-| top detailed route | no violation | this build: stopped in its twelfth pass, 48,976 violations after the first pass, 21,598, 22,438, 8,289, 5,325, 4,292, 3,334, 2,804, 2,397, 2,205 and 1,932 after the eleventh (3 h 15 min on 7 threads), not read by place; the build before: stopped in its second pass; the recorded build: 321 after thirteen passes (capped), 264 of them against the tiles' abstracts at their edges | runs/2026-12-22-global-route-complete.rst |
-| top routed, flow's view after the routed ECO | no negative slack | the recorded build: setup -441.6 ps at SS, hold -64.4 ps at FF in func, -101.9 ps at FF in shift; not run on this build | runs/2026-12-21-rebuild-early-views.rst |
+| tile setup and hold, every mode, SS and FF, routed | no negative slack; hold at least 5 ps at FF (the tile's share of flat timing) | this build: setup +9.6 ps at SS (func and capture), hold at FF +5.8 ps in func and capture, +3.1 ps in shift (`scan_in[0]` into `msg_in_data_q[35]`'s SI pin): passes; the 5 ps share is missed in shift mode by 1.9 ps. The second 2026-12-22 build: setup -9.7 ps, hold -0.16 ps | the tile's whole sign-off runs, both loads |
+| tile slew | 320 ps | this build: no pin over the slew or capacitance limit at any corner (the routed ECO put 6 buffers on the 4 drivers within 5% of the limit); the second 2026-12-22 build: 121 pins over | the same runs |
+| tile routing, LVS trace and DRC | no violation | this build: routing, the LVS trace and DRC pass (the routed ECO's new detailed route 0 violations after six passes; the first detailed route 0 after eight) | the same runs |
+| tile static IR drop, both loads | 0.4% | this build: functional load VDD 0.210%, VSS 0.259% (1.81 mV); shift load VDD 0.041%, VSS 0.038%; at 1.25 times the power 0.323% and 0.051% at most (drop maps runs/tile-drop-LOAD-RAIL.png) | the same runs (`-D load=func`, `-D load=shift`), `make ir-report-tile` |
+| tile power | for the drop figures | this build: 18.58 mW (functional load), 5.84 mW (shift load), at TT | the same runs |
+| tile clocks, routed | for the record | this build (sign-off runs' clock arrival figures): core_clk 308.4 ps at SS and 176.8 ps at FF, ring_clk 102.1 and 58.7 ps, scan_clk in shift mode 416.2 and 235.0 ps; early views against the routed tile's: within 3.0 ps for core_clk, 0.6 ps for ring_clk, 7.2 ps for scan_clk (`make tile-latency`); the earlier build: core_clk skew 60 ps at SS, 43 ps at FF | the tile's whole sign-off runs, `make tile-latency` |
+| top after its tree, SS and FF | no negative slack | the second 2026-12-22 build: setup +0.1 ps at SS, hold -33.2 ps at FF after the tree's repair; shift-mode hold +4.0 ps after its repair (the first 2026-12-22 build: setup -21.7 ps, hold -36.3 ps; the recorded build: setup -112.5 ps, 6,256 shift-mode delay cells) | the tree and shift-hold stages' reports, runs/2026-12-22-global-route-complete.rst |
+| top global route | no overflow; setup +15 ps | the second 2026-12-22 build, on complete routes: setup -137.6 ps before the repair, -39.5 ps after it (TNS -14,233.7 ps; the repair's own figure +14.9 ps), the query broadcast's `qry_ready_q` into the query FIFO's head registers; hold -44.9 ps at FF, left to the routed stage; overflow 14 after the first route (the first 2026-12-22 build: 30; the recorded build 410). The first 2026-12-22 build read +2.8 ps after the repair on incomplete routes, not comparable | runs/2026-12-22-global-route-complete.rst |
+| top detailed route | no violation | the second 2026-12-22 build: stopped in its twelfth pass, 48,976 violations after the first pass, 21,598, 22,438, 8,289, 5,325, 4,292, 3,334, 2,804, 2,397, 2,205 and 1,932 after the eleventh (3 h 15 min on 7 threads), not read by place; the first 2026-12-22 build: stopped in its second pass; the recorded build: 321 after thirteen passes (capped), 264 of them against the tiles' abstracts at their edges | runs/2026-12-22-global-route-complete.rst |
+| top routed, flow's view after the routed ECO | no negative slack | the recorded build: setup -441.6 ps at SS, hold -64.4 ps at FF in func, -101.9 ps at FF in shift; not run on the second 2026-12-22 build | runs/2026-12-21-rebuild-early-views.rst |
 | top sign-off, both loads | SIGNOFF PASS | the recorded build: shift load: SIGNOFF OPEN, 22 checks pass (lock, size, design, structure, bench, coverage, equivalence, gate-level simulation 24 of 24, RTL comparison, mutants, crossings, grid, power, macros, placement, parasitics, corners, DRC on 303 of 1,512 windows, constrained, exceptions, sdc, goals); open: routing (37 shorts and 20 spacing misses, most against tile 2's abstract), the LVS trace (4 shorts, one VDD to VSS), slack (setup -491.8 ps at SS in func and capture, hold -63.3 ps at FF in func, -111.9 ps at FF in shift on a D pin), clocks (port registers up to 137.4 ps from the mean arrival against 41.7 ps), electrical (240 pins over the slew limit, worst 934 ps), the drop, and levels (the tile's GDS was written again after its recorded runs). Functional load: the same for every check it reported, stopped in its exception audits | `signoff run signoff/lakeshore_gse.toml -D load=shift -j 6 --record` (runs/signoff.csv), and the functional load's run; runs/2026-12-21-top-whole-signoff.rst |
 | top static IR drop, both loads | 2% (the top's share of 3%) | the recorded build: functional load: VSS 19.94% (140 mV) at a clock buffer in the spine's lowest row, VDD 5.96% (41.7 mV) in the south strip under tile 7's bank slice; shift load: VSS 13.42% (93.9 mV) in the spine's lowest row, VDD passes. That row's VSS rail met no strap via between the channels (78.4 um from one at most), since the rows started at the keep-out and the straps end at their first via outside the tiles' supply halo; the rows now keep one row pair more (trial floorplan: 8.5 um at most, drop not yet measured); the strip's VDD figure was not read further | the top's whole sign-off runs, both loads |
 | top sign-off run time | the release run within 6 hours | the recorded build's whole run 4 h 54 min; its three exception audits take 53 to 72 minutes a mode on one core, spent in tracing each of the 3,752 data ports alone before and after the exceptions (0.42 and 0.49 s a search), not in matching any exception, so no constraint was rewritten | runs/2026-12-22-top-exception-audit.rst |
-| top clocks | port registers within 41.7 ps of the mean at every corner and mode; the top's core registers within about 80 ps at SS | this build, tree stage (early tile views with the M5 clock estimate): core_clk at the top's 9,681 registers 513.0 to 580.6 ps at SS (mean 544.6, spread 67.6), FF mean 330.0, spread 62.6; tiles' pins 262 to 272 ps at SS; port registers 0 of 3,957 over (worst +29.8 ps at SS, +41.1 ps at FF), scan_clk0 in shift mode 0 of 3,986 over. The build before: 532.4 to 624.1 ps (spread 91.6), tile 7's pin 70 ps late at global route. The recorded build (stock tree): 620 to 815 ps, 516 port registers over | runs/2026-12-22-global-route-complete.rst, runs/2026-12-22-top-clock-trunks.rst |
+| top clocks | port registers within 41.7 ps of the mean at every corner and mode; the top's core registers within about 80 ps at SS | the second 2026-12-22 build, tree stage (early tile views with the M5 clock estimate): core_clk at the top's 9,681 registers 513.0 to 580.6 ps at SS (mean 544.6, spread 67.6), FF mean 330.0, spread 62.6; tiles' pins 262 to 272 ps at SS; port registers 0 of 3,957 over (worst +29.8 ps at SS, +41.1 ps at FF), scan_clk0 in shift mode 0 of 3,986 over. The first 2026-12-22 build: 532.4 to 624.1 ps (spread 91.6), tile 7's pin 70 ps late at global route. The recorded build (stock tree): 620 to 815 ps, 516 port registers over | runs/2026-12-22-global-route-complete.rst, runs/2026-12-22-top-clock-trunks.rst |
 | flat timing of the cluster, routed | no negative slack | the recorded build: func: setup -416.8 ps at SS, hold -83.2 ps at SS and -104.7 ps at FF (ring_clk -22.3 ps); capture: setup -415.0 ps (ring_clk -72.6 ps), hold -87.5 and -107.6 ps; shift: setup -72.6 ps, hold -120.7 ps at SS and -175.9 ps at FF (scan_clk0, 3,115 endpoints; the other phases +0.6 ps); the check also fails on 15 drivers without parasitics and 5,470 with some loads without | `make flat-timing` on both levels' final netlists and the sign-off runs' SPEF; the shift mode in a second call (`FLAT_MODES=shift`) after the top's sign-off folder was written again |
 | SLVT share | at most 28% per level and cluster | the recorded build: tile 0.23%, top 10.56%, cluster 2.17% | `make slvt` on both final databases |
-| scan | 8 chains a partition, within 2%, lockup latches | the recorded build: tile 981 to 982 flops (0.1%), top 1,180 to 1,181 (0.08%); the chain checks pass and every chain shifts with 0 wrong bits on both final databases, functional inputs at random | `make scan-check scan-shift` |
+| scan | 8 chains a partition, within 2%, lockup latches | this build's tile: 981 to 982 flops, the chain check and the shift simulation pass (0 wrong bits); the recorded build: tile 981 to 982 flops (0.1%), top 1,180 to 1,181 (0.08%); the chain checks pass and every chain shifts with 0 wrong bits on both final databases, functional inputs at random | `make scan-check scan-shift` |
 | bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e, runs/2026-12-20-bench-mutant-draws.rst; the top's also in the sign-off run above |
 | bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% (two exclusions with reasons) | sign-off coverage check |
-| cells, tile | planned 28,000, corrected to 37,000 | this build: 36,779 synthesised, 41,980 placed with the tree, scan, spares and both repairs at global route | the tile's synthesis and global-route stages |
-| cells, top's own | planned 20,000, corrected to 53,000 | this build: 53,464 synthesised, 72,922 placed with the trunks, tree, scan, spares and repair at global route | the top's synthesis and global-route stages |
+| cells, tile | planned 28,000, corrected to 37,000 | this build: 36,779 synthesised, 41,951 placed with the tree, scan, spares, the repair at global route and the routed ECO's 53 buffers | the tile's synthesis stage and sign-off run |
+| cells, top's own | planned 20,000, corrected to 53,000 | the second 2026-12-22 build: 53,464 synthesised, 72,922 placed with the trunks, tree, scan, spares and repair at global route | the top's synthesis and global-route stages |
 | tile die and core | | die 141.264 x 72.36 um, core 139.104 x 70.2 um | tile sign-off run |
 | top die and core | | die 627.264 x 238.140 um, core 625.104 x 235.980 um | the top's floorplan stage |
 
@@ -77,6 +73,14 @@ runs/2026-12-21-rebuild-early-views.rst and its top sign-off runs
 Closed:
 
 - Specification, interface and design review (R1 to R18) in `doc/`.
+- The tile: SIGNOFF PASS with both loads on the third 2026-12-22 build (sign-off at commit 9668222,
+  `--record`, runs/signoff.csv): the global route's second repair removed, and the routed ECO's
+  slew and hold buffers followed by a new detailed route of the whole tile, which ended with no
+  violation where the incremental route had stopped on DRT-1231 (runs/2026-12-22-routed-eco-full-route.rst).
+  Its small hand-off views are committed under `views/gse_tile` with sign-off's `[[rebuilt]]`
+  entries, and its drop reports and maps per load and rail come from these runs
+  (`make ir-report-tile`, runs/tile-drop-*.png). The scan chain check and the shift simulation
+  pass on its final database (8 chains of 981 to 982 flops, 0 wrong bits).
 - RTL of both levels at full size, with clock gates, clock multiplexers and synchronisers behind
   wrappers and scan ports declared. The seed is registered in the query sequencer on its way to
   the crossbar (its clock-gated FIFO's enable missed by 234 ps after the top's tree).
@@ -162,7 +166,7 @@ Closed:
   ran and fail on the figures in the table.
 - Hand-off tables from the databases, each seen to fail on a bad input: the tile's spine pin
   order held to the interface (644 pins on M5, every group in order, on the tile's floorplan and
-  global-route databases of this build), each level's scan chain table with every chain's shift
+  global-route databases of the second 2026-12-22 build), each level's scan chain table with every chain's shift
   phase traced to its scan clock port (tile 981 to 982 flops on its `scan_clk`, top 1,211 to
   1,212 on `scan_clk0`, every tile's `scan_clk` pin on its specified phase, on the tile's global
   route and the top's placement), the feed maps (65 bumps and 650 M9 feed points at the top,
@@ -171,42 +175,41 @@ Closed:
 
 Open:
 
-- The tile on this build fails slack and slew at sign-off (table): worse than the build before,
-  which failed slew alone. Between the two, the tile's global route gained a full route after its
-  repair and a second repair with a second full route; the second's figures moved from +13.2 to
-  -48.9 ps, and detailed routing read -84.2 ps, which the routed swaps took to -2.9 ps. Next: the
-  second repair left out (its own figures argue against it), and the routed repair's DRT-1231
-  mended before the tile is built again (runs/2026-12-22-global-route-complete.rst).
-- The hand-off of routed views: `make handoff` has not run with these tables, since this build
-  has no final database yet. The drop report writer (`make ir-report`) has read no sign-off run
-  of this project, since none was kept; the sign-off configurations get their `[[rebuilt]]`
-  entries for `views/` with the release commit, since until the views are committed the rebuilt
-  check fails every whole run.
-- The top on this build past global route: its detailed route was started and stopped within the
-  session's time (on this build 1,932 violations after eleven passes in 3 h 15 min, not read by
-  place; the router wrote no report after its passes at this size), so its routed ECO, GDS, views
+- The tile's shift-mode hold at FF is +3.1 ps at sign-off (a scan input into its chain's first
+  flop), against the 5 ps that flat timing of the cluster needs; func and capture have +5.8 ps.
+  The routed ECO's hold buffers repair the functional mode only, which does not time the scan
+  inputs. Next: the shift mode's hold on the routed wires too, before the ECO's new route.
+- The hand-off of the top's routed views and release 1.0 wait for a signed-off top; the tile's
+  views are committed. The drop report writer (`make ir-report`) has read the tile's sign-off runs
+  of this build, not yet a top's.
+- The top past global route: on the second 2026-12-22 build its detailed route was stopped within
+  the session's time (1,932 violations after eleven passes in 3 h 15 min, not read by place; its
+  stage wrote no report after its passes), and it was not built again since, so its routed ECO, GDS, views
   and whole sign-off runs with both loads,
   the flat timing of the cluster, the clock report on the routed top and the drop at both loads
   wait for the next session. Its hold is left to the routed stage (`flow/route_hold.tcl`), which
   has not run at the top.
-- The routed hold stage and the routed repair's new routing: on the tile the ECO's detailed route
-  stops with DRT-1231 (no access point) on a register pin that the ECO did not touch, with or
-  without the threshold swaps applied first and with a site of padding around the changed cells;
-  an in-session retry that routes the pin's net again ends with hundreds of violations. The apply
-  stage now refuses such a route and falls back to the swaps alone, so the tile's slew repair did
-  not land on this build. The cause was not found; a retry in a fresh session is untried. The
-  top's use of the routed hold stage is untried.
+- The routed ECO's incremental detailed route: on the tile it stopped with DRT-1231 on pins that
+  the ECO had not touched, in the session and again in a fresh session, each time on another scan
+  flop's SE pin; the cause inside the router was not found. The tile now routes itself again in
+  full after its routed ECO (about 55 minutes). The top's routed hold sessions still use the
+  incremental route, with a retry in a fresh session, and are untried; a full route of the top
+  takes over 3 hours.
 - The top's global route reads setup -39.5 ps on complete routes against the +15 ps target: the
   query broadcast's `qry_ready_q` into the controller port's query FIFO head registers, 365 ps of
   repeated wire to the FIFO's fan-out tree and three levels of load buffers (31, 14 and 10 loads).
+  The register sits with the query broadcast at the south centre (315, 10 um) and the FIFO at the
+  west end (10, 110 um); its D input depends, through the broadcast's state, on the FIFO's head valid, so no placement of the one
+  register shortens both crossings, and the launch is clocked 78 ps after the capture at global
+  route. A mend needs the RTL: the ready's crossing and the FIFO's fan-out in different cycles
+  (for example a registered stage at the broadcast's end with room for the beats in flight).
   The earlier +2.8 ps was read on incomplete routes. Not yet mended.
-- The tile's early views against the routed tile's: the routed insertion is 2.5 to 7.6 ps under
-  the early views for core_clk and 6.3 to 12.7 ps for scan_clk, against a few ps asked (31 to 49
-  ps before the M5 estimate; `make tile-latency`, runs/2026-12-22-global-route-complete.rst).
+- The top's detailed route had no report after each pass, since its stage left out the option
+  that writes them (the tile's had it), and it was capped at twelve passes. Both are changed
+  for its next run: a report after every pass, and no cap, as the closure milestone asks.
 - The tile's global route figures move by tens of ps between full routes of nearly the same
-  netlist: on this build the first repair left setup +13.2 ps on complete routes, and the second
-  repair's 82 hold buffers and the next full route read -48.9 ps (the expander's `push0_q` into
-  the neighbour queue's entries); a global-route figure is a weak target on the tile.
+  netlist (the second 2026-12-22 build's second repair and full route: +13.2 to -48.9 ps); a
+  global-route figure is a weak target on the tile.
 - Run time: the top's exception audits take about an hour a mode on one core in the tool's tracing
   of each data port, which no rewrite of the exceptions changes; with the top's build (about 3
   hours on this machine to a routed database) the release run from an empty folder is estimated
