@@ -114,3 +114,52 @@ Not run or not read
 - The full route moves every wire, so the routed ECO's threshold swaps were
   chosen on wires that no longer exist; the late swaps and sign-off read the
   new ones. Shift-mode hold after the new route is read by sign-off only.
+
+Sign-off
+--------
+
+``signoff run signoff/gse_tile.toml -D load=func -j 4 --record`` and the same with
+``-D load=shift``, side by side, at commit 4908b54 and again at 9668222 (about 17 minutes
+each). At 4908b54 both read SIGNOFF FAIL with every check passing but slack and electrical,
+which failed only because their pending rows had nothing left under them; with those rows
+removed, at 9668222 both read SIGNOFF PASS (28 checks passed; frozen, macros, antenna, levels,
+faults and record not applicable). The runs include the new ``rebuilt`` check of the committed
+views under ``views/gse_tile`` (9 of 9 equal to ``make handoff-tile``'s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - functional load
+     - shift load
+   * - setup WNS at SS (func, capture)
+     - +9.6 ps
+     - the same
+   * - hold WNS at FF: func and capture; shift
+     - +5.8 ps; +3.1 ps (``scan_in[0]`` into ``msg_in_data_q[35]``'s SI pin)
+     - the same
+   * - pins over the slew or capacitance limit
+     - none
+     - none
+   * - router and DRC violations
+     - 0 and 0 (DRC on 36 of 120 windows)
+     - the same
+   * - drop, VDD and VSS
+     - 0.210% and 0.259% (1.81 mV)
+     - 0.041% and 0.038%
+   * - power at TT
+     - 18.58 mW
+     - 5.84 mW
+   * - die, placed cells, utilisation
+     - 10,221.9 um2 (141.264 x 72.36 um), 41,951, 64.9%
+     - the same
+
+On the final database the scan chain check (8 chains traced on ``scan_clk``) and the shift
+simulation (8 chains of 981 to 982 flops, 0 wrong bits) pass; ``make tile-latency`` puts the
+routed tile's clock insertion within 3.0 ps (``core_clk``), 0.6 ps (``ring_clk``) and 7.2 ps
+(``scan_clk``, SS) of the early views'. The SLVT share script counts a level's share only with the
+top's database beside it, so it was not run on this build.
+
+The shift-mode hold at FF is 1.9 ps short of the 5 ps that flat timing of the cluster needs.
+The routed ECO repairs the functional mode's hold only, and the functional mode does not time
+the scan inputs, whose hold comes from the shift-mode repair before global route (6 ps of margin).
