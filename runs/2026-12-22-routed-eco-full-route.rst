@@ -163,3 +163,31 @@ top's database beside it, so it was not run on this build.
 The shift-mode hold at FF is 1.9 ps short of the 5 ps that flat timing of the cluster needs.
 The routed ECO repairs the functional mode's hold only, and the functional mode does not time
 the scan inputs, whose hold comes from the shift-mode repair before global route (6 ps of margin).
+
+The top's detailed route: where its violations fall
+---------------------------------------------------
+
+The top's keys had changed since its last build (the tile's early views were written again
+after the top's floorplan of the second build), so ``make top-route`` (10 threads) placed and
+routed the top again, from the floorplan on, with the detailed route's report after every pass
+that its stage had left out (``flow/lakeshore_gse/route_detail.tcl``). Every stage up to global
+route gave the second build's figures again: tree setup +0.1 ps and hold -33.2 ps, shift hold
++4.0 ps, global route setup -39.5 ps (TNS -14,233.7 ps) and hold -44.9 ps. The detailed route
+read 49,031 violations after its first pass (23 min) and 21,603 after its second, and was then
+stopped to land this session; no routed top was saved.
+
+``scripts/drc_summary.py`` on the second pass's report (``route_detail.drc.rpt-1.rpt``, against the
+global-route database):
+
+- 21,456 of the 21,603 lie in the top's own area and 147 within 2 um of a tile's edge: the tiles'
+  abstracts are not where this route struggles.
+- 9,972 end-of-line keep-outs, 3,721 metal spacing, 3,558 shorts, 2,334 end-of-line spacing,
+  1,358 cut spacing; M2 6,645, M3 6,011, M4 5,652, M5 1,258.
+- 7,993 (37%) fall in one 25 um square, (300, 125) to (325, 150) um, and 3,899 in the square below
+  it: the crossbar at the spine's centre. Those two squares hold 2,488 and 2,350 cells, all but
+  53 and 80 of them the crossbar's, with 15,615 and 13,941 pins: about 25 and 22 pins per um2,
+  at a cell utilisation of only 40 and 45% of the square. The tile averages 15 pins per um2.
+
+The crossbar is the top's routing hotspot: its pins, not its cell area. Next: spread it, for
+example with placement padding on the crossbar's cells or a larger fence at a lower density,
+and judge the change by the first two passes' reports at the same square.

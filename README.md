@@ -204,9 +204,13 @@ Open:
   route. A mend needs the RTL: the ready's crossing and the FIFO's fan-out in different cycles
   (for example a registered stage at the broadcast's end with room for the beats in flight).
   The earlier +2.8 ps was read on incomplete routes. Not yet mended.
-- The top's detailed route had no report after each pass, since its stage left out the option
-  that writes them (the tile's had it), and it was capped at twelve passes. Both are changed
-  for its next run: a report after every pass, and no cap, as the closure milestone asks.
+- The top's detailed route: its stage now writes a report after every pass (it had left out the
+  option; the tile's had it) and runs without a cap, as the closure milestone asks. A rerun in
+  the third 2026-12-22 session (the same figures as the second build up to global route) read
+  49,031 violations after the first pass and 21,603 after the second, and was stopped: 37% of
+  them fall in one 25 um square of the crossbar at the spine's centre, and only 147 at a tile's
+  edge. The crossbar holds about 25 pins per um2 there at 40% cell utilisation, against the
+  tile's 15 on average. Next: spread the crossbar (runs/2026-12-22-routed-eco-full-route.rst).
 - The tile's global route figures move by tens of ps between full routes of nearly the same
   netlist (the second 2026-12-22 build's second repair and full route: +13.2 to -48.9 ps); a
   global-route figure is a weak target on the tile.
