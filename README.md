@@ -19,10 +19,11 @@ tile's whole sign-off runs on this build (commit 9668222, `-D load=func` and `-D
 +3.1 ps in shift mode, no pin over a limit, no router or DRC violation, drop 0.259% with the
 functional load. Its small hand-off views are committed under `views/gse_tile` and held to the
 build by sign-off's `[[rebuilt]]` check. The tile's shift-mode hold is 1.9 ps short of the 5 ps
-that flat timing of the cluster needs (a pending row). The top was not built again in this
-session: its figures below are those of the second 2026-12-22 build (global route -39.5 ps on
-complete routes, detailed route stopped at 1,932 violations after eleven passes) and of the
-recorded build's sign-off runs (runs/2026-12-21-top-whole-signoff.rst). RTL is frozen at commit
+that flat timing of the cluster needs (a pending row). The top was placed and routed again in
+this session to its second detailed-route pass, with the same figures as the second 2026-12-22
+build up to global route (-39.5 ps on complete routes), and stopped; its routing violations
+gather in the crossbar at the spine's centre. The top's figures below are those of the second
+2026-12-22 build and of the recorded build's sign-off runs (runs/2026-12-21-top-whole-signoff.rst). RTL is frozen at commit
 462e634.
 
 ## Targets and measured figures
