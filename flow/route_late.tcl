@@ -43,30 +43,27 @@ report_stage route_late_before
 source flow/swaps.tcl
 set margin [block_setting route_late_setup_margin 5]
 set hold_margin [expr {[block_setting routed_hold_margin 7] * 1e-12}]
+# Each pass is swap_paths's (swaps.tcl): one flavour faster for each cell of the
+# paths within the margin, hold buffers and the registers left out; a pass
+# that is undone goes back to the masters before it.
 for {set pass 1} {$pass <= 4} {incr pass} {
   set hold_before [sta::worst_slack_cmd min]
-  set swapped {}
-  foreach end [find_timing_paths -path_delay max -corner SS -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
-    foreach inst [path_cells $end] {
-      set name [get_full_name $inst]
-      if {[dict exists $registers $name] || [string match hold* [get_name $inst]]} {
-        continue
-      }
-      set cell [get_name [$inst liberty_cell]]
-      set to [flavour_swap $cell $faster]
-      if {$to ne "" && [swap_instance $inst $to]} {
-        lappend swapped [list $inst $cell]
-      }
-    }
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-  puts "route_late: setup pass $pass, [llength $swapped] cells swapped"
-  if {[llength $swapped] == 0} {
+  set count [swap_paths max SS $faster 1 $margin $registers]
+  puts "route_late: setup pass $pass, $count cells swapped"
+  if {$count == 0} {
     break
   }
   set hold [sta::worst_slack_cmd min]
   if {$hold < $hold_before && $hold < $hold_margin} {
-    foreach entry $swapped {
-      swap_instance [lindex $entry 0] [lindex $entry 1]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [dict get $before [$inst getName]]
+      if {$master ne [[$inst getMaster] getName]} {
+        swap_instance [get_cells [$inst getName]] $master
+      }
     }
     puts "route_late: setup pass $pass undone: hold fell to [sta::format_time $hold 1] ps"
     break
