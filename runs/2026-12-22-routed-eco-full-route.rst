@@ -191,3 +191,9 @@ global-route database):
 The crossbar is the top's routing hotspot: its pins, not its cell area. Next: spread it, for
 example with placement padding on the crossbar's cells or a larger fence at a lower density,
 and judge the change by the first two passes' reports at the same square.
+
+After the sign-off runs, ``flow/route_late.tcl`` was rewritten to use the shared ``swap_paths``
+(commit 18945be). Run again on this build's routed ECO database, it chose the same 13 swaps, and
+``make tile-gds tile-views handoff-tile`` at that commit wrote a GDS equal to the signed-off one
+byte for byte and hand-off views equal to the committed ones, so the sign-off runs at 9668222
+stand for it. Its undo branch, which this build did not take, has not run.
