@@ -71,6 +71,19 @@ if {$repair} {
   set_dont_use {HB*_ASAP7*}
   read_spef $::env(OUT_DIR)/route_eco.spef
   set scene [sta::cmd_scene]
+
+  # SHIFT-MODE HOLD BUFFERS
+  # The buffers that the shift-mode session chose in front of SI pins
+  # (route_eco_shift.tcl), inserted in its order, before the repair below
+  # reads the slew and the functional mode's hold.
+  set shift_buffers 0
+  set stream [open $::env(OUT_DIR)/route_eco_shift.buffers]
+  while {[gets $stream line] >= 0} {
+    insert_shift_hold_buffer $line [block_setting route_eco_shift_buffer_cell BUFx2_ASAP7_75t_R]
+    incr shift_buffers
+  }
+  close $stream
+  puts "route_eco: $shift_buffers shift-mode hold buffers inserted in front of SI pins"
   set margin [block_setting route_eco_slew_margin 10]
 
   # The repair runs where some pin is over a limit itself on the extracted
@@ -103,7 +116,7 @@ if {$repair} {
     puts "route_eco: worst hold [sta::format_time $hold 1] ps at SS and FF after the swaps, margin $hold_margin ps"
     set hold_repair [expr {$hold < $hold_margin * 1e-12}]
   }
-  if {!$slew_repair && !$hold_repair} {
+  if {!$slew_repair && !$hold_repair && $shift_buffers == 0} {
     set repair 0
   }
 }
@@ -122,6 +135,9 @@ if {$repair} {
   # The layers and the capacity held back as at global route (eco_routing_settings).
   eco_routing_settings
   global_route -start_incremental
+  if {$shift_buffers > 0} {
+    legalise_changed $placed
+  }
   if {$slew_repair} {
     repair_design -slew_margin $margin -cap_margin $margin
     legalise_changed $placed

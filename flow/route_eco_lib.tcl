@@ -290,3 +290,24 @@ proc read_mode {mode} {
   read_constraints $mode
   set_dont_use $::dont_use_cells
 }
+
+# SHIFT-MODE HOLD BUFFERS
+# One buffer of cell in front of the load pin name, at the pin's cell, and
+# estimates in place of the extracted wires of the two nets it touches. The
+# shift-mode session (route_eco_shift.tcl) chooses the pins and the apply
+# session (route_eco_apply.tcl) inserts the same buffers in the same order.
+proc insert_shift_hold_buffer {name cell} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "insert_shift_hold_buffer: [llength $pin] pins named $name"
+  }
+  set net [get_nets -of_objects $pin]
+  set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {double([lindex $location 0]) / $dbu}]
+  set y [expr {double([lindex $location 1]) / $dbu}]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $pin -location [list $x $y] \
+    -buffer_name shift_hold -net_name shift_hold_net
+  est::estimate_parasitic_net $net
+  est::estimate_parasitic_net [get_nets -of_objects [get_pins $name]]
+}

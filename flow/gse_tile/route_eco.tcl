@@ -15,3 +15,11 @@ set routed_hold_margin 8
 # scan flop's SE pin that the ECO had not touched, in the session and again
 # in a fresh one (on another SE pin).
 set route_eco_reroute all
+
+# Shift-mode hold buffers in front of SI pins whose hold at FF is under 9 ps
+# after the shift session's swaps (route_eco_shift.tcl): the third 2026-12-22
+# build signed off with +3.1 ps in shift mode (scan_in[0] into its chain's
+# first SI pin), against the 5 ps that flat timing of the cluster needs, since
+# the functional repair above does not time the scan inputs. 9 ps is the swaps'
+# own margin (route_eco_hold_margin).
+set route_eco_shift_buffer_margin 9
