@@ -240,7 +240,7 @@ Query sequencer
      - 0
    * - loading
      - query beat 0 accepted
-     - 1 until beat 3 is accepted, low while a vector slice is busy
+     - 1 until beat 3 is accepted, low while a vector slice is busy (the sequencer's grant)
      - 1 once beat 3 is accepted
    * - seeded
      - seed step accepted from the controller port
@@ -267,7 +267,13 @@ so ``ctl_qry_ready`` is low from the beat with ``ctl_qry_last`` until the read-o
 otherwise only while its FIFO holds two beats. ``ctl_idle`` is derived at the port. It falls on
 the edge that accepts beat 0 and rises on the edge of the final read-out transfer, and the
 sequencer itself returns to idle one edge later. A beat 0 taken in that cycle waits in the port's
-FIFO. A query beat reaches the vector slices two edges after it is accepted at the port.
+FIFO. The port's FIFO sends a beat to the sequencer only on a grant, one beat a grant: the
+sequencer grants a beat from a register, in idle and in loading until beat 3 is accepted while its
+beat register is free and no grant is unanswered, and the port holds the grant in a credit
+register until a beat leaves. So no ready crosses the spine into the FIFO's read side, and a beat
+that reaches the sequencer is always taken. Beat 0, whose grant is held from idle, reaches the
+vector slices two edges after it is accepted at the port; each later beat reaches the sequencer at
+the earliest three cycles after the one before it.
 
 Each query beat is registered at the centre of the south strip and written into every tile's
 vector slice through a 2:1 multiplexer ahead of the slice, in one cycle for all eight tiles, while

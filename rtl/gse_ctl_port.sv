@@ -21,8 +21,8 @@ module gse_ctl_port
   output logic                 ctl_idle,
 
   // QUERY BEATS TO THE SEQUENCER
-  output logic                 beat_valid,
-  input  logic                 beat_ready,
+  output logic                 beat_valid,       // a beat sent, one a grant
+  input  logic                 beat_grant,       // the sequencer's grant of one beat
   output logic                 beat_last,
   output logic [255:0]         beat_data,
 
@@ -84,9 +84,25 @@ module gse_ctl_port
   end
 
   // QUERY LINK
+  // A beat leaves the FIFO only on a credit, which the sequencer's one-cycle
+  // grant sets and the beat sent clears. The FIFO's read side sees only the
+  // credit register, so its load enables fan out from a register at the west
+  // end, and the sequencer's grant crosses the spine into this one register.
   logic query_open;
+  logic beat_credit_q;
+  logic fifo_beat_valid;
 
   assign query_open = !closed_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_credit_q <= 1'b0;
+    end else begin
+      beat_credit_q <= beat_grant || (beat_credit_q && !fifo_beat_valid);
+    end
+  end
+
+  assign beat_valid = fifo_beat_valid && beat_credit_q;
 
   gse_link_fifo #(
     .WIDTH (257)
@@ -97,8 +113,8 @@ module gse_ctl_port
     .in_valid  (ctl_qry_valid),
     .in_ready  (ctl_qry_ready),
     .in_data   ({ctl_qry_last, ctl_qry_data}),
-    .out_valid (beat_valid),
-    .out_ready (beat_ready),
+    .out_valid (fifo_beat_valid),
+    .out_ready (beat_credit_q),
     .out_data  ({beat_last, beat_data})
   );
 
@@ -152,5 +168,6 @@ module gse_ctl_port
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !(query_push && final_transfer));
   assert property (@(posedge clk) disable iff (!rst_n) !(seed_push && !closed_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(beat_grant && beat_credit_q));
 
 endmodule

@@ -7,8 +7,8 @@ module gse_query_bcast
   input  logic                 scan_en,
 
   // QUERY BEATS AND SEED FROM THE CONTROLLER PORT
-  input  logic                 beat_in_valid,
-  output logic                 beat_in_ready,
+  input  logic                 beat_in_valid,    // a beat sent on a grant, taken at once
+  output logic                 beat_grant,       // one beat may leave the port's FIFO
   input  logic                 beat_in_last,
   input  logic [255:0]         beat_in_data,
   input  logic                 seed_in_valid,
@@ -61,7 +61,9 @@ module gse_query_bcast
   logic   last_taken;                   // beat 3 accepted
   logic   last_taken_next;
   logic   slices_free;                  // every vector slice empty and no write in the last cycle
-  logic   qry_ready_q;
+  logic   qry_grant_q;                  // a one-cycle grant of one query beat to the port
+  logic   grant_open_q;                 // a grant that no beat has answered yet
+  logic   grant_open_next;
   logic   seed_ready_q;
   logic   vec_open_q;
   logic   beat_accept;
@@ -69,7 +71,15 @@ module gse_query_bcast
   logic   seed_held;                    // accepted seed on its way to the crossbar
 
   // HANDSHAKES
-  assign beat_accept = beat_in_valid && qry_ready_q;
+  // The controller port at the west end sends a query beat only on a grant from
+  // here, one beat a grant, so a beat that arrives is always taken. The grant
+  // is a register whose only load at the port is the port's credit register:
+  // with a ready into the port's FIFO instead, one path crossed the spine from
+  // the centre of the south strip and then fanned out to the FIFO's 257 load
+  // enables in the same cycle (-39.5 ps at the top's global route on the second
+  // 2026-12-22 build, a launch clocked 78 ps after its capture).
+  assign beat_accept = beat_in_valid;
+  assign grant_open_next = (grant_open_q || qry_grant_q) && !beat_in_valid;
   assign seed_accept = seed_in_valid && seed_ready_q;
   assign query_write = beat_valid && slices_free;
 
@@ -167,7 +177,8 @@ module gse_query_bcast
       beat_valid <= 1'b0;
       last_taken <= 1'b0;
       slices_free <= 1'b0;
-      qry_ready_q <= 1'b0;
+      qry_grant_q <= 1'b0;
+      grant_open_q <= 1'b0;
       seed_ready_q <= 1'b0;
       vec_open_q <= 1'b0;
     end else begin
@@ -175,7 +186,9 @@ module gse_query_bcast
       beat_valid <= beat_valid_next;
       last_taken <= last_taken_next;
       slices_free <= !query_write && (&vec_free);
-      qry_ready_q <= (state_next == IDLE) || ((state_next == LOADING) && !last_taken_next && !beat_valid_next);
+      qry_grant_q <= ((state_next == IDLE) || ((state_next == LOADING) && !last_taken_next && !beat_valid_next))
+                     && !grant_open_next;
+      grant_open_q <= grant_open_next;
       seed_ready_q <= (state_q == LOADING) && last_taken && !beat_valid && slices_free && seed_ready && !seed_accept;
       vec_open_q <= (state_next != IDLE) && (state_next != LOADING);
     end
@@ -215,7 +228,7 @@ module gse_query_bcast
   end
 
   // OUTPUTS
-  assign beat_in_ready = qry_ready_q;
+  assign beat_grant = qry_grant_q;
   assign seed_in_ready = seed_ready_q;
   assign seed_valid = seed_held;
   assign seed_data = seed_held_data;
@@ -229,5 +242,7 @@ module gse_query_bcast
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !(read_end && (state_q != READOUT)));
   assert property (@(posedge clk) disable iff (!rst_n) !(seed_accept && !seed_ready));
+  assert property (@(posedge clk) disable iff (!rst_n) !(beat_in_valid && !grant_open_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(beat_in_valid && beat_valid && !query_write));
 
 endmodule

@@ -545,7 +545,7 @@ module lakeshore_gse
   // Placed at the west end, so every controller port meets a register there. The
   // query and seed links take one cycle more for it.
   logic                beat_valid;
-  logic                beat_ready;
+  logic                beat_grant;
   logic                beat_last;
   logic [255:0]        beat_data;
   logic                port_seed_valid;
@@ -573,7 +573,7 @@ module lakeshore_gse
     .ctl_cand_data  (ctl_cand_data),
     .ctl_idle       (ctl_idle),
     .beat_valid     (beat_valid),
-    .beat_ready     (beat_ready),
+    .beat_grant     (beat_grant),
     .beat_last      (beat_last),
     .beat_data      (beat_data),
     .seed_valid     (port_seed_valid),
@@ -620,7 +620,7 @@ module lakeshore_gse
     .rst_n          (control_rst_n),
     .scan_en        (scan_en),
     .beat_in_valid  (beat_valid),
-    .beat_in_ready  (beat_ready),
+    .beat_grant     (beat_grant),
     .beat_in_last   (beat_last),
     .beat_in_data   (beat_data),
     .seed_in_valid  (port_seed_valid),

@@ -236,5 +236,5 @@ set crossbar_east [expr {$centre + $crossbar_area / ($crossbar_fill * $spine) / 
 fence_cells crossbar $crossbar_cells [list $crossbar_west $spine_south $crossbar_east $spine_north]
 set home_west [expr {$crossbar_west - $home_area / ($home_fill * $spine)}]
 fence_cells home_queue $home_cells [list $home_west $spine_south $crossbar_west $spine_north]
-set west_width [expr {max($end_width, $west_area / ($crossbar_fill * $spine))}]
+set west_width [expr {max($end_width, $west_area / ($west_fill * $spine))}]
 fence_cells west_end $west_cells [list $core_west $spine_south [expr {$core_west + $west_width}] $spine_north]

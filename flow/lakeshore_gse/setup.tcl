@@ -30,10 +30,16 @@ set end_width 12.0
 set strip_fill 0.32
 # The spine's centre overflowed by 1,741 horizontally over the crossbar and home
 # queue at 0.55 in one box, and by 1,132 over the home list at 0.45. The crossbar
-# keeps a compact box at the centre, where the inner tiles' message pins are, and
-# the home queue a sparser one west of it, on the way to the controller port.
-set crossbar_fill 0.45
+# keeps a box at the centre, where the inner tiles' message pins are, and the
+# home queue a sparser one west of it, on the way to the controller port. At
+# 0.45 the crossbar's box routed globally, but 37% of the detailed router's
+# 21,603 violations after its second pass lay in one 25 um square of it, at
+# about 25 cell pins per um2 against the routed tile's 15 on average
+# (runs/2026-12-22-routed-eco-full-route.rst): at 0.28 the box holds about 16.
+set crossbar_fill 0.28
 set home_fill 0.35
+# The controller port's and ring node's box at the west end.
+set west_fill 0.45
 set macro_keepout 1.0
 # Above and below a tile the rows keep one row pair more than the keep-out
 # (floorplan, ROWS AND TAPS).
