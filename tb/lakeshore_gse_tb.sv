@@ -506,6 +506,23 @@ module lakeshore_gse_tb;
   logic [31:0] controller_random = 32'h1234567;
   bit readout_seen = 1'b0;
 
+  // QUERY LOAD PACE
+  // Beat 0 reaches the vector slices two edges after it is accepted at the port, and each later
+  // beat reaches the sequencer at the earliest three cycles after the one before it (the
+  // specification, Query sequencer). The bench does not reach inside the design, so the pace is
+  // judged at the controller port. The port's FIFO holds two beats and ctl_qry_ready is low while
+  // it is full (the interface, Cluster controller), so beat 3 is accepted only after beat 1 has
+  // left for the sequencer. ctl_seed_ready rises four edges after beat 3 is in the slices. Both
+  // figures are lower bounds, because the controller or a busy slice may hold a beat back. A
+  // handshake is sampled at the falling edge before the edge that takes it, but a rising level
+  // at the falling edge after its edge, so one edge is taken off the seed ready's count.
+  localparam int BEAT_SPACING = 3;
+  localparam int LAST_BEAT_EDGES = 1 + BEAT_SPACING + 1;         // beat 1 leaves the FIFO, then ready rises
+  localparam int SEED_READY_EDGES = 2 + 3 * BEAT_SPACING + 4;    // beat 3 in the slices, then seed ready
+  longint last_beat_edge = 0;
+  bit seed_ready_before = 1'b0;
+  bit load_pace_shown = 1'b0;
+
   // Requests per vertex in a block of the case file.
   function automatic void count_vertices(input int offset, input int count,
                                          ref int counts [logic [31:0]]);
@@ -625,6 +642,7 @@ module lakeshore_gse_tb;
       after_seed = 1'b0;
       cand_waiting = 1'b0;
       readout_seen = 1'b0;
+      seed_ready_before = 1'b0;
       ctl_qry_valid <= #(drive_delay_ns) 1'b0;
       ctl_seed_valid <= #(drive_delay_ns) 1'b0;
       ctl_cand_ready <= #(drive_delay_ns) 1'b0;
@@ -653,6 +671,19 @@ module lakeshore_gse_tb;
       if (ctl_seed_ready && load_beat != 4) begin
         fail("ctl_seed_ready is high while no loaded query waits for its seed");
       end
+      if (ctl_seed_ready && !seed_ready_before && load_beat == 4) begin
+        if (cycle - first_beat_edge - 1 < SEED_READY_EDGES) begin
+          fail($sformatf("ctl_seed_ready rose %0d edges after query beat 0, at least %0d at one beat every %0d cycles",
+                         cycle - first_beat_edge - 1, SEED_READY_EDGES, BEAT_SPACING));
+        end
+        if (!load_pace_shown) begin
+          $display("query load: beat 3 accepted %0d edges and ctl_seed_ready rose %0d edges after beat 0 (at least %0d and %0d)",
+                   last_beat_edge - first_beat_edge, cycle - first_beat_edge - 1, LAST_BEAT_EDGES,
+                   SEED_READY_EDGES);
+          load_pace_shown = 1'b1;
+        end
+      end
+      seed_ready_before = ctl_seed_ready;
       if (ctl_cand_valid && load_slot == 0) begin
         fail("ctl_cand_valid is high with no query searched");
       end
@@ -688,6 +719,11 @@ module lakeshore_gse_tb;
         beats_accepted++;
         if (load_beat == 4) begin
           closed_check = 1'b1;
+          last_beat_edge = cycle;
+          if (cycle - first_beat_edge < LAST_BEAT_EDGES) begin
+            fail($sformatf("query beat 3 accepted %0d edges after beat 0, at least %0d at one beat every %0d cycles",
+                           cycle - first_beat_edge, LAST_BEAT_EDGES, BEAT_SPACING));
+          end
         end
       end
 
