@@ -73,17 +73,13 @@ if {$repair} {
   set scene [sta::cmd_scene]
 
   # SHIFT-MODE HOLD BUFFERS
-  # The buffers that the shift-mode session chose in front of SI pins
-  # (route_eco_shift.tcl), inserted in its order, before the repair below
-  # reads the slew and the functional mode's hold.
-  set shift_buffers 0
+  # The SI pins in front of which the shift-mode session chose a buffer
+  # (route_eco_shift.tcl), in its order; they are inserted below, once the
+  # incremental global route has started.
   set stream [open $::env(OUT_DIR)/route_eco_shift.buffers]
-  while {[gets $stream line] >= 0} {
-    insert_shift_hold_buffer $line [block_setting route_eco_shift_buffer_cell BUFx2_ASAP7_75t_R]
-    incr shift_buffers
-  }
+  set shift_pins [split [string trim [read $stream]] "\n"]
   close $stream
-  puts "route_eco: $shift_buffers shift-mode hold buffers inserted in front of SI pins"
+  set shift_buffers [llength $shift_pins]
   set margin [block_setting route_eco_slew_margin 10]
 
   # The repair runs where some pin is over a limit itself on the extracted
@@ -135,6 +131,15 @@ if {$repair} {
   # The layers and the capacity held back as at global route (eco_routing_settings).
   eco_routing_settings
   global_route -start_incremental
+  # The shift-mode session's buffers, inserted after the incremental global
+  # route has started, which routes only the nets that change after its start:
+  # inserted before it, the 9 of 52 buffers that legalisation did not move
+  # kept their output nets without a global route, and so without a detailed
+  # one (the first tile built with them: 9 open nets at sign-off).
+  foreach pin $shift_pins {
+    insert_shift_hold_buffer $pin [block_setting route_eco_shift_buffer_cell BUFx2_ASAP7_75t_R]
+  }
+  puts "route_eco: $shift_buffers shift-mode hold buffers inserted in front of SI pins"
   if {$shift_buffers > 0} {
     legalise_changed $placed
   }

@@ -202,6 +202,10 @@ proc route_detail_eco {report log} {
       return -code error -errorcode {ROUTE_ECO STOPPED} \
         "route_eco: the detailed route left $left violations ($report)"
     }
+    set open [unrouted_nets]
+    if {[llength $open] > 0} {
+      error "route_eco: [llength $open] signal nets of two pins or more have no wires after the detailed route, [lrange $open 0 4]"
+    }
     return
   }
   set pin_name ""
@@ -310,4 +314,25 @@ proc insert_shift_hold_buffer {name cell} {
     -buffer_name shift_hold -net_name shift_hold_net
   est::estimate_parasitic_net $net
   est::estimate_parasitic_net [get_nets -of_objects [get_pins $name]]
+}
+
+# UNROUTED NETS
+# The names of the signal nets that join two pins or more and have no wires.
+# The detailed router reports no violation for a net that had no guide and so
+# no route: the first tile built with the shift-mode hold buffers left 9 such
+# nets open and read 0 violations.
+proc unrouted_nets {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  return $open
 }
