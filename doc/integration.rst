@@ -422,11 +422,12 @@ figures.
      - figure
      - from
    * - tile, functional
-     - VDD 0.210%, VSS 0.259% (1.81 mV); 0.323% at 1.25 times the power
-     - the signed-off tile's whole sign-off run (``-D load=func``, commit 9668222), run record
-       *The tile's routed ECO with a new detailed route, and no second repair*; ``make ir-report-tile``
+     - VDD 0.211%, VSS 0.259% (1.82 mV); 0.324% at 1.25 times the power
+     - the signed-off tile's whole sign-off run (``-D load=func``, commit 05cc461), run record
+       *Query beats on a grant, a wider crossbar box, and shift-mode hold buffers in the tile*;
+       ``make ir-report-tile``
    * - tile, shift
-     - VDD 0.041%, VSS 0.038%; 0.051% at 1.25 times the power
+     - VDD 0.041%, VSS 0.039%; 0.051% at 1.25 times the power
      - the same, ``-D load=shift``
    * - top, functional
      - VSS 19.94% (140 mV), VDD 5.96% (41.7 mV)
@@ -464,9 +465,9 @@ Power is at TT, from sign-off's power check on the activity of those runs.
      - shift load
      - from
    * - tile
-     - 18.58 mW
+     - 18.59 mW
      - 5.84 mW
-     - the signed-off tile's whole sign-off runs (commit 9668222)
+     - the signed-off tile's whole sign-off runs (commit 05cc461)
    * - top's own cells
      - 34.9 mW
      - 12.8 mW
@@ -570,7 +571,7 @@ a cycle, so fewer than 2 a cycle can be dropped.
 Known limitations
 -----------------
 
-- The cluster is not signed off: the tile is (both loads, commit 9668222), the top is not. The
+- The cluster is not signed off: the tile is (both loads, commit 05cc461), the top is not. The
   open items below are the misses of the last recorded runs.
 - A dropped walk step is lost for good. The ring counters show how many, not which.
 - ``core_rst_n`` resets the bank array's and the controller's link logic with the cluster, so a
@@ -640,9 +641,6 @@ been added since.
    * - ``release-runtime``
      - the top's whole sign-off run took 4 h 54 min, about an hour a mode in its exception audits;
        the release run from an empty folder is estimated over 6 hours, not yet measured
-   * - ``tile-hold-margin``
-     - the signed-off tile's shift-mode hold at FF is +3.1 ps (a scan input into its chain's first
-       flop) against the 5 ps that flat timing needs; func and capture have +5.8 ps
 
 The project's README, section Closed and open, lists what else is open: the top's rebuild with the changes of the last records, the
 four surviving mutants of other draws, the probabilistic core-reset status check, and the status

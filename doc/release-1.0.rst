@@ -75,10 +75,10 @@ Closed
 - Self-checking benches of both levels, 12 runs each, with mutants and coverage in CI.
 - Constraints for ``func``, ``shift`` and ``capture`` at both levels.
 - The flow from synthesis to GDS and the hand-off views, at both levels.
-- The tile: SIGNOFF PASS with both loads on the third 2026-12-22 build (28 checks each, sign-off
-  at commit 9668222, runs/signoff.csv), with its small hand-off views committed under
+- The tile: SIGNOFF PASS with both loads on the 2026-12-23 build (28 checks each, sign-off
+  at commit 05cc461, runs/signoff.csv), with its small hand-off views committed under
   ``views/gse_tile`` and held to the build by sign-off's rebuilt check. The release run judges
-  it again. Its shift-mode hold at FF (+3.1 ps) is under the 5 ps that flat timing needs.
+  it again. Its hold at FF is +6.5 ps in every mode, over the 5 ps that flat timing needs.
 - The project's own checks, each seen to fail on a bad input.
 
 Open

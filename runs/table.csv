@@ -85,3 +85,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22-spare-cells tile 5 x 5 spare clusters,gse_tile,route_global,1.9,0.0,1.8,0,,6335
 2026-12-22-spare-cells top with spares,lakeshore_gse,place_detail,3.1,0.0,31.7,,,91209
 2026-12-22-top-strip-drop,lakeshore_gse,place_detail,-31.5,-31.5,31.7,,,91101
+2026-12-23-query-grant-shift-hold,lakeshore_gse,cts,-35.9,-5125.5,-30.9,,,92054
+2026-12-23-query-grant-shift-hold,lakeshore_gse,route_global,-6.8,-11.5,-35.6,10,,92063
+2026-12-23-query-grant-shift-hold extracted before the routed ECO,lakeshore_gse,route_detail,-64.9,-10628.6,-13.5,,4,92063
+2026-12-23-query-grant-shift-hold,gse_tile,route_late,5.8,0.0,5.7,,0,6336

@@ -8,29 +8,30 @@ sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 
 ![The routed top: eight tiles in two rows facing the spine, with the top's own wires on M2 to M7; M7 (olive) carries the bank links over the lower row and the query beats over the spine's centre](runs/top-routed.png)
 
-The tile (`gse_tile`) is signed off; the top (`lakeshore_gse`) is not. In the third session of
-2026-12-22 the tile was built again from its global route (flow of commit 093bbfb, on the
-second 2026-12-22 build's synthesis, placement and tree): its global route no longer repairs a
-second time, and its routed ECO repairs slew and the functional mode's hold with buffers and then
-routes the whole tile again along its guides, since the incremental detailed route kept stopping
-with DRT-1231 on pins the ECO had not touched (runs/2026-12-22-routed-eco-full-route.rst). The
-tile's whole sign-off runs on this build (commit 9668222, `-D load=func` and `-D load=shift`,
-`--record`) read SIGNOFF PASS: setup +9.6 ps at SS, hold +5.8 ps at FF in func and capture and
-+3.1 ps in shift mode, no pin over a limit, no router or DRC violation, drop 0.259% with the
-functional load. Its small hand-off views are committed under `views/gse_tile` and held to the
-build by sign-off's `[[rebuilt]]` check. The tile's shift-mode hold is 1.9 ps short of the 5 ps
-that flat timing of the cluster needs (a pending row). The top was placed and routed again in
-this session to its second detailed-route pass, with the same figures as the second 2026-12-22
-build up to global route (-39.5 ps on complete routes), and stopped; its routing violations
-gather in the crossbar at the spine's centre. The top's figures below are those of the second
-2026-12-22 build and of the recorded build's sign-off runs (runs/2026-12-21-top-whole-signoff.rst). RTL is frozen at commit
-462e634.
+The tile (`gse_tile`) is signed off; the top (`lakeshore_gse`) is not. In the session of
+2026-12-23 the tile was built again from its detailed route (flow of commit 22ff492): its routed
+ECO now also puts buffers in front of the SI pins whose shift-mode hold the flavour swaps leave
+under 9 ps, and its whole sign-off runs (commit 05cc461, `-D load=func` and `-D load=shift`,
+`--record`) read SIGNOFF PASS: setup +5.8 ps at SS, hold +6.5 ps at FF in every mode (shift
+mode was +3.1 ps), no pin over a limit, no router or DRC violation, drop 0.259% with the
+functional load. The top was built again from synthesis at commit 0dc0173, with two changes for
+the last records' misses: query beats cross from the controller port on a grant, which removes
+the sequencer's ready from a path that crossed the spine and fanned out to 257 registers in one
+cycle (global route -39.5 ps before, -6.8 ps now), and the crossbar's box at 0.28 fill in place of
+0.45, after which its detailed route ended without a pass cap at 4 violations after 64 passes, in
+1 h 43 min (the last build had 21,603 after its second pass). The four are shorts at tile 2's west
+edge, which stop the top's routed ECO; the top's routed ECO, GDS and sign-off did not run
+(runs/2026-12-23-query-grant-shift-hold.rst). The top's sign-off figures below are still those of
+the recorded build (runs/2026-12-21-top-whole-signoff.rst). RTL changes after the freeze of
+462e634 are listed below, each with its reason.
 
 ## Targets and measured figures
 
 Figures are from the runs named in the table, each recorded under `runs/`. "This build" is the
-tile of the third 2026-12-22 build (runs/2026-12-22-routed-eco-full-route.rst), built with the
-flow of commit 093bbfb, its sign-off runs at commit 9668222 (runs/signoff.csv). "The second
+2026-12-23 build (runs/2026-12-23-query-grant-shift-hold.rst): the tile from its detailed route
+with the flow of commit 22ff492, its sign-off runs at commit 05cc461 (runs/signoff.csv), and the
+top from synthesis at commit 0dc0173 to its detailed route. "The third 2026-12-22 build" is the
+tile signed off before it (runs/2026-12-22-routed-eco-full-route.rst, sign-off at 9668222). "The second
 2026-12-22 build" is that of runs/2026-12-22-global-route-complete.rst: the top to its unfinished
 detailed route with the flow of 7a1c369, and the tile before this one (sign-off at 1b9624d).
 "The recorded build" is the build of runs/2026-12-21-rebuild-early-views.rst and its top sign-off
@@ -42,27 +43,27 @@ again.
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
 | cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
-| tile setup and hold, every mode, SS and FF, routed | no negative slack; hold at least 5 ps at FF (the tile's share of flat timing) | this build: setup +9.6 ps at SS (func and capture), hold at FF +5.8 ps in func and capture, +3.1 ps in shift (`scan_in[0]` into `msg_in_data_q[35]`'s SI pin): passes; the 5 ps share is missed in shift mode by 1.9 ps. The second 2026-12-22 build: setup -9.7 ps, hold -0.16 ps | the tile's whole sign-off runs, both loads |
+| tile setup and hold, every mode, SS and FF, routed | no negative slack; hold at least 5 ps at FF (the tile's share of flat timing) | this build: setup +5.8 ps at SS (func and capture), hold at FF +6.5 ps in every mode, shift included (a chain step into `u_input_queue/g_entry[5].entry_data[0]`'s SI pin): passes, with the 5 ps share. The third 2026-12-22 build: setup +9.6 ps, hold +5.8 ps in func and capture and +3.1 ps in shift (`scan_in[0]` into its chain's first SI pin) | the tile's whole sign-off runs, both loads |
 | tile slew | 320 ps | this build: no pin over the slew or capacitance limit at any corner (the routed ECO put 6 buffers on the 4 drivers within 5% of the limit); the second 2026-12-22 build: 121 pins over | the same runs |
-| tile routing, LVS trace and DRC | no violation | this build: routing, the LVS trace and DRC pass (the routed ECO's new detailed route 0 violations after six passes; the first detailed route 0 after eight) | the same runs |
-| tile static IR drop, both loads | 0.4% | this build: functional load VDD 0.210%, VSS 0.259% (1.81 mV); shift load VDD 0.041%, VSS 0.038%; at 1.25 times the power 0.323% and 0.051% at most (drop maps runs/tile-drop-LOAD-RAIL.png) | the same runs (`-D load=func`, `-D load=shift`), `make ir-report-tile` |
-| tile power | for the drop figures | this build: 18.58 mW (functional load), 5.84 mW (shift load), at TT | the same runs |
-| tile clocks, routed | for the record | this build (sign-off runs' clock arrival figures): core_clk 308.4 ps at SS and 176.8 ps at FF, ring_clk 102.1 and 58.7 ps, scan_clk in shift mode 416.2 and 235.0 ps; early views against the routed tile's: within 3.0 ps for core_clk, 0.6 ps for ring_clk, 7.2 ps for scan_clk (`make tile-latency`); the earlier build: core_clk skew 60 ps at SS, 43 ps at FF | the tile's whole sign-off runs, `make tile-latency` |
-| top after its tree, SS and FF | no negative slack | the second 2026-12-22 build: setup +0.1 ps at SS, hold -33.2 ps at FF after the tree's repair; shift-mode hold +4.0 ps after its repair (the first 2026-12-22 build: setup -21.7 ps, hold -36.3 ps; the recorded build: setup -112.5 ps, 6,256 shift-mode delay cells) | the tree and shift-hold stages' reports, runs/2026-12-22-global-route-complete.rst |
-| top global route | no overflow; setup +15 ps | the second 2026-12-22 build, on complete routes: setup -137.6 ps before the repair, -39.5 ps after it (TNS -14,233.7 ps; the repair's own figure +14.9 ps), the query broadcast's `qry_ready_q` into the query FIFO's head registers; hold -44.9 ps at FF, left to the routed stage; overflow 14 after the first route (the first 2026-12-22 build: 30; the recorded build 410). The first 2026-12-22 build read +2.8 ps after the repair on incomplete routes, not comparable | runs/2026-12-22-global-route-complete.rst |
-| top detailed route | no violation | the second 2026-12-22 build: stopped in its twelfth pass, 48,976 violations after the first pass, 21,598, 22,438, 8,289, 5,325, 4,292, 3,334, 2,804, 2,397, 2,205 and 1,932 after the eleventh (3 h 15 min on 7 threads), not read by place; the first 2026-12-22 build: stopped in its second pass; the recorded build: 321 after thirteen passes (capped), 264 of them against the tiles' abstracts at their edges | runs/2026-12-22-global-route-complete.rst |
-| top routed, flow's view after the routed ECO | no negative slack | the recorded build: setup -441.6 ps at SS, hold -64.4 ps at FF in func, -101.9 ps at FF in shift; not run on the second 2026-12-22 build | runs/2026-12-21-rebuild-early-views.rst |
+| tile routing, LVS trace and DRC | no violation | this build: routing, the LVS trace and DRC pass (the routed ECO's new detailed route 0 violations, no net without wires). A first build with the shift-mode buffers had 9 open nets (buffers inserted before the incremental global route began) and failed routing, the LVS trace and parasitics; fixed in 22ff492 | the same runs |
+| tile static IR drop, both loads | 0.4% | this build: functional load VDD 0.211%, VSS 0.259% (1.82 mV); shift load VDD 0.041%, VSS 0.039%; at 1.25 times the power 0.324% and 0.051% at most (drop maps runs/tile-drop-LOAD-RAIL.png) | the same runs (`-D load=func`, `-D load=shift`), `make ir-report-tile` |
+| tile power | for the drop figures | this build: 18.59 mW (functional load), 5.84 mW (shift load), at TT | the same runs |
+| tile clocks, routed | for the record | this build (sign-off runs' clock arrival figures): core_clk 309.2 ps at SS and 177.3 ps at FF, ring_clk 101.9 and 58.5 ps, scan_clk in shift mode 416.2 ps at SS; port registers within 36.9 ps of the mean (limit 41.7 ps); early views against the routed tile's (third 2026-12-22 build): within 3.0 ps for core_clk, 0.6 ps for ring_clk, 7.2 ps for scan_clk (`make tile-latency`) | the tile's whole sign-off runs, `make tile-latency` |
+| top after its tree, SS and FF | no negative slack | this build: setup -35.9 ps at SS (`ctl_qry_data` inputs into the query FIFO's tail through two HB4xp67 delay cells of 108 ps each from the tree stage's hold repair), hold -30.9 ps at FF; shift-mode hold +4.0 ps after its repair. The second 2026-12-22 build: setup +0.1 ps, hold -33.2 ps (the recorded build: setup -112.5 ps, 6,256 shift-mode delay cells) | the tree and shift-hold stages' reports, runs/2026-12-23-query-grant-shift-hold.rst |
+| top global route | no overflow; setup +15 ps | this build: setup -90.9 ps before the repair, -6.8 ps after it and the full route (TNS -11.5 ps; the home list's read index copy into `stage_word[9]`, then crossbar ingress heads), hold -35.6 ps at FF, left to the routed stage; overflow 10 (M6 at tile 2's west edge). The second 2026-12-22 build: -39.5 ps (the query sequencer's `qry_ready_q` into the query FIFO's head registers), overflow 14; the recorded build 410 | runs/2026-12-23-query-grant-shift-hold.rst |
+| top detailed route | no violation | this build (crossbar box at 0.28 fill): 42,879 violations after the first pass, 13,041, 12,170, 1,250, 272, 45, then 4 after the router's 64 passes (1 h 43 min on 9 threads, peak 27.3 GB): 4 shorts on M6 at tile 2's west edge, on two nets. The second 2026-12-22 build: 1,932 after eleven passes (3 h 15 min), stopped; the recorded build: 321 after thirteen passes (capped) | runs/2026-12-23-query-grant-shift-hold.rst |
+| top routed, flow's view | no negative slack | this build, detailed route extracted in the routed ECO's functional session (read only): setup -64.9 ps at SS before and -18.6 ps after its 4,575 threshold swaps (`ctl_qry_valid` into the query FIFO's 257 head load enables), hold -10.8 ps at FF in func before any routed hold repair; the ECO itself did not run. The recorded build after its routed ECO: setup -441.6 ps, hold -64.4 ps in func, -101.9 ps in shift | runs/2026-12-23-query-grant-shift-hold.rst, runs/2026-12-21-rebuild-early-views.rst |
 | top sign-off, both loads | SIGNOFF PASS | the recorded build: shift load: SIGNOFF OPEN, 22 checks pass (lock, size, design, structure, bench, coverage, equivalence, gate-level simulation 24 of 24, RTL comparison, mutants, crossings, grid, power, macros, placement, parasitics, corners, DRC on 303 of 1,512 windows, constrained, exceptions, sdc, goals); open: routing (37 shorts and 20 spacing misses, most against tile 2's abstract), the LVS trace (4 shorts, one VDD to VSS), slack (setup -491.8 ps at SS in func and capture, hold -63.3 ps at FF in func, -111.9 ps at FF in shift on a D pin), clocks (port registers up to 137.4 ps from the mean arrival against 41.7 ps), electrical (240 pins over the slew limit, worst 934 ps), the drop, and levels (the tile's GDS was written again after its recorded runs). Functional load: the same for every check it reported, stopped in its exception audits | `signoff run signoff/lakeshore_gse.toml -D load=shift -j 6 --record` (runs/signoff.csv), and the functional load's run; runs/2026-12-21-top-whole-signoff.rst |
 | top static IR drop, both loads | 2% (the top's share of 3%) | the recorded build: functional load: VSS 19.94% (140 mV) at a clock buffer in the spine's lowest row, VDD 5.96% (41.7 mV) in the south strip under tile 7's bank slice; shift load: VSS 13.42% (93.9 mV) in the spine's lowest row, VDD passes. That row's VSS rail met no strap via between the channels (78.4 um from one at most), since the rows started at the keep-out and the straps end at their first via outside the tiles' supply halo; the rows now keep one row pair more (trial floorplan: 8.5 um at most, drop not yet measured); the strip's VDD figure was not read further | the top's whole sign-off runs, both loads |
 | top sign-off run time | the release run within 6 hours | the recorded build's whole run 4 h 54 min; its three exception audits take 53 to 72 minutes a mode on one core, spent in tracing each of the 3,752 data ports alone before and after the exceptions (0.42 and 0.49 s a search), not in matching any exception, so no constraint was rewritten | runs/2026-12-22-top-exception-audit.rst |
-| top clocks | port registers within 41.7 ps of the mean at every corner and mode; the top's core registers within about 80 ps at SS | the second 2026-12-22 build, tree stage (early tile views with the M5 clock estimate): core_clk at the top's 9,681 registers 513.0 to 580.6 ps at SS (mean 544.6, spread 67.6), FF mean 330.0, spread 62.6; tiles' pins 262 to 272 ps at SS; port registers 0 of 3,957 over (worst +29.8 ps at SS, +41.1 ps at FF), scan_clk0 in shift mode 0 of 3,986 over. The first 2026-12-22 build: 532.4 to 624.1 ps (spread 91.6), tile 7's pin 70 ps late at global route. The recorded build (stock tree): 620 to 815 ps, 516 port registers over | runs/2026-12-22-global-route-complete.rst, runs/2026-12-22-top-clock-trunks.rst |
+| top clocks | port registers within 41.7 ps of the mean at every corner and mode; the top's core registers within about 80 ps at SS | this build, tree stage: core_clk at the top's 9,683 registers 513.2 to 578.7 ps at SS (mean 545.6, spread 65.4), FF spread 60.2; port registers 0 of 3,956 over (worst +26.6 ps at SS, +37.4 ps at FF). The second 2026-12-22 build, tree stage (early tile views with the M5 clock estimate): core_clk at the top's 9,681 registers 513.0 to 580.6 ps at SS (mean 544.6, spread 67.6), FF mean 330.0, spread 62.6; tiles' pins 262 to 272 ps at SS; port registers 0 of 3,957 over (worst +29.8 ps at SS, +41.1 ps at FF), scan_clk0 in shift mode 0 of 3,986 over. The first 2026-12-22 build: 532.4 to 624.1 ps (spread 91.6), tile 7's pin 70 ps late at global route. The recorded build (stock tree): 620 to 815 ps, 516 port registers over | the tree stage's log, runs/2026-12-22-global-route-complete.rst, runs/2026-12-22-top-clock-trunks.rst |
 | flat timing of the cluster, routed | no negative slack | the recorded build: func: setup -416.8 ps at SS, hold -83.2 ps at SS and -104.7 ps at FF (ring_clk -22.3 ps); capture: setup -415.0 ps (ring_clk -72.6 ps), hold -87.5 and -107.6 ps; shift: setup -72.6 ps, hold -120.7 ps at SS and -175.9 ps at FF (scan_clk0, 3,115 endpoints; the other phases +0.6 ps); the check also fails on 15 drivers without parasitics and 5,470 with some loads without | `make flat-timing` on both levels' final netlists and the sign-off runs' SPEF; the shift mode in a second call (`FLAT_MODES=shift`) after the top's sign-off folder was written again |
 | SLVT share | at most 28% per level and cluster | the recorded build: tile 0.23%, top 10.56%, cluster 2.17% | `make slvt` on both final databases |
 | scan | 8 chains a partition, within 2%, lockup latches | this build's tile: 981 to 982 flops, the chain check and the shift simulation pass (0 wrong bits); the recorded build: tile 981 to 982 flops (0.1%), top 1,180 to 1,181 (0.08%); the chain checks pass and every chain shifts with 0 wrong bits on both final databases, functional inputs at random | `make scan-check scan-shift` |
 | bench mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 at both levels; other draws (`--seed 1`, `--seed 2`) tile 29 and 30 of 30, top 30 and 30 of 30 | sign-off mutants check on the benches of commit 86f1b1e, runs/2026-12-20-bench-mutant-draws.rst; the top's also in the sign-off run above |
 | bench coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% (two exclusions with reasons) | sign-off coverage check |
-| cells, tile | planned 28,000, corrected to 37,000 | this build: 36,779 synthesised, 41,951 placed with the tree, scan, spares, the repair at global route and the routed ECO's 53 buffers | the tile's synthesis stage and sign-off run |
-| cells, top's own | planned 20,000, corrected to 53,000 | the second 2026-12-22 build: 53,464 synthesised, 72,922 placed with the trunks, tree, scan, spares and repair at global route | the top's synthesis and global-route stages |
+| cells, tile | planned 28,000, corrected to 37,000 | this build: 36,779 synthesised, about 42,000 placed with the tree, scan, spares, the repair at global route and the routed ECO's 105 buffers | the tile's synthesis stage and sign-off run |
+| cells, top's own | planned 20,000, corrected to 53,000 | this build: 53,555 synthesised, 73,441 placed with the trunks, tree, scan, spares and repair at global route | the top's synthesis and global-route stages |
 | tile die and core | | die 141.264 x 72.36 um, core 139.104 x 70.2 um | tile sign-off run |
 | top die and core | | die 627.264 x 238.140 um, core 625.104 x 235.980 um | the top's floorplan stage |
 
@@ -74,14 +75,28 @@ again.
 Closed:
 
 - Specification, interface and design review (R1 to R18) in `doc/`.
-- The tile: SIGNOFF PASS with both loads on the third 2026-12-22 build (sign-off at commit 9668222,
-  `--record`, runs/signoff.csv): the global route's second repair removed, and the routed ECO's
-  slew and hold buffers followed by a new detailed route of the whole tile, which ended with no
-  violation where the incremental route had stopped on DRT-1231 (runs/2026-12-22-routed-eco-full-route.rst).
+- The tile: SIGNOFF PASS with both loads on the 2026-12-23 build (sign-off at commit 05cc461,
+  `--record`, runs/signoff.csv), with at least 5 ps of hold at FF in every mode (+6.5 ps): the
+  routed ECO's shift-mode session now puts buffers in front of the SI pins that its flavour swaps
+  leave under 9 ps (52 pins), and the ECO's detailed route fails on any net left without wires
+  (runs/2026-12-23-query-grant-shift-hold.rst). Before it, on the third 2026-12-22 build (sign-off
+  at 9668222): the global route's second repair removed, and the routed ECO's slew and hold
+  buffers followed by a new detailed route of the whole tile, which ended with no violation where
+  the incremental route had stopped on DRT-1231 (runs/2026-12-22-routed-eco-full-route.rst).
   Its small hand-off views are committed under `views/gse_tile` with sign-off's `[[rebuilt]]`
   entries, and its drop reports and maps per load and rail come from these runs
   (`make ir-report-tile`, runs/tile-drop-*.png). The scan chain check and the shift simulation
-  pass on its final database (8 chains of 981 to 982 flops, 0 wrong bits).
+  pass on its final database (8 chains, 0 wrong bits; `make scan-check-tile scan-shift-tile`).
+- Query beats cross from the controller port on a grant (commit 0dc0173, for the top's worst
+  global-route path of the second 2026-12-22 build, -39.5 ps): the sequencer grants one beat at a
+  time from a register and the port holds it in a credit register, so no ready crosses the spine
+  into the port FIFO's 257 load enables. The top's bench (20 of 20), coverage, the latency test
+  (5 on all 64 pairs) and mutants pass; the bench's new check of the query load's pace at the
+  port (0ec9f85) catches the one mutant that had survived (the grant left on). The specification's
+  Query sequencer section describes the grant.
+- The top's detailed route converges: with the crossbar's box at 0.28 fill it ended at 4
+  violations after the router's 64 passes, without a cap (1 h 43 min on 9 threads); the last
+  build had 21,603 after its second pass.
 - RTL of both levels at full size, with clock gates, clock multiplexers and synchronisers behind
   wrappers and scan ports declared. The seed is registered in the query sequencer on its way to
   the crossbar (its clock-gated FIFO's enable missed by 234 ps after the top's tree).
@@ -176,42 +191,34 @@ Closed:
 
 Open:
 
-- The tile's shift-mode hold at FF is +3.1 ps at sign-off (a scan input into its chain's first
-  flop), against the 5 ps that flat timing of the cluster needs; func and capture have +5.8 ps.
-  The routed ECO's hold buffers repair the functional mode only, which does not time the scan
-  inputs. Next: the shift mode's hold on the routed wires too, before the ECO's new route.
 - The hand-off of the top's routed views and release 1.0 wait for a signed-off top; the tile's
   views are committed. The drop report writer (`make ir-report`) has read the tile's sign-off runs
   of this build, not yet a top's.
-- The top past global route: on the second 2026-12-22 build its detailed route was stopped within
-  the session's time (1,932 violations after eleven passes in 3 h 15 min, not read by place; its
-  stage wrote no report after its passes), and it was not built again since, so its routed ECO, GDS, views
-  and whole sign-off runs with both loads,
-  the flat timing of the cluster, the clock report on the routed top and the drop at both loads
-  wait for the next session. Its hold is left to the routed stage (`flow/route_hold.tcl`), which
-  has not run at the top.
+- The top past its detailed route: on this build the route ended with 4 shorts on M6 at tile 2's
+  west edge, where the global route had left its 10 of overflow, on the query registers' clock
+  leaf net (which also clocks a spare scan flop in the centre channel) and a `test_mode` repeater
+  net, each 1.4 um into the tile's obstruction and VDD rail; routing the two nets again
+  incrementally gave 13 after a pass. The routed ECO refuses a route with violations, so the top's
+  routed ECO, GDS, views and whole sign-off runs with both loads, the flat timing of the cluster,
+  the clock report on the routed top and the drop at both loads did not run. Next: keep the global
+  route off the routing cells that straddle a tile's edge, or the spare flop off the query tap.
 - The routed ECO's incremental detailed route: on the tile it stopped with DRT-1231 on pins that
   the ECO had not touched, in the session and again in a fresh session, each time on another scan
   flop's SE pin; the cause inside the router was not found. The tile now routes itself again in
   full after its routed ECO (about 55 minutes). The top's routed hold sessions still use the
   incremental route, with a retry in a fresh session, and are untried; a full route of the top
   takes over 3 hours.
-- The top's global route reads setup -39.5 ps on complete routes against the +15 ps target: the
-  query broadcast's `qry_ready_q` into the controller port's query FIFO head registers, 365 ps of
-  repeated wire to the FIFO's fan-out tree and three levels of load buffers (31, 14 and 10 loads).
-  The register sits with the query broadcast at the south centre (315, 10 um) and the FIFO at the
-  west end (10, 110 um); its D input depends, through the broadcast's state, on the FIFO's head valid, so no placement of the one
-  register shortens both crossings, and the launch is clocked 78 ps after the capture at global
-  route. A mend needs the RTL: the ready's crossing and the FIFO's fan-out in different cycles
-  (for example a registered stage at the broadcast's end with room for the beats in flight).
-  The earlier +2.8 ps was read on incomplete routes. Not yet mended.
-- The top's detailed route: its stage now writes a report after every pass (it had left out the
-  option; the tile's had it) and runs without a cap, as the closure milestone asks. A rerun in
-  the third 2026-12-22 session (the same figures as the second build up to global route) read
-  49,031 violations after the first pass and 21,603 after the second, and was stopped: 37% of
-  them fall in one 25 um square of the crossbar at the spine's centre, and only 147 at a tile's
-  edge. The crossbar holds about 25 pins per um2 there at 40% cell utilisation, against the
-  tile's 15 on average. Next: spread the crossbar (runs/2026-12-22-routed-eco-full-route.rst).
+- The top's global route reads setup -6.8 ps against the +15 ps target (the home list's read index
+  copy into a staging word behind two load buffers of 33 and 31 loads, then the crossbar's
+  ingress heads). On the routed wires in the flow's extraction it reads -64.9 ps before the routed
+  ECO's threshold swaps (the crossbar's ingress heads across the wider box) and -18.6 ps after
+  them: `ctl_qry_valid` into the query FIFO's head load enables, an input's budget and a fan-out
+  to 257 registers in one cycle. That path needs the FIFO's data registers to load without the
+  port's valid (an empty entry may take any data, since its valid flag stays low), an RTL change
+  not yet made.
+- The crossbar's cells gather in a disc about 65 um across at the centre of their wider box (the
+  global placer's target density of 0.65 against the box's 0.28, runs/top-placed.png), and the
+  global route's map still reads 90 to 100% there; a lower target density was not tried.
 - The tile's global route figures move by tens of ps between full routes of nearly the same
   netlist (the second 2026-12-22 build's second repair and full route: +13.2 to -48.9 ps); a
   global-route figure is a weak target on the tile.
@@ -248,6 +255,11 @@ Open:
   cycle early, within the specified figures; and dropping `!adj_req_valid_q` from the expander's
   request load sends an adjacency request one cycle later, with no latency specified (the
   workload figures are unchanged).
+- A weakness of the top bench's query load pace check: its limits are lower bounds only (the
+  specification says "at the earliest"), they hold only when the controller offers beats back to
+  back, and beat 0's own two edges are seen only inside the 15-edge sum up to `ctl_seed_ready`,
+  so a late beat 0 alone would pass. Ports only, since sign-off's design check refuses a bench
+  that reaches inside the design; not yet run in gate-level simulation.
 - A weakness found by the tile bench: after a ring reset of one or two cycles, the first status
   read that the ring master may issue returns the register's reset value, since the first
   snapshot lands up to 11 ring cycles after the release. The specification states this.
