@@ -27,6 +27,11 @@ beat that arrives in any cycle where ready is high always has room.
 While the core is in reset, every core port of either level holds ready and valid low and
 accepts nothing.
 
+A link's data carries a beat only in a cycle where its valid is high. In other cycles the data
+is not defined and may change, the controller port's read-out data included: a link FIFO's
+empty entry takes the incoming data whether or not a beat arrives, so that the sender's valid
+reaches only the valid flags and not every data register's enable.
+
 Top ports
 ---------
 

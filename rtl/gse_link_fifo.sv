@@ -30,6 +30,8 @@ module gse_link_fifo #(
   logic             tail_valid_next;
   logic             head_load;
   logic             tail_load;
+  logic             head_data_load;
+  logic             tail_data_load;
 
   // HANDSHAKE
   assign push = in_valid && ready_q;
@@ -60,13 +62,24 @@ module gse_link_fifo #(
   // far up the tree from the registers that launch its enable, and the enables
   // from the crossbar's arbitration and from the controller's ports missed the
   // gate's setup check by 80 to 290 ps at the top.
+  // The data registers' enables come from this FIFO's own registers and the
+  // read side only, not from in_valid: a register that would hold no valid
+  // entry after the edge may take in_data whether or not a push comes, since
+  // its valid flag says whether the data counts. So the write side's valid
+  // reaches only the valid flags. At the top, the controller's query valid,
+  // arriving at a port's budget, fanned out to the query FIFO's 257 load
+  // enables in one cycle (-18.6 ps on the routed wires of the 2026-12-23 build).
+  // The flag bits below keep the push-qualified enable, so that they stay at
+  // zero while the head is empty.
   assign head_next = tail_valid ? tail_data : in_data;
+  assign head_data_load = (pop && tail_valid) || (ready_q && (!head_valid || pop));
+  assign tail_data_load = ready_q && head_valid && !pop;
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    if (head_data_load) begin
       head_data[WIDTH-FLAG_W-1:0] <= head_next[WIDTH-FLAG_W-1:0];
     end
-    if (tail_load) begin
+    if (tail_data_load) begin
       tail_data <= in_data;
     end
   end
@@ -95,5 +108,8 @@ module gse_link_fifo #(
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !(tail_valid && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(head_load && !head_data_load));
+  assert property (@(posedge clk) disable iff (!rst_n) !(tail_load && !tail_data_load));
+  assert property (@(posedge clk) disable iff (!rst_n) !(ready_q && head_valid && tail_valid));
 
 endmodule
