@@ -150,8 +150,13 @@ The global route's -6.8 ps misses the +15 ps target; the second 2026-12-22
 build read -39.5 ps. The next paths are the crossbar's ingress heads across the
 wider box and the query FIFO's write enable from its input port. The latter
 needs the FIFO's data registers to load without the port's valid (an empty
-entry may take any data, since its valid flag stays low), an RTL change that
-was not made.
+entry may take any data, since its valid flag stays low). That RTL change was
+made after this build (7591fbd, ``gse_link_fifo``, which only the top uses):
+the data registers' enables come from the FIFO's own registers and the read
+side, and the flags keep the push-qualified enable. The top's bench (20 of
+20), coverage, mutants (50 caught, 2 proved equivalent) and the latency test
+(5 on all 64 pairs) pass on it. The interface now says that a link's data is
+defined only with its valid.
 
 The tile's shift-mode hold
 --------------------------

@@ -213,9 +213,10 @@ Open:
   ingress heads). On the routed wires in the flow's extraction it reads -64.9 ps before the routed
   ECO's threshold swaps (the crossbar's ingress heads across the wider box) and -18.6 ps after
   them: `ctl_qry_valid` into the query FIFO's head load enables, an input's budget and a fan-out
-  to 257 registers in one cycle. That path needs the FIFO's data registers to load without the
-  port's valid (an empty entry may take any data, since its valid flag stays low), an RTL change
-  not yet made.
+  to 257 registers in one cycle. The link FIFO's data registers now load without the sender's
+  valid (commit 7591fbd: an empty entry may take any data, since its valid flag stays low; bench,
+  coverage, mutants and the latency test pass on it), and the interface says that a link's data
+  is defined only with its valid; the top has not been routed on it.
 - The crossbar's cells gather in a disc about 65 um across at the centre of their wider box (the
   global placer's target density of 0.65 against the box's 0.28, runs/top-placed.png), and the
   global route's map still reads 90 to 100% there; a lower target density was not tried.
