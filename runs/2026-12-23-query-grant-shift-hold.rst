@@ -232,6 +232,26 @@ A scratch probe on the routed top took the wires off the two shorted nets and
 routed them again incrementally (global and detailed): 13 violations after the
 router's first pass, against 4 before; it was stopped.
 
+The top on the link FIFO's change, to global route
+--------------------------------------------------
+
+At the end of the session the top was built again from synthesis at 7591fbd
+(8 threads) to its global route, with the crossbar's box still at 0.28:
+
+- tree stage: setup +0.1 ps at SS (was -35.9 ps), hold -41.0 ps at FF; shift
+  hold +4.0 ps after its repair;
+- global route: -167.4 ps before the repair (was -90.9 ps) and -37.0 ps after
+  it and the full route (TNS -1,119.9 ps; was -6.8 ps), hold -52.6 ps at FF,
+  overflow 30 (was 10). The worst paths are the crossbar's ingress heads into
+  its output registers (``g_source[4]`` into ``g_destination[2]`` and
+  ``g_destination[0]``), across the wider box.
+
+So the wider crossbar box, which let the detailed route converge, costs the
+crossbar's own paths tens of ps, and the global route's figure moves by tens
+of ps between builds of nearly the same netlist. The crossbar's placement
+inside its box (its cells gather at the centre, its paths span the box) is
+the next thing to read. This build was not routed in detail.
+
 Not run or not read
 -------------------
 

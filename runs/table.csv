@@ -89,3 +89,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23-query-grant-shift-hold,lakeshore_gse,route_global,-6.8,-11.5,-35.6,10,,92063
 2026-12-23-query-grant-shift-hold extracted before the routed ECO,lakeshore_gse,route_detail,-64.9,-10628.6,-13.5,,4,92063
 2026-12-23-query-grant-shift-hold,gse_tile,route_late,5.8,0.0,5.7,,0,6336
+2026-12-23-query-grant-shift-hold at 7591fbd,lakeshore_gse,cts,0.1,0.0,-41.0,,,92004
+2026-12-23-query-grant-shift-hold at 7591fbd,lakeshore_gse,route_global,-37.0,-1119.9,-52.6,30,,92011
