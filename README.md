@@ -220,6 +220,12 @@ Open:
 - The crossbar's cells gather in a disc about 65 um across at the centre of their wider box (the
   global placer's target density of 0.65 against the box's 0.28, runs/top-placed.png), and the
   global route's map still reads 90 to 100% there; a lower target density was not tried.
+- Repeats left in the routed ECO's scripts: the swap-file apply loop (route_late_apply.tcl and
+  route_eco_apply.tcl), the swap-file writer (route_late.tcl and route_eco.tcl), and the loop over
+  nets of two pins or more without wires in route_eco_retry.tcl, which repeats `unrouted_nets`
+  (route_eco_lib.tcl). Each file is in the key of the tile's routed ECO stage, so folding them
+  reruns that stage (about 80 minutes with the stages after it) under a signed-off tile; they are
+  to be folded at the tile's next rebuild.
 - The tile's global route figures move by tens of ps between full routes of nearly the same
   netlist (the second 2026-12-22 build's second repair and full route: +13.2 to -48.9 ps); a
   global-route figure is a weak target on the tile.
