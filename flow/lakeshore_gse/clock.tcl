@@ -484,12 +484,42 @@ set nodes [clock_trunk $nodes [list \
   [list [list $x_centre $y_strip] [list $x_centre $y_spine] [list $x_west $y_spine]] \
   [list [list $x_centre $y_strip] [list [expr {[box_edge [lindex $boxes 0] xMin] + 50}] $y_strip]] \
   [list [list $x_centre $y_strip] [list [expr {[box_edge [lindex $boxes 3] xMax] - 50}] $y_strip]]] top_trunk]
+# UNIT ROOTS
+# A unit with a tap of registers and a tap of clock gates takes both from one
+# root buffer of its own, at the middle of all its loads, so that the balance's
+# buffers that the two taps share go in front of that root (BALANCE). With a
+# tap each from the trunk, a path from the crossbar's ingress registers to its
+# gated output registers parted from its capture clock at the trunk, about
+# 400 ps before either register at SS at global route (the wire to each tap,
+# 8 and 10 balance buffers, then each tree), and paid the 5% derates and the
+# early and late slews on all of it: -37.0 ps on the rebuilt top at global
+# route, with the two groups' mean arrivals within 2 ps of each other.
+set unit_loads {}
+dict for {key iterms} $tap_loads {
+  dict lappend unit_loads [lindex $key 0] {*}$iterms
+}
+set unit_roots {}
+dict for {unit iterms} $unit_loads {
+  if {![dict exists $tap_loads "$unit registers"] || ![dict exists $tap_loads "$unit gates"]} {
+    continue
+  }
+  set point [mean_point $iterms]
+  lassign [nearest_node [lrange $nodes 1 end] $point] net
+  set root_net [clock_buffer $net $point $tap_buffer clock_unit_${unit}]
+  dict set unit_roots $unit $root_net
+  puts [format "unit root %s: %d loads at (%.1f, %.1f) um" $unit [llength $iterms] {*}$point]
+}
+
 set tap_nets {}
 set taps {}
 dict for {key iterms} $tap_loads {
   lassign $key unit kind
   set point [mean_point $iterms]
-  lassign [nearest_node [lrange $nodes 1 end] $point] net
+  if {[dict exists $unit_roots $unit]} {
+    set net [dict get $unit_roots $unit]
+  } else {
+    lassign [nearest_node [lrange $nodes 1 end] $point] net
+  }
   set tap_net [clock_buffer $net $point $tap_buffer clock_tap_${unit}_$kind]
   foreach iterm $iterms {
     attach $iterm $tap_net
@@ -811,7 +841,8 @@ foreach tile {0 1 2 3 4 5 6 7} iterm $tile_core_pins {
 }
 
 # Shared buffers: ahead of the top's trunk for every tap and clock gate, then
-# ahead of each tap of clock gates for its gates.
+# ahead of each unit root for its taps' groups, then ahead of each tap of clock
+# gates for its gates.
 set top_groups [lmap group [dict keys $pads] {expr {[string match tile* $group] ? [continue] : $group}}]
 set root_input ""
 foreach iterm [$core_mux_net getITerms] {
@@ -820,6 +851,13 @@ foreach iterm [$core_mux_net getITerms] {
   }
 }
 set shared [list $root_input $top_groups]
+dict for {unit root_net} $unit_roots {
+  set groups [list "tap $unit"]
+  foreach iterm [dict get $tap_loads "$unit gates"] {
+    lappend groups "gate [[$iterm getInst] getName]"
+  }
+  lappend shared [[[$root_net getFirstOutput] getInst] findITerm A] $groups
+}
 dict for {key iterms} $tap_loads {
   lassign $key unit kind
   if {$kind eq "gates" && [llength $iterms] > 1} {
