@@ -25,6 +25,16 @@ edge, which stop the top's routed ECO; the top's routed ECO, GDS and sign-off di
 the recorded build (runs/2026-12-21-top-whole-signoff.rst). RTL changes after the freeze of
 462e634 are listed below, each with its reason.
 
+In a second session of 2026-12-23 the top's clock distribution gained unit roots (commit
+47f3e7d): a unit's tap of registers and tap of clock gates hang on one root buffer, and the balance
+buffers they share go in front of it, so that a path between a unit's ungated and gated registers
+shares that part of its clock. The top rebuilt from its tree stage on it read -32.8 ps at global
+route (TNS -294.9 ps; the build on 7591fbd -37.0 ps and -1,119.9 ps) with 15 of overflow (was 30).
+A second setup repair on the full route's parasitics reached +0.8 ps in a scratch session and is
+not yet in the flow. The detailed route of this build did not converge: 3,152 violations after 13
+passes (3 h 22 min), most in the crossbar's dense disc, and it was stopped; no routed ECO, GDS or
+sign-off ran on it (runs/2026-12-23-crossbar-unit-roots.rst). The figures below are unchanged by it.
+
 ## Targets and measured figures
 
 Figures are from the runs named in the table, each recorded under `runs/`. "This build" is the
@@ -194,6 +204,11 @@ Open:
 - The hand-off of the top's routed views and release 1.0 wait for a signed-off top; the tile's
   views are committed. The drop report writer (`make ir-report`) has read the tile's sign-off runs
   of this build, not yet a top's.
+- The unit-root build's detailed route (runs/2026-12-23-crossbar-unit-roots.rst): 3,152
+  violations after 13 passes, most in the crossbar's disc at x 300 to 325 um, y 100 to 150 um,
+  stopped unconverged; the cause was not read. Next: read them by net and place against the unit
+  root and its shared balance buffers, spread the crossbar's cells over their box, and put the
+  second repair at global route (scratch +0.8 ps) into the stage.
 - The top past its detailed route: on this build the route ended with 4 shorts on M6 at tile 2's
   west edge, where the global route had left its 10 of overflow, on the query registers' clock
   leaf net (which also clocks a spare scan flop in the centre channel) and a `test_mode` repeater
