@@ -126,9 +126,14 @@ Written into the stage (a commit that did not land), the same steps stopped
 with EST-0104 (inconsistent parasitics state) in the second ``repair_timing``:
 that version called ``global_connect`` between the first full route and the
 second estimate, which the scratch session had not. The build went on from the
-global route of 47f3e7d, whose database the failed run had not overwritten,
-and the second repair waits for the next top build, without the extra
-``global_connect``.
+global route of 47f3e7d, whose database the failed run had not overwritten
+(it stopped before saving). The failed run had rewritten that stage's key;
+the key was written again from 47f3e7d's files and given back its earlier
+time by hand, so that make took the database as current and did not route
+globally again. The failed run's log and its first full route's report were
+moved out of the build folder. The second repair waits for the next top
+build, without the extra ``global_connect``. The layout pictures under
+``runs/`` were not renewed for this build; they show the build on 0dc0173.
 
 Detailed route
 --------------

@@ -60,7 +60,7 @@ again.
 | tile power | for the drop figures | this build: 18.59 mW (functional load), 5.84 mW (shift load), at TT | the same runs |
 | tile clocks, routed | for the record | this build (sign-off runs' clock arrival figures): core_clk 309.2 ps at SS and 177.3 ps at FF, ring_clk 101.9 and 58.5 ps, scan_clk in shift mode 416.2 ps at SS; port registers within 36.9 ps of the mean (limit 41.7 ps); early views against the routed tile's (third 2026-12-22 build): within 3.0 ps for core_clk, 0.6 ps for ring_clk, 7.2 ps for scan_clk (`make tile-latency`) | the tile's whole sign-off runs, `make tile-latency` |
 | top after its tree, SS and FF | no negative slack | this build: setup -35.9 ps at SS (`ctl_qry_data` inputs into the query FIFO's tail through two HB4xp67 delay cells of 108 ps each from the tree stage's hold repair), hold -30.9 ps at FF; shift-mode hold +4.0 ps after its repair. The second 2026-12-22 build: setup +0.1 ps, hold -33.2 ps (the recorded build: setup -112.5 ps, 6,256 shift-mode delay cells) | the tree and shift-hold stages' reports, runs/2026-12-23-query-grant-shift-hold.rst |
-| top global route | no overflow; setup +15 ps | this build: setup -90.9 ps before the repair, -6.8 ps after it and the full route (TNS -11.5 ps; the home list's read index copy into `stage_word[9]`, then crossbar ingress heads), hold -35.6 ps at FF, left to the routed stage; overflow 10 (M6 at tile 2's west edge). The top rebuilt on the link FIFO's change (7591fbd) read -37.0 ps and overflow 30 (the crossbar's ingress heads into its output registers across the wider box), tree stage +0.1 ps. The second 2026-12-22 build: -39.5 ps (the query sequencer's `qry_ready_q` into the query FIFO's head registers), overflow 14; the recorded build 410 | runs/2026-12-23-query-grant-shift-hold.rst |
+| top global route | no overflow; setup +15 ps | this build: setup -90.9 ps before the repair, -6.8 ps after it and the full route (TNS -11.5 ps; the home list's read index copy into `stage_word[9]`, then crossbar ingress heads), hold -35.6 ps at FF, left to the routed stage; overflow 10 (M6 at tile 2's west edge). The top rebuilt on the link FIFO's change (7591fbd) read -37.0 ps and overflow 30 (the crossbar's ingress heads into its output registers across the wider box), tree stage +0.1 ps. The second 2026-12-22 build: -39.5 ps (the query sequencer's `qry_ready_q` into the query FIFO's head registers), overflow 14; the recorded build 410 | runs/2026-12-23-query-grant-shift-hold.rst; the unit-root build (47f3e7d): -32.8 ps, overflow 15, runs/2026-12-23-crossbar-unit-roots.rst |
 | top detailed route | no violation | this build (crossbar box at 0.28 fill): 42,879 violations after the first pass, 13,041, 12,170, 1,250, 272, 45, then 4 after the router's 64 passes (1 h 43 min on 9 threads, peak 27.3 GB): 4 shorts on M6 at tile 2's west edge, on two nets. The second 2026-12-22 build: 1,932 after eleven passes (3 h 15 min), stopped; the recorded build: 321 after thirteen passes (capped) | runs/2026-12-23-query-grant-shift-hold.rst |
 | top routed, flow's view | no negative slack | this build, detailed route extracted in the routed ECO's functional session (read only): setup -64.9 ps at SS before and -18.6 ps after its 4,575 threshold swaps (`ctl_qry_valid` into the query FIFO's 257 head load enables), hold -10.8 ps at FF in func before any routed hold repair; the ECO itself did not run. The recorded build after its routed ECO: setup -441.6 ps, hold -64.4 ps in func, -101.9 ps in shift | runs/2026-12-23-query-grant-shift-hold.rst, runs/2026-12-21-rebuild-early-views.rst |
 | top sign-off, both loads | SIGNOFF PASS | the recorded build: shift load: SIGNOFF OPEN, 22 checks pass (lock, size, design, structure, bench, coverage, equivalence, gate-level simulation 24 of 24, RTL comparison, mutants, crossings, grid, power, macros, placement, parasitics, corners, DRC on 303 of 1,512 windows, constrained, exceptions, sdc, goals); open: routing (37 shorts and 20 spacing misses, most against tile 2's abstract), the LVS trace (4 shorts, one VDD to VSS), slack (setup -491.8 ps at SS in func and capture, hold -63.3 ps at FF in func, -111.9 ps at FF in shift on a D pin), clocks (port registers up to 137.4 ps from the mean arrival against 41.7 ps), electrical (240 pins over the slew limit, worst 934 ps), the drop, and levels (the tile's GDS was written again after its recorded runs). Functional load: the same for every check it reported, stopped in its exception audits | `signoff run signoff/lakeshore_gse.toml -D load=shift -j 6 --record` (runs/signoff.csv), and the functional load's run; runs/2026-12-21-top-whole-signoff.rst |
