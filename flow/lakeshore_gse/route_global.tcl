@@ -82,6 +82,34 @@ global_route -allow_congestion -congestion_iterations 10 \
 foreach blockage $edge_blockages {
   odb::dbObstruction_destroy $blockage
 }
+
+# A SECOND REPAIR ON THE FULL ROUTE
+# The full route reads some paths well below what the repair left on its
+# incremental route: on the top with unit roots (commit 47f3e7d) the repair
+# ended at +15.1 ps and the full route read -32.8 ps (TNS -294.9 ps), on the
+# crossbar's arbiter state into its output registers through an INVx1 of
+# eight loads at 245 ps of slew. A second repair on the full route's
+# parasitics, then a full route again, took a scratch session of the same
+# database to +0.8 ps (TNS 0) with 51 cells resized and 13 buffers, and the
+# last full route left 6 of overflow against 15. The tile's stage keeps no
+# second repair (see the shared stage), since there each full route read the
+# repaired paths worse again; here the figure above is the second full
+# route's own. No global_connect comes before the estimate: with one there,
+# the repair stopped with EST-0104 (inconsistent parasitics state).
+estimate_parasitics -global_routing
+report_stage route_global_full
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin [block_setting route_setup_margin 15] -max_passes 4 -repair_tns 100 \
+  -skip_last_gasp -skip_buffer_removal
+lift_off_tiles
+legalise
+global_route -end_incremental -allow_congestion
+set edge_blockages [block_m7_over_tile_edges]
+global_route -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(OUT_DIR)/route_global.congestion.rpt
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 global_connect
 write_guides $::env(OUT_DIR)/route_global.guide
 

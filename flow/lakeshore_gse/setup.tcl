@@ -55,7 +55,17 @@ set route_top_layer M8
 set route_adjustments {M2-M6 0.3 M7 0.0 M8 1.0}
 
 # PLACEMENT
-set place_density 0.65
+# At a target density of 0.65 the global placer gathered the crossbar's cells
+# in a disc at the centre of their box (fill 0.28), at 25 to 31 cell pins per
+# um2 in its 5 um squares, and every one of the 3,152 violations left by the
+# detailed router of the unit-root build after 13 passes lay in that disc
+# (x 295 to 330 um, y 115 to 140 um); squares of 22 pins per um2 or fewer had
+# almost none. Instance padding did not move the global placer (the same
+# placement to the last cell), and a partial blockage of 60% over the box made
+# it diverge (GPL-0305). At 0.5 the same floorplan placed the disc at 17 to 21
+# pins per um2 (24.8 at most) for 2.6% more wire length (scratch sessions on
+# the unit-root build's floorplan). The other boxes' fills are 0.45 or less.
+set place_density 0.5
 # Longest wire without a repeater (um). The kit's average signal wire (32 ohm and
 # 0.17 fF a micron) adds about 20 ps of its own over 100 um, and four times that
 # over 200 um.
