@@ -30,8 +30,31 @@ set edge_blockages [block_m7_over_tile_edges]
 # of no capacity, and the detailed router left shorts against the tile there
 # (155 of the 321 violations of the last top route, and the VDD to VSS short of
 # its LVS trace). M4 and M6 have no cell pins, so they hold back less.
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.15
+#
+# In the strip itself they hold back nothing. On the density build (commit
+# 33bb2f0) the detailed router ended with 8 violations, all shorts on M6 at
+# tile 2's west edge on four nets (a test_mode repeater net, the core reset
+# distribution, a scan step and a query beat from its waypoint): each had been
+# sent from the centre channel over the tile's south-west corner, down on M7
+# just inside the tile and across its edge on M6, where the tile's obstruction
+# leaves no capacity, because the strip's horizontal layers were full at
+# x = 320 um (under the tile's corner, 24 wires on 23 tracks), where the query
+# broadcast runs east and west and the beats come back from their waypoints.
+# The first route of that build had 60 of overflow (48 on M6); with M4 and M6
+# held back 15% only above the strip, the same route had none (scratch
+# sessions on that build's shift-hold database).
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M6 0.0
+set strip_top 1e12
+foreach tile [tile_insts] {
+  set strip_top [expr {min($strip_top, [[$tile getBBox] yMin])}]
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set above_strip [list [expr {[$die xMin] / double($dbu)}] [expr {$strip_top / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set_global_routing_region_adjustment $above_strip -layer M4 -adjustment 0.15
+set_global_routing_region_adjustment $above_strip -layer M6 -adjustment 0.15
 
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_iterations 10 \
