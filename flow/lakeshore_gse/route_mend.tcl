@@ -13,8 +13,20 @@
 # Each signal net that the router's report names loses its wires and is routed
 # again, globally with the routed ECO's router settings and M7 held off the
 # tiles' short edges, then in detail; every other net keeps its wires. The
-# stage fails if any violation is left or if a rerouted net's guide still
-# crosses a tile below M7 away from its own pins.
+# stage fails if any violation is left.
+#
+# Tried on the density build's detailed route (scratch sessions), the stage
+# did not mend it: the global route gave the four nets the same way over the
+# tile's corner (its congestion report named them in the same gcells; a check
+# of their guides against the tiles, since dropped, had read them as mended),
+# and
+# the detailed route stopped in its first pass with DRT-1231 on a crossbar
+# scan flop's SE pin that no changed net touches, both with the access points
+# computed again and with those that the database keeps (-no_pin_access). The
+# cause was mended in the global route instead (M4 and M6 in the strip, see
+# route_global.tcl). The stage stays as the gate after the detailed route:
+# with no violation it changes nothing, and with any it stops the flow before
+# the routed ECO, which refuses a route with violations.
 source flow/lib/kit.tcl
 source flow/lib/openroad.tcl
 source flow/$::env(BLOCK)/setup.tcl
@@ -59,55 +71,12 @@ if {[llength $names] == 0} {
   exit 0
 }
 
-# Guides of NET on M2 to M6 that reach more than two gcells (1.2 um) into a
-# tile, away from the net's own pins on that tile (within 1 um of them). A
-# guide's gcells straddle the tile's edges, so a guide that only touches the
-# edge is not counted.
-proc guides_over_tiles {net} {
-  set crossings {}
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set margin [expr {round(1.0 * $dbu)}]
-  set inset [expr {round(1.2 * $dbu)}]
-  foreach guide [$net getGuides] {
-    set layer [[$guide getLayer] getName]
-    if {$layer ni {M2 M3 M4 M5 M6}} {
-      continue
-    }
-    set box [$guide getBox]
-    foreach tile [tile_insts] {
-      set tbox [$tile getBBox]
-      if {[$box xMax] <= [$tbox xMin] + $inset || [$box xMin] >= [$tbox xMax] - $inset ||
-          [$box yMax] <= [$tbox yMin] + $inset || [$box yMin] >= [$tbox yMax] - $inset} {
-        continue
-      }
-      set at_pin 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $tile} {
-          continue
-        }
-        set pin [$iterm getBBox]
-        if {[$box xMax] >= [$pin xMin] - $margin && [$box xMin] <= [$pin xMax] + $margin &&
-            [$box yMax] >= [$pin yMin] - $margin && [$box yMin] <= [$pin yMax] + $margin} {
-          set at_pin 1
-        }
-      }
-      if {!$at_pin} {
-        lappend crossings [format "%s %s (%.2f %.2f)-(%.2f %.2f)" [$tile getName] $layer \
-          [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
-          [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
-      }
-    }
-  }
-  return $crossings
-}
-
 set nets {}
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "route_mend: no net $name"
   }
-  puts "route_mend: $name before: [llength [guides_over_tiles $net]] guides over a tile below M7"
   lappend nets $net
 }
 
@@ -131,24 +100,12 @@ foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
 global_connect
-set crossing 0
-foreach net $nets {
-  set left [guides_over_tiles $net]
-  puts "route_mend: [$net getName] after: [llength $left] guides over a tile below M7 [lrange $left 0 3]"
-  incr crossing [llength $left]
-}
-if {$crossing > 0} {
-  error "route_mend: $crossing guides of the rerouted nets still cross a tile below M7"
-}
 
 # DETAILED ROUTE
 # The nets without wires are routed along their new guides; every other net
 # keeps its wires. The router takes the access points that the block's
-# detailed route saved in the database (-no_pin_access): computed again with
-# every other net's wires in place, they left a scan flop's SE pin, on a net
-# that had not changed, with none (DRT-1231), as in the routed ECO's sessions
-# on the tile. The stage fails on any violation left or any signal net left
-# without wires.
+# detailed route saved in the database (-no_pin_access). The stage fails on
+# any violation left or any signal net left without wires.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $::env(OUT_DIR)/route_mend.drc.rpt -drc_report_iter_step 1 -verbose 1 -no_pin_access
 set stream [open $::env(OUT_DIR)/route_mend.drc.rpt]
