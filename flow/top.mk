@@ -94,7 +94,7 @@ $(TOP_DIR)/route_mend.done: $(TOP_DIR)/route_mend.key $(TOP_DIR)/route_detail.od
 # From here on the routed tile's views; its abstract must be the one the top was
 # routed on.
 $(TOP_DIR)/route_eco.key: $(TOP_DIR)/route_mend.key $(TILE_VIEW_FILES) FORCE
-	$(call stage_key,$< $(TILE_VIEW_FILES) flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/route_hold_extract.tcl flow/route_hold.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+	$(call stage_key,$< $(TILE_VIEW_FILES) flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/route_hold_extract.tcl flow/route_hold.tcl flow/lakeshore_gse/route_eco.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
 $(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_mend.done
 	@cmp $(TILE_EARLY_DIR)/gse_tile.lef $(TILE_DIR)/gse_tile.lef \
 	  || { echo "the routed tile's abstract differs from the early one the top was routed on"; exit 1; }
