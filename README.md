@@ -35,6 +35,22 @@ not yet in the flow. The detailed route of this build did not converge: 3,152 vi
 passes (3 h 22 min), most in the crossbar's dense disc, and it was stopped; no routed ECO, GDS or
 sign-off ran on it (runs/2026-12-23-crossbar-unit-roots.rst). The figures below are unchanged by it.
 
+In a third session of 2026-12-23 the crossbar's disc was read: every one of those 3,152 violations
+lay in it, between the crossbar's own nets, at 25 to 31 cell pins per um2 against 12.4 over its
+box. The top's placement target density went from 0.65 to 0.5 (commit 33bb2f0; 17 to 21 pins per
+um2 in the disc), and the second setup repair at global route joined the stage. That build (the
+density build) read +4.0 ps at global route, and its detailed route ended by itself after 57
+passes in 1 h 14 min with 8 violations, all shorts on M6 at tile 2's west edge on four nets that
+the global route had sent over the tile's corner because the strip's horizontal layers were full
+under it. A mend of those nets on the routed database failed (DRT-1231 on an untouched pin), so
+the global route now holds nothing back on M4 and M6 in the strip (commit 2a295cb): its first
+route has no overflow (60 before), and the stage reads +15.1 ps (TNS 0), the global-route target.
+The detailed route of that build (the strip build) read 48,427, 20,776, 19,086, 5,406, 2,966, 1,943, 1,675, 1,470, 1,247, 995, 671 and 610 violations after its passes (14 threads, 1 h 57 min) and was stopped in its thirteenth pass so that the session could land, all 671 of the eleventh pass's report in the crossbar's disc and none at a tile. The routed ECO of the top is
+now set to route the whole top again after its repair, as the tile's does (commit e655a90), and
+has not run; no GDS or sign-off ran on either build (runs/2026-12-23-crossbar-density.rst).
+The top's placement, clock and congestion pictures are of these builds; the routed picture above
+is of the build on 0dc0173, the last top with a GDS.
+
 ## Targets and measured figures
 
 Figures are from the runs named in the table, each recorded under `runs/`. "This build" is the
@@ -60,8 +76,8 @@ again.
 | tile power | for the drop figures | this build: 18.59 mW (functional load), 5.84 mW (shift load), at TT | the same runs |
 | tile clocks, routed | for the record | this build (sign-off runs' clock arrival figures): core_clk 309.2 ps at SS and 177.3 ps at FF, ring_clk 101.9 and 58.5 ps, scan_clk in shift mode 416.2 ps at SS; port registers within 36.9 ps of the mean (limit 41.7 ps); early views against the routed tile's (third 2026-12-22 build): within 3.0 ps for core_clk, 0.6 ps for ring_clk, 7.2 ps for scan_clk (`make tile-latency`) | the tile's whole sign-off runs, `make tile-latency` |
 | top after its tree, SS and FF | no negative slack | this build: setup -35.9 ps at SS (`ctl_qry_data` inputs into the query FIFO's tail through two HB4xp67 delay cells of 108 ps each from the tree stage's hold repair), hold -30.9 ps at FF; shift-mode hold +4.0 ps after its repair. The second 2026-12-22 build: setup +0.1 ps, hold -33.2 ps (the recorded build: setup -112.5 ps, 6,256 shift-mode delay cells) | the tree and shift-hold stages' reports, runs/2026-12-23-query-grant-shift-hold.rst |
-| top global route | no overflow; setup +15 ps | this build: setup -90.9 ps before the repair, -6.8 ps after it and the full route (TNS -11.5 ps; the home list's read index copy into `stage_word[9]`, then crossbar ingress heads), hold -35.6 ps at FF, left to the routed stage; overflow 10 (M6 at tile 2's west edge). The top rebuilt on the link FIFO's change (7591fbd) read -37.0 ps and overflow 30 (the crossbar's ingress heads into its output registers across the wider box), tree stage +0.1 ps. The second 2026-12-22 build: -39.5 ps (the query sequencer's `qry_ready_q` into the query FIFO's head registers), overflow 14; the recorded build 410 | runs/2026-12-23-query-grant-shift-hold.rst; the unit-root build (47f3e7d): -32.8 ps, overflow 15, runs/2026-12-23-crossbar-unit-roots.rst |
-| top detailed route | no violation | this build (crossbar box at 0.28 fill): 42,879 violations after the first pass, 13,041, 12,170, 1,250, 272, 45, then 4 after the router's 64 passes (1 h 43 min on 9 threads, peak 27.3 GB): 4 shorts on M6 at tile 2's west edge, on two nets. The second 2026-12-22 build: 1,932 after eleven passes (3 h 15 min), stopped; the recorded build: 321 after thirteen passes (capped) | runs/2026-12-23-query-grant-shift-hold.rst |
+| top global route | no overflow; setup +15 ps | the strip build (2a295cb): +15.1 ps, TNS 0, hold -44.7 ps at FF, no overflow (first route -118.1 ps, no overflow, 60 before the strip's change); the density build (33bb2f0): +4.0 ps, overflow 22 gcells (20 over tile 2's west edge). Before them, the 2026-12-23 build: setup -90.9 ps before the repair, -6.8 ps after it and the full route (TNS -11.5 ps; the home list's read index copy into `stage_word[9]`, then crossbar ingress heads), hold -35.6 ps at FF, left to the routed stage; overflow 10 (M6 at tile 2's west edge). The top rebuilt on the link FIFO's change (7591fbd) read -37.0 ps and overflow 30 (the crossbar's ingress heads into its output registers across the wider box), tree stage +0.1 ps. The second 2026-12-22 build: -39.5 ps (the query sequencer's `qry_ready_q` into the query FIFO's head registers), overflow 14; the recorded build 410 | runs/2026-12-23-query-grant-shift-hold.rst; the unit-root build (47f3e7d): -32.8 ps, overflow 15, runs/2026-12-23-crossbar-unit-roots.rst |
+| top detailed route | no violation | the density build (placement density 0.5): 40,289 after the first pass, 12,768, 12,350, 1,451, 344, then 8 when the router ended by itself after 57 passes (1 h 14 min, 14 threads): M6 shorts at tile 2's west edge on four nets over the tile's corner. The strip build: 48,427, 20,776, 19,086, 5,406, 2,966, then 610 after twelve passes (1 h 57 min), stopped unfinished, every violation left in the crossbar's disc. Before them, the 2026-12-23 build (crossbar box at 0.28 fill): 42,879 violations after the first pass, 13,041, 12,170, 1,250, 272, 45, then 4 after the router's 64 passes (1 h 43 min on 9 threads, peak 27.3 GB): 4 shorts on M6 at tile 2's west edge, on two nets. The second 2026-12-22 build: 1,932 after eleven passes (3 h 15 min), stopped; the recorded build: 321 after thirteen passes (capped) | runs/2026-12-23-crossbar-density.rst, runs/2026-12-23-query-grant-shift-hold.rst |
 | top routed, flow's view | no negative slack | this build, detailed route extracted in the routed ECO's functional session (read only): setup -64.9 ps at SS before and -18.6 ps after its 4,575 threshold swaps (`ctl_qry_valid` into the query FIFO's 257 head load enables), hold -10.8 ps at FF in func before any routed hold repair; the ECO itself did not run. The recorded build after its routed ECO: setup -441.6 ps, hold -64.4 ps in func, -101.9 ps in shift | runs/2026-12-23-query-grant-shift-hold.rst, runs/2026-12-21-rebuild-early-views.rst |
 | top sign-off, both loads | SIGNOFF PASS | the recorded build: shift load: SIGNOFF OPEN, 22 checks pass (lock, size, design, structure, bench, coverage, equivalence, gate-level simulation 24 of 24, RTL comparison, mutants, crossings, grid, power, macros, placement, parasitics, corners, DRC on 303 of 1,512 windows, constrained, exceptions, sdc, goals); open: routing (37 shorts and 20 spacing misses, most against tile 2's abstract), the LVS trace (4 shorts, one VDD to VSS), slack (setup -491.8 ps at SS in func and capture, hold -63.3 ps at FF in func, -111.9 ps at FF in shift on a D pin), clocks (port registers up to 137.4 ps from the mean arrival against 41.7 ps), electrical (240 pins over the slew limit, worst 934 ps), the drop, and levels (the tile's GDS was written again after its recorded runs). Functional load: the same for every check it reported, stopped in its exception audits | `signoff run signoff/lakeshore_gse.toml -D load=shift -j 6 --record` (runs/signoff.csv), and the functional load's run; runs/2026-12-21-top-whole-signoff.rst |
 | top static IR drop, both loads | 2% (the top's share of 3%) | the recorded build: functional load: VSS 19.94% (140 mV) at a clock buffer in the spine's lowest row, VDD 5.96% (41.7 mV) in the south strip under tile 7's bank slice; shift load: VSS 13.42% (93.9 mV) in the spine's lowest row, VDD passes. That row's VSS rail met no strap via between the channels (78.4 um from one at most), since the rows started at the keep-out and the straps end at their first via outside the tiles' supply halo; the rows now keep one row pair more (trial floorplan: 8.5 um at most, drop not yet measured); the strip's VDD figure was not read further | the top's whole sign-off runs, both loads |
@@ -204,37 +220,28 @@ Open:
 - The hand-off of the top's routed views and release 1.0 wait for a signed-off top; the tile's
   views are committed. The drop report writer (`make ir-report`) has read the tile's sign-off runs
   of this build, not yet a top's.
-- The unit-root build's detailed route (runs/2026-12-23-crossbar-unit-roots.rst): 3,152
-  violations after 13 passes, most in the crossbar's disc at x 300 to 325 um, y 100 to 150 um,
-  stopped unconverged; the cause was not read. Next: read them by net and place against the unit
-  root and its shared balance buffers, spread the crossbar's cells over their box, and put the
-  second repair at global route (scratch +0.8 ps) into the stage.
-- The top past its detailed route: on this build the route ended with 4 shorts on M6 at tile 2's
-  west edge, where the global route had left its 10 of overflow, on the query registers' clock
-  leaf net (which also clocks a spare scan flop in the centre channel) and a `test_mode` repeater
-  net, each 1.4 um into the tile's obstruction and VDD rail; routing the two nets again
-  incrementally gave 13 after a pass. The routed ECO refuses a route with violations, so the top's
-  routed ECO, GDS, views and whole sign-off runs with both loads, the flat timing of the cluster,
-  the clock report on the routed top and the drop at both loads did not run. Next: keep the global
-  route off the routing cells that straddle a tile's edge, or the spare flop off the query tap.
+- The top's detailed route (runs/2026-12-23-crossbar-density.rst): the density build ended at 8
+  shorts over tile 2's corner (fixed at the global route since); the strip build had 610 after twelve passes, all in the crossbar's disc, and was stopped unfinished.
+  The crossbar's disc is the part that converges last: at placement density 0.5 it holds 17 to 21
+  cell pins per um2 (24.8 at most), against about 15 on the routed tile, and the two builds on the
+  same placement cleared it by the eighth pass and not by the ninth. Next: spread the disc further
+  (a lower target density, or the crossbar's box placed on its own at a lower density), judged at
+  the detailed route's first five passes.
+- The top past its detailed route: the routed ECO (now with a full detailed route after its repair,
+  about 75 minutes at the top), GDS, views, whole sign-off runs with both loads, flat timing of the
+  cluster, the clock report on the routed top and the drop at both loads have not run on any
+  build since the recorded one.
 - The routed ECO's incremental detailed route: on the tile it stopped with DRT-1231 on pins that
-  the ECO had not touched, in the session and again in a fresh session, each time on another scan
-  flop's SE pin; the cause inside the router was not found. The tile now routes itself again in
-  full after its routed ECO (about 55 minutes). The top's routed hold sessions still use the
-  incremental route, with a retry in a fresh session, and are untried; a full route of the top
-  takes over 3 hours.
-- The top's global route reads setup -6.8 ps against the +15 ps target (the home list's read index
-  copy into a staging word behind two load buffers of 33 and 31 loads, then the crossbar's
-  ingress heads). On the routed wires in the flow's extraction it reads -64.9 ps before the routed
-  ECO's threshold swaps (the crossbar's ingress heads across the wider box) and -18.6 ps after
-  them: `ctl_qry_valid` into the query FIFO's head load enables, an input's budget and a fan-out
-  to 257 registers in one cycle. The link FIFO's data registers now load without the sender's
-  valid (commit 7591fbd: an empty entry may take any data, since its valid flag stays low; bench,
-  coverage, mutants and the latency test pass on it), and the interface says that a link's data
-  is defined only with its valid; the top has not been routed on it.
-- The crossbar's cells gather in a disc about 65 um across at the centre of their wider box (the
-  global placer's target density of 0.65 against the box's 0.28, runs/top-placed.png), and the
-  global route's map still reads 90 to 100% there; a lower target density was not tried.
+  the ECO had not touched, each time on another scan flop's SE pin; on the density build's routed
+  top, a reroute of four nets stopped so on a crossbar scan flop's SE pin, with the access points
+  computed again and with those kept in the database. The cause inside the router was not found.
+  Both levels' routed ECO now routes the whole block again after its repair; the top's routed hold
+  sessions after it still use the incremental route, with fresh-session retries, and are untried.
+- Setup on the routed top: the strip build meets +15 ps at global route; on the routed wires in
+  the flow's extraction the last measured figure is the 2026-12-23 build's -18.6 ps after the
+  routed ECO's threshold swaps (`ctl_qry_valid` into the query FIFO's 257 head load enables).
+  The link FIFO's data registers load without the sender's valid since commit 7591fbd, which both
+  builds of this session carry; neither was extracted after a detailed route.
 - Repeats left in the routed ECO's scripts: the swap-file apply loop (route_late_apply.tcl and
   route_eco_apply.tcl), the swap-file writer (route_late.tcl and route_eco.tcl), and the loop over
   nets of two pins or more without wires in route_eco_retry.tcl, which repeats `unrouted_nets`
