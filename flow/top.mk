@@ -80,22 +80,20 @@ $(TOP_DIR)/route_detail.key: $(TOP_DIR)/route_global.key FORCE
 $(TOP_DIR)/route_detail.odb: $(TOP_DIR)/route_detail.key $(TOP_DIR)/route_global.odb
 	$(call run_openroad_script,lakeshore_gse,route_detail,flow/lakeshore_gse/route_detail.tcl)
 
-# The detailed route mended where the router left violations
-# (flow/lakeshore_gse/route_mend.tcl): the nets that its report names are
-# routed again, and the database is saved again under the detailed route's
-# name, which the routed ECO's sessions open. It fails if any violation is
-# left.
-$(TOP_DIR)/route_mend.key: $(TOP_DIR)/route_detail.key FORCE
-	$(call stage_key,$< flow/lakeshore_gse/route_mend.tcl $(FLOW_LIB) $(TOP_SETUP))
-$(TOP_DIR)/route_mend.done: $(TOP_DIR)/route_mend.key $(TOP_DIR)/route_detail.odb
-	$(call run_openroad_script,lakeshore_gse,route_mend,flow/lakeshore_gse/route_mend.tcl)
+# The detailed route checked (flow/lakeshore_gse/route_detail_check.tcl): the
+# stage fails on any violation in the router's report, which the routed ECO
+# does not read.
+$(TOP_DIR)/route_detail_check.key: $(TOP_DIR)/route_detail.key FORCE
+	$(call stage_key,$< flow/lakeshore_gse/route_detail_check.tcl)
+$(TOP_DIR)/route_detail_check.done: $(TOP_DIR)/route_detail_check.key $(TOP_DIR)/route_detail.odb
+	$(call run_openroad_script,lakeshore_gse,route_detail_check,flow/lakeshore_gse/route_detail_check.tcl)
 	@touch $@
 
 # From here on the routed tile's views; its abstract must be the one the top was
 # routed on.
-$(TOP_DIR)/route_eco.key: $(TOP_DIR)/route_mend.key $(TILE_VIEW_FILES) FORCE
+$(TOP_DIR)/route_eco.key: $(TOP_DIR)/route_detail_check.key $(TILE_VIEW_FILES) FORCE
 	$(call stage_key,$< $(TILE_VIEW_FILES) flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/route_hold_extract.tcl flow/route_hold.tcl flow/lakeshore_gse/route_eco.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
-$(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_mend.done
+$(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_detail_check.done
 	@cmp $(TILE_EARLY_DIR)/gse_tile.lef $(TILE_DIR)/gse_tile.lef \
 	  || { echo "the routed tile's abstract differs from the early one the top was routed on"; exit 1; }
 	$(call run_openroad,lakeshore_gse,route_eco)
@@ -117,12 +115,12 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.key $(TOP_DIR)/route_eco.odb
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds scripts/def_to_gds.py
 	$(call def_to_gds,lakeshore_gse,$(TILE_DIR)/gse_tile.lef,$(TILE_DIR)/final.gds)
 
-.PHONY: top-cts top-hold-shift top-route-global top-route top-route-mend top-route-eco top-final top-gds
+.PHONY: top-cts top-hold-shift top-route-global top-route top-route-check top-route-eco top-final top-gds
 top-cts: $(TOP_DIR)/cts.odb
 top-hold-shift: $(TOP_DIR)/hold_shift.odb
 top-route-global: $(TOP_DIR)/route_global.odb
 top-route: $(TOP_DIR)/route_detail.odb
-top-route-mend: $(TOP_DIR)/route_mend.done
+top-route-check: $(TOP_DIR)/route_detail_check.done
 top-route-eco: $(TOP_DIR)/route_eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds

@@ -131,17 +131,23 @@ the tile's corner, where the query broadcast runs east and west and the
 beats come back from their waypoints, and the global router took the way
 over the tile's corner instead.
 
-A mend on the routed database (scratch sessions, the first form of
-``flow/lakeshore_gse/route_mend.tcl``): the four nets lost their wires and
-were routed again globally, first incrementally (the router did not route
-them again: the same guides) and then in a full global route with the routed
-ECO's settings (the same way over the corner, by its congestion report); the
+A mend on the routed database (scratch sessions, a stage script of commit
+2a295cb, ``route_mend.tcl``): the four nets lost their wires and were routed
+again globally, first incrementally (the router did not route them again:
+the same guides) and then in a full global route with the routed ECO's
+settings (the same way over the corner, by its congestion report); the
 detailed route of the nets without wires stopped in its first pass with
 DRT-1231 on ``u_crossbar/g_source[0].u_ingress.head_data[68]``'s SE pin, on
 a net that no change touched, both with the access points computed again
-and with those kept in the database (``-no_pin_access``). The mend stays in
-the flow as the gate before the routed ECO, which changes nothing on a route
-without violations.
+and with those kept in the database (``-no_pin_access``). Since it mended
+nothing, the stage was cut down to the check that it also held: the
+detailed route's report must hold no violation before the routed ECO, which
+does not read that report (``flow/lakeshore_gse/route_detail_check.tcl``,
+``make top-route-check``). Run alone on the density build's report it fails
+(8 violations), on an empty report it passes, and on a missing report it
+fails; whether the router writes an empty report after a route without
+violations has not been seen on the top, so a clean route that leaves no
+report would stop there.
 
 The fix at the cause (2a295cb): M4 and M6 hold back nothing in the strip and
 15% above it, as before. The first route of the density build's shift-hold

@@ -4,7 +4,7 @@
 
 # Hold buffers in the functional mode, up to 8 ps at SS and FF on the flow's
 # extraction, in the apply session, so that their nets are routed with the
-# repair's in the one detailed route below: the density build's global route
+# repair's in the one detailed route below: the strip build's global route
 # read hold -44.7 ps at FF (commit 2a295cb), and flat timing of the cluster
 # reads a block's own hold 4 to 6 ps worse than the block alone.
 set route_eco_hold_repair 1

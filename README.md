@@ -42,12 +42,13 @@ um2 in the disc), and the second setup repair at global route joined the stage. 
 density build) read +4.0 ps at global route, and its detailed route ended by itself after 57
 passes in 1 h 14 min with 8 violations, all shorts on M6 at tile 2's west edge on four nets that
 the global route had sent over the tile's corner because the strip's horizontal layers were full
-under it. A mend of those nets on the routed database failed (DRT-1231 on an untouched pin), so
+under it. A reroute of those nets on the routed database failed (DRT-1231 on an untouched pin), so
 the global route now holds nothing back on M4 and M6 in the strip (commit 2a295cb): its first
 route has no overflow (60 before), and the stage reads +15.1 ps (TNS 0), the global-route target.
 The detailed route of that build (the strip build) read 48,427, 20,776, 19,086, 5,406, 2,966, 1,943, 1,675, 1,470, 1,247, 995, 671 and 610 violations after its passes (14 threads, 1 h 57 min) and was stopped in its thirteenth pass so that the session could land, all 671 of the eleventh pass's report in the crossbar's disc and none at a tile. The routed ECO of the top is
 now set to route the whole top again after its repair, as the tile's does (commit e655a90), and
-has not run; no GDS or sign-off ran on either build (runs/2026-12-23-crossbar-density.rst).
+has not run; a check between the detailed route and the routed ECO fails on any violation in
+the router's report (`make top-route-check`). No GDS or sign-off ran on either build (runs/2026-12-23-crossbar-density.rst).
 The top's placement, clock and congestion pictures are of these builds; the routed picture above
 is of the build on 0dc0173, the last top with a GDS.
 
