@@ -276,8 +276,9 @@ Reset sequence
 --------------
 
 Both resets are active low and asynchronous at the cluster's pins. Inside, control registers
-reset synchronously, because ASAP7's scan flops have no reset pin, so each reset's clock must run
-while its reset is low.
+reset synchronously, because ASAP7's scan flops have no reset pin, and each reset is sampled as
+data by two-stage synchronisers, ``ring_rst_n`` by one in each of the nine ring nodes. Each reset
+must stay low for at least two periods of its own clock, with that clock running.
 
 1. The chip drives ``core_rst_n`` to the cluster and, from the same source, to the bank array's
    link logic and the cluster controller's link logic of this cluster. The three share the
@@ -288,16 +289,19 @@ while its reset is low.
    same edge.
 3. While the core is in reset every core port of the cluster holds ready and valid low and
    accepts nothing. A request, response, query beat, seed or read-out in flight when the reset
-   asserts is discarded on both sides, and after it ends both sides start empty. The controller
+   asserts is discarded on both sides, and after it ends both sides start empty. The bank array's
+   and the controller's link logic must be in reset at least from the fifth ``core_clk`` edge
+   after ``core_rst_n`` falls to the fourth edge after it rises (third and second in test mode),
+   the cluster's own window. They may enter it earlier and leave it later. The controller
    restarts its query from beat 0, and the query sequencer comes out of reset idle.
 4. A core reset clears every queue and pipeline, the visited filters, the query state, the home
    list and the status counters. Configuration registers keep their values, and each ring node
    copies them into the core domain again within 8 ring cycles of the release.
 5. ``ring_rst_n`` passes a two-stage synchroniser on ``ring_clk`` in the top's ring node and
    another in each tile. Ring registers return to their reset values and are copied into the
-   core once the ring leaves reset. The nodes may leave ring reset up to three ``ring_clk``
-   edges apart, so the ring master waits at least 8 ``ring_clk`` cycles after ``ring_rst_n``
-   rises before its first command. Status reads return their reset values until the first
+   core within 10 ring cycles of the release. The nodes may leave ring reset up to three
+   ``ring_clk`` edges apart, so the ring master waits at least 8 ``ring_clk`` cycles after
+   ``ring_rst_n`` rises before its first command. Status reads return their reset values until the first
    snapshot, within 11 ring cycles of the release.
 6. Either reset may be applied alone. In test mode both synchronisers are bypassed, so each
    reset acts from its pin as a synchronous input.
@@ -384,7 +388,8 @@ target by its hop count (interface note, section Register ring).
      - 1
 
 Writes to status registers and to unused addresses are ignored, and reads of unused addresses
-return 0. A status read returns a value at most 6 ring cycles old.
+return 0. A status read returns a value at most 6 ring cycles old, except in the first 11 ring
+cycles after a core reset or a ring reset.
 
 Power
 -----
@@ -576,9 +581,10 @@ Known limitations
 - A dropped walk step is lost for good. The ring counters show how many, not which.
 - ``core_rst_n`` resets the bank array's and the controller's link logic with the cluster, so a
   core reset of the cluster alone, without them, is outside the interface.
-- Status reads in the first 11 ring cycles after a ring reset return reset values (specification,
-  section Crossings). A query started within 8 ring cycles of a core reset may still run with the
-  default threshold.
+- Status reads in the first 11 ring cycles after a ring reset may return reset values, and after
+  a core reset the values from before it (specification, section Crossings). A query started within
+  8 ring cycles of a core reset may still run with the default threshold, and one started within
+  10 ring cycles of a ring reset with the threshold that the core held before.
 - The 20 um landing pad is an assumption (section Power).
 - The tiles' timing model keeps the arcs of both inputs of each clock multiplexer, so the top's
   constraints bound the paths between a functional clock and a shift phase by one shift period.
@@ -642,6 +648,5 @@ been added since.
      - the top's whole sign-off run took 4 h 54 min, about an hour a mode in its exception audits;
        the release run from an empty folder is estimated over 6 hours, not yet measured
 
-The project's README, section Closed and open, lists what else is open: the top's rebuild with the changes of the last records, the
-four surviving mutants of other draws, the probabilistic core-reset status check, and the status
-words' reset value before the first snapshot.
+The project's README, section Closed and open, lists what else is open: the top's rebuild with
+the changes of the last records and the four surviving mutants of other draws.

@@ -97,8 +97,12 @@ Rules of the bank-array interface:
   and the reverse.
 - ``core_rst_n`` is shared with the bank array's link logic for this cluster. A request or
   response in flight when it asserts is discarded on both sides. After it ends, both sides start
-  empty.
+  empty. The bank array's link logic must be in reset at least from the fifth ``core_clk`` edge
+  after ``core_rst_n`` falls to the fourth edge after it rises (third and second in test mode),
+  the cluster's own window. It may enter it earlier and leave it later.
 - During a query load ``bank_vec_ready`` of every tile is held low.
+- ``bank_vec_ready`` may fall after beat 0 of a vector while that beat waits in the south-edge
+  slice for a result slot. At 32 lanes it then stays high to the vector's last beat.
 
 Cluster controller
 ~~~~~~~~~~~~~~~~~~
@@ -162,9 +166,10 @@ transfer.
 It is also low during a core reset.
 A query beat presented during a search or a read-out waits, because ``ctl_qry_ready`` is low.
 
-``core_rst_n`` also resets the controller's link logic. A query beat, seed or read-out in flight
-when it asserts is discarded on both sides. The controller then restarts the query from beat 0,
-and the sequencer comes out of reset idle.
+``core_rst_n`` also resets the controller's link logic, which must be in reset over the same
+window as the bank array's (section Bank array). A query beat, seed or read-out in flight when it
+asserts is discarded on both sides. The controller then restarts the query from beat 0, and the
+sequencer comes out of reset idle.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -183,7 +188,8 @@ Register ring
    * - ``ring_rst_n``
      - in
      - 1
-     - asynchronous, active low
+     - asynchronous, active low, low for at least two ``ring_clk`` periods with ``ring_clk``
+       running
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 16
@@ -223,7 +229,8 @@ registers lie at addresses ``0x00`` and up, status registers at ``0x80`` and up.
 status register or to an unused address is ignored, and a read of an unused address returns 0.
 A node in ring reset passes nothing, and the ring master waits at least 8 ``ring_clk`` cycles
 after ``ring_rst_n`` rises before its first command. Status values are refreshed from the core
-domain every 3 ``ring_clk`` cycles, so a read returns a value at most 6 cycles old.
+domain every 3 ``ring_clk`` cycles, so a read returns a value at most 6 cycles old, except in the
+first 11 cycles after a core reset or a ring reset (specification, section Crossings).
 
 Test and clocks
 ~~~~~~~~~~~~~~~
@@ -242,7 +249,8 @@ Test and clocks
    * - ``core_rst_n``
      - in
      - 1
-     - asynchronous, active low
+     - asynchronous, active low, low for at least two ``core_clk`` periods with ``core_clk``
+       running
    * - ``scan_clk0`` .. ``scan_clk3``
      - in
      - 1 each
@@ -392,9 +400,9 @@ Ring registers
      - meaning
    * - ``0x00``
      - ``FILTER_THRESHOLD``
-     - configuration, bits 9:0
+     - configuration, 16 bits read back as written, of which the filter uses bits 9:0
      - 256
-     - visited filter clears when its count of set bits reaches this value
+     - visited filter clears when its count of set bits is at or above this value
    * - ``0x80``
      - ``DROPPED_STEPS``
      - status
@@ -433,12 +441,14 @@ Ring registers
      - ``HOME_DROPPED``
      - status
      - 0
-     - inserts dropped because the list was full and the key above its last entry, saturating
+     - inserts dropped because the list was full and the key above its last entry, since the
+       core reset, saturating at 65,535
    * - ``0x83``
      - ``HOME_DUPLICATES``
      - status
      - 0
-     - inserts dropped because the key was already in the list, saturating
+     - inserts dropped because the key was already in the list, since the core reset,
+       saturating at 65,535
    * - ``0x84``
      - ``QUERIES_DONE``
      - status
@@ -493,7 +503,7 @@ Where requests meet
      - both ids of a beat map to the same filter bit, which is clear (also two equal ids)
      - id 0 survives and sets the bit, id 1 is dropped as visited
    * - visited filter, clear
-     - the count of set bits reaches ``FILTER_THRESHOLD``
+     - the count of set bits is at or above ``FILTER_THRESHOLD``
      - the filter clears. A revisit after the clear survives, and the home queue's duplicate
        check removes it from the result.
    * - tile output queue

@@ -99,8 +99,7 @@ with its figure. The release run either closes it or keeps it with its best figu
   two shift figures that hand-off needs.
 - The rate of walk steps dropped under back-pressure in the sustained workload has no recorded
   figure (integration notes, section Walk steps dropped under back-pressure).
-- Four mutants of other draws survive, the top's core-reset status check is probabilistic, and
-  the status words read 0 before the first snapshot where the interface gives 1 for ``STATUS``.
+- Four mutants of other draws survive.
 
 Hand-off manifest
 -----------------

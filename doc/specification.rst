@@ -145,7 +145,8 @@ follows the first beat by one cycle. A vector beat may follow the last query bea
 The visited filter takes the ids of a beat from the adjacency port register and decides them two
 cycles later. Decided ids set their bits one cycle after the decision, and the two most recent
 cycles of decisions are forwarded to new ones, so the result is exactly the beat-by-beat rule.
-A clear acts in the cycle after the count reaches the threshold or after a query's first beat.
+A clear acts in the cycle after the count is at or above the threshold, also after a lower
+threshold is written, or after a query's first beat.
 Ids decided in that cycle see an empty filter and are the first bits set after it. The count may
 end one above the threshold when the beat that reaches it has two survivors. A threshold of 0
 clears every cycle, and one above 512 never clears by count. The 512 filter bits have no reset
@@ -285,12 +286,14 @@ consecutive cycles. That is longer than the longest message path, so a step on a
 never missed. ``ctl_seed_ready`` rises once beat 3 has been written into all eight slices and
 every tile has taken it, so every tile is idle through its query load. It rises four edges after
 the last beat is in the slices and falls on the edge that accepts the seed. ``bank_vec_ready`` of
-every tile is low in idle and during the load, and the vector links open with the seed. The
-sequencer registers the accepted seed and holds it until the crossbar's ingress FIFO takes it,
-because the accept comes from the west end and that FIFO loads at the spine centre. A seed reaches its tile's input queue five edges after it is accepted. In read-out the list is sent in
-ascending key order. An empty list is one transfer
-with ``ctl_cand_last`` and ``ctl_cand_empty`` set. The home list clears when the read-out has
-ended, and only then does ``ctl_qry_ready`` rise. ``ctl_idle`` is high only in idle.
+every tile is low during the load and in idle after its first cycle, and the vector links open
+with the seed and shut on the second edge after the final read-out transfer. The sequencer
+registers the accepted seed and holds it until the crossbar's ingress FIFO takes it, because the
+accept comes from the west end and that FIFO loads at the spine centre. A seed reaches its tile's
+input queue five edges after it is accepted. In read-out the list is sent in ascending key order. An
+empty list is one transfer with ``ctl_cand_last`` and ``ctl_cand_empty`` set. The home list clears
+when the read-out has ended, and only then does ``ctl_qry_ready`` rise. ``ctl_idle`` is high only in
+idle.
 
 Crossbar
 ~~~~~~~~
@@ -475,13 +478,17 @@ short ring reset follows a transfer closely, and the defaults are then never cop
      - at most 3 ring and 3 core cycles
    * - status snapshot
      - one every 3 ring cycles, at most 6 ring cycles old when read
-   * - configuration restored after a core reset or a ring reset
+   * - configuration restored after a core reset
      - within 8 ring cycles of the release
-   * - first status snapshot after a ring reset
-     - within 11 ring cycles of the release. Status reads return their reset values until then.
+   * - configuration restored after a ring reset
+     - within 10 ring cycles of the release
+   * - first status snapshot after a core reset or a ring reset
+     - within 11 ring cycles of the release
 
-A core reset leaves the ring side's last status snapshot in place until the first snapshot after
-it, so the snapshot age above holds across a core reset too.
+Until the first snapshot a ring reset leaves the status reads at their reset values, and a core
+reset leaves the ring side's last status snapshot in place. Only the latest value is sure to reach
+the core copy: a value written again before its transfer starts, or in a transfer that a ring reset
+cuts off, may never arrive.
 
 During a core reset the core copy of each configuration register takes its reset value, so the
 tile never runs on an undefined threshold. A query started within 8 ring cycles of a core reset
