@@ -111,21 +111,61 @@ reason = "held words, loaded on the synchronised toggle of their own handshake"
 # The tile's timing model times each of its pins against both its functional
 # clock and its scan phase, since its clock multiplexers are inside the model.
 # In func and capture scan_en is low and the multiplexers pass core_clk and
-# ring_clk, so the paths between the top's registers and the tiles' pins stay
-# within one functional clock, and are timed as such. The sign-off run of this
-# configuration's previous version drew 7,295 such paths in each mode, every
-# one between a register and a pin of the same functional clock. Last, so that
+# ring_clk, so a path between a top register and a tile pin of the same
+# functional clock is timed as such. Each entry below names the registers and
+# pins of one functional clock, so that any other pairing at a tile pin is
+# judged. The counts are per mode, from the top linked with the tile's early
+# views, and are the same for the synthesised and the placed top. Last, so that
 # every entry above takes its own first.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["u_tile*.*"]
-modes = ["func", "capture"]
-reason = "the tile's model adds its scan phase to each pin's functional clock; in func and capture the tile runs on the functional clock"
 
+# Core pins from the bank slices, the crossbar's outputs, the home queue and
+# the tile reset pipeline, all on core_clk (3,512 paths).
 [[crossing]]
 scheme = "other"
-from = ["u_tile*.*"]
-to = ["*"]
+from = ["g_bank[*].u_bank_port.*", "u_crossbar.*", "u_home_queue.*", "u_reset_ctrl.tile_rst_n_q"]
+to = ["u_tile*.vec_*", "u_tile*.adj_*", "u_tile*.msg_*", "u_tile*.cand_*", "u_tile*.home_bound", "u_tile*.core_rst_n"]
 modes = ["func", "capture"]
-reason = "the tile's model adds its scan phase to each pin's functional clock; in func and capture the tile runs on the functional clock"
+reason = "the tile's model adds its scan phase to its core_clk pins, and in func and capture these registers and pins are both on core_clk"
+
+# Ring pins from the ring node's output registers and from the previous tile's
+# ring pins, all on ring_clk (119 paths). A tile's ring pins drive only the next
+# tile and the ring_out ports. Tiles 3 and 4 share a scan phase, so their link
+# is no crossing.
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.ring_out_valid", "u_ring_node.ring_out_data", "u_tile*.ring_out_*"]
+to = ["u_tile*.ring_in_*"]
+modes = ["func", "capture"]
+reason = "the tile's model adds its scan phase to its ring_clk pins, and in func and capture both ends of each ring link are on ring_clk"
+
+# Core pins into the bank slices, the crossbar's ingress, the home queue's merge
+# and the sequencer's idle register, all on core_clk (2,832 paths).
+[[crossing]]
+scheme = "other"
+from = ["u_tile*.vec_*", "u_tile*.adj_*", "u_tile*.msg_*", "u_tile*.cand_*", "u_tile*.tile_idle"]
+to = ["g_bank[*].u_bank_port.*", "u_crossbar.*", "u_home_queue.*", "u_query_bcast.*"]
+modes = ["func", "capture"]
+reason = "the tile's model adds its scan phase to its core_clk pins, and in func and capture these pins and registers are both on core_clk"
+
+# Scan inputs straight from the scan_in ports, which the bound between the
+# functional clocks and the shift phases makes asynchronous here (64 paths).
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan_in carries data only in shift mode, where each tile's chains run on the phase that its scan_in ports are timed against"
+
+# RELEASE FAULTS
+# A ring_clk register of the top gates one of tile 3's core_clk pins, a path
+# that the tile pin entries must leave unlisted. Crossings need no layout, so
+# the copy's top is only synthesised and linked with the tile's views. That
+# netlist has none of the top's own chains, so the scan_out entry matches
+# nothing and shift mode is searched too. The fault therefore names the one
+# item that it must fail.
+[[fault]]
+name = "ring_valid_into_core_pin"
+patch = "tests/faults/ring_valid_into_core_pin.patch"
+build = "sh tests/faults/top_linked.sh"
+fails = "crossings:unlisted/func"
+release = true
