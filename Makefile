@@ -102,8 +102,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-verdict
 
 # The project's own checks on the final databases, each with its bad-input case.
-signoff-scripts: scan-check scan-shift reset-check flat-timing clock-report slvt latency \
-  scan-check-test scan-shift-test reset-check-test flat-timing-test clock-report-test slvt-check-test
+signoff-scripts: scan-check scan-shift reset-check flat-timing scan-enable-timing clock-report slvt latency \
+  scan-check-test scan-shift-test reset-check-test flat-timing-test scan-enable-timing-test clock-report-test \
+  slvt-check-test
 	$(MAKE) --no-print-directory tile-check top-check CHECK_STAGE=final
 
 # run_signoff(level, load): the verdict's exit code is kept in a file, so that

@@ -15,6 +15,13 @@ TILE_RTL ?= $(call design_files,gse_tile)
 TOP_RTL ?= $(call design_files,lakeshore_gse)
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+# Constraints of each level's modes. The scan-enable view and the selects it
+# holds are read only by the stages that name them.
+TILE_CONSTRAINTS := $(filter-out %.scan_enable.sdc,$(wildcard constraints/gse_tile.*))
+TOP_CONSTRAINTS := $(filter-out %.scan_enable.sdc,$(wildcard constraints/lakeshore_gse.*))
+TILE_VIEW_CONSTRAINTS := constraints/gse_tile.scan_enable.sdc constraints/clock_mux_selects.tcl
+TOP_VIEW_CONSTRAINTS := constraints/lakeshore_gse.scan_enable.sdc constraints/clock_mux_selects.tcl
 SYNTH_LIB := flow/lib/kit.tcl flow/lib/abc.script
 
 # KIT LIBERTY
@@ -120,7 +127,7 @@ $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.key $(TILE_DIR)/synth.v
 	$(call run_openroad,gse_tile,floorplan)
 
 $(TILE_DIR)/place_global.key: $(TILE_DIR)/floorplan.key FORCE
-	$(call stage_key,$< flow/place_global.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
+	$(call stage_key,$< flow/place_global.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(TILE_CONSTRAINTS))
 $(TILE_DIR)/place_global.odb: $(TILE_DIR)/place_global.key $(TILE_DIR)/floorplan.odb
 	$(call run_openroad,gse_tile,place_global)
 

@@ -1,9 +1,11 @@
 # SHIFT HOLD
-# Hold in shift mode is repaired after the tree, in a session of its own.
+# Hold in shift mode is repaired after the tree, in a session of its own, then
+# setup and hold of test_mode and scan_en in the scan-enable view, in another.
 $(TILE_DIR)/hold_shift.key: $(TILE_DIR)/cts.key FORCE
-	$(call stage_key,$< flow/hold_shift.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
+	$(call stage_key,$< flow/hold_shift.tcl flow/scan_enable.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(TILE_CONSTRAINTS) $(TILE_VIEW_CONSTRAINTS))
 $(TILE_DIR)/hold_shift.odb: $(TILE_DIR)/hold_shift.key $(TILE_DIR)/cts.odb
 	$(call run_openroad,gse_tile,hold_shift)
+	$(call run_openroad,gse_tile,scan_enable)
 
 # GLOBAL ROUTING
 $(TILE_DIR)/route_global.key: $(TILE_DIR)/hold_shift.key FORCE
@@ -33,7 +35,7 @@ $(TILE_DIR)/route_detail.odb: $(TILE_DIR)/route_detail.key $(TILE_DIR)/route_glo
 # good, the database keeps the swaps alone. The top runs the routed hold
 # sessions for every mode after its apply session (top.mk).
 $(TILE_DIR)/route_eco.key: $(TILE_DIR)/route_detail.key FORCE
-	$(call stage_key,$< flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/gse_tile/route_eco.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*),routed hold: in the apply session)
+	$(call stage_key,$< flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/gse_tile/route_eco.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(TILE_CONSTRAINTS),routed hold: in the apply session)
 $(TILE_DIR)/route_eco.odb: $(TILE_DIR)/route_eco.key $(TILE_DIR)/route_detail.odb
 	$(call run_openroad,gse_tile,route_eco)
 	$(call run_openroad,gse_tile,route_eco_shift)
@@ -44,13 +46,13 @@ $(TILE_DIR)/route_eco.odb: $(TILE_DIR)/route_eco.key $(TILE_DIR)/route_detail.od
 # setup (route_late.tcl): setup swaps on the new extracted wires, applied in a
 # session of their own (route_late_apply.tcl), which saves route_late.
 $(TILE_DIR)/route_late.key: $(TILE_DIR)/route_eco.key FORCE
-	$(call stage_key,$< flow/route_late.tcl flow/route_late_apply.tcl flow/swaps.tcl flow/gse_tile/route_eco.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*))
+	$(call stage_key,$< flow/route_late.tcl flow/route_late_apply.tcl flow/swaps.tcl flow/gse_tile/route_eco.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(TILE_CONSTRAINTS))
 $(TILE_DIR)/route_late.odb: $(TILE_DIR)/route_late.key $(TILE_DIR)/route_eco.odb
 	$(call run_openroad,gse_tile,route_late)
 	$(call run_openroad,gse_tile,route_late_apply)
 
 $(TILE_DIR)/final.key: $(TILE_DIR)/route_late.key FORCE
-	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(wildcard constraints/gse_tile.*),FINAL_FROM=route_late)
+	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) flow/gse_tile/setup.tcl $(TILE_CONSTRAINTS),FINAL_FROM=route_late)
 $(TILE_DIR)/final.odb: export FINAL_FROM = route_late
 $(TILE_DIR)/final.odb: $(TILE_DIR)/final.key $(TILE_DIR)/route_late.odb
 	$(call run_openroad,gse_tile,final)

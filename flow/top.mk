@@ -31,7 +31,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.key $(TOP_DIR)/synth.v
 
 # The top's own global placement script keeps the resizer's changes virtual.
 $(TOP_DIR)/place_global.key: $(TOP_DIR)/floorplan.key FORCE
-	$(call stage_key,$< flow/lakeshore_gse/place_global.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+	$(call stage_key,$< flow/lakeshore_gse/place_global.tcl $(FLOW_LIB) $(TOP_SETUP) $(TOP_CONSTRAINTS))
 $(TOP_DIR)/place_global.odb: $(TOP_DIR)/place_global.key $(TOP_DIR)/floorplan.odb
 	$(call run_openroad_script,lakeshore_gse,place_global,flow/lakeshore_gse/place_global.tcl)
 
@@ -58,9 +58,10 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.key $(TOP_DIR)/place_detail.odb
 # Hold in shift mode is repaired after the tree, in a session of its own, as in
 # the tile.
 $(TOP_DIR)/hold_shift.key: $(TOP_DIR)/cts.key FORCE
-	$(call stage_key,$< flow/hold_shift.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+	$(call stage_key,$< flow/hold_shift.tcl flow/scan_enable.tcl $(FLOW_LIB) $(TOP_SETUP) $(TOP_CONSTRAINTS) $(TOP_VIEW_CONSTRAINTS))
 $(TOP_DIR)/hold_shift.odb: $(TOP_DIR)/hold_shift.key $(TOP_DIR)/cts.odb
 	$(call run_openroad,lakeshore_gse,hold_shift)
+	$(call run_openroad,lakeshore_gse,scan_enable)
 
 # GLOBAL ROUTING
 # From the tree and the shift-mode hold repair, with repair on the global-route
@@ -92,7 +93,7 @@ $(TOP_DIR)/route_detail_check.done: $(TOP_DIR)/route_detail_check.key $(TOP_DIR)
 # From here on the routed tile's views; its abstract must be the one the top was
 # routed on.
 $(TOP_DIR)/route_eco.key: $(TOP_DIR)/route_detail_check.key $(TILE_VIEW_FILES) FORCE
-	$(call stage_key,$< $(TILE_VIEW_FILES) flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/route_hold_extract.tcl flow/route_hold.tcl flow/lakeshore_gse/route_eco.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+	$(call stage_key,$< $(TILE_VIEW_FILES) flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/route_hold_extract.tcl flow/route_hold.tcl flow/lakeshore_gse/route_eco.tcl $(FLOW_LIB) $(TOP_SETUP) $(TOP_CONSTRAINTS))
 $(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_detail_check.done
 	@cmp $(TILE_EARLY_DIR)/gse_tile.lef $(TILE_DIR)/gse_tile.lef \
 	  || { echo "the routed tile's abstract differs from the early one the top was routed on"; exit 1; }
@@ -107,7 +108,7 @@ $(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_detail_check
 	$(call run_eco_hold,lakeshore_gse,shift)
 
 $(TOP_DIR)/final.key: $(TOP_DIR)/route_eco.key FORCE
-	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) $(TOP_SETUP) $(wildcard constraints/lakeshore_gse.*))
+	$(call stage_key,$< flow/final.tcl $(FLOW_LIB) $(TOP_SETUP) $(TOP_CONSTRAINTS))
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.key $(TOP_DIR)/route_eco.odb
 	$(call run_openroad,lakeshore_gse,final)
 

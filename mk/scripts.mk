@@ -51,6 +51,62 @@ flat-timing-test: | $(LIB_FILES)
 	  fi; \
 	done
 
+# SCAN-ENABLE TIMING
+# test_mode and scan_en against their 4 ns budget in the scan-enable view,
+# where neither is held constant: the tile alone and the cluster (the tiles as
+# their netlists), from the functional sign-off runs' netlists and parasitics,
+# at SS and FF, one session a level and corner.
+SE_DIR := $(BUILD_DIR)/scan_enable
+SE_LEVELS ?= gse_tile lakeshore_gse
+SE_SETTINGS = LIB_DIR=$(LIB_DIR) TILE_NETLIST=$(FLAT_TILE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) NO_PARASITICS=0
+define scan_enable_run
+	@mkdir -p $(SE_DIR)
+	$(SE_SETTINGS) LEVEL=$(1) CORNER=$(2) SDC=constraints/$(1).scan_enable.sdc OUT=$(SE_DIR) \
+	  TILE_SPEF=$(FLAT_TILE_OUT)/parasitics/$(2).spef TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(2).spef \
+	  timeout 3600 $(STA) -threads $(SCRIPT_THREADS) -no_init -no_splash -exit scripts/scan_enable_timing.tcl \
+	  > $(SE_DIR)/$(1)-$(2).log 2>&1; code=$$?; grep -E "^(FAIL|scan-enable )" $(SE_DIR)/$(1)-$(2).log; \
+	  grep -q "^scan-enable $(1) $(2): PASS" $(SE_DIR)/$(1)-$(2).log || { echo "scan-enable $(1) $(2): no pass (code $$code, $(SE_DIR)/$(1)-$(2).log)"; exit 1; }
+endef
+STA ?= sta
+
+.PHONY: scan-enable-timing scan-enable-timing-tile scan-enable-timing-top scan-enable-timing-test
+scan-enable-timing: scan-enable-timing-tile scan-enable-timing-top
+scan-enable-timing-tile: | $(LIB_FILES)
+	$(call scan_enable_run,gse_tile,SS)
+	$(call scan_enable_run,gse_tile,FF)
+scan-enable-timing-top: | $(LIB_FILES)
+	$(call scan_enable_run,lakeshore_gse,SS)
+	$(call scan_enable_run,lakeshore_gse,FF)
+
+# Each case must fail with its own FAIL line: the tile's placed netlist with
+# scan_en's input delay raised to 9.5 ns of the 10 ns shift period (setup), the
+# synthesised netlist, whose flops are not yet scan flops, and a netlist that
+# is not there (unread file). In development mode without parasitics, which is
+# never a pass, so only the FAIL line counts; the same placed netlist with the
+# view as committed has no FAIL line.
+SE_CASES := \
+  late_budget:setup.slack.*scan_en:TILE_NETLIST=$(SE_DIR)/test/tile_placed.v,SDC=tests/cases/scan_enable_late_budget.sdc \
+  no_scan_flops:no.scan.flop:TILE_NETLIST=$(TILE_DIR)/synth.v \
+  missing:cannot.read:TILE_NETLIST=tests/cases/scan_enable_missing.v
+$(SE_DIR)/test/tile_placed.v: $(TILE_DIR)/place_detail.odb
+	@mkdir -p $(@D)
+	BLOCK=gse_tile OUT_DIR=$(TILE_DIR) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=1 NETLIST=$@ STAGE=place_detail \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+scan-enable-timing-test: $(SE_DIR)/test/tile_placed.v | $(LIB_FILES)
+	@for case in $(SE_CASES); do \
+	  IFS=: read name expected settings <<< "$$case"; \
+	  out=$(SE_DIR)/test/$$name; mkdir -p $$out; \
+	  if env LIB_DIR=$(LIB_DIR) LEVEL=gse_tile CORNER=SS SDC=constraints/gse_tile.scan_enable.sdc OUT=$$out NO_PARASITICS=1 \
+	    TILE_SPEF=none TOP_SPEF=none TOP_NETLIST=none $${settings//,/ } \
+	    $(STA) -threads $(SCRIPT_THREADS) -no_init -no_splash -exit scripts/scan_enable_timing.tcl > $$out/log 2>&1; then \
+	    echo "$$name: scan-enable timing passed a bad input"; exit 1; \
+	  elif grep -q "^FAIL: .*$$expected" $$out/log; then \
+	    grep -m 1 "^FAIL: .*$$expected" $$out/log; echo "$$name: rejected as expected"; \
+	  else \
+	    tail -5 $$out/log; echo "$$name: failed, but not on its case"; exit 1; \
+	  fi; \
+	done
+
 # CLOCK REPORT
 # Insertion and skew of every clock at SS and FF: each level from its database
 # (the top's own registers only), and flat from the flat timing sessions, where
