@@ -169,7 +169,6 @@ set_false_path -from [concat $others [all_registers -clock_pins]]
 # worst-placed endpoints.
 set checks [expr {$corner eq "SS" ? {max min} : {min}}]
 set names [dict create max setup min hold]
-set starts [dict create]
 set reached [dict create]
 foreach check $checks {
   set name [dict get $names $check]
@@ -184,7 +183,6 @@ foreach check $checks {
     set slack [get_property $path slack]
     if {![dict exists $found $start]} {
       dict set found $start [list $path 0 0]
-      dict set starts $check [get_property [lindex [get_property $path points] 0] arrival]
     }
     lassign [dict get $found $start] worst count failing
     incr count
@@ -240,35 +238,71 @@ foreach check $checks {
 
 # SELECT ARRIVALS
 # A held select has no arrival of its own, so the delay is read at the driver of
-# its net, where the ports' change reaches the select: latest at SS, earliest
-# at FF, counted from the ports' own arrival (both ports have the same budget).
-set check [expr {$corner eq "SS" ? "max" : "min"}]
-if {[dict exists $starts $check]} {
-  foreach pin $held {
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] == 0 && [get_full_name $net] in $ports} {
-      note [format "%s select %s: on the port %s itself" $label [get_full_name $pin] [get_full_name $net]]
-      continue
-    }
-    if {[llength $driver] != 1} {
-      fail "the select [get_full_name $pin] has no single driver"
-      continue
-    }
-    set times {}
-    foreach edge {rise fall} {
-      set time [get_property $driver arrival_${check}_$edge]
-      if {[string is double -strict $time] && abs($time) < 1e6} {
-        lappend times $time
+# its net (found by the timing graph, across the tiles' boundaries), where the
+# ports' change reaches the select: latest at SS, earliest at FF. It counts
+# from the arrival at the ports' own load pins, of the same launches, so the
+# figure is the delay from the pins.
+proc driver_of {pin} {
+  foreach vertex [$pin vertices] {
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "wire"} {
+        set driver [$edge from_pin]
+        $edges finish
+        return $driver
       }
     }
-    if {[llength $times] == 0} {
+    $edges finish
+  }
+  return ""
+}
+
+proc pin_arrival {pin check} {
+  set times {}
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_${check}_$edge]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [expr {$check eq "max" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
+}
+
+set check [expr {$corner eq "SS" ? "max" : "min"}]
+set port_times {}
+foreach port $ports {
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == input"] {
+    set time [pin_arrival $load $check]
+    if {$time ne ""} {
+      lappend port_times $time
+    }
+  }
+}
+if {[llength $port_times] == 0} {
+  fail "no arrival at the ports' load pins"
+} else {
+  set port_time [tcl::mathfunc::min {*}$port_times]
+  foreach pin $held {
+    set driver [driver_of $pin]
+    if {$driver eq ""} {
+      fail "the select [get_full_name $pin] has no driver"
+      continue
+    }
+    if {[get_full_name $driver] in $ports} {
+      note [format "%s select %s: on the port %s itself" $label [get_full_name $pin] [get_full_name $driver]]
+      continue
+    }
+    set time [pin_arrival $driver $check]
+    if {$time eq ""} {
       fail "no arrival at the select [get_full_name $pin]"
       continue
     }
-    set time [expr {$check eq "max" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
     note [format "%s select %s: %s delay %.1f ps from the pins, at %s" $label [get_full_name $pin] \
-      [dict get $names $check] [expr {$time - [dict get $starts $check]}] [get_full_name $driver]]
+      [dict get $names $check] [expr {$time - $port_time}] [get_full_name $driver]]
   }
 }
 
