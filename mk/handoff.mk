@@ -37,6 +37,36 @@ handoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/views.done handoff-tile
 	$(call handoff_tables,lakeshore_gse,$(SCAN_DIR)/lakeshore_gse.scan_chains.csv \
 	  $(SUPPLY_DIR)/lakeshore_gse.supply_map.csv $(SUPPLY_DIR)/lakeshore_gse.supply_map.png)
 
+# HAND-OFF SDC CHECK
+# Each level's hand-off SDC of each mode against the mode's constraints as
+# sign-off reads them, on the functional sign-off run's netlist and
+# parasitics: every port's setup and hold slack within 0.5 ps.
+HANDOFF_SDC_DIR := $(BUILD_DIR)/handoff_sdc
+handoff_sdc_check = LEVEL=$(1) NETLIST=$(BUILD_DIR)/signoff/$(1)-func/layout/final.v \
+  PARASITICS=$(BUILD_DIR)/signoff/$(1)-func/parasitics HANDOFF_DIR=$(2) OUT=$(HANDOFF_SDC_DIR)/$(3) \
+  LIB_DIR=$(LIB_DIR) scripts/handoff_sdc_check.sh
+
+.PHONY: handoff-sdc-check handoff-sdc-check-tile handoff-sdc-check-top handoff-sdc-check-test
+handoff-sdc-check: handoff-sdc-check-tile handoff-sdc-check-top
+handoff-sdc-check-tile: | $(LIB_FILES)
+	$(call handoff_sdc_check,gse_tile,$(TILE_DIR)/handoff,gse_tile)
+handoff-sdc-check-top: | $(LIB_FILES)
+	$(call handoff_sdc_check,lakeshore_gse,$(TOP_DIR)/handoff,lakeshore_gse)
+
+# The tile's hand-off SDC of the functional mode as committed at e9e5013, written
+# without parasitics (every core-clock port delay named an idle spare flop),
+# must fail against the signed-off tile.
+handoff-sdc-check-test: | $(LIB_FILES)
+	@mkdir -p $(HANDOFF_SDC_DIR)/test/views
+	@git show e9e5013:views/gse_tile/gse_tile.func.sdc > $(HANDOFF_SDC_DIR)/test/views/gse_tile.func.sdc
+	@if MODES=func $(call handoff_sdc_check,gse_tile,$(HANDOFF_SDC_DIR)/test/views,test/run) > $(HANDOFF_SDC_DIR)/test/log 2>&1; then \
+	  cat $(HANDOFF_SDC_DIR)/test/log; echo "the hand-off SDC check passed the SDC written without parasitics"; exit 1; \
+	elif grep -q "^FAIL: gse_tile func .*in the hand-off SDC against" $(HANDOFF_SDC_DIR)/test/log; then \
+	  grep -m 2 "^FAIL" $(HANDOFF_SDC_DIR)/test/log; grep "^handoff-sdc" $(HANDOFF_SDC_DIR)/test/log; echo "rejected as expected"; \
+	else \
+	  cat $(HANDOFF_SDC_DIR)/test/log; echo "the hand-off SDC check failed, but not on a port slack"; exit 1; \
+	fi
+
 # A folder with an empty view must be refused.
 .PHONY: handoff-manifest-test
 handoff-manifest-test:
