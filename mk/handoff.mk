@@ -1,18 +1,18 @@
 # HAND-OFF VIEWS
 # Each level's views under build/NAME/handoff: GDS, abstract, Liberty of each
-# corner, netlist, SPEF and one SDC a mode, then from the final database the
+# corner, netlist, SPEF and one SDC a mode and corner, then from the final database the
 # scan chain table, the feed map with its picture and, for the tile, the spine
 # pin order, and last the manifest of the folder. The folder is emptied first,
 # so that the manifest lists this run's files alone.
 define handoff_files
 	@rm -rf $(BUILD_DIR)/$(1)/handoff
 	@mkdir -p $(BUILD_DIR)/$(1)/handoff
-	@for mode in func capture shift; do \
-	  echo "$(1) handoff SDC $$mode"; \
-	  BLOCK=$(1) MODE=$$mode OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) \
-	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/handoff_sdc.tcl > $(BUILD_DIR)/$(1)/handoff_$$mode.log 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/$(1)/handoff_$$mode.log; exit 1; }; \
-	done
+	@for mode in func capture shift; do for corner in SS FF TT; do \
+	  echo "$(1) handoff SDC $$mode $$corner"; \
+	  BLOCK=$(1) MODE=$$mode CORNER=$$corner OUT_DIR=$(BUILD_DIR)/$(1) LIB_DIR=$(LIB_DIR) FLOW_HOME=$(FLOW_HOME) NUM_THREADS=$(NUM_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/handoff_sdc.tcl > $(BUILD_DIR)/$(1)/handoff_$$mode$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/$(1)/handoff_$$mode$$corner.log; exit 1; }; \
+	done; done
 	cp $(BUILD_DIR)/$(1)/final.gds $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_SS.lib $(BUILD_DIR)/$(1)/$(1)_FF.lib \
 	  $(BUILD_DIR)/$(1)/$(1)_TT.lib $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.spef $(BUILD_DIR)/$(1)/handoff/
 endef
@@ -39,12 +39,13 @@ handoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/views.done handoff-tile
 
 # HAND-OFF SDC CHECK
 # Each level's hand-off SDC of each mode against the mode's constraints as
-# sign-off reads them, on the functional sign-off run's netlist and
-# parasitics: every port's setup and hold slack within 0.5 ps.
+# sign-off reads them, on the level's final netlist with the functional
+# sign-off run's parasitics: every port's setup and hold slack within 0.5 ps,
+# and the constraints' reference pins those of sign-off's own sessions.
 HANDOFF_SDC_DIR := $(BUILD_DIR)/handoff_sdc
-handoff_sdc_check = LEVEL=$(1) NETLIST=$(BUILD_DIR)/signoff/$(1)-func/layout/final.v \
-  PARASITICS=$(BUILD_DIR)/signoff/$(1)-func/parasitics HANDOFF_DIR=$(2) OUT=$(HANDOFF_SDC_DIR)/$(3) \
-  LIB_DIR=$(LIB_DIR) scripts/handoff_sdc_check.sh
+handoff_sdc_check = LEVEL=$(1) NETLIST=$(BUILD_DIR)/$(1)/final.v \
+  PARASITICS=$(BUILD_DIR)/signoff/$(1)-func/parasitics SIGNOFF_TIMING=$(BUILD_DIR)/signoff/$(1)-func/timing \
+  HANDOFF_DIR=$(2) OUT=$(HANDOFF_SDC_DIR)/$(3) LIB_DIR=$(LIB_DIR) scripts/handoff_sdc_check.sh
 
 .PHONY: handoff-sdc-check handoff-sdc-check-tile handoff-sdc-check-top handoff-sdc-check-test
 handoff-sdc-check: handoff-sdc-check-tile handoff-sdc-check-top
@@ -53,12 +54,12 @@ handoff-sdc-check-tile: | $(LIB_FILES)
 handoff-sdc-check-top: | $(LIB_FILES)
 	$(call handoff_sdc_check,lakeshore_gse,$(TOP_DIR)/handoff,lakeshore_gse)
 
-# The tile's hand-off SDC of the functional mode as committed at e9e5013, written
-# without parasitics (every core-clock port delay named an idle spare flop),
-# must fail against the signed-off tile.
+# The tile's hand-off SDC of the functional mode as committed at e9e5013, one for
+# every corner, written without parasitics (every core-clock port delay named
+# an idle spare flop), must fail against the signed-off tile.
 handoff-sdc-check-test: | $(LIB_FILES)
 	@mkdir -p $(HANDOFF_SDC_DIR)/test/views
-	@git show e9e5013:views/gse_tile/gse_tile.func.sdc > $(HANDOFF_SDC_DIR)/test/views/gse_tile.func.sdc
+	@for corner in SS FF TT; do git show e9e5013:views/gse_tile/gse_tile.func.sdc > $(HANDOFF_SDC_DIR)/test/views/gse_tile.func.$$corner.sdc; done
 	@if MODES=func $(call handoff_sdc_check,gse_tile,$(HANDOFF_SDC_DIR)/test/views,test/run) > $(HANDOFF_SDC_DIR)/test/log 2>&1; then \
 	  cat $(HANDOFF_SDC_DIR)/test/log; echo "the hand-off SDC check passed the SDC written without parasitics"; exit 1; \
 	elif grep -q "^FAIL: gse_tile func .*in the hand-off SDC against" $(HANDOFF_SDC_DIR)/test/log; then \
@@ -84,8 +85,8 @@ handoff-manifest-test:
 # The small views of each level, copied from its hand-off folder into views/NAME
 # for the release commit. The [[rebuilt]] entries of each level's sign-off
 # configuration compare them with the next build's.
-small_views = $(1).lef $(foreach corner,SS FF TT,$(1)_$(corner).lib) $(foreach mode,func capture shift,$(1).$(mode).sdc) \
-  $(1).scan_chains.csv
+small_views = $(1).lef $(foreach corner,SS FF TT,$(1)_$(corner).lib) \
+  $(foreach mode,func capture shift,$(foreach corner,SS FF TT,$(1).$(mode).$(corner).sdc)) $(1).scan_chains.csv
 
 .PHONY: handoff-views handoff-views-tile handoff-views-top
 handoff-views: handoff-views-tile handoff-views-top

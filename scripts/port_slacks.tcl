@@ -15,7 +15,9 @@ foreach file [list $::env(NETLIST) $::env(SPEF) $::env(SDC)] {
     exit 1
   }
 }
-foreach library [corner_libraries $corner] {
+# The clock gates' libraries of the flow's shift sessions, so that in shift
+# mode the registers behind a gate have their clock, as in sign-off.
+foreach library [clock_gate_libraries $corner $::env(OUT)/lib] {
   read_liberty $library
 }
 read_verilog $::env(NETLIST)
@@ -39,15 +41,18 @@ proc worst {pins property} {
 }
 
 set stream [open $::env(SLACKS) w]
-foreach port [lsort [get_name [all_inputs]]] {
-  set port [get_ports $port]
-  set pins [get_pins -quiet -of_objects [get_nets -quiet [get_name $port]] -filter "direction == input"]
-  puts $stream "[get_name $port] [worst $pins slack_max] [worst $pins slack_min]"
+proc names {ports} {
+  set names {}
+  foreach port $ports {
+    lappend names [get_name $port]
+  }
+  return [lsort $names]
 }
-foreach port [lsort [get_name [all_outputs]]] {
-  set port [get_ports $port]
-  set pins [get_pins -quiet -of_objects [get_nets -quiet [get_name $port]] -filter "direction == output"]
-  puts $stream "[get_name $port] [worst $pins slack_max] [worst $pins slack_min]"
+foreach {ports direction} [list [all_inputs] input [all_outputs] output] {
+  foreach name [names $ports] {
+    set pins [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == $direction"]
+    puts $stream "$name [worst $pins slack_max] [worst $pins slack_min]"
+  }
 }
 close $stream
 

@@ -118,14 +118,37 @@ foreach name [lsort [array names ::clock_mux_selects::held]] {
 if {$parasitics} {
   read_parasitics "" $own_spef
   set_propagated_clock [all_clocks]
+  # A driver whose net has no load (an idle spare cell's output) needs none.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   puts $report $annotation
   if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> unannotated partial]} {
     fail "parasitic annotation report not understood"
-  } elseif {$unannotated + $partial > 0} {
-    fail "$unannotated drivers without parasitics and $partial with some loads without"
+  } else {
+    set section ""
+    set missing {}
+    set idle 0
+    foreach line [split $annotation "\n"] {
+      if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} continue
+      set name [string trim $line]
+      if {$name eq "" || $section ne "unannotated"} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        lappend missing $name
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        incr idle
+      } else {
+        lappend missing $name
+      }
+    }
+    note "$unannotated drivers without parasitics, $idle of them without a load"
+    if {[llength $missing] + $partial > 0} {
+      fail "[llength $missing] drivers with loads but without parasitics and $partial with some loads without [join [lrange $missing 0 4] { }]"
+    }
   }
 }
 

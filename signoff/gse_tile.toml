@@ -167,7 +167,7 @@ release = true
 
 # COMMITTED HAND-OFF VIEWS
 # The small views of the tile's hand-off (the abstract, the timing model of
-# each corner, the SDC of each mode, the scan chain table and the spine pin
+# each corner, the SDC of each mode and corner, the scan chain table and the spine pin
 # order), copied by `make handoff-views-tile` from build/gse_tile/handoff into
 # views/gse_tile, held equal to the ones that `make handoff-tile` builds.
 [[rebuilt]]
@@ -187,16 +187,40 @@ committed = "views/gse_tile/gse_tile_TT.lib"
 built = "build/gse_tile/handoff/gse_tile_TT.lib"
 
 [[rebuilt]]
-committed = "views/gse_tile/gse_tile.func.sdc"
-built = "build/gse_tile/handoff/gse_tile.func.sdc"
+committed = "views/gse_tile/gse_tile.func.SS.sdc"
+built = "build/gse_tile/handoff/gse_tile.func.SS.sdc"
 
 [[rebuilt]]
-committed = "views/gse_tile/gse_tile.capture.sdc"
-built = "build/gse_tile/handoff/gse_tile.capture.sdc"
+committed = "views/gse_tile/gse_tile.func.FF.sdc"
+built = "build/gse_tile/handoff/gse_tile.func.FF.sdc"
 
 [[rebuilt]]
-committed = "views/gse_tile/gse_tile.shift.sdc"
-built = "build/gse_tile/handoff/gse_tile.shift.sdc"
+committed = "views/gse_tile/gse_tile.func.TT.sdc"
+built = "build/gse_tile/handoff/gse_tile.func.TT.sdc"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.capture.SS.sdc"
+built = "build/gse_tile/handoff/gse_tile.capture.SS.sdc"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.capture.FF.sdc"
+built = "build/gse_tile/handoff/gse_tile.capture.FF.sdc"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.capture.TT.sdc"
+built = "build/gse_tile/handoff/gse_tile.capture.TT.sdc"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.shift.SS.sdc"
+built = "build/gse_tile/handoff/gse_tile.shift.SS.sdc"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.shift.FF.sdc"
+built = "build/gse_tile/handoff/gse_tile.shift.FF.sdc"
+
+[[rebuilt]]
+committed = "views/gse_tile/gse_tile.shift.TT.sdc"
+built = "build/gse_tile/handoff/gse_tile.shift.TT.sdc"
 
 [[rebuilt]]
 committed = "views/gse_tile/gse_tile.scan_chains.csv"
