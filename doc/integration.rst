@@ -203,7 +203,8 @@ port against that phase with 4 ns of input and output delay, in every mode. A po
 another phase lands inside the capturing flop's window. Tile 1's inputs launched on
 ``scan_clk0`` missed setup by 1,587 ps in a flat timing run of the cluster without parasitics
 (run record *Release faults of the project's scan and timing checks*).
-``scan_en`` and ``test_mode`` are held constant in each mode and count from ``scan_clk0``.
+Sign-off's three modes hold ``scan_en`` and ``test_mode`` constant. Their 4 ns budget counts from
+``scan_clk0``, and the scan-enable view times it (section Scan enable and test mode).
 
 Ports
 -----
@@ -212,7 +213,11 @@ Port budgets
 ~~~~~~~~~~~~
 
 Each budget is the input or output delay outside the cluster, counted from the mean clock
-arrival at the cluster's registers of that clock. The minimum delay is 0 at every port.
+arrival at the cluster's registers of that clock. The minimum delay is 0 at every port. The
+register nearest that mean differs between corners, so each level's hand-off has one SDC a mode
+and corner, and each names, as every port's reference, the register that sign-off's session of
+that mode and corner names (``make handoff-sdc-check``: every port's slack equal, on the tile
+within 0.00 ps at SS, FF and TT in all three modes).
 
 .. list-table:: Top port budgets
    :header-rows: 1
@@ -551,6 +556,51 @@ In ``capture`` (``test_mode`` 1, ``scan_en`` 0) core registers capture on ``core
 straight from the pins. The chip stops the phases before ``scan_en`` falls and stops
 ``core_clk`` and ``ring_clk`` again before it rises, because the multiplexers change only with
 their clocks stopped. Capture is timed at both levels with the functional budgets.
+
+Scan enable and test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` and ``test_mode`` change only while every clock is stopped. After a change at the
+pin the cluster needs the delay below before the next edge of any of its clocks, and a change
+must come after the last edge before it has passed every register. Each level's scan-enable view
+times the two ports as data against their budget: at most 4 ns after the edge of ``scan_clk0``
+(the top, tiles 0 and 7) or of the tile's own phase (tiles 1 to 6), at the earliest on that edge,
+counted as every budget from the mean clock arrival at the partition's registers. Setup counts
+to the next edge of that phase and, at each tile's pins, to one shift period of the tile's
+functional clocks; hold counts at the same edge. The clock multiplexers' selects are held at
+their shift setting, so every register is clocked by its phase. The chip's test controller must
+therefore start the first capture clock no sooner than one shift period after the phase edge
+from which it changed ``scan_en``, and change it no sooner than that edge.
+
+The flow repairs both ports in this view after the tree, and ``make scan-enable-timing`` checks
+the routed netlists of the tile and of the cluster with the sign-off runs' parasitics. The
+delay from each pin along its worst setup path at SS and its worst hold path at FF, with the
+slack of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``scan_en``, setup path (SS)
+     - ``scan_en``, hold path (FF)
+     - ``test_mode``, setup path (SS)
+     - ``test_mode``, hold path (FF)
+     - from
+   * - tile
+     - 2,994.8 ps, to the candidate filter's clock gate, slack +2,770.6 ps
+     - 93.3 ps, to a scan flop beside the pin, slack +11.0 ps
+     - 559.9 ps, slack +5,154.6 ps
+     - 125.1 ps, slack +186.1 ps
+     - ``make scan-enable-timing-tile`` on the 2026-12-24 tile (run record *Scan enable and test
+       mode timed against their budget*)
+   * - cluster
+     - to be taken from the signed-off build
+     -
+     -
+     -
+     - the top's shift-hold stage reads 3.1 ns to the tiles' pins at SS on placement
+       parasitics, through a chain of 40 buffers, before the tile's own tree (run record *Scan
+       enable and test mode timed against their budget*)
 
 Walk steps dropped under back-pressure
 --------------------------------------

@@ -105,7 +105,9 @@ Hand-off manifest
 -----------------
 
 ``make handoff`` gathers, for each level, the GDS, the abstract, the Liberty model of each corner,
-the netlist, the SPEF and one SDC a mode, and writes from the final database the scan chain
+the netlist, the SPEF and one SDC a mode and corner, each written as sign-off reads that mode
+at that corner, so that every port delay names sign-off's own reference register (``make
+handoff-sdc-check`` compares the port slacks), and writes from the final database the scan chain
 table, the feed map with its picture and, for the tile, the spine pin order. Its last step is
 the folder's manifest (``manifest.csv``). The drop reports of both loads come from ``make
 ir-report`` after the sign-off runs, one a level, load and rail, and are not in that folder.
@@ -131,7 +133,7 @@ ir-report`` after the sign-off runs, one a level, load and rail, and are not in 
    * - SPEF
      - *release run*
      - *release run*
-   * - SDC, ``func``, ``capture`` and ``shift``
+   * - SDC, ``func``, ``capture`` and ``shift``, each at SS, FF and TT
      - *release run*
      - *release run*
    * - spine pin order

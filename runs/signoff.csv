@@ -2,35 +2,35 @@ name,figure,value
 gse_tile-func,bench_cycles_per_distance,4
 gse_tile-func,bench_shift_end_ns,25100
 gse_tile-func,bench_shift_start_ns,15100
-gse_tile-func,cell_area_um2,6301.49
+gse_tile-func,cell_area_um2,6307.37
 gse_tile-func,core_area_um2,9765.1
 gse_tile-func,die_area_um2,10221.9
 gse_tile-func,excepted_endpoints,8513
 gse_tile-func,exceptions,21
-gse_tile-func,hold_slack_ns,0.006504
+gse_tile-func,hold_slack_ns,0.006845
 gse_tile-func,max_delays_ns,10.8333
 gse_tile-func,period_ns,0.8333
-gse_tile-func,power_mw,18.5856
-gse_tile-func,setup_slack_ns,0.005785
+gse_tile-func,power_mw,18.5962
+gse_tile-func,setup_slack_ns,0.00668
 gse_tile-func,synth_cells,36779
 gse_tile-func,timed_endpoints,40155
-gse_tile-func,wire_length_um,265947
+gse_tile-func,wire_length_um,264979
 gse_tile-shift,bench_cycles_per_distance,4
 gse_tile-shift,bench_shift_end_ns,25100
 gse_tile-shift,bench_shift_start_ns,15100
-gse_tile-shift,cell_area_um2,6301.49
+gse_tile-shift,cell_area_um2,6307.37
 gse_tile-shift,core_area_um2,9765.1
 gse_tile-shift,die_area_um2,10221.9
 gse_tile-shift,excepted_endpoints,8513
 gse_tile-shift,exceptions,21
-gse_tile-shift,hold_slack_ns,0.006504
+gse_tile-shift,hold_slack_ns,0.006845
 gse_tile-shift,max_delays_ns,10.8333
 gse_tile-shift,period_ns,0.8333
-gse_tile-shift,power_mw,5.83959
-gse_tile-shift,setup_slack_ns,0.005785
+gse_tile-shift,power_mw,5.83956
+gse_tile-shift,setup_slack_ns,0.00668
 gse_tile-shift,synth_cells,36779
 gse_tile-shift,timed_endpoints,40155
-gse_tile-shift,wire_length_um,265947
+gse_tile-shift,wire_length_um,264979
 lakeshore_gse-shift,bench_distances_per_kcycle,2000
 lakeshore_gse-shift,bench_shift_end_ns,25145
 lakeshore_gse-shift,bench_shift_start_ns,15145

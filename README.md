@@ -8,6 +8,35 @@ sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 
 ![The routed top: eight tiles in two rows facing the spine, with the top's own wires on M2 to M7; M7 (olive) carries the bank links over the lower row and the query beats over the spine's centre](runs/top-routed.png)
 
+This checkout's state (session of 2026-12-24, figures from commit 29ce369 and the build of this
+session, started from an empty build folder): the tile (`gse_tile`) is signed off again; the top
+(`lakeshore_gse`) is not. Changes of this session:
+
+- `scan_en` and `test_mode` are timed against their 4 ns budget in a scan-enable view at both
+  levels, where neither is held constant (the clock multiplexers' selects are held at their own
+  pins): a flow session after the shift-mode repair repairs their setup and hold, and `make
+  scan-enable-timing` checks the routed netlists. The tile passes (setup +2,770.6 ps at SS, hold
+  +11.0 ps at FF; `scan_en` reaches its furthest clock gate 3.0 ns after the pin); the cluster's
+  check waits for a routed top (runs/2026-12-24-scan-enable-view.rst).
+- The top's crossing entries at the tiles' pins cover one functional clock each, and a release
+  fault (a ring_clk register into a tile's core pin) fails them (runs/2026-12-24-tile-pin-crossings.rst).
+- The hand-off SDC is one a mode and corner, each naming sign-off's own reference register;
+  `make handoff-sdc-check` finds every port slack equal to sign-off's reading (0.00 ps) on the
+  tile (runs/2026-12-24-handoff-sdc.rst). The tile's committed views are rebuilt from this build.
+- Documents: reset widths and windows, restore and snapshot figures after resets, and rules the
+  documents had left open.
+- The tile, rebuilt with the scan-enable stage (flow of commit 24a2de0), reads SIGNOFF PASS with
+  both loads at commit 29ce369 (`--record`, runs/signoff.csv): setup +6.7 ps at SS, hold +6.8 ps
+  at FF in every mode, 28 checks each.
+- The top was rebuilt to its detailed route on the tile's early views: global route -35.0 ps
+  (TNS -3,004.2 ps; +4.0 ps after its first repair and full route), no overflow; its detailed
+  route read 48,830, 19,143, 19,114, 5,568, 3,072, 2,136, 1,777, 1,416, 1,237, 1,054, 869, 803,
+  679 and 515 violations after fourteen passes (about 3 h 45 min on 7 threads) and was stopped so
+  that the session could land. No routed ECO, GDS or sign-off ran on it.
+
+The paragraphs below describe the sessions before it; where they give the tile's figures, the
+figures above replace them.
+
 The tile (`gse_tile`) is signed off; the top (`lakeshore_gse`) is not. In the session of
 2026-12-23 the tile was built again from its detailed route (flow of commit 22ff492): its routed
 ECO now also puts buffers in front of the SI pins whose shift-mode hold the flavour swaps leave
@@ -328,11 +357,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (used in place; run-time c
 | `make ci` | the test command that CI runs: both levels' lock, design, bench and coverage checks, mutants, tile-to-tile latency, the tile's flow to global placement, the floorplan rules and their bad-input case, sign-off's early checks on the placed tile and the top's netlist, the reset check's bad-input case, and the placed tile's pin order with the bad-input cases of the hand-off scripts |
 | `make tile-gds`, `make top-gds` | each level from synthesis to its GDS; `make tile-route-global` and the like stop at a stage; the top starts from the tile's early views (`make tile-early-views`, after the tile's tree), and its routed ECO waits for the routed tile's views |
 | `make signoff` | both levels to GDS, sign-off on each level for both loads, then the project's checks and their bad-input cases; `make signoff-verdict` fails on any FAIL |
-| `make handoff` | GDS, abstract, Liberty of each corner, netlist, SPEF and one SDC a mode under `build/NAME/handoff`, with the scan chain table, the feed map and its picture, the tile's spine pin order and a manifest of every file's size and SHA-256 |
+| `make handoff` | GDS, abstract, Liberty of each corner, netlist, SPEF and one SDC a mode and corner under `build/NAME/handoff`, with the scan chain table, the feed map and its picture, the tile's spine pin order and a manifest of every file's size and SHA-256 |
 | `make handoff-views` | the small views (abstract, Liberty, SDC, chain table, pin order) copied into `views/NAME` for the release commit |
 | `make pin-order`, `make scan-table`, `make supply-map` | each hand-off table alone, on the final databases or a stage named by `PIN_ORDER_DB`, `SCAN_TILE_DB`, `SUPPLY_TOP_DB` and the like; each has a `-test` target (`scan-check-test` for the chain table) |
 | `make ir-report` | after `make signoff`, one drop report and drop map per level, load and rail from the sign-off runs, with the figure at 1.25 times the power |
-| `make scan-check`, `make scan-shift`, `make reset-check`, `make flat-timing`, `make clock-report` | the project's own checks, each with a `-test` target that shows it failing on a bad input |
+| `make scan-check`, `make scan-shift`, `make reset-check`, `make flat-timing`, `make scan-enable-timing`, `make handoff-sdc-check`, `make clock-report` | the project's own checks, each with a `-test` target that shows it failing on a bad input |
 | `make model` | the Murphi models (outside CI) |
 | `make lanes16` | the tile bench at 16 lanes |
 
