@@ -32,7 +32,8 @@ session, started from an empty build folder): the tile (`gse_tile`) is signed of
   (TNS -3,004.2 ps; +4.0 ps after its first repair and full route), no overflow; its detailed
   route read 48,830, 19,143, 19,114, 5,568, 3,072, 2,136, 1,777, 1,416, 1,237, 1,054, 869, 803,
   679 and 515 violations after fourteen passes (about 3 h 45 min on 7 threads) and was stopped so
-  that the session could land. No routed ECO, GDS or sign-off ran on it.
+  that the session could land. No routed ECO, GDS or sign-off ran on it
+  (runs/2026-12-24-top-rebuild.rst).
 
 The paragraphs below describe the sessions before it; where they give the tile's figures, the
 figures above replace them.
@@ -99,7 +100,7 @@ again.
 | tile throughput | at most 4 cycles a distance | 4.0 | tile bench `workload` (sign-off bench check) |
 | cluster throughput | at least 2,000 distances per 1,000 cycles | 2,000.0 once the home list is full | top bench `workload` |
 | tile-to-tile latency | at most 6 cycles | 5 on all 64 pairs | `make latency` |
-| tile setup and hold, every mode, SS and FF, routed | no negative slack; hold at least 5 ps at FF (the tile's share of flat timing) | this build: setup +5.8 ps at SS (func and capture), hold at FF +6.5 ps in every mode, shift included (a chain step into `u_input_queue/g_entry[5].entry_data[0]`'s SI pin): passes, with the 5 ps share. The third 2026-12-22 build: setup +9.6 ps, hold +5.8 ps in func and capture and +3.1 ps in shift (`scan_in[0]` into its chain's first SI pin) | the tile's whole sign-off runs, both loads |
+| tile setup and hold, every mode, SS and FF, routed | no negative slack; hold at least 5 ps at FF (the tile's share of flat timing) | the 2026-12-24 build (sign-off at commit 29ce369, both loads): setup +6.7 ps at SS, hold +6.8 ps at FF. The 2026-12-23 build: setup +5.8 ps at SS (func and capture), hold at FF +6.5 ps in every mode, shift included (a chain step into `u_input_queue/g_entry[5].entry_data[0]`'s SI pin): passes, with the 5 ps share. The third 2026-12-22 build: setup +9.6 ps, hold +5.8 ps in func and capture and +3.1 ps in shift (`scan_in[0]` into its chain's first SI pin) | the tile's whole sign-off runs, both loads |
 | tile slew | 320 ps | this build: no pin over the slew or capacitance limit at any corner (the routed ECO put 6 buffers on the 4 drivers within 5% of the limit); the second 2026-12-22 build: 121 pins over | the same runs |
 | tile routing, LVS trace and DRC | no violation | this build: routing, the LVS trace and DRC pass (the routed ECO's new detailed route 0 violations, no net without wires). A first build with the shift-mode buffers had 9 open nets (buffers inserted before the incremental global route began) and failed routing, the LVS trace and parasitics; fixed in 22ff492 | the same runs |
 | tile static IR drop, both loads | 0.4% | this build: functional load VDD 0.211%, VSS 0.259% (1.82 mV); shift load VDD 0.041%, VSS 0.039%; at 1.25 times the power 0.324% and 0.051% at most (drop maps runs/tile-drop-LOAD-RAIL.png) | the same runs (`-D load=func`, `-D load=shift`), `make ir-report-tile` |
@@ -272,6 +273,9 @@ Open:
   routed ECO's threshold swaps (`ctl_qry_valid` into the query FIFO's 257 head load enables).
   The link FIFO's data registers load without the sender's valid since commit 7591fbd, which both
   builds of this session carry; neither was extracted after a detailed route.
+- The Liberty and LEF loading with the clock gates' libraries is written three times
+  (hold_shift.tcl, scan_enable.tcl, handoff_sdc.tcl); a procedure in the flow library would put it
+  in every stage's key and rerun every stage, so it is to be folded at the next rebuild.
 - Repeats left in the routed ECO's scripts: the swap-file apply loop (route_late_apply.tcl and
   route_eco_apply.tcl), the swap-file writer (route_late.tcl and route_eco.tcl), and the loop over
   nets of two pins or more without wires in route_eco_retry.tcl, which repeats `unrouted_nets`
