@@ -1,3 +1,118 @@
+# SCAN ENABLE TREE
+# scan_en feeds 9,694 scan flops' SE pins, 84 clock gates' test enables, the
+# eight tiles' pins and the clock multiplexers' select logic. The first design
+# repair of this stage drove them through a chain of 40 BUFx24 buffers, one
+# after another along the rows: at the shift-hold stage of the top of
+# 2026-12-24 the chain reached u_tile3/scan_en 3.12 ns after the pin at SS,
+# 262 ps late in the scan-enable view. The chain goes, and the loads hang on a
+# tree instead (+2,458.6 ps in the view at the same stage): loads split in
+# halves across the longer side of their box until each group has at most
+# scan_tree_leaf_fanout, a buffer at each group's centre, and the buffers split
+# the same way until the port buffer drives at most scan_tree_fanout of them.
+# The design repair below puts repeaters on its long wires, with the case
+# analysis lifted as in the stage's first repair.
+set scan_tree_leaf_fanout 32
+set scan_tree_fanout 16
+set scan_tree_leaf_cell BUFx6f_ASAP7_75t_R
+set scan_tree_cell BUFx12f_ASAP7_75t_R
+
+# Groups of items {x y iterm}, halved across the longer side of their box.
+proc scan_tree_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set items [lsort -integer -index $index $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [scan_tree_groups [lrange $items 0 [expr {$half - 1}]] $limit] \
+            [scan_tree_groups [lrange $items $half end] $limit]]
+}
+
+proc build_scan_tree {port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set port_net [[$block findBTerm $port] getNet]
+  set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $port_loads] != 1} {
+    error "scan tree: $port has [llength $port_loads] loads, not its port buffer alone"
+  }
+  set root [[lindex $port_loads 0] getInst]
+  set root_net [[$root findITerm Y] getNet]
+  # The repair's buffers below the port buffer, and the loads behind them.
+  set chain {}
+  set sinks {}
+  set nets [list $root_net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+      error "scan tree: [$net getName] reaches a port"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst ne $root && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend chain $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          set box [[$iterm getInst] getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+  }
+  foreach item $sinks {
+    [lindex $item 2] disconnect
+  }
+  foreach buffer $chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  # Leaves, then levels of buffers, until the port buffer takes the rest.
+  set items $sinks
+  set limit $::scan_tree_leaf_fanout
+  set master [$db findMaster $::scan_tree_leaf_cell]
+  set level 0
+  set counts {}
+  while {[llength $items] > $::scan_tree_fanout || $level == 0} {
+    set next {}
+    foreach group [scan_tree_groups $items $limit] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set name ${port}_tree_${level}_[llength $next]
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_y]
+      [$buffer findITerm Y] connect $output
+      foreach item $group {
+        [lindex $item 2] connect $output
+      }
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      lappend next [list $x $y [$buffer findITerm A]]
+    }
+    lappend counts [llength $next]
+    set items $next
+    set limit $::scan_tree_fanout
+    set master [$db findMaster $::scan_tree_cell]
+    incr level
+  }
+  foreach item $items {
+    [lindex $item 2] connect $root_net
+  }
+  puts "scan tree of $port: [llength $sinks] loads, [llength $chain] chain buffers removed, buffers a level from the leaves: [join $counts {, }]"
+}
+build_scan_tree scan_en
+
 # QUERY BEAT ROUTE
 # The query beats run from the controller port at the west end to the broadcast
 # register at the centre of the strip. Buffered along the placer's route, they
@@ -109,7 +224,13 @@ estimate_parasitics -placement
 # The top's links run hundreds of microns (controller ports to the spine centre,
 # the query beats along the strip, the ring reset to the far tiles), so long wires
 # get a repeater at least every max_wire_length, not only where slew fails.
+# The case analysis on scan_en and test_mode is lifted here, as in the stage's
+# first repair, so that the scan tree's long wires get their repeaters too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
 
 # SETUP
 # Sizing, buffering and threshold swaps on the placed netlist. The repeaters of
