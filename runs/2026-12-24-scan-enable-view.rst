@@ -92,10 +92,15 @@ alone.
      - setup -261.8 ps, hold -404.1 ps
      - 2 buffers, 38 cells to a faster threshold, 2 upsized
      - 11 buffers (233 endpoints)
-     - setup +41.1 ps, hold +23.6 ps
+     - worst setup in the view +41.1 ps, hold +23.6 ps
 
-The top's setup figure is short of the 50 ps margin: the chain of 40 buffers stays, and the
-repair only sped it up. A tree in its place would leave nanoseconds; it is listed open.
+The top's setup figure is the view's worst path after the repair, and that path is not one of
+the two ports': it runs from ``ring_rst_n`` into tile 7's ring pin (setup in the view times every
+path; the next build, with a tree for ``scan_en``, read the same +41.1 ps on it). ``scan_en``'s
+own slack after the repair was not read from this build's report, which the next build
+overwrote. The chain of 40 buffers stayed and the repair only sped it up; a tree replaced it in
+the next build (run record *The top's scan-enable tree and the crossbar's disc at global
+route*).
 
 The project's check
 -------------------
@@ -156,7 +161,7 @@ inputs above, and the view's own report before the repair (-37.7 ps at the tile'
 The top
 -------
 
-The top of this session (on the tile's early views) went through the stage: setup +41.1 ps and
-hold +23.6 ps in the view (2 setup buffers, 38 cells to a faster threshold, 2 upsized, 11 hold
-buffers). It has not been routed to its final database, so the cluster's check (``make
-scan-enable-timing-top``, the tiles as their netlists) has not run.
+The top of this session (on the tile's early views) went through the stage: worst setup +41.1 ps
+in the view (on ``ring_rst_n``, above) and hold +23.6 ps (2 setup buffers, 38 cells to a faster
+threshold, 2 upsized, 11 hold buffers). It has not been routed to its final database, so the
+cluster's check (``make scan-enable-timing-top``, the tiles as their netlists) has not run.

@@ -43,6 +43,24 @@ set edge_blockages [block_m7_over_tile_edges]
 # The first route of that build had 60 of overflow (48 on M6); with M4 and M6
 # held back 15% only above the strip, the same route had none (scratch
 # sessions on that build's shift-hold database).
+#
+# Above the strip they hold back 22%. With 15% there the global route put more
+# of the crossbar's own wiring on M4 and M6 in its disc at the spine's centre
+# (x 290 to 335 um, y 110 to 140 um, where 99% of the guides' length belongs
+# to nets with a pin in the disc) than the density build's setting had. First
+# routes of this stage's shift-hold database (scratch sessions, the flow's
+# layers and blockages) stored, held-back tracks counted, a usage in the disc
+# of 0.89 on M4 and 0.83 on M6 with 15% above the strip, against 0.84 and
+# 0.74 with 15% on both layers everywhere, and 0.93 to 0.95 on M2 and M3 with
+# either. Every detailed route with 15% above the strip was stopped unconverged in
+# that disc (610 violations after twelve passes on commit 2a295cb, 491 after
+# fifteen on the build of 2026-12-24: 212 on M2, 135 on M3, 80 on M4), where
+# the density build's had cleared it by its eighth pass. With 22% above the
+# strip the same first route had no overflow and read 0.91 and 0.86, with 7
+# points more held back; with 15% everywhere it had 46 of overflow at tile 2's
+# west edge. On the database before the scan tree, 30% above the strip left 32
+# of overflow where the spine meets the centre channels, and a region of 30%
+# over the crossbar's middle besides left 175 in the disc itself.
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M6 0.0
 set strip_top 1e12
@@ -53,8 +71,8 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set above_strip [list [expr {[$die xMin] / double($dbu)}] [expr {$strip_top / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-set_global_routing_region_adjustment $above_strip -layer M4 -adjustment 0.15
-set_global_routing_region_adjustment $above_strip -layer M6 -adjustment 0.15
+set_global_routing_region_adjustment $above_strip -layer M4 -adjustment 0.22
+set_global_routing_region_adjustment $above_strip -layer M6 -adjustment 0.22
 
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_iterations 10 \
