@@ -598,9 +598,10 @@ slack of each:
      -
      -
      -
-     - the top's shift-hold stage reads 3.1 ns to the tiles' pins at SS on placement
-       parasitics, through a chain of 40 buffers, before the tile's own tree (run record *Scan
-       enable and test mode timed against their budget*)
+     - the top's shift-hold stage, on placement parasitics at SS, reads 1,450 ps from the pin to
+       tile 7's pin along the top's ``scan_en`` tree (903 ps before the stage's hold repair put
+       its delay in front of the tiles' pins), before the tile's own tree (run record *The top's
+       scan-enable tree and the crossbar's disc at global route*)
 
 Walk steps dropped under back-pressure
 --------------------------------------

@@ -8,9 +8,34 @@ sequencer and a register ring. The target is ASAP7 at 1.2 GHz.
 
 ![The routed top: eight tiles in two rows facing the spine, with the top's own wires on M2 to M7; M7 (olive) carries the bank links over the lower row and the query beats over the spine's centre](runs/top-routed.png)
 
-This checkout's state (session of 2026-12-24, figures from commit 29ce369 and the build of this
-session, started from an empty build folder): the tile (`gse_tile`) is signed off again; the top
-(`lakeshore_gse`) is not. Changes of this session:
+This checkout's state (second session of 2026-12-24, figures from the flow of commit e2e8529 and the
+build of this session): the tile (`gse_tile`) is signed off, unchanged since commit 29ce369; the
+top (`lakeshore_gse`) is not. Issue 26's changes are made at both levels, and the tile went
+through its new run and sign-off; the top has not reached its routed ECO, so its sign-off, its
+hand-off SDC check and the cluster's scan-enable check have not run. Changes of this session, on
+the top only (runs/2026-12-24-top-scan-tree-disc.rst):
+
+- `scan_en` reaches its 9,788 loads through a tree built at placement, in place of the chain of
+  40 buffers that the placement's design repair had left (commit 8b7b451). In the scan-enable
+  view at the shift-hold stage, on placement parasitics, `scan_en`'s setup reads +1,952.3 ps at
+  SS (1,450 ps from the pin to tile 7's pin; the chain read -261.8 ps before its repair) and the
+  two ports' hold +25.3 ps at FF. The stage's worst setup, +41.1 ps, which the first session's
+  record had given as `scan_en`'s, lies on `ring_rst_n` into tile 7's ring pin: the view's setup
+  repair works on every path, not on the two ports' alone as its script describes (listed in
+  `signoff/pending`).
+- The global route holds back 22% of M4 and M6 above the strip (15% before), since with 15% the
+  route put more of the crossbar's own wiring on those layers in its disc than the density build's
+  setting had, and every detailed route since stopped unconverged there (commit e2e8529). The
+  stage reads no overflow and -0.8 ps (TNS -0.8 ps) after its two repairs, hold -61.4 ps at FF.
+- The top's detailed route converges faster than the first build's and still not to the end:
+  45,031 violations after its first pass, 4,177 after the fourth, 564 after the ninth, 151 after
+  the fifteenth and again after the sixteenth (3 h 8 min on 14 threads), all in the crossbar's
+  disc, and it was stopped so that the session could land; no routed ECO, GDS or sign-off ran. A
+  scratch placement at target density 0.45 spread the crossbar's cells a little and left the
+  disc's global-route usage as it was.
+
+The first session of 2026-12-24 (figures from commit 29ce369 and its build, started from an
+empty build folder) changed:
 
 - `scan_en` and `test_mode` are timed against their 4 ns budget in a scan-enable view at both
   levels, where neither is held constant (the clock multiplexers' selects are held at their own
@@ -35,8 +60,8 @@ session, started from an empty build folder): the tile (`gse_tile`) is signed of
   that the session could land. No routed ECO, GDS or sign-off ran on it
   (runs/2026-12-24-top-rebuild.rst).
 
-The paragraphs below describe the sessions before it; where they give the tile's figures, the
-figures above replace them.
+The paragraphs below describe the sessions before these; where they give the tile's figures,
+the figures above replace them.
 
 The tile (`gse_tile`) is signed off; the top (`lakeshore_gse`) is not. In the session of
 2026-12-23 the tile was built again from its detailed route (flow of commit 22ff492): its routed
@@ -107,8 +132,8 @@ again.
 | tile power | for the drop figures | this build: 18.59 mW (functional load), 5.84 mW (shift load), at TT | the same runs |
 | tile clocks, routed | for the record | this build (sign-off runs' clock arrival figures): core_clk 309.2 ps at SS and 177.3 ps at FF, ring_clk 101.9 and 58.5 ps, scan_clk in shift mode 416.2 ps at SS; port registers within 36.9 ps of the mean (limit 41.7 ps); early views against the routed tile's (third 2026-12-22 build): within 3.0 ps for core_clk, 0.6 ps for ring_clk, 7.2 ps for scan_clk (`make tile-latency`) | the tile's whole sign-off runs, `make tile-latency` |
 | top after its tree, SS and FF | no negative slack | this build: setup -35.9 ps at SS (`ctl_qry_data` inputs into the query FIFO's tail through two HB4xp67 delay cells of 108 ps each from the tree stage's hold repair), hold -30.9 ps at FF; shift-mode hold +4.0 ps after its repair. The second 2026-12-22 build: setup +0.1 ps, hold -33.2 ps (the recorded build: setup -112.5 ps, 6,256 shift-mode delay cells) | the tree and shift-hold stages' reports, runs/2026-12-23-query-grant-shift-hold.rst |
-| top global route | no overflow; setup +15 ps | the strip build (2a295cb): +15.1 ps, TNS 0, hold -44.7 ps at FF, no overflow (first route -118.1 ps, no overflow, 60 before the strip's change); the density build (33bb2f0): +4.0 ps, overflow 22 gcells (20 over tile 2's west edge). Before them, the 2026-12-23 build: setup -90.9 ps before the repair, -6.8 ps after it and the full route (TNS -11.5 ps; the home list's read index copy into `stage_word[9]`, then crossbar ingress heads), hold -35.6 ps at FF, left to the routed stage; overflow 10 (M6 at tile 2's west edge). The top rebuilt on the link FIFO's change (7591fbd) read -37.0 ps and overflow 30 (the crossbar's ingress heads into its output registers across the wider box), tree stage +0.1 ps. The second 2026-12-22 build: -39.5 ps (the query sequencer's `qry_ready_q` into the query FIFO's head registers), overflow 14; the recorded build 410 | runs/2026-12-23-query-grant-shift-hold.rst; the unit-root build (47f3e7d): -32.8 ps, overflow 15, runs/2026-12-23-crossbar-unit-roots.rst |
-| top detailed route | no violation | the density build (placement density 0.5): 40,289 after the first pass, 12,768, 12,350, 1,451, 344, then 8 when the router ended by itself after 57 passes (1 h 14 min, 14 threads): M6 shorts at tile 2's west edge on four nets over the tile's corner. The strip build: 48,427, 20,776, 19,086, 5,406, 2,966, then 610 after twelve passes (1 h 57 min), stopped unfinished, every violation left in the crossbar's disc. Before them, the 2026-12-23 build (crossbar box at 0.28 fill): 42,879 violations after the first pass, 13,041, 12,170, 1,250, 272, 45, then 4 after the router's 64 passes (1 h 43 min on 9 threads, peak 27.3 GB): 4 shorts on M6 at tile 2's west edge, on two nets. The second 2026-12-22 build: 1,932 after eleven passes (3 h 15 min), stopped; the recorded build: 321 after thirteen passes (capped) | runs/2026-12-23-crossbar-density.rst, runs/2026-12-23-query-grant-shift-hold.rst |
+| top global route | no overflow; setup +15 ps | the second 2026-12-24 build (scan_en tree, 22% of M4 and M6 held back above the strip, commit e2e8529): -0.8 ps, TNS -0.8 ps, hold -61.4 ps at FF, no overflow (first route -145.5 ps); the first 2026-12-24 build: -35.0 ps, no overflow. the strip build (2a295cb): +15.1 ps, TNS 0, hold -44.7 ps at FF, no overflow (first route -118.1 ps, no overflow, 60 before the strip's change); the density build (33bb2f0): +4.0 ps, overflow 22 gcells (20 over tile 2's west edge). Before them, the 2026-12-23 build: setup -90.9 ps before the repair, -6.8 ps after it and the full route (TNS -11.5 ps; the home list's read index copy into `stage_word[9]`, then crossbar ingress heads), hold -35.6 ps at FF, left to the routed stage; overflow 10 (M6 at tile 2's west edge). The top rebuilt on the link FIFO's change (7591fbd) read -37.0 ps and overflow 30 (the crossbar's ingress heads into its output registers across the wider box), tree stage +0.1 ps. The second 2026-12-22 build: -39.5 ps (the query sequencer's `qry_ready_q` into the query FIFO's head registers), overflow 14; the recorded build 410 | runs/2026-12-23-query-grant-shift-hold.rst; the unit-root build (47f3e7d): -32.8 ps, overflow 15, runs/2026-12-23-crossbar-unit-roots.rst |
+| top detailed route | no violation | the second 2026-12-24 build: 45,031 violations after the first pass, 17,966, 17,471, 4,177, 1,774, then 151 after the fifteenth and sixteenth passes (3 h 8 min, 14 threads), stopped unfinished, all in the crossbar's disc (runs/2026-12-24-top-scan-tree-disc.rst); the first 2026-12-24 build: 515 after fourteen passes (7 threads), stopped. the density build (placement density 0.5): 40,289 after the first pass, 12,768, 12,350, 1,451, 344, then 8 when the router ended by itself after 57 passes (1 h 14 min, 14 threads): M6 shorts at tile 2's west edge on four nets over the tile's corner. The strip build: 48,427, 20,776, 19,086, 5,406, 2,966, then 610 after twelve passes (1 h 57 min), stopped unfinished, every violation left in the crossbar's disc. Before them, the 2026-12-23 build (crossbar box at 0.28 fill): 42,879 violations after the first pass, 13,041, 12,170, 1,250, 272, 45, then 4 after the router's 64 passes (1 h 43 min on 9 threads, peak 27.3 GB): 4 shorts on M6 at tile 2's west edge, on two nets. The second 2026-12-22 build: 1,932 after eleven passes (3 h 15 min), stopped; the recorded build: 321 after thirteen passes (capped) | runs/2026-12-23-crossbar-density.rst, runs/2026-12-23-query-grant-shift-hold.rst |
 | top routed, flow's view | no negative slack | this build, detailed route extracted in the routed ECO's functional session (read only): setup -64.9 ps at SS before and -18.6 ps after its 4,575 threshold swaps (`ctl_qry_valid` into the query FIFO's 257 head load enables), hold -10.8 ps at FF in func before any routed hold repair; the ECO itself did not run. The recorded build after its routed ECO: setup -441.6 ps, hold -64.4 ps in func, -101.9 ps in shift | runs/2026-12-23-query-grant-shift-hold.rst, runs/2026-12-21-rebuild-early-views.rst |
 | top sign-off, both loads | SIGNOFF PASS | the recorded build: shift load: SIGNOFF OPEN, 22 checks pass (lock, size, design, structure, bench, coverage, equivalence, gate-level simulation 24 of 24, RTL comparison, mutants, crossings, grid, power, macros, placement, parasitics, corners, DRC on 303 of 1,512 windows, constrained, exceptions, sdc, goals); open: routing (37 shorts and 20 spacing misses, most against tile 2's abstract), the LVS trace (4 shorts, one VDD to VSS), slack (setup -491.8 ps at SS in func and capture, hold -63.3 ps at FF in func, -111.9 ps at FF in shift on a D pin), clocks (port registers up to 137.4 ps from the mean arrival against 41.7 ps), electrical (240 pins over the slew limit, worst 934 ps), the drop, and levels (the tile's GDS was written again after its recorded runs). Functional load: the same for every check it reported, stopped in its exception audits | `signoff run signoff/lakeshore_gse.toml -D load=shift -j 6 --record` (runs/signoff.csv), and the functional load's run; runs/2026-12-21-top-whole-signoff.rst |
 | top static IR drop, both loads | 2% (the top's share of 3%) | the recorded build: functional load: VSS 19.94% (140 mV) at a clock buffer in the spine's lowest row, VDD 5.96% (41.7 mV) in the south strip under tile 7's bank slice; shift load: VSS 13.42% (93.9 mV) in the spine's lowest row, VDD passes. That row's VSS rail met no strap via between the channels (78.4 um from one at most), since the rows started at the keep-out and the straps end at their first via outside the tiles' supply halo; the rows now keep one row pair more (trial floorplan: 8.5 um at most, drop not yet measured); the strip's VDD figure was not read further | the top's whole sign-off runs, both loads |
