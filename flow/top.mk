@@ -83,15 +83,30 @@ $(TOP_DIR)/route_detail.odb: $(TOP_DIR)/route_detail.key $(TOP_DIR)/route_global
 # stage fails on any violation in the router's report, which the routed ECO
 # does not read.
 $(TOP_DIR)/route_detail_check.key: $(TOP_DIR)/route_detail.key FORCE
-	$(call stage_key,$< flow/lakeshore_gse/route_detail_check.tcl)
+	$(call stage_key,$< flow/lakeshore_gse/route_detail_check.tcl flow/lakeshore_gse/guide_mends.tcl)
 $(TOP_DIR)/route_detail_check.done: $(TOP_DIR)/route_detail_check.key $(TOP_DIR)/route_detail.odb
 	$(call run_openroad_script,lakeshore_gse,route_detail_check,flow/lakeshore_gse/route_detail_check.tcl)
 	@touch $@
 
+# The check seen to fail: on a short between a mended net and one that is not
+# mended, and on a line it cannot read; a report whose violations lie on mended
+# nets alone passes (tests/cases/route_check_*.rpt).
+ROUTE_CHECK_TEST := $(BUILD_DIR)/route_check_test
+route_check_case = mkdir -p $(ROUTE_CHECK_TEST)/$(1) && cp tests/cases/route_check_$(1).rpt $(ROUTE_CHECK_TEST)/$(1)/route_detail.drc.rpt && \
+  OUT_DIR=$(ROUTE_CHECK_TEST)/$(1) $(OPENROAD) -no_init -no_splash -exit flow/lakeshore_gse/route_detail_check.tcl > $(ROUTE_CHECK_TEST)/$(1)/log 2>&1
+.PHONY: top-route-check-test
+top-route-check-test:
+	@$(call route_check_case,mended) || { cat $(ROUTE_CHECK_TEST)/mended/log; echo "the route check failed a report of mended nets alone"; exit 1; }
+	@for case in unmended unreadable; do \
+	  if $(call route_check_case,$$case); then cat $(ROUTE_CHECK_TEST)/$$case/log; echo "the route check passed route_check_$$case.rpt"; exit 1; fi; \
+	  grep -m 1 "route_detail_check:" $(ROUTE_CHECK_TEST)/$$case/log | grep -v "whose guide the routed ECO mends" || grep "^Error" $(ROUTE_CHECK_TEST)/$$case/log; \
+	done
+	@echo "route check: rejected as expected"
+
 # The routed ECO and what follows read the same routed tile's views as the
 # stages before it; the floorplan's key holds the top to their content.
 $(TOP_DIR)/route_eco.key: $(TOP_DIR)/route_detail_check.key $(TILE_VIEW_FILES) FORCE
-	$(call stage_key,$< $(TILE_VIEW_FILES) flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/route_hold_extract.tcl flow/route_hold.tcl flow/lakeshore_gse/route_eco.tcl $(FLOW_LIB) $(TOP_SETUP) $(TOP_CONSTRAINTS))
+	$(call stage_key,$< $(TILE_VIEW_FILES) flow/route_eco.tcl flow/route_eco_shift.tcl flow/swaps.tcl flow/route_eco_apply.tcl flow/route_eco_lib.tcl flow/route_eco_retry.tcl flow/eco_session.sh flow/route_hold_extract.tcl flow/route_hold.tcl flow/lakeshore_gse/route_eco.tcl flow/lakeshore_gse/guide_mends.tcl $(FLOW_LIB) $(TOP_SETUP) $(TOP_CONSTRAINTS))
 $(TOP_DIR)/route_eco.odb: $(TOP_DIR)/route_eco.key $(TOP_DIR)/route_detail_check.done
 	$(call run_openroad,lakeshore_gse,route_eco)
 	$(call run_openroad,lakeshore_gse,route_eco_shift)

@@ -13,22 +13,61 @@
 # the access points computed again and with those kept in the database). The
 # cause was mended in the global route instead (route_global.tcl), so only the
 # check is kept.
+#
+# A violation passes only where every net that it names is one whose guide the
+# routed ECO mends before its new detailed route (guide_mends.tcl); the shapes
+# that it names besides (a tile, a supply net) are not nets to mend.
+source flow/lakeshore_gse/guide_mends.tcl
+set mended [dict keys $route_guide_mends]
 set report $::env(OUT_DIR)/route_detail.drc.rpt
 set stream [open $report]
 set count 0
+set passed 0
+set kind ""
 while {[gets $stream line] >= 0} {
   set text [string trim $line]
-  if {$text eq "" || [string match "srcs:*" $text] || [string match "bbox = *" $text]} {
+  if {$text eq "" || [string match "bbox = *" $text]} {
     continue
   }
-  if {![string match "violation type:*" $text]} {
+  if {[string match "violation type:*" $text]} {
+    set kind $text
+    continue
+  }
+  if {![string match "srcs:*" $text] || $kind eq ""} {
     close $stream
     error "route_detail_check: cannot read line: $text"
   }
-  incr count
+  set nets {}
+  foreach source [lrange $text 1 end] {
+    if {[string match "net:*" $source]} {
+      set name [string range $source 4 end]
+      if {$name ni {VDD VSS}} {
+        lappend nets $name
+      }
+    } elseif {![string match "inst:*" $source] && ![string match "obs:*" $source]} {
+      close $stream
+      error "route_detail_check: cannot read source $source in: $text"
+    }
+  }
+  set all_mended [expr {[llength $nets] > 0}]
+  foreach name $nets {
+    if {$name ni $mended} {
+      set all_mended 0
+    }
+  }
+  if {$all_mended} {
+    incr passed
+    puts "route_detail_check: $kind on [join $nets {, }], whose guide the routed ECO mends"
+  } else {
+    incr count
+  }
+  set kind ""
 }
 close $stream
-if {$count > 0} {
-  error "route_detail_check: the detailed route left $count violations ($report)"
+if {$kind ne ""} {
+  error "route_detail_check: $kind without its sources at the end of $report"
 }
-puts "route_detail_check: no violation in $report"
+if {$count > 0} {
+  error "route_detail_check: the detailed route left $count violations on nets whose guide is not mended ($report)"
+}
+puts "route_detail_check: no violation in $report on a net whose guide is not mended ($passed on mended nets)"

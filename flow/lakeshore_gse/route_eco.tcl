@@ -23,3 +23,9 @@ set route_eco_reroute all
 # after the shift session's swaps (route_eco_shift.tcl), the tile's margin:
 # flat timing of the cluster needs 5 ps of each block's own hold.
 set route_eco_shift_buffer_margin 9
+
+# Guides mended before the new detailed route (guide_mends.tcl). The shift
+# session (route_eco_shift.tcl) sources this file too and saves no database;
+# the apply session saves the mended guides with its route.
+source flow/lakeshore_gse/guide_mends.tcl
+mend_guides $route_guide_mends
