@@ -26,6 +26,12 @@ set route_eco_shift_buffer_margin 9
 
 # Guides mended before the new detailed route (guide_mends.tcl). The shift
 # session (route_eco_shift.tcl) sources this file too and saves no database;
-# the apply session saves the mended guides with its route.
+# the apply session saves the mended guides with its route. The apply session
+# without the repair (ROUTE_ECO_REPAIR=0) routes nothing, so there the mended
+# nets keep their wires, and with them the violations that the mend was for.
 source flow/lakeshore_gse/guide_mends.tcl
-mend_guides $route_guide_mends
+if {[info exists ::env(ROUTE_ECO_REPAIR)] && $::env(ROUTE_ECO_REPAIR) eq "0"} {
+  puts "mend_guides: left out with the repair (ROUTE_ECO_REPAIR=0); no new route follows"
+} else {
+  mend_guides $route_guide_mends
+}
