@@ -656,16 +656,20 @@ been added since.
    * - key
      - figure and reason
    * - ``lakeshore_gse:routing``
-     - the top's detailed router stopped at its cap of 13 passes with 321 violations, 264 of them
-       against a tile's abstract, whose obstruction covers M1 to M6 up to the edge where the pins
-       are; global route kept 410 of overflow
+     - the current build's detailed route ended with 2 shorts at tile 0's east edge on one net,
+       whose guide the routed ECO mends; the routed ECO's new detailed route of the whole top was
+       stopped at 8 violations at tiles' side edges after 42 passes, so no routed database of it
+       exists (the recorded build: 321 violations at the router's cap)
    * - ``lakeshore_gse:lvs``
-     - 4 shorts in the routed top, one of them VDD to VSS, left by the capped router
+     - 4 shorts in the recorded build's routed top, one of them VDD to VSS, left by the capped
+       router; no later top has reached a GDS
    * - ``lakeshore_gse:slack``
-     - setup -491.7 ps at SS in func and capture (a controller input into the query FIFO), output
+     - the recorded build's sign-off: setup -491.7 ps at SS in func and capture (a controller input into the query FIFO), output
        setup -169.6 ps, hold -63.3 ps at FF in func; the functional inputs carry the shift-mode
        repair's 6,256 delay cells, and the port registers are clocked 60 to 120 ps after the mean
-       arrival that their budgets count from
+       arrival that their budgets count from; the current build, in the flow's view of its
+       detailed route: setup +5.2 ps after the routed ECO's swaps, hold -69.0 ps at FF in func
+       before its hold buffers
    * - ``lakeshore_gse:clocks``
      - port registers up to 137.4 ps from the mean arrival at SS against 41.7 ps; 516 of 3,956
        over at SS
@@ -695,8 +699,8 @@ been added since.
        does not allow; untried at the top
    * - ``early-views``
      - the routed tile's insertion is within 3.0 ps of the early views' for ``core_clk`` and 7.2 ps
-       for ``scan_clk``; the early abstract obstructs less of the tile's lower edge than the routed
-       one, so the top now reads the routed tile's views at every stage, not yet built so
+       for ``scan_clk``, against a few ps asked; the top reads the routed tile's views at every
+       stage, so the early views serve that comparison alone
    * - ``release-runtime``
      - the top's whole sign-off run took 4 h 54 min, about an hour a mode in its exception audits;
        the release run from an empty folder is estimated over 6 hours, not yet measured

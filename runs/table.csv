@@ -100,3 +100,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24-crossbar-second-placement early tile abstract,lakeshore_gse,route_detail,,,,,0,92082
 2026-12-24-crossbar-second-placement extracted before the routed ECO (scratch),lakeshore_gse,route_detail,-38.8,-699.4,-45.8,,0,92082
 2026-12-24-crossbar-second-placement routed tile views at 4e76939,lakeshore_gse,route_global,-3.2,-3.2,-97.8,1382,,92071
+2026-12-25-top-routed-views detailed route on the routed tile's views,lakeshore_gse,route_detail,,,,,2,92071
+2026-12-25-top-routed-views routed ECO analysis after threshold swaps,lakeshore_gse,route_eco,5.2,0.0,-69.0,,,92071
+2026-12-25-top-routed-views routed ECO's new detailed route stopped after 42 passes,lakeshore_gse,route_eco,,,,,8,92124
