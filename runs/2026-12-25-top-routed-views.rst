@@ -164,7 +164,16 @@ What comes next
 - The routed ECO's guides: its apply session takes every wire off before its new detailed route,
   so a full global route of the whole top at that point, with the stage's settings, would give
   every net a guide routed together, in place of the incremental route's overflowing guides for
-  the repair's nets. Not yet tried.
+  the repair's nets. A scratch session did that on the saved placement (every wire taken off,
+  ``set_top_routing_resources`` and the M7 bands, 4 threads): 1,374 of overflow against the
+  incremental route's 434, but 781 of its 786 congested gcells lie in the row at y = 19.95 um
+  above (M5 158, M7 1,203). Outside it (M3 6, M4 1, M6 6) lie four horizontal gcells of capacity
+  0 over tiles, each with one or two nets on it: two at x = 152.8 to 153.9 um, y = 58.7 um by tile
+  0's east edge (``u_ring_node/net21281``), near where ``net27983``'s guide crossed, one in tile
+  0's middle (``tile_adj_data[7]`` and ``[8]``) and one over tile 1 (``tile_vec_data[370]`` and
+  ``[371]``), and one vertical gcell at tile 5's edge that faces the spine. A guide that runs
+  horizontally below M7 inside a tile is what ``net27983``'s was, so the global route itself has
+  to refuse that before a new detailed route can end clean. Not yet tried in the flow.
 - The hold buffers on the bank inputs: 557 in the bottom rows under bank ports 1 and 5. Their
   count follows from the port budgets, which count from the mean clock arrival (the functional
   inputs' hold in the README); where they go follows from the repair, which puts them next to the

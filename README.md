@@ -160,7 +160,8 @@ Open:
 - The top's routed ECO has not completed on any build since the recorded one: on the current
   build its new detailed route was stopped at 8 violations after 42 passes, shorts and spacing
   misses at tiles' side edges, each inside the gcell column that the tile's edge cuts; a scratch
-  global route of the repair's nets around the other nets' wires left 434 of overflow
+  global route of the repair's nets around the other nets' wires left 434 of overflow, and a
+  full global route of the same placement still put four guides horizontally below M7 over tiles
   (runs/2026-12-25-top-routed-views.rst). GDS, views, whole sign-off runs with both loads, flat timing of the cluster, the clock report on the
   routed top, the drop, the hand-off SDC check and the cluster's scan-enable check wait for it.
   The hand-off of the top's routed views and release 1.0 wait for a signed-off top, and the drop
