@@ -173,7 +173,10 @@ What comes next
   0's middle (``tile_adj_data[7]`` and ``[8]``) and one over tile 1 (``tile_vec_data[370]`` and
   ``[371]``), and one vertical gcell at tile 5's edge that faces the spine. A guide that runs
   horizontally below M7 inside a tile is what ``net27983``'s was, so the global route itself has
-  to refuse that before a new detailed route can end clean. Not yet tried in the flow.
+  to refuse that before a new detailed route can end clean. Not yet tried in the flow. The same
+  scratch route with 50 congestion iterations in place of 10, to see whether more negotiation
+  clears those gcells, was stopped in its twenty-fourth extra iteration after 23 minutes, so that
+  the session could land; it gave no figure.
 - The hold buffers on the bank inputs: 557 in the bottom rows under bank ports 1 and 5. Their
   count follows from the port budgets, which count from the mean clock arrival (the functional
   inputs' hold in the README); where they go follows from the repair, which puts them next to the
