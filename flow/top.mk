@@ -81,7 +81,7 @@ $(TOP_DIR)/route_detail.odb: $(TOP_DIR)/route_detail.key $(TOP_DIR)/route_global
 
 # The detailed route checked (flow/lakeshore_gse/route_detail_check.tcl): the
 # stage fails on any violation in the router's report, which the routed ECO
-# does not read.
+# does not read, but one on nets whose guide the routed ECO mends.
 $(TOP_DIR)/route_detail_check.key: $(TOP_DIR)/route_detail.key FORCE
 	$(call stage_key,$< flow/lakeshore_gse/route_detail_check.tcl flow/lakeshore_gse/guide_mends.tcl)
 $(TOP_DIR)/route_detail_check.done: $(TOP_DIR)/route_detail_check.key $(TOP_DIR)/route_detail.odb
@@ -99,7 +99,7 @@ top-route-check-test:
 	@$(call route_check_case,mended) || { cat $(ROUTE_CHECK_TEST)/mended/log; echo "the route check failed a report of mended nets alone"; exit 1; }
 	@for case in unmended unreadable; do \
 	  if $(call route_check_case,$$case); then cat $(ROUTE_CHECK_TEST)/$$case/log; echo "the route check passed route_check_$$case.rpt"; exit 1; fi; \
-	  grep -m 1 "route_detail_check:" $(ROUTE_CHECK_TEST)/$$case/log | grep -v "whose guide the routed ECO mends" || grep "^Error" $(ROUTE_CHECK_TEST)/$$case/log; \
+	  grep -m 1 "^Error" $(ROUTE_CHECK_TEST)/$$case/log || { cat $(ROUTE_CHECK_TEST)/$$case/log; exit 1; }; \
 	done
 	@echo "route check: rejected as expected"
 

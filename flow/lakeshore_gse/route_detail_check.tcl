@@ -2,8 +2,9 @@
 # The detailed router ends where its last passes make no progress, and saves
 # its database with whatever violations are left. The routed ECO does not read
 # the router's report, so this stage stands between them: it reads the report
-# line by line and fails on any violation, on any line it does not understand
-# and on a missing report.
+# line by line and fails on any violation on a net whose guide the routed ECO
+# does not mend (below), on any line it does not understand and on a missing
+# report.
 #
 # A mend was tried in its place on the density build (commit 33bb2f0, 8 shorts
 # on M6 at tile 2's west edge on four nets, runs/2026-12-23-crossbar-density.rst):
